@@ -1,0 +1,81 @@
+Niaouli-DMR interface
+=====================
+
+This page gives what is seen at the ports and registers of ``niaouli_dmr``.
+The behaviour behind it is in the specification.
+
+Ports
+-----
+
+======================= ==== ===== ========= ===== ============================
+port                    dir  width clock     edge  function
+======================= ==== ===== ========= ===== ============================
+pix_clk                 in   1               north pixel clock, 100 MHz
+pix_rst_n               in   1     async     north pixel domain reset, low
+ahb_clk                 in   1               north AHB clock, 50 MHz
+ahb_rst_n               in   1     ahb_clk   north AHB reset, low, released
+                                                   synchronously
+pix_in_data             in   30    pix_clk   west  R [29:20], G [19:10],
+                                                   B [9:0]
+pix_in_valid            in   1     pix_clk   west  pixel present
+pix_in_sol              in   1     pix_clk   west  first pixel of a line
+pix_in_sof              in   1     pix_clk   west  first pixel of a frame
+pix_out_data            out  30    pix_clk   east  corrected pixel, 0 when not
+                                                   valid
+pix_out_valid           out  1     pix_clk   east  pixel present
+pix_out_sol             out  1     pix_clk   east  first pixel of a line
+pix_out_sof             out  1     pix_clk   east  first pixel of a frame
+coef_data               in   32    pix_clk   north record word
+coef_valid              in   1     pix_clk   north word present
+coef_last               in   1     pix_clk   north last word of a record
+coef_ready              out  1     pix_clk   north word accepted when valid
+ahb_hsel                in   1     ahb_clk   north slave select
+ahb_haddr               in   12    ahb_clk   north byte address
+ahb_htrans              in   2     ahb_clk   north transfer type
+ahb_hwrite              in   1     ahb_clk   north write
+ahb_hsize               in   3     ahb_clk   north transfer size
+ahb_hburst              in   3     ahb_clk   north ignored
+ahb_hprot               in   4     ahb_clk   north ignored
+ahb_hwdata              in   32    ahb_clk   north write data
+ahb_hready              in   1     ahb_clk   north bus ready
+ahb_hreadyout           out  1     ahb_clk   north slave ready
+ahb_hrdata              out  32    ahb_clk   north read data
+ahb_hresp               out  1     ahb_clk   north 0 OKAY, 1 ERROR
+scan_en                 in   1               north scan shift enable
+test_mode               in   1               north test mode
+scan_in                 in   8               north scan chain inputs
+scan_out                out  8               north scan chain outputs
+======================= ==== ===== ========= ===== ============================
+
+Registers
+---------
+
+All registers are 32 bits wide and reset to 0. Unlisted bits read 0 and
+ignore writes.
+
+========= ============ ====== ================================================
+address   name         access fields
+========= ============ ====== ================================================
+0x000     CTRL         RW     [0] ENABLE, [1] BYPASS
+0x004     UPDATE       RW     [0] UPDATE: write 1 to arm the load of the band
+                              settings at the next frame start; reads 1 until
+                              the load; writing 0 has no effect
+0x008     STATUS       W1C    [0] UNDERRUN, [1] MALFORMED, [2] SYNC_ERROR
+0x00C     STRIPE       RO     [8:0] stripe of the last finished rebuild,
+                              [16] a rebuild has finished since ENABLE was set
+0x010     REBUILD_MAX  RO/W   [12:0] the largest rebuild time, in cycles from
+                              the first to the last tile-buffer write of a
+                              stripe, inclusive; any write clears it
+0x020     LEVEL0       RW     [9:0] staged band level L0
+0x024     LEVEL1       RW     [9:0] staged band level L1
+0x028     LEVEL2       RW     [9:0] staged band level L2
+0x02C     RECIP0       RW     [15:0] staged reciprocal R0
+0x030     RECIP1       RW     [15:0] staged reciprocal R1
+0x100     QTABLE_R     RW     8 words; byte j of word w is the step of
+                              position 4w + j
+0x120     QTABLE_G     RW     as QTABLE_R
+0x140     QTABLE_B     RW     as QTABLE_R
+========= ============ ====== ================================================
+
+STATUS bits are set by events and cleared by writing 1. An event in the cycle
+of the clearing write wins. REBUILD_MAX saturates at 8,191.

@@ -1,0 +1,470 @@
+Niaouli-DMR specification
+=========================
+
+Niaouli-DMR is the Demura correction engine of an automotive OLED display
+driver. It corrects per-subpixel luminance mura on a 640 x 1,280 panel at up
+to 90 Hz. The block is one flat hard macro, ``niaouli_dmr``, on IHP SG13G2,
+with two clocks, eight SRAMs and about 31,000 standard cells.
+
+The chip's flash loader streams compressed correction data for each stripe of
+four lines. We decode the record, rebuild the stripe's offsets with an 8x4
+inverse DCT, and keep them in a ping-pong tile buffer while the pixel path
+corrects the stripe before it. Every result is bit-exact against the reference
+model in ``model/``.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   coef_* --> loader --> coefficient SRAM 0/1 --> token decoder --> dequantizer
+          --> row transform --> transpose buffer --> column transform
+          --> tile writer --> tile buffer (half 0/1, band 0/1/2)
+   pix_in_* --> pixel path (prefetch from tile buffer) --> pix_out_*
+   ahb_* --> AHB slave --> bridge --> register file (pixel domain)
+
+All units but the AHB front end run on ``pix_clk``.
+
+Panel and stripes
+-----------------
+
+A frame has 1,280 active lines of 640 pixels. A stripe is four lines, so a
+frame has 320 stripes, and stripe ``s`` holds lines ``4s`` to ``4s+3``. A tile
+covers eight pixels of one stripe (eight columns by four lines), so a stripe
+has 80 tiles across. A group is the eight pixels of one line that belong to
+one tile, and group ``g`` of a line holds columns ``8g`` to ``8g+7``.
+
+At 90 Hz with 1,320 total lines, a line period is 100 MHz / (90 x 1,320) =
+841.75 pixel clocks, and four lines are 3,367 clocks.
+
+Stripe sequencing
+-----------------
+
+Three stripes are in flight. While the panel shows stripe ``s`` from one half
+of the tile buffer, the transform rebuilds stripe ``s+1`` into the other half,
+and the loader stores the record of stripe ``s+2`` in the free coefficient
+SRAM. Stripes follow each other in a ring of 320, so stripe 0 of the next frame
+is rebuilt while stripe 319 is shown. Stripe ``s`` always lives in half
+``s mod 2``. The vertical blanking is spare time.
+
+Half states
+~~~~~~~~~~~
+
+Each half of the tile buffer has one owner at a time. Its state is one of:
+
+============ ==================================================================
+state        meaning
+============ ==================================================================
+FREE         The writer may start a rebuild into it.
+WRITING      The writer is rebuilding stripe ``k`` into it.
+READY        Stripe ``k`` is complete and waits for the pixel path.
+SHOWN        The pixel path reads stripe ``k`` from it.
+============ ==================================================================
+
+Both halves are FREE after reset and while ENABLE is 0. The transitions are:
+
+* FREE to WRITING when the token decoder starts a good record whose stripe
+  number ``k`` has ``k mod 2`` equal to the half.
+* WRITING to READY in the cycle after the last tile-buffer write of that
+  stripe.
+* READY to SHOWN at the pixel path's take event for stripe ``k`` (below).
+* SHOWN to FREE at the pixel path's release event for stripe ``k``.
+
+The rebuild of a record therefore waits until the stripe two places earlier in
+the ring has been read for the last time.
+
+Prefetch, take and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel path reads a group's offsets one group ahead. When it accepts the
+first pixel of group ``g`` of line ``y`` (column ``8g``), it prefetches the
+next group in panel order: group ``g+1`` of line ``y``, or group 0 of line
+``y+1`` after group 79, or group 0 of line 0 after line 1,279. We call that
+next group the prefetch target. A prefetch is nine SRAM reads (R, G and B of
+each band), three in each band SRAM of one half, issued in three consecutive
+cycles.
+
+The pixel path keeps a current stripe ``c`` (invalid after reset and while
+ENABLE is 0). Prefetches are issued only while ENABLE is 1 and the position is
+known (see Position tracking).
+
+* Take event. A prefetch whose target lies in a stripe ``t`` other than ``c``
+  first releases ``c``'s half if the pixel path still holds it, then sets
+  ``c = t``. If half ``t mod 2`` is READY with stripe ``t``, it becomes SHOWN
+  and the prefetch is issued. Otherwise stripe ``t`` is an underrun: UNDERRUN
+  in STATUS is set, no read of stripe ``t`` is issued, and every pixel of
+  stripe ``t`` passes uncorrected.
+* Release event. Once the prefetch whose target is group 79 of line ``4c+3``
+  has issued its nine reads (the last read of stripe ``c``), half ``c mod 2``
+  becomes FREE. This happens about 218 clocks before the first line of the
+  next stripe at 90 Hz.
+
+In normal operation the take event of stripe ``s+1`` is the prefetch issued at
+the first pixel of group 79 of line ``4s+3``, and the release of stripe ``s``
+came eight pixels earlier. The rebuild window of a stripe thus runs from the
+release of the stripe two places earlier to its own take event: four line
+periods, 3,367 clocks at 90 Hz, against 2,880 clocks of writes plus the
+transform's fill.
+
+A group is corrected only if its nine words were staged for that exact group
+(line and group) and its stripe is SHOWN. Otherwise it passes uncorrected at
+the same latency.
+
+The tile writer and the pixel path never use one half in the same cycle,
+because a half is either FREE or WRITING (writer only) or SHOWN (pixel path
+only). The tile buffer asserts this in simulation.
+
+Start, disable and irregular timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ENABLE set. The loader starts to accept records and the writer rebuilds them
+  as the halves allow. The pixel path makes take events from its next
+  prefetch on, so stripes before the first complete one underrun.
+* ENABLE cleared. The loader drops ``coef_ready`` and forgets any partial
+  record, both coefficient SRAMs are marked empty, the transform pipeline
+  stops writing from the next cycle, both halves become FREE and the current
+  stripe becomes invalid. Every pixel accepted while ENABLE is 0 passes
+  uncorrected. Position tracking goes on.
+* BYPASS set. Only the offset applied to pixels is forced to zero. Records,
+  rebuilds, prefetches, take and release events and UNDERRUN continue as with
+  BYPASS clear.
+* Frame start in mid-frame, or a short line. The group that starts at the
+  unexpected marker was not staged and passes uncorrected, SYNC_ERROR is set,
+  and the prefetch order continues from the new position. The ring of stripes
+  continues, so stripes whose half holds another stripe underrun until the
+  ring order meets the panel again, which takes at most one frame.
+* Long line or long frame. Pixels at column 640 or beyond, or on line 1,280 or
+  beyond, pass uncorrected, and SYNC_ERROR is set.
+* First frame after reset. The position is unknown until the first frame
+  start, so the first group of that frame passes uncorrected without an error.
+
+Position tracking
+~~~~~~~~~~~~~~~~~
+
+The pixel path counts the column and line of accepted pixels (``pix_in_valid``
+high). A pixel with ``pix_in_sof`` is column 0 of line 0 and makes the
+position known. A pixel with ``pix_in_sol`` and not ``pix_in_sof`` is column 0
+of the next line. Every other accepted pixel is one column to the right. A
+frame start is expected after the last pixel of line 1,279, and a line start
+after the last pixel of any other line. A marker elsewhere sets SYNC_ERROR,
+provided the position was known. Markers on a cycle with ``pix_in_valid`` low
+are ignored.
+
+Coefficient records
+-------------------
+
+Stream
+~~~~~~
+
+``coef_data``, ``coef_valid``, ``coef_last`` and ``coef_ready`` form a valid
+and ready stream. A word is transferred in a cycle in which both
+``coef_valid`` and ``coef_ready`` are high. ``coef_last`` marks the last word
+of a record. ``coef_ready`` is low during reset, while ENABLE is 0, and while
+the coefficient SRAM that the next word must go to still holds a record that
+the decoder has not finished reading.
+
+Record format
+~~~~~~~~~~~~~
+
+A record is a header word followed by token words. Each token word holds two
+16-bit tokens, the first in bits 15:0. The record is at most 1,024 stream words
+(32 kbit), so it carries at most 2,046 tokens.
+
+============= =================================================================
+header bits   field
+============= =================================================================
+31:24         tag, 0xC5
+23:19         reserved, ignored
+18:10         stripe number, 0 to 319
+9:0           length, the number of token words, 1 to 1,023
+============= =================================================================
+
+============= =================================================================
+token bits    field
+============= =================================================================
+15:11         run, the number of zero coefficients before this level (0 to 31)
+10:8          reserved, ignored
+7:0           level, signed; a level of 0 is the end-of-tile token
+============= =================================================================
+
+A stripe record holds 720 tiles in this order: band 0 to 2, then color R, G,
+B, then tile 0 to 79. Each tile's 32 coefficients are scanned in row-major
+order, position ``p = 8v + u`` for coefficient row ``v`` (0 to 3, vertical
+frequency) and column ``u`` (0 to 7, horizontal frequency). A level token's
+position is the previous level's position plus one plus its run, counting from
+-1 at the start of each tile. The end-of-tile token closes the tile, and every
+position not given a level holds zero.
+
+Header checks
+~~~~~~~~~~~~~
+
+The loader stores token word ``i`` (0 to 1,022) in bits ``32(i mod 2)+31`` to
+``32(i mod 2)`` of address ``i/2`` of the coefficient SRAM, and checks the
+header. The record is bad if the tag is not 0xC5, the stripe number is 320 or
+more, the length is 0, or the number of token words up to ``coef_last`` is not
+the length. Words after the 1,023rd token word are accepted and dropped. A bad
+record still occupies its coefficient SRAM, sets MALFORMED when its last word
+is accepted, and is discarded by the decoder without any tile-buffer write, so
+its stripe underruns. Records go to coefficient SRAM 0 and 1 in turn, and the
+decoder takes them in the same order.
+
+Token decoding and the row rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder releases one coefficient row per clock, rows 0 to 3 of each tile in
+turn. For each row it looks at the tokens from the first one not yet consumed:
+
+* the row's levels are the leading level tokens whose positions lie in the row;
+* the row is closed by the next token, which is either the end-of-tile token
+  or a level in a later row, or by its own level at position ``8v+7`` when
+  ``v < 3``;
+* the row consumes its levels, and the end-of-tile token when that closes it;
+* after the end-of-tile token, the remaining rows of the tile are zero and
+  consume nothing.
+
+The tokens examined for a row are its levels plus its closing token, if that
+is another token. A legal record examines at most four tokens for every row,
+so the decoder, which reads four tokens per clock, never stalls and the 2,880
+rows of a stripe are released in 2,880 consecutive clocks. A row that examines
+more is decoded exactly, costs one bubble for each further four tokens, and
+makes the record malformed.
+
+The other malformed cases are decoded in a fixed way, so the model and the RTL
+agree on every record:
+
+* Row 3 closed by a level token (a position past 31, or a missing end-of-tile
+  token). The tile ends after row 3 and that token starts the next tile.
+* Tokens that run out. Tokens past the record's token count read as 0x0000,
+  which is an end-of-tile token, so the remaining tiles are zero.
+* Tokens left after the 720th tile are ignored. This is legal for a single
+  padding token in the last word, and malformed otherwise.
+
+Each of these sets MALFORMED once the decoder reaches it. A stripe decoded from
+a malformed record is written normally and may underrun if its bubbles make it
+late.
+
+Transform
+---------
+
+Dequantization
+~~~~~~~~~~~~~~
+
+Each color ``c`` has a quantization table of 32 unsigned 8-bit steps
+``Q[c][p]``. A coefficient is ``C[v][u] = level x Q[c][8v+u]``, a signed 16-bit
+value. Zero positions stay zero.
+
+Row pass
+~~~~~~~~
+
+The row pass is an 8-point inverse DCT of each coefficient row, with 13-bit
+signed constants ``K8[x][u]`` (rows are ``x``, columns ``u``):
+
+.. code-block:: text
+
+   x=0:  2896  4017  3784  3406  2896  2276  1567   799
+   x=1:  2896  3406  1567  -799 -2896 -4017 -3784 -2276
+   x=2:  2896  2276 -1567 -4017 -2896   799  3784  3406
+   x=3:  2896   799 -3784 -2276  2896  3406 -1567 -4017
+   x=4:  2896  -799 -3784  2276  2896 -3406 -1567  4017
+   x=5:  2896 -2276 -1567  4017 -2896  -799  3784 -3406
+   x=6:  2896 -3406  1567   799 -2896  4017 -3784  2276
+   x=7:  2896 -4017  3784 -3406  2896 -2276  1567  -799
+
+``K8[x][u]`` is ``8192 a(u) cos((2x+1) u pi / 16)`` rounded to the nearest
+integer, with ``a(0) = sqrt(1/8)`` and ``a(u) = 1/2`` otherwise. The pass gives
+
+.. code-block:: text
+
+   T[v][x] = (sum over u of K8[x][u] * C[v][u] + 4096) >> 13
+
+where ``>>`` is an arithmetic shift, so each pass rounds half up. ``T`` fits in
+18 signed bits for every input.
+
+Column pass
+~~~~~~~~~~~
+
+The column pass is a 4-point inverse DCT with ``K4[y][v] = 4096 b(v) cos((2y+1)
+v pi / 8)``, ``b(0) = 1/2`` and ``b(v) = sqrt(1/2)`` otherwise:
+
+.. code-block:: text
+
+   y=0:  2048  2676  2048  1108
+   y=1:  2048  1108 -2048 -2676
+   y=2:  2048 -1108 -2048  2676
+   y=3:  2048 -2676  2048 -1108
+
+.. code-block:: text
+
+   O[y][x] = sat8((sum over v of K4[y][v] * T[v][x] + 2048) >> 12)
+
+``sat8`` limits the value to -128 to 127. ``O`` is the offset of pixel ``x``
+of the tile on line ``y`` of the stripe, in quarter codes (signed 8 bits).
+
+Tile buffer
+-----------
+
+Six 1024x64 SRAMs hold the offsets, one for each half ``h`` and band ``b``
+(tile SRAM h.b). A word holds the eight offsets of one color on one line of one
+tile, pixel ``x`` in bits ``8x+7`` to ``8x``. The address of color ``c``
+(R = 0, G = 1, B = 2), line ``y`` of the stripe and tile ``t`` is
+``320c + 80y + t``, so each SRAM uses 960 of its 1,024 words. The tile writer
+writes one word per clock, in record order, into the band SRAM of the half that
+it owns.
+
+Pixel path
+----------
+
+Arithmetic
+~~~~~~~~~~
+
+For each subpixel of 10-bit value ``v``, with band levels ``L0``, ``L1``,
+``L2`` (10 bits) and reciprocals ``R0``, ``R1`` (16 bits), the pixel path picks
+the lower band ``lo``, the upper band ``hi`` and the fraction ``f``:
+
+========================= ==== ==== ==========================================
+condition (first match)   lo   hi   f
+========================= ==== ==== ==========================================
+``v >= L2``               2    2    0
+``v >= L1``               1    2    ``min(255, ((v - L1) * R1 + 128) >> 8)``
+``v >= L0``               0    1    ``min(255, ((v - L0) * R0 + 128) >> 8)``
+otherwise                 0    0    0
+========================= ==== ==== ==========================================
+
+Software writes ``Rk = min(65535, round(65536 / (L(k+1) - Lk)))`` for a
+non-empty interval. The fraction saturates at 255, because an interval of 512
+codes or more would otherwise round up to 256 at its last code. With the
+offsets ``Olo`` and ``Ohi`` of that subpixel's color in bands ``lo`` and
+``hi``:
+
+.. code-block:: text
+
+   P     = 256 * Olo + f * (Ohi - Olo)          (= Olo (256 - f) + Ohi f)
+   delta = (P + 512) >> 10                      (whole codes, -32 to 32)
+   out   = min(1023, max(0, v + delta))
+
+An uncorrected pixel has ``out = v``. The three subpixels are R in
+``pix_in_data[29:20]``, G in ``[19:10]`` and B in ``[9:0]``.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+======= =======================================================================
+stage   work
+======= =======================================================================
+1       input port register
+2       band compare and distance to the lower level
+3       fraction product, rounded to 8 bits
+4       byte and band select from the staged words
+5       interpolation product
+6       rounding to whole codes
+7       add and clamp
+8       output port register
+======= =======================================================================
+
+A pixel sampled at rising edge ``n`` is sampled by the receiver at edge
+``n + L``, with ``L = 8``, the number of register stages from port to port.
+``L`` is the same for every pixel, in every mode of the engine (corrected,
+bypassed, disabled, underrun). ``pix_out_valid``, ``pix_out_sol`` and
+``pix_out_sof`` are the input markers ``L`` cycles late, with ``sol`` and
+``sof`` forced low where ``valid`` was low. ``pix_out_data`` is 0 in a cycle
+with ``pix_out_valid`` low.
+
+SRAM read data goes straight into a register beside the macro with no logic
+between. The 1024x64's clock-to-data time is 7.35 ns at the slow corner, which
+leaves about 1.8 ns of the 10 ns period after 0.3 ns of uncertainty and 5% of
+derate.
+
+Register access
+---------------
+
+Clocks and crossing
+~~~~~~~~~~~~~~~~~~~
+
+``pix_clk`` runs at 100 MHz and ``ahb_clk`` at 50 MHz, asynchronous to each
+other in every mode. All configuration registers live in the pixel domain. The
+AHB slave holds an access in ``ahb_clk`` registers (address, direction, write
+data) and passes it to the pixel domain over a four-phase request and
+acknowledge handshake with two-flop synchronizers. The pixel side performs the
+access, holds the read data and the error flag in its own registers, and
+raises the acknowledge. These holding registers take no reset, so a reset can
+stop a handshake but never change data under it. The slave starts a new
+request only after it has seen the previous acknowledge fall.
+
+An access takes about six ``ahb_clk`` cycles with ``HREADYOUT`` low, and ends
+with OKAY or with the two-cycle ERROR response.
+
+Accesses
+~~~~~~~~
+
+Only word accesses (``HSIZE`` = 2, ``HADDR[1:0]`` = 0) are served. Any other
+size or alignment, an unmapped address, or a forbidden write (below) gets an
+ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait
+OKAY. ``HBURST`` and ``HPROT`` are ignored. ``HRDATA`` holds the data of the
+last completed read.
+
+Band settings and UPDATE
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band levels and reciprocals are written into staging registers. Writing 1
+to UPDATE arms a load of the whole set into the active registers at the next
+frame start, that is, for the first pixel accepted with ``pix_in_sof`` after the
+write has been performed in the pixel domain. UPDATE reads 1 until that load
+has happened. While UPDATE is 1, a write to a level or reciprocal gets an
+ERROR response and changes nothing, so a frame never mixes two settings.
+
+Quantization tables can be written only while ENABLE is 0. A write to them
+while ENABLE is 1 gets an ERROR response and changes nothing.
+
+Resets
+------
+
+``pix_rst_n`` and ``ahb_rst_n`` are active low.
+
+* ``pix_rst_n`` is asserted asynchronously and released through a two-flop
+  reset synchronizer in the pixel domain. It clears the registers, the pixel
+  pipeline's valid bits, both halves, both coefficient SRAMs' states and the
+  pixel side of the handshake. A second two-flop synchronizer of the same pin
+  in the AHB domain tells the slave that the pixel domain is in reset: while it
+  is asserted, and for two ``ahb_clk`` cycles after ``pix_rst_n`` rises, an
+  access gets an ERROR response, and a request in flight is abandoned with an
+  ERROR response.
+* ``ahb_rst_n`` is asserted asynchronously and released synchronously to
+  ``ahb_clk``, as the AHB protocol defines for HRESETn. It resets the AHB front
+  end directly, with recovery and removal timed against ``ahb_clk``, so the
+  first address phase after the release is sampled. A write whose request the
+  pixel side has already seen can still land after ``ahb_rst_n`` is asserted.
+  The pixel domain and its registers are not affected.
+* In test mode (``test_mode`` = 1) the reset pins drive the flip-flops
+  directly, so the tester controls them.
+
+While the pixel domain is in reset, ``coef_ready`` and ``pix_out_valid`` are
+low and pixels are not accepted. While the AHB domain is in reset,
+``HREADYOUT`` is high and ``HRESP`` is OKAY, and no transfer is accepted.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop with a reset clears as soon as its reset is asserted, and every
+data register without one is qualified by a valid bit or a handshake that has
+one. The minimum lengths come from the synchronizers that must see the reset:
+
+* ``pix_rst_n`` low for at least 40 ns: two ``pix_clk`` periods for the pixel
+  reset synchronizer and two ``ahb_clk`` periods for its copy in the AHB
+  domain, whose assertion is asynchronous but whose two stages must both have
+  been cleared to give the two cycles of ERROR after the release.
+* ``ahb_rst_n`` low for at least 40 ns, two ``ahb_clk`` periods, which the
+  AHB protocol's synchronous release needs.
+
+Both resets may be asserted together or in any order.
+
+DFT
+---
+
+The design is full scan with eight chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``. No chain crosses a clock domain, and none ends on a
+synchronizer's first stage. Flip-flops are swapped for scan flip-flops after
+the floorplan, and the chains are stitched by location after the first global
+placement. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. The shift mode holds ``scan_en`` and ``test_mode`` at 1, and the
+functional mode holds both at 0. The SRAM BIST ports are tied off, ``A_DLY`` is
+tied to 1, and the SRAMs are tested through the functional path.

@@ -1,0 +1,88 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 10.0
+
+[[timing.clock]]
+name = "pix_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "ahb_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name = "pix_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "ahb_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = "pix_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_h*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_rebuild_cycles"
+max = 2880
+
+[[goal]]
+figure = "bench_max_pixel_latency"
+max = 9
+
+[[goal]]
+figure = "pixel_latency_spread"
+value = "bench_max_pixel_latency - bench_min_pixel_latency"
+max = 0
