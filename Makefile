@@ -1,0 +1,17 @@
+# Niaouli-DMR build
+# Tool commands come from tools/tools.mk; the rest names only steps.
+
+PYTHON ?= python3
+BUILD  := build
+
+.PHONY: all model bench clean
+
+all: bench
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
