@@ -12,6 +12,8 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/route.mk
+-include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show. A second
+review of the plan later added S1 and S2. Each row gives the failing case, its
+severity, the fix, and the testbench run or script that covers it. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The rebuild of stripe s+1 ran from the swap to stripe s and was checked
+       at the next swap, but the pixel path prefetches s+1 during the last
+       group of stripe s, 3,157 clocks after the swap at 90 Hz. A late or
+       dense record then shared the single-port SRAM with the prefetch, and
+       line 4s+4 was corrected with wrong offsets and no underrun.
+     - serious
+     - Both hand-overs of a half are prefetch events (release after the last
+       read, take at the first prefetch of the next stripe). An incomplete
+       stripe underruns and its half is not read.
+     - bench run ``review_r1``; the tile buffer's assertion in every run
+   * - R2
+     - A 32-kbit record can put four levels and the end-of-tile token in one
+       row of 331 tiles, so a four-token decoder took 3,211 cycles, and a
+       single row of five tokens already gave 2,881.
+     - serious
+     - A legal row examines at most four tokens, so a legal stripe is written
+       in exactly 2,880 consecutive cycles. A denser row is malformed and
+       decoded exactly with bubbles.
+     - bench runs ``workload`` (dense record, ``FIGURE rebuild_cycles``) and
+       ``malformed``
+   * - R3
+     - Stripe 0 was rebuilt only in the vertical blanking, so the first group
+       of every frame was staged from stripe 318.
+     - serious
+     - Stripes form a ring of 320, and stripe 0 is rebuilt while stripe 319
+       is shown.
+     - bench run ``workload`` across a frame boundary
+   * - R4
+     - A frame start between the writes of a band setting loaded new levels
+       with old reciprocals, and a table write in mid-stripe mixed two
+       tables.
+     - serious
+     - Levels and reciprocals load together at the first frame start after
+       UPDATE is set. Table writes while enabled get ERROR.
+     - bench run ``review_r4``
+   * - R5
+     - With L1 = 256 and L2 = 768, v = 767 gave a fraction of 256, which
+       wrapped to 0.
+     - serious
+     - The rounded fraction saturates at 255, in the RTL and in the model.
+     - bench run ``review_r5``; model self-test
+   * - R6
+     - A reset of one domain cleared the crossing's held address, data or read
+       data while the other side still sampled them.
+     - serious
+     - The holding registers take no reset. A write already seen by the pixel
+       side may land after ``ahb_rst_n``.
+     - bench run ``resets``
+   * - R7
+     - Sizing the core from the plain synthesized area raised utilization to
+       58% after scan and the clock tree.
+     - minor
+     - The outline is sized from the synthesized area with every flip-flop
+       counted as its scan version, plus a clock-tree allowance.
+     - floorplan check in CI
+   * - S1
+     - With a two-flop release of ``ahb_rst_n``, a master reset by the same
+       signal issued its first transfer while the slave was still in reset,
+       and the write completed with OKAY and was lost.
+     - serious
+     - ``ahb_rst_n`` is released synchronously to ``ahb_clk``, as the AHB
+       protocol defines, and resets the AHB front end directly, with recovery
+       and removal timed.
+     - bench run ``resets`` (access in the first cycle after the release)
+   * - S2
+     - Writing a level while UPDATE was still 1 changed the set that the
+       next frame start loads, so a frame mixed two settings.
+     - serious
+     - While UPDATE reads 1, writes to the levels and reciprocals get ERROR
+       and change nothing.
+     - bench run ``review_r4``
