@@ -1,0 +1,187 @@
+// Stripe rebuild: loader, token decoder, dequantizer, transforms and tile writer
+module dmr_rebuild #(
+  parameter int ROW_CLOCKS = 1
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic [31:0]   coef_data,
+  input  logic          coef_valid,
+  input  logic          coef_last,
+  output logic          coef_ready,
+
+  input  logic          enable,
+  input  logic [767:0]  qtable,
+  input  logic [1:0]    half_free,
+  output logic          rebuild_start,
+  output logic [8:0]    rebuild_stripe,
+
+  output logic          write_valid,
+  output logic          write_half,
+  output logic [1:0]    write_band,
+  output logic [9:0]    write_address,
+  output logic [63:0]   write_data,
+  output logic          write_last,
+  output logic          malformed
+);
+
+  // Record slots
+  logic [1:0]       slot_full;
+  logic [1:0]       slot_good;
+  logic [1:0][8:0]  slot_stripe;
+  logic [1:0][9:0]  slot_length;
+  logic [1:0]       slot_release;
+  logic             read_enable;
+  logic             read_slot;
+  logic [8:0]       read_address;
+  logic [63:0]      read_data;
+  logic             loader_malformed;
+
+  dmr_coef_loader u_loader (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (enable),
+    .coef_data    (coef_data),
+    .coef_valid   (coef_valid),
+    .coef_last    (coef_last),
+    .coef_ready   (coef_ready),
+    .slot_full    (slot_full),
+    .slot_good    (slot_good),
+    .slot_stripe  (slot_stripe),
+    .slot_length  (slot_length),
+    .slot_release (slot_release),
+    .read_enable  (read_enable),
+    .read_slot    (read_slot),
+    .read_address (read_address),
+    .read_data    (read_data),
+    .malformed    (loader_malformed)
+  );
+
+  // Token decoding
+  logic        start_request;
+  logic [8:0]  start_stripe;
+  logic        start_grant;
+  logic        row_valid;
+  logic [63:0] row_levels;
+  logic [1:0]  row_color;
+  logic [1:0]  row_index;
+  logic        decoder_malformed;
+
+  dmr_token_decoder #(
+    .ROW_CLOCKS (ROW_CLOCKS)
+  ) u_decoder (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (enable),
+    .slot_full     (slot_full),
+    .slot_good     (slot_good),
+    .slot_stripe   (slot_stripe),
+    .slot_length   (slot_length),
+    .slot_release  (slot_release),
+    .read_enable   (read_enable),
+    .read_slot     (read_slot),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .start_request (start_request),
+    .start_stripe  (start_stripe),
+    .start_grant   (start_grant),
+    .row_valid     (row_valid),
+    .row_levels    (row_levels),
+    .row_color     (row_color),
+    .row_index     (row_index),
+    .malformed     (decoder_malformed)
+  );
+
+  assign malformed = loader_malformed || decoder_malformed;
+
+  // Dequantizer
+  logic             coefficient_valid;
+  logic [7:0][15:0] coefficients;
+
+  dmr_dequantizer u_dequantizer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .enable            (enable),
+    .qtable            (qtable),
+    .row_valid         (row_valid),
+    .row_levels        (row_levels),
+    .row_color         (row_color),
+    .row_index         (row_index),
+    .coefficient_valid (coefficient_valid),
+    .coefficients      (coefficients)
+  );
+
+  // Row pass
+  logic             result_valid;
+  logic [7:0][17:0] results;
+
+  dmr_row_transform u_row_transform (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .enable            (enable),
+    .coefficient_valid (coefficient_valid),
+    .coefficients      (coefficients),
+    .result_valid      (result_valid),
+    .results           (results)
+  );
+
+  // Transpose
+  logic                  column_valid;
+  logic [1:0]            column_line;
+  logic [3:0][7:0][17:0] columns;
+
+  dmr_transpose_buffer u_transpose (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (enable),
+    .result_valid (result_valid),
+    .results      (results),
+    .column_valid (column_valid),
+    .column_line  (column_line),
+    .columns      (columns)
+  );
+
+  // Column pass
+  logic        offset_valid;
+  logic [63:0] offsets;
+
+  dmr_column_transform u_column_transform (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (enable),
+    .column_valid (column_valid),
+    .column_line  (column_line),
+    .columns      (columns),
+    .offset_valid (offset_valid),
+    .offsets      (offsets)
+  );
+
+  // Tile buffer writes
+  dmr_tile_writer u_writer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .enable         (enable),
+    .start_request  (start_request),
+    .start_stripe   (start_stripe),
+    .start_grant    (start_grant),
+    .half_free      (half_free),
+    .rebuild_start  (rebuild_start),
+    .rebuild_stripe (rebuild_stripe),
+    .offset_valid   (offset_valid),
+    .offsets        (offsets),
+    .write_valid    (write_valid),
+    .write_half     (write_half),
+    .write_band     (write_band),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .write_last     (write_last)
+  );
+
+endmodule
