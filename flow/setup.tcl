@@ -1,0 +1,76 @@
+# Settings shared by the layout stages
+
+set design niaouli_dmr
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+file mkdir $reports
+
+# Slow corner
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty $platform/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Layers and wire values, once the technology is loaded
+proc load_layer_settings {} {
+  global platform
+
+  # the kit's wire values also set the signal layers, so it gets ours first
+  set ::env(MIN_ROUTING_LAYER) Metal2
+  set ::env(MAX_ROUTING_LAYER) Metal5
+  source $platform/setRC.tcl
+
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# Constraints: every object that the SDC names must exist, so a stale name stops the stage
+proc read_constraints {} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks}
+  foreach command $commands {
+    rename ::$command ::sdc_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::sdc_COMMAND {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $::env(FLOW_SDC)} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::sdc_$command ::$command
+  }
+  if {$status} {
+    error $message
+  }
+}
+
+# Endpoints without a check, clocks missing at registers, and loops stop the stage
+proc check_constraints {report} {
+  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  if {[file size $report] > 0} {
+    error "constraints incomplete, see $report"
+  }
+}
+
+proc report_timing_summary {report} {
+  report_worst_slack -max -digits 3 > $report
+  report_tns -max -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 3 >> $report
+}
