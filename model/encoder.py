@@ -325,3 +325,19 @@ def missing_end_tokens(tiles, index):
         tile = tile_tokens(levels)
         tokens.extend(tile[:-1] if number == index else tile)
     return tokens
+
+
+def most_bubbles_tokens(seed):
+    """Tokens that cost the most bubbles: tiles of four rows of four levels with no end-of-tile
+    token, each row closed by the next level and row 3 by the next tile's first level, until the
+    record is full and the tokens run out. The first tile is empty so that the first row has no bubble."""
+    rng = random.Random(seed)
+    positions = [0, 1, 2, 3, 8, 9, 10, 11, 16, 17, 18, 19, 28, 29, 30, 31]
+    tokens = [0]
+    while len(tokens) < model.MAX_TOKENS:
+        previous = -1
+        for position in positions[:model.MAX_TOKENS - len(tokens)]:
+            level = integer(rng, 1, 12) * (1 if rng.random() < 0.5 else -1)
+            tokens.append(model.make_token(position - previous - 1, level))
+            previous = position
+    return tokens

@@ -287,6 +287,15 @@ class Records(unittest.TestCase):
         self.assertEqual((max(row5.examined), row5.dense_rows, row5.bubbles), (5, 1, 1))
         self.assertEqual((max(row9.examined), row9.dense_rows, row9.bubbles), (9, 1, 2))
 
+    def test_most_bubbles(self):
+        bubbles = self.decoded("bubbles")
+        self.assertEqual((bubbles.dense_rows, bubbles.bubbles), (331, 331))
+        self.assertEqual(bubbles.reasons, ["dense row"])
+        most = self.decoded("bubbles_max")
+        self.assertEqual(most.bubbles, model.MAX_TOKENS // 4)
+        self.assertEqual(most.examined[:4], [1, 0, 0, 0])
+        self.assertEqual(most.reasons, ["dense row", "row 3 closed by a level", "tokens ran out"])
+
     def test_empty_record(self):
         words = self.records["empty"]
         self.assertEqual(len(words), 361)
