@@ -37,10 +37,20 @@ module dmr_dequantizer (
       select_valid <= enable && row_valid;
   end
 
+  logic [255:0] color_table;
+
+  always_comb begin
+    case (row_color)
+      2'd0:    color_table = qtable[255:0];
+      2'd1:    color_table = qtable[511:256];
+      default: color_table = qtable[767:512];
+    endcase
+  end
+
   always_ff @(posedge select_clock) begin
     for (int u = 0; u < 8; u++) begin
       level[u] <= row_levels[8*u +: 8];
-      step[u]  <= qtable[256*row_color + 64*row_index + 8*u +: 8];
+      step[u]  <= color_table[64*row_index + 8*u +: 8];
     end
   end
 

@@ -62,7 +62,6 @@ module dmr_token_decoder #(
   logic   slot;
 
   // Record slots
-  logic [9:0] record_length;
   logic       discard;
 
   assign start_request = (state == IDLE) && slot_full[slot] && slot_good[slot];
@@ -105,42 +104,48 @@ module dmr_token_decoder #(
   end
 
   // Token tagging
-  logic [9:0]  word_index;
+  // The running sum is formed from prefix sums of the four increments, so the
+  // tag of the fourth token takes two small adds and one add to the base.
+  logic [10:0] words_left;
   logic [7:0]  running_sum;
-  logic [10:0] first_token_word;
-  logic [10:0] second_token_word;
+  logic [1:0]  present;
   word_t       incoming;
 
-  assign first_token_word  = {word_index, 1'b0};
-  assign second_token_word = {word_index, 1'b1};
+  assign present[0] = (words_left != 11'd0);
+  assign present[1] = (words_left[10:1] != 10'd0);
 
   always_comb begin
-    logic [7:0]  sum;
-    logic [15:0] token;
-    logic        beyond;
-    sum           = running_sum;
-    incoming.base = running_sum;
+    logic [15:0]     token;
+    logic [3:0][5:0] increment;
+    logic [3:0][7:0] prefix;
     for (int k = 0; k < 4; k++) begin
-      beyond = (k < 2) ? (first_token_word >= {1'b0, record_length})
-                       : (second_token_word >= {1'b0, record_length});
-      token  = beyond ? 16'h0000 : read_data[16*k +: 16];
-      sum    = sum + {3'b000, token[15:11]} + 8'd1;
+      token        = present[k / 2] ? read_data[16*k +: 16] : 16'h0000;
+      increment[k] = {1'b0, token[15:11]} + 6'd1;
       incoming.tokens[k].level    = token[7:0];
       incoming.tokens[k].tile_end = (token[7:0] == 8'h00);
-      incoming.tokens[k].beyond   = beyond;
-      incoming.tokens[k].sum      = sum;
+      incoming.tokens[k].beyond   = !present[k / 2];
     end
+    prefix[0] = 8'(increment[0]);
+    prefix[1] = 8'(increment[0]) + 8'(increment[1]);
+    prefix[2] = prefix[1] + 8'(increment[2]);
+    prefix[3] = prefix[1] + (8'(increment[2]) + 8'(increment[3]));
+    incoming.base = running_sum;
+    for (int k = 0; k < 4; k++)
+      incoming.tokens[k].sum = running_sum + prefix[k];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_index  <= '0;
+      words_left  <= '0;
       running_sum <= '0;
-    end else if (!enable || start_grant) begin
-      word_index  <= '0;
+    end else if (!enable) begin
+      words_left  <= '0;
+      running_sum <= '0;
+    end else if (start_grant) begin
+      words_left  <= {1'b0, slot_length[slot]};
       running_sum <= '0;
     end else if (read_delay2) begin
-      word_index  <= word_index + 10'd1;
+      words_left  <= present[1] ? words_left - 11'd2 : 11'd0;
       running_sum <= incoming.tokens[3].sum;
     end
   end
@@ -194,7 +199,7 @@ module dmr_token_decoder #(
         pace <= 1'b0;
       else if (!enable || state != RUN)
         pace <= 1'b0;
-      else if (head_ready)
+      else
         pace <= !pace;
     end
   end else begin : g_no_pace
@@ -296,7 +301,6 @@ module dmr_token_decoder #(
       state         <= IDLE;
       slot          <= 1'b0;
       slot_release  <= '0;
-      record_length <= '0;
       offset        <= '0;
       anchor        <= '0;
       row           <= '0;
@@ -322,7 +326,6 @@ module dmr_token_decoder #(
             slot               <= !slot;
           end else if (start_grant) begin
             state         <= RUN;
-            record_length <= slot_length[slot];
             offset        <= '0;
             anchor        <= '0;
             row           <= '0;
