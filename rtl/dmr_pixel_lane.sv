@@ -1,0 +1,200 @@
+// Correction arithmetic of one subpixel, pipeline stages 2 to 7.
+// The lane picks the two bands that bracket the value, forms the 8-bit fraction
+// with the interval's reciprocal, and interpolates the two staged offsets. It
+// keeps its own copy of the active band levels and reciprocals, loaded one
+// cycle apart so that each set changes exactly at the frame-start pixel.
+module dmr_pixel_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        level_load,
+  input  logic        recip_load,
+  input  logic [9:0]  staged_level0,
+  input  logic [9:0]  staged_level1,
+  input  logic [9:0]  staged_level2,
+  input  logic [15:0] staged_recip0,
+  input  logic [15:0] staged_recip1,
+
+  input  logic [9:0]  value,
+  input  logic [2:0]  pixel_index,
+  input  logic        apply,
+  input  logic [63:0] band_word0,
+  input  logic [63:0] band_word1,
+  input  logic [63:0] band_word2,
+
+  output logic [9:0]  result
+);
+
+  // Band codes: 0 below L0, 1 between L0 and L1, 2 between L1 and L2, 3 at or above L2
+  localparam logic [1:0] BELOW_FIRST = 2'd0;
+  localparam logic [1:0] FIRST_INTERVAL = 2'd1;
+  localparam logic [1:0] SECOND_INTERVAL = 2'd2;
+  localparam logic [1:0] ABOVE_LAST = 2'd3;
+
+  // Active settings
+  logic [9:0]  level0;
+  logic [9:0]  level1;
+  logic [9:0]  level2;
+  logic [15:0] recip0;
+  logic [15:0] recip1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level0 <= '0;
+      level1 <= '0;
+      level2 <= '0;
+    end else if (level_load) begin
+      level0 <= staged_level0;
+      level1 <= staged_level1;
+      level2 <= staged_level2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip0 <= '0;
+      recip1 <= '0;
+    end else if (recip_load) begin
+      recip0 <= staged_recip0;
+      recip1 <= staged_recip1;
+    end
+  end
+
+  // Stage 2: band compare and distance
+  logic [1:0] band_code;
+  logic [9:0] distance;
+  logic [1:0] s2_code;
+  logic [9:0] s2_distance;
+  logic [9:0] s2_value;
+
+  always_comb begin
+    if (value >= level2) begin
+      band_code = ABOVE_LAST;
+      distance = '0;
+    end else if (value >= level1) begin
+      band_code = SECOND_INTERVAL;
+      distance = value - level1;
+    end else if (value >= level0) begin
+      band_code = FIRST_INTERVAL;
+      distance = value - level0;
+    end else begin
+      band_code = BELOW_FIRST;
+      distance = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_code <= band_code;
+    s2_distance <= distance;
+    s2_value <= value;
+  end
+
+  // Stage 3: fraction, rounded and saturated at 255
+  logic [15:0] reciprocal;
+  logic [25:0] fraction_product;
+  logic [7:0]  fraction;
+  logic [1:0]  s3_code;
+  logic [7:0]  s3_fraction;
+  logic [9:0]  s3_value;
+  logic [2:0]  s3_index;
+
+  assign reciprocal = (s2_code == SECOND_INTERVAL) ? recip1 : recip0;
+  assign fraction_product = s2_distance * reciprocal + 26'd128;
+  assign fraction = (fraction_product[25:16] != '0) ? 8'd255 : fraction_product[15:8];
+
+  always_ff @(posedge clk) begin
+    s3_code <= s2_code;
+    s3_fraction <= fraction;
+    s3_value <= s2_value;
+    s3_index <= pixel_index;
+  end
+
+  // Stage 4: byte and band select
+  logic [7:0]        offset_band0;
+  logic [7:0]        offset_band1;
+  logic [7:0]        offset_band2;
+  logic signed [7:0] offset_low;
+  logic signed [7:0] offset_high;
+  logic signed [7:0] s4_low;
+  logic signed [8:0] s4_difference;
+  logic [7:0]        s4_fraction;
+  logic [9:0]        s4_value;
+
+  assign offset_band0 = band_word0[8*s3_index +: 8];
+  assign offset_band1 = band_word1[8*s3_index +: 8];
+  assign offset_band2 = band_word2[8*s3_index +: 8];
+
+  always_comb begin
+    case (s3_code)
+      BELOW_FIRST: begin
+        offset_low = offset_band0;
+        offset_high = offset_band0;
+      end
+      FIRST_INTERVAL: begin
+        offset_low = offset_band0;
+        offset_high = offset_band1;
+      end
+      SECOND_INTERVAL: begin
+        offset_low = offset_band1;
+        offset_high = offset_band2;
+      end
+      default: begin
+        offset_low = offset_band2;
+        offset_high = offset_band2;
+      end
+    endcase
+    if (!apply) begin
+      offset_low = '0;
+      offset_high = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_low <= offset_low;
+    s4_difference <= 9'(offset_high) - 9'(offset_low);
+    s4_fraction <= s3_fraction;
+    s4_value <= s3_value;
+  end
+
+  // Stage 5: interpolation product, 256 Olo + f (Ohi - Olo)
+  logic signed [17:0] fraction_signed;
+  logic signed [17:0] s5_product;
+  logic [9:0]         s5_value;
+
+  assign fraction_signed = {10'd0, s4_fraction};
+
+  always_ff @(posedge clk) begin
+    s5_product <= (18'(s4_low) <<< 8) + 18'(s4_difference) * fraction_signed;
+    s5_value <= s4_value;
+  end
+
+  // Stage 6: rounding to whole codes
+  logic signed [17:0] rounded;
+  logic signed [6:0]  s6_delta;
+  logic [9:0]         s6_value;
+
+  assign rounded = s5_product + 18'sd512;
+
+  always_ff @(posedge clk) begin
+    s6_delta <= rounded[16:10];
+    s6_value <= s5_value;
+  end
+
+  // Stage 7: add and clamp
+  logic signed [11:0] value_signed;
+  logic signed [11:0] sum;
+
+  assign value_signed = {2'b00, s6_value};
+  assign sum = value_signed + 12'(s6_delta);
+
+  always_ff @(posedge clk) begin
+    if (sum < 0) begin
+      result <= '0;
+    end else if (sum > 12'sd1023) begin
+      result <= 10'd1023;
+    end else begin
+      result <= sum[9:0];
+    end
+  end
+
+endmodule
