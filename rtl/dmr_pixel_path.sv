@@ -1,0 +1,227 @@
+// Pixel path from the input port register to the output port register.
+// Every pixel takes exactly eight register stages. Stage 2 tracks the position
+// and starts the prefetch of the next group, stage 4 applies the staged offsets
+// when they belong to the pixel's own group, and the lanes do the arithmetic.
+// A new band setting loads with the first frame-start pixel after UPDATE is set.
+module dmr_pixel_path (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [29:0]           pix_in_data,
+  input  logic                  pix_in_valid,
+  input  logic                  pix_in_sol,
+  input  logic                  pix_in_sof,
+  output logic [29:0]           pix_out_data,
+  output logic                  pix_out_valid,
+  output logic                  pix_out_sol,
+  output logic                  pix_out_sof,
+
+  input  logic                  enable,
+  input  logic                  bypass,
+  input  logic [9:0]            staged_level0,
+  input  logic [9:0]            staged_level1,
+  input  logic [9:0]            staged_level2,
+  input  logic [15:0]           staged_recip0,
+  input  logic [15:0]           staged_recip1,
+  input  logic                  update_pending,
+  output logic                  update_load,
+
+  input  logic [1:0]            half_ready,
+  input  logic [8:0]            half0_stripe,
+  input  logic [8:0]            half1_stripe,
+  output logic [1:0]            take,
+  output logic [1:0]            release_half,
+
+  output logic                  read_valid,
+  output logic                  read_half,
+  output logic [9:0]            read_address,
+  input  logic [1:0][2:0][63:0] capture_data,
+
+  output logic                  underrun_event,
+  output logic                  sync_error_event
+);
+
+  // Stage 1: input port register
+  logic [29:0] s1_data;
+  logic        s1_valid;
+  logic        s1_sol;
+  logic        s1_sof;
+  logic        s1_enable;
+  logic        s1_bypass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_sol <= 1'b0;
+      s1_sof <= 1'b0;
+      s1_enable <= 1'b0;
+      s1_bypass <= 1'b0;
+    end else begin
+      s1_valid <= pix_in_valid;
+      s1_sol <= pix_in_valid && pix_in_sol;
+      s1_sof <= pix_in_valid && pix_in_sof;
+      s1_enable <= enable;
+      s1_bypass <= bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_data <= pix_in_data;
+  end
+
+  // Band settings: levels are used in stage 2 and reciprocals in stage 3, so
+  // they load one cycle apart, both with the frame-start pixel.
+  logic level_load;
+  logic recip_load;
+
+  assign level_load = pix_in_valid && pix_in_sof && update_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_load <= 1'b0;
+    end else begin
+      recip_load <= level_load;
+    end
+  end
+
+  assign update_load = recip_load;
+
+  // Stage 2: position
+  logic [9:0]  s2_column;
+  logic [10:0] s2_line;
+  logic        s2_known;
+  logic        s2_in_range;
+  logic        s2_valid;
+  logic        s2_sol;
+  logic        s2_sof;
+  logic        s2_enable;
+  logic        s2_bypass;
+
+  dmr_pixel_position u_position (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .valid            (s1_valid),
+    .start_of_line    (s1_sol),
+    .start_of_frame   (s1_sof),
+    .column           (s2_column),
+    .line             (s2_line),
+    .known            (s2_known),
+    .in_range         (s2_in_range),
+    .sync_error_event (sync_error_event)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_sol <= 1'b0;
+      s2_sof <= 1'b0;
+      s2_enable <= 1'b0;
+      s2_bypass <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_sol <= s1_sol;
+      s2_sof <= s1_sof;
+      s2_enable <= s1_enable;
+      s2_bypass <= s1_bypass;
+    end
+  end
+
+  // Prefetch and staging
+  logic [2:0][2:0][63:0] current_word;
+  logic                  current_match;
+
+  dmr_prefetch u_prefetch (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enable         (enable),
+    .pixel_valid    (s2_valid),
+    .pixel_enable   (s2_enable),
+    .pixel_column   (s2_column),
+    .pixel_line     (s2_line),
+    .pixel_known    (s2_known),
+    .pixel_in_range (s2_in_range),
+    .half_ready     (half_ready),
+    .half0_stripe   (half0_stripe),
+    .half1_stripe   (half1_stripe),
+    .take           (take),
+    .release_half   (release_half),
+    .underrun_event (underrun_event),
+    .read_valid     (read_valid),
+    .read_half      (read_half),
+    .read_address   (read_address),
+    .capture_data   (capture_data),
+    .current_word   (current_word),
+    .current_match  (current_match)
+  );
+
+  // Stage 3: whether the offsets apply
+  logic s3_eligible;
+  logic apply;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_eligible <= 1'b0;
+    end else begin
+      s3_eligible <= s2_valid && s2_known && s2_in_range && s2_enable && !s2_bypass;
+    end
+  end
+
+  assign apply = s3_eligible && current_match;
+
+  // Lanes: R in bits 29:20, G in 19:10, B in 9:0
+  logic [2:0][9:0] lane_result;
+
+  for (genvar color = 0; color < 3; color++) begin : g_lane
+    dmr_pixel_lane u_lane (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .level_load    (level_load),
+      .recip_load    (recip_load),
+      .staged_level0 (staged_level0),
+      .staged_level1 (staged_level1),
+      .staged_level2 (staged_level2),
+      .staged_recip0 (staged_recip0),
+      .staged_recip1 (staged_recip1),
+      .value         (s1_data[29-10*color -: 10]),
+      .pixel_index   (s2_column[2:0]),
+      .apply         (apply),
+      .band_word0    (current_word[0][color]),
+      .band_word1    (current_word[1][color]),
+      .band_word2    (current_word[2][color]),
+      .result        (lane_result[color])
+    );
+  end
+
+  // Markers, stages 3 to 7
+  logic [7:3] marker_valid;
+  logic [7:3] marker_sol;
+  logic [7:3] marker_sof;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_valid <= '0;
+      marker_sol <= '0;
+      marker_sof <= '0;
+    end else begin
+      marker_valid <= {marker_valid[6:3], s2_valid};
+      marker_sol <= {marker_sol[6:3], s2_sol};
+      marker_sof <= {marker_sof[6:3], s2_sof};
+    end
+  end
+
+  // Stage 8: output port register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_out_data <= '0;
+      pix_out_valid <= 1'b0;
+      pix_out_sol <= 1'b0;
+      pix_out_sof <= 1'b0;
+    end else begin
+      pix_out_data <= marker_valid[7] ? {lane_result[0], lane_result[1], lane_result[2]} : '0;
+      pix_out_valid <= marker_valid[7];
+      pix_out_sol <= marker_sol[7];
+      pix_out_sof <= marker_sof[7];
+    end
+  end
+
+endmodule
