@@ -33,9 +33,9 @@ module dmr_ahb_slave (
   logic       shape_fault;
   logic [9:0] phase_address;
   logic       phase_write;
-  logic acknowledge_seen;
-  logic start_request;
-  logic complete;
+  logic       acknowledge_seen;
+  logic       start_request;
+  logic       complete;
 
   // NONSEQ or SEQ while the bus is ready; IDLE and BUSY need no action
   assign address_phase = hsel & hready & htrans[1];
