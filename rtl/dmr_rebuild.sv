@@ -118,7 +118,9 @@ module dmr_rebuild #(
   logic             result_valid;
   logic [7:0][17:0] results;
 
-  dmr_row_transform u_row_transform (
+  dmr_row_transform #(
+    .ROW_CLOCKS (ROW_CLOCKS)
+  ) u_row_transform (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -130,36 +132,51 @@ module dmr_rebuild #(
   );
 
   // Transpose
-  logic                  column_valid;
-  logic [1:0]            column_line;
-  logic [3:0][7:0][17:0] columns;
+  localparam int Lanes = 8 / ROW_CLOCKS;
 
-  dmr_transpose_buffer u_transpose (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .enable       (enable),
-    .result_valid (result_valid),
-    .results      (results),
-    .column_valid (column_valid),
-    .column_line  (column_line),
-    .columns      (columns)
+  logic                       column_valid;
+  logic [1:0]                 column_line;
+  logic                       column_half;
+  logic [Lanes-1:0][1:0]      column_swap;
+  logic [Lanes-1:0][2:0]      column_negate;
+  logic [3:0][Lanes-1:0][17:0] columns;
+
+  dmr_transpose_buffer #(
+    .ROW_CLOCKS (ROW_CLOCKS)
+  ) u_transpose (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .enable        (enable),
+    .result_valid  (result_valid),
+    .results       (results),
+    .column_valid  (column_valid),
+    .column_line   (column_line),
+    .column_half   (column_half),
+    .column_swap   (column_swap),
+    .column_negate (column_negate),
+    .columns       (columns)
   );
 
   // Column pass
   logic        offset_valid;
   logic [63:0] offsets;
 
-  dmr_column_transform u_column_transform (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .enable       (enable),
-    .column_valid (column_valid),
-    .column_line  (column_line),
-    .columns      (columns),
-    .offset_valid (offset_valid),
-    .offsets      (offsets)
+  dmr_column_transform #(
+    .ROW_CLOCKS (ROW_CLOCKS)
+  ) u_column_transform (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .enable        (enable),
+    .column_valid  (column_valid),
+    .column_line   (column_line),
+    .column_half   (column_half),
+    .column_swap   (column_swap),
+    .column_negate (column_negate),
+    .columns       (columns),
+    .offset_valid  (offset_valid),
+    .offsets       (offsets)
   );
 
   // Tile buffer writes
