@@ -1,0 +1,67 @@
+# Layout flow from the clock tree on: cts, route and finish, each saved as a database and a DEF, and the
+# hand-off views of the finished block
+
+FLOW_SHIFT_SDC  ?= flow/constraints/niaouli_dmr_shift.sdc
+FLOW_COMMON_SDC := flow/constraints/niaouli_dmr_common.sdc
+FLOW_ENV        += FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC)
+
+ROUTE_CONSTRAINTS := $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_COMMON_SDC)
+ROUTE_SETTINGS    := flow/setup.tcl flow/corners.tcl $(ROUTE_CONSTRAINTS)
+
+# Each stage restarts only when its own inputs change
+CTS_INPUTS    := $(FLOW_DIR)/3_clone.odb $(ROUTE_SETTINGS) flow/cts.tcl
+ROUTE_INPUTS  := $(FLOW_DIR)/4_cts.odb $(ROUTE_SETTINGS) flow/route.tcl
+FINISH_INPUTS := $(FLOW_DIR)/5_route.odb $(ROUTE_SETTINGS) flow/finish.tcl
+
+.PHONY: cts route finish views gds lef liberty netlist spef sdc layout-picture
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/4_cts.odb: $(CTS_INPUTS)
+	$(call flow_stage,cts,4_cts)
+
+$(FLOW_DIR)/5_route.odb: $(ROUTE_INPUTS)
+	$(call flow_stage,route,5_route)
+
+# The finish stage also writes the netlist, both corners' SPEF, each mode's SDC and the abstract
+$(FLOW_DIR)/final.odb: $(FINISH_INPUTS)
+	$(call flow_stage,finish,final)
+
+# Hand-off views
+views: gds lef liberty netlist spef sdc
+
+lef netlist spef sdc: $(FLOW_DIR)/final.odb
+
+liberty: $(FLOW_DIR)/niaouli_dmr_slow.lib $(FLOW_DIR)/niaouli_dmr_fast.lib
+
+# One session for each corner, so that neither view takes the other's delays
+$(FLOW_DIR)/niaouli_dmr_%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl $(FLOW_SDC) $(FLOW_COMMON_SDC)
+	$(FLOW_ENV) VIEW_CORNER=$* $(PNR) flow/timing_view.tcl > $(FLOW_DIR)/logs/timing_view_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_DIR)/logs/timing_view_$*.log; exit 1; }
+
+# GDS from the DEF with the kit's layer map and the cells' layouts from the kit
+GDS_PYTHON    ?= $(PYTHON_EXE)
+ROUTE_KIT     := $(PDK_ROOT)/ihp-sg13g2
+ROUTE_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+ROUTE_SRAMS   := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+ROUTE_LEFS    := $(ROUTE_LEF_DIR)/sg13g2_tech.lef $(ROUTE_LEF_DIR)/sg13g2_stdcell.lef \
+                 $(foreach sram,$(ROUTE_SRAMS),$(ROUTE_LEF_DIR)/$(sram).lef)
+ROUTE_GDS     := $(ROUTE_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(foreach sram,$(ROUTE_SRAMS),$(ROUTE_KIT)/libs.ref/sg13g2_sram/gds/$(sram).gds)
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --top niaouli_dmr \
+	  --map $(ROUTE_KIT)/libs.tech/klayout/tech/sg13g2.map --lef $(ROUTE_LEFS) --gds $(ROUTE_GDS) --output $@ \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# Picture of the routed layout
+layout-picture: $(FLOW_DIR)/layout.png
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
