@@ -43,7 +43,7 @@ synthesize -stages $out/stages
 # reports
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
-report_checks -path_count 20 -format end > $out/endpoints.txt
+report_checks -slack_max 0 -path_count 100000 -format end > $out/endpoints.txt
 report_checks -path_count 5 > $out/paths.txt
 report_cell_usage > $out/cells_by_module.txt
 report_check_types > $out/design_rules.txt
