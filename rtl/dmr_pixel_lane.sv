@@ -1,14 +1,14 @@
 // Correction arithmetic of one subpixel, pipeline stages 2 to 7.
 // The lane picks the two bands that bracket the value, forms the 8-bit fraction
 // with the interval's reciprocal, and interpolates the two staged offsets. It
-// keeps its own copy of the active band levels and reciprocals, loaded one
-// cycle apart so that each set changes exactly at the frame-start pixel.
+// keeps its own copy of the active band levels and reciprocals, which load with
+// the frame-start pixel. Stage 2 already picks the reciprocal, so the
+// multiplier in stage 3 starts straight from flip-flops.
 module dmr_pixel_lane (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        level_load,
-  input  logic        recip_load,
+  input  logic        settings_load,
   input  logic [9:0]  staged_level0,
   input  logic [9:0]  staged_level1,
   input  logic [9:0]  staged_level2,
@@ -43,37 +43,35 @@ module dmr_pixel_lane (
       level0 <= '0;
       level1 <= '0;
       level2 <= '0;
-    end else if (level_load) begin
+      recip0 <= '0;
+      recip1 <= '0;
+    end else if (settings_load) begin
       level0 <= staged_level0;
       level1 <= staged_level1;
       level2 <= staged_level2;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      recip0 <= '0;
-      recip1 <= '0;
-    end else if (recip_load) begin
       recip0 <= staged_recip0;
       recip1 <= staged_recip1;
     end
   end
 
-  // Stage 2: band compare and distance
-  logic [1:0] band_code;
-  logic [9:0] distance;
-  logic [1:0] s2_code;
-  logic [9:0] s2_distance;
-  logic [9:0] s2_value;
+  // Stage 2: band compare, distance and reciprocal
+  logic [1:0]  band_code;
+  logic [9:0]  distance;
+  logic [15:0] reciprocal;
+  logic [1:0]  s2_code;
+  logic [9:0]  s2_distance;
+  logic [15:0] s2_reciprocal;
+  logic [9:0]  s2_value;
 
   always_comb begin
+    reciprocal = recip0;
     if (value >= level2) begin
       band_code = ABOVE_LAST;
       distance = '0;
     end else if (value >= level1) begin
       band_code = SECOND_INTERVAL;
       distance = value - level1;
+      reciprocal = recip1;
     end else if (value >= level0) begin
       band_code = FIRST_INTERVAL;
       distance = value - level0;
@@ -86,11 +84,11 @@ module dmr_pixel_lane (
   always_ff @(posedge clk) begin
     s2_code <= band_code;
     s2_distance <= distance;
+    s2_reciprocal <= reciprocal;
     s2_value <= value;
   end
 
   // Stage 3: fraction, rounded and saturated at 255
-  logic [15:0] reciprocal;
   logic [25:0] fraction_product;
   logic [7:0]  fraction;
   logic [1:0]  s3_code;
@@ -98,8 +96,7 @@ module dmr_pixel_lane (
   logic [9:0]  s3_value;
   logic [2:0]  s3_index;
 
-  assign reciprocal = (s2_code == SECOND_INTERVAL) ? recip1 : recip0;
-  assign fraction_product = s2_distance * reciprocal + 26'd128;
+  assign fraction_product = s2_distance * s2_reciprocal + 26'd128;
   assign fraction = (fraction_product[25:16] != '0) ? 8'd255 : fraction_product[15:8];
 
   always_ff @(posedge clk) begin

@@ -69,22 +69,19 @@ module dmr_pixel_path (
     s1_data <= pix_in_data;
   end
 
-  // Band settings: levels are used in stage 2 and reciprocals in stage 3, so
-  // they load one cycle apart, both with the frame-start pixel.
-  logic level_load;
-  logic recip_load;
+  // Band settings load as the frame-start pixel enters stage 1, since stage 2
+  // is the first to use them.
+  logic settings_load;
 
-  assign level_load = pix_in_valid && pix_in_sof && update_pending;
+  assign settings_load = pix_in_valid && pix_in_sof && update_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recip_load <= 1'b0;
+      update_load <= 1'b0;
     end else begin
-      recip_load <= level_load;
+      update_load <= settings_load;
     end
   end
-
-  assign update_load = recip_load;
 
   // Stage 2: position
   logic [9:0]  s2_column;
@@ -175,8 +172,7 @@ module dmr_pixel_path (
     dmr_pixel_lane u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
-      .level_load    (level_load),
-      .recip_load    (recip_load),
+      .settings_load (settings_load),
       .staged_level0 (staged_level0),
       .staged_level1 (staged_level1),
       .staged_level2 (staged_level2),
