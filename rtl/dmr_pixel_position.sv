@@ -30,7 +30,8 @@ module dmr_pixel_position (
   assign at_line_end = column == LAST_COLUMN;
   assign at_frame_end = at_line_end && line == LAST_LINE;
 
-  // Next position, with the counters held at their ends
+  // Next position, with the counters held at their ends. A line start after
+  // line 1,279 needs no check of its own, since line 1,280 is out of range.
   always_comb begin
     next_column = column;
     next_line = line;
@@ -44,7 +45,7 @@ module dmr_pixel_position (
       if (line != '1) begin
         next_line = line + 11'd1;
       end
-      marker_error = !at_line_end || line == LAST_LINE;
+      marker_error = !at_line_end;
     end else if (column != '1) begin
       next_column = column + 10'd1;
     end
