@@ -10,8 +10,10 @@ source [file join [file dirname [info script]] niaouli_dmr_common.sdc]
 
 # scan ports, once the chains are stitched after placement
 if {[llength [get_fanout -from [get_ports {scan_in*}] -endpoints_only]]} {
-  # The chains shift only with scan_en high, which this mode holds low, so scan_in reaches no flip-flop's Q.
-  set_false_path -from [get_ports {scan_in*}]
-  # Nothing outside samples scan_out while scan_en is low.
-  set_false_path -to [get_ports {scan_out*}]
+  # Nothing outside drives scan_in in step with a clock while scan_en is low, so its paths are only bounded.
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in*}]
+  set_false_path -hold -from [get_ports {scan_in*}]
+  # Nothing outside samples scan_out in step with a clock while scan_en is low, so its paths are only bounded.
+  set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out*}]
+  set_false_path -hold -to [get_ports {scan_out*}]
 }
