@@ -52,8 +52,9 @@ module dmr_ahb_slave (
   assign start_request = ~hreadyout & ~hresp & ~access_request & ~acknowledge_seen;
   assign complete      = ~hreadyout & ~hresp & access_request & acknowledge_seen;
 
-  // Response and request. pixel_ready falls asynchronously, so only hresp samples it, and the next cycle acts on
-  // the settled hresp. A completed handshake beats a pixel reset seen in the same cycle.
+  // Response and request. pixel_ready falls asynchronously, so at each edge only one flip-flop samples it, and
+  // the next cycle acts on its settled value. An OKAY that would start while the pixel domain is in reset is held
+  // back for a cycle, which still sees the reset and turns it into ERROR.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hreadyout      <= 1'b1;
@@ -70,7 +71,7 @@ module dmr_ahb_slave (
       access_request <= 1'b0;
     end else if (complete) begin
       access_request <= 1'b0;
-      hreadyout      <= ~access_error;
+      hreadyout      <= ~access_error & pixel_ready;
       hresp          <= access_error;
     end else begin
       hresp <= ~pixel_ready;
@@ -80,6 +81,8 @@ module dmr_ahb_slave (
     end
   end
 
+  // A read that a pixel reset turns into ERROR in its last cycle still updates HRDATA, so that no more than one
+  // flip-flop samples pixel_ready.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hrdata <= '0;
