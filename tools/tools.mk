@@ -18,7 +18,7 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS := $(foreach sram,1024x64 512x64,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck eqcheck-layout
 
 synth: $(SYNTH_DIR)/niaouli_dmr.v
 
@@ -59,3 +59,10 @@ $(EQCHECK_DIR)/$(1)/pass: $(2) $(SYNTH_DIR)/niaouli_dmr.v $(SYNTH_SOURCES) tools
 endef
 
 $(eval $(call eqcheck_job,synth,$(SYNTH_DIR)/niaouli_dmr.v))
+
+# A netlist written by the layout flow, the finished one unless the caller names another
+EQCHECK_LAYOUT_NETLIST ?= $(BUILD)/flow/final.v
+
+eqcheck-layout: $(EQCHECK_DIR)/layout/pass
+
+$(eval $(call eqcheck_job,layout,$(EQCHECK_LAYOUT_NETLIST)))
