@@ -64,9 +64,12 @@ SHOWN        The pixel path reads stripe ``k`` from it.
 Both halves are FREE after reset and while ENABLE is 0. The transitions are:
 
 * FREE to WRITING when the token decoder starts a good record whose stripe
-  number ``k`` has ``k mod 2`` equal to the half.
+  number ``k`` has ``k mod 2`` equal to the half, and no earlier rebuild is
+  still writing into that half.
 * WRITING to READY in the cycle after the last tile-buffer write of that
   stripe.
+* WRITING or READY to FREE at the release event of that stripe when it
+  underran (below).
 * READY to SHOWN at the pixel path's take event for stripe ``k`` (below).
 * SHOWN to FREE at the pixel path's release event for stripe ``k``.
 
@@ -97,7 +100,14 @@ known (see Position tracking).
 * Release event. Once the prefetch whose target is group 79 of line ``4c+3``
   has issued its nine reads (the last read of stripe ``c``), half ``c mod 2``
   becomes FREE. This happens about 218 clocks before the first line of the
-  next stripe at 90 Hz.
+  next stripe at 90 Hz. If stripe ``c`` underran, no read is issued, and at
+  that prefetch its half becomes FREE if it is WRITING or READY with stripe
+  ``c`` itself, because the stripe can no longer be shown. A rebuild that is
+  still running finishes into the free half, and the next rebuild into that
+  half starts only after its last write. A late record therefore costs its own
+  stripe and not the stripes after it. A record that arrives after its
+  stripe's release event is rebuilt and waits in its half for the same stripe
+  of the next frame, and the stripes in between underrun.
 
 In normal operation the take event of stripe ``s+1`` is the prefetch issued at
 the first pixel of group 79 of line ``4s+3``, and the release of stripe ``s``

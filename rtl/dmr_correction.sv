@@ -48,6 +48,7 @@ module dmr_correction (
   logic [8:0]            half1_stripe;
   logic [1:0]            take;
   logic [1:0]            release_half;
+  logic [1:0]            discard;
   logic                  read_valid;
   logic                  read_half;
   logic [9:0]            read_address;
@@ -64,6 +65,7 @@ module dmr_correction (
     .write_last        (write_last),
     .take              (take),
     .release_half      (release_half),
+    .discard           (discard),
     .half_free         (half_free),
     .half_ready        (half_ready),
     .half0_stripe      (half0_stripe),
@@ -113,6 +115,7 @@ module dmr_correction (
     .half1_stripe     (half1_stripe),
     .take             (take),
     .release_half     (release_half),
+    .discard          (discard),
     .read_valid       (read_valid),
     .read_half        (read_half),
     .read_address     (read_address),

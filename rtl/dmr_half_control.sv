@@ -1,8 +1,8 @@
 // Ownership of the two tile-buffer halves, and the rebuild-time measurement.
 // A half goes FREE, WRITING, READY, SHOWN and back to FREE: the writer starts a
 // stripe in a free half, its last write makes the half ready, the pixel path's
-// take event shows it and the release event after its last read frees it.
-// Clearing ENABLE frees both halves.
+// take event shows it and the release event after its last read frees it. A
+// stripe that underruns is discarded at once. Clearing ENABLE frees both halves.
 module dmr_half_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +16,7 @@ module dmr_half_control (
 
   input  logic [1:0]  take,
   input  logic [1:0]  release_half,
+  input  logic [1:0]  discard,
 
   output logic [1:0]  half_free,
   output logic [1:0]  half_ready,
@@ -37,6 +38,7 @@ module dmr_half_control (
 
   half_state_t [1:0] state;
   logic [1:0][8:0]   stripe;
+  logic [1:0]        busy;
   logic              finish;
 
   assign finish = write_valid && write_last && state[write_half] == WRITING;
@@ -57,12 +59,16 @@ module dmr_half_control (
             end
           end
           WRITING: begin
-            if (finish && write_half == 1'(half)) begin
+            if (discard[half]) begin
+              state[half] <= FREE;
+            end else if (finish && write_half == 1'(half)) begin
               state[half] <= READY;
             end
           end
           READY: begin
-            if (take[half]) begin
+            if (discard[half]) begin
+              state[half] <= FREE;
+            end else if (take[half]) begin
               state[half] <= SHOWN;
             end
           end
@@ -75,7 +81,20 @@ module dmr_half_control (
       end
     end
 
-    assign half_free[half] = state[half] == FREE;
+    // A discarded stripe may still be writing into a free half
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy[half] <= 1'b0;
+      end else if (!enable) begin
+        busy[half] <= 1'b0;
+      end else if (rebuild_start && rebuild_stripe[0] == 1'(half)) begin
+        busy[half] <= 1'b1;
+      end else if (write_valid && write_last && write_half == 1'(half)) begin
+        busy[half] <= 1'b0;
+      end
+    end
+
+    assign half_free[half] = state[half] == FREE && !busy[half];
     assign half_ready[half] = state[half] == READY;
   end
 

@@ -31,6 +31,7 @@ module dmr_pixel_path (
   input  logic [8:0]            half1_stripe,
   output logic [1:0]            take,
   output logic [1:0]            release_half,
+  output logic [1:0]            discard,
 
   output logic                  read_valid,
   output logic                  read_half,
@@ -142,6 +143,7 @@ module dmr_pixel_path (
     .half1_stripe   (half1_stripe),
     .take           (take),
     .release_half   (release_half),
+    .discard        (discard),
     .underrun_event (underrun_event),
     .read_valid     (read_valid),
     .read_half      (read_half),
