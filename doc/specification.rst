@@ -363,8 +363,9 @@ stage   work
 ======= =======================================================================
 1       input port register
 2       band compare and distance to the lower level
-3       fraction product, rounded to 8 bits
-4       byte and band select from the staged words
+3       fraction product, as two partial products
+4       fraction rounded and saturated to 8 bits, byte and band select from
+        the staged words
 5       interpolation product
 6       rounding to whole codes
 7       add and clamp

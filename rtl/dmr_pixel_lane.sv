@@ -88,25 +88,26 @@ module dmr_pixel_lane (
     s2_value <= value;
   end
 
-  // Stage 3: fraction, rounded and saturated at 255
-  logic [25:0] fraction_product;
-  logic [7:0]  fraction;
+  // Stage 3: fraction product in two halves
+  // The 10 x 16 product is split at reciprocal bit 8 and summed in stage 4,
+  // because one multiplier with its rounding and saturation misses 10 ns.
   logic [1:0]  s3_code;
-  logic [7:0]  s3_fraction;
+  logic [17:0] s3_product_high;
+  logic [18:0] s3_product_low;
   logic [9:0]  s3_value;
   logic [2:0]  s3_index;
 
-  assign fraction_product = s2_distance * s2_reciprocal + 26'd128;
-  assign fraction = (fraction_product[25:16] != '0) ? 8'd255 : fraction_product[15:8];
-
   always_ff @(posedge clk) begin
     s3_code <= s2_code;
-    s3_fraction <= fraction;
+    s3_product_high <= s2_distance * s2_reciprocal[15:8];
+    s3_product_low <= s2_distance * s2_reciprocal[7:0] + 19'd128;
     s3_value <= s2_value;
     s3_index <= pixel_index;
   end
 
-  // Stage 4: byte and band select
+  // Stage 4: fraction rounded and saturated at 255, byte and band select
+  logic [25:0]       fraction_product;
+  logic [7:0]        fraction;
   logic [7:0]        offset_band0;
   logic [7:0]        offset_band1;
   logic [7:0]        offset_band2;
@@ -116,6 +117,9 @@ module dmr_pixel_lane (
   logic signed [8:0] s4_difference;
   logic [7:0]        s4_fraction;
   logic [9:0]        s4_value;
+
+  assign fraction_product = {s3_product_high, 8'd0} + 26'(s3_product_low);
+  assign fraction = (fraction_product[25:16] != '0) ? 8'd255 : fraction_product[15:8];
 
   assign offset_band0 = band_word0[8*s3_index +: 8];
   assign offset_band1 = band_word1[8*s3_index +: 8];
@@ -149,7 +153,7 @@ module dmr_pixel_lane (
   always_ff @(posedge clk) begin
     s4_low <= offset_low;
     s4_difference <= 9'(offset_high) - 9'(offset_low);
-    s4_fraction <= s3_fraction;
+    s4_fraction <= fraction;
     s4_value <= s3_value;
   end
 

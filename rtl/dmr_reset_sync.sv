@@ -19,7 +19,13 @@ module dmr_reset_sync (
     end
   end
 
-  // the tester drives the reset pin straight through in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Test-mode bypass
+  // A mux cell, so that the select cannot glitch the reset through gates
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
