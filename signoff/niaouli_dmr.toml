@@ -34,3 +34,57 @@ reason = "the scan chains are stitched after the first global placement"
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the slave serves single word transfers, so burst type and protection are ignored"
+
+# Ports that the locked budgets leave out: the AHB reset is released by the
+# bus on an ahb_clk edge and is timed like the other AHB inputs, and in shift
+# mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "ahb_rst_n"
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pix_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+load_ff = 10
+
+[[timing.port]]
+name = "coef_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_h*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
