@@ -198,8 +198,16 @@ set_io_pin_constraint -pin_names [get_ports pix_in_*] -region [format "left:%.2f
 set_io_pin_constraint -pin_names [get_ports pix_out_*] -region [format "right:%.2f-%.2f" $channel_y0 $channel_y1]
 set_io_pin_constraint -pin_names [get_ports {coef_* pix_clk pix_rst_n}] \
   -region [format "top:%.2f-%.2f" [expr {$core_x0 + 20}] $north_west_x1]
-set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode}] \
+set_io_pin_constraint -pin_names [get_ports {ahb_* test_mode scan_en}] \
   -region [format "top:%.2f-%.2f" $north_east_x0 [expr {$core_x1 - 20}]]
+
+# each chain's input and output pins side by side
+set scan_pins {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  lappend scan_pins "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set_io_pin_constraint -pin_names $scan_pins -region [format "top:%.2f-%.2f" $north_east_x0 [expr {$core_x1 - 20}]] \
+  -group -order
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -corner_avoidance 20
 
 source $flow_dir/pdn.tcl

@@ -1,4 +1,4 @@
-# Layout flow through placement, each stage saved as a database and a DEF
+# Layout flow through placement: floorplan, place and clone, each saved as a database and a DEF
 
 FLOW_DIR     := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/niaouli_dmr.v
@@ -9,10 +9,16 @@ FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW
 
 # Each stage restarts only when its own inputs change
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC) flow/constraints/niaouli_dmr_common.sdc flow/setup.tcl \
+                    flow/place.tcl flow/scan.tcl
+CLONE_INPUTS     := $(FLOW_DIR)/2_place.odb $(FLOW_SDC) flow/constraints/niaouli_dmr_common.sdc flow/setup.tcl \
+                    flow/clone.tcl
 
-.PHONY: floorplan
+.PHONY: floorplan place clone flow-picture
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/2_place.odb
+clone: $(FLOW_DIR)/3_clone.odb
 
 # A stage's outputs are removed when it fails, so a broken stage never feeds the next
 define flow_stage
@@ -23,3 +29,31 @@ endef
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOORPLAN_INPUTS)
 	$(call flow_stage,floorplan,1_floorplan)
+
+$(FLOW_DIR)/2_place.odb: $(PLACE_INPUTS)
+	$(call flow_stage,place,2_place)
+
+$(FLOW_DIR)/3_clone.odb: $(CLONE_INPUTS)
+	$(call flow_stage,clone,3_clone)
+
+# Picture of the placed layout
+flow-picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_clone.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_clone.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# Floorplan and scan check of the placed layout. A copy with pix_in_valid moved to the east edge must fail
+# it on the pin sides, which shows that the check can fail.
+.PHONY: flow-check
+flow-check: $(FLOW_DIR)/3_clone.odb checks/floorplan_check.tcl
+	CHECK_DEF=$(FLOW_DIR)/3_clone.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
+	  > $(FLOW_DIR)/reports/floorplan_check.txt 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(FLOW_DIR)/reports/floorplan_check.txt; exit 1; }
+	grep -E '^[0-9]+ passed' $(FLOW_DIR)/reports/floorplan_check.txt
+	awk '/^DIEAREA/ { east = $$7 } /^ *- pix_in_valid \+ NET/ { moving = 1 } \
+	  moving && /PLACED/ { sub(/PLACED \( -?[0-9]+ /, "PLACED ( " east - 360 " "); moving = 0 } { print }' \
+	  $(FLOW_DIR)/3_clone.def > $(FLOW_DIR)/wrong_edge.def
+	! CHECK_DEF=$(FLOW_DIR)/wrong_edge.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
+	  > $(FLOW_DIR)/reports/floorplan_check_wrong_edge.txt 2>&1
+	grep -E '^FAIL pin_sides' $(FLOW_DIR)/reports/floorplan_check_wrong_edge.txt

@@ -281,34 +281,32 @@ proc scan_stitch {report} {
     error "[llength $ordered_chains] chains built for $scan_chain_count"
   }
 
-  # Scan ports from west to east, matched to the chains from west to east
-  set inputs {}
-  set outputs {}
+  # Chain k runs from scan_in[k] to scan_out[k], and the port pairs take the chains in order from west to east
+  set pairs {}
   for {set index 0} {$index < $scan_chain_count} {incr index} {
-    foreach {kind list_name} {scan_in inputs scan_out outputs} {
+    set x 0.0
+    foreach kind {scan_in scan_out} {
       set bterm [$block findBTerm "$kind\[$index\]"]
       if {$bterm eq "NULL"} {
         error "port $kind\[$index\] is missing"
       }
-      set x 0
       foreach pin [$bterm getBPins] {
-        set x [[$pin getBBox] xMin]
+        set x [expr {$x + [[$pin getBBox] xMin]}]
       }
-      lappend $list_name [list $x $bterm]
     }
+    lappend pairs [list $x $index]
   }
-  set inputs [lsort -integer -index 0 $inputs]
-  set outputs [lsort -integer -index 0 $outputs]
+  set pairs [lsort -real -index 0 $pairs]
 
   # Connections
   set channel [open $report w]
   puts $channel [format "%-5s %-10s %7s %10s  %-12s %-12s %s" chain domain length wire_um scan_in scan_out "last flip-flop"]
   set order_lines {}
-  set index 0
-  foreach chain $ordered_chains {
+  foreach chain $ordered_chains pair $pairs {
     lassign $chain center domain order
-    set in_port [lindex $inputs $index 1]
-    set out_port [lindex $outputs $index 1]
+    set port_index [lindex $pair 1]
+    set in_port [$block findBTerm "scan_in\[$port_index\]"]
+    set out_port [$block findBTerm "scan_out\[$port_index\]"]
 
     set net [$in_port getNet]
     if {$net eq "NULL"} {
@@ -323,7 +321,7 @@ proc scan_stitch {report} {
       set here [scan_location $inst]
       set wire [expr {$wire + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
       set previous $here
-      lappend order_lines "$index [$inst getName]"
+      lappend order_lines "$port_index [$inst getName]"
     }
 
     # the output port leaves its tie cell for the last flip-flop
@@ -337,9 +335,8 @@ proc scan_stitch {report} {
       odb::dbNet_destroy $tied
     }
 
-    puts $channel [format "%-5d %-10s %7d %10.0f  %-12s %-12s %s" $index $domain [llength $order] $wire \
+    puts $channel [format "%-5d %-10s %7d %10.0f  %-12s %-12s %s" $port_index $domain [llength $order] $wire \
       [$in_port getName] [$out_port getName] [[lindex $order end] getName]]
-    incr index
   }
   puts $channel ""
   puts $channel [join $order_lines "\n"]

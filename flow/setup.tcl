@@ -62,7 +62,7 @@ proc read_constraints {} {
 
 # Endpoints without a check, clocks missing at registers, and loops stop the stage
 proc check_constraints {report} {
-  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
   if {[file size $report] > 0} {
     error "constraints incomplete, see $report"
   }
