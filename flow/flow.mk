@@ -40,7 +40,7 @@ $(FLOW_DIR)/3_clone.odb: $(CLONE_INPUTS)
 flow-picture: $(FLOW_DIR)/placed.png
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_clone.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_clone.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_clone.def PICTURE_FILE=$@ PICTURE_WIDTH=800 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 # Floorplan and scan check of the placed layout. A copy with pix_in_valid moved to the east edge must fail

@@ -16,4 +16,5 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 
 lappend options -display_option {Misc/Instances/Names false}
 lappend options -display_option {Misc/Instances/Pins false}
 lappend options -display_option [list "Misc/Scale bar" true]
+lappend options -display_option [list "Misc/Detailed view" true]
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)

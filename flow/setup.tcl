@@ -60,10 +60,36 @@ proc read_constraints {} {
   }
 }
 
-# Endpoints without a check, clocks missing at registers, and loops stop the stage
+# Endpoints without a check, clocks missing at registers, and loops stop the stage. An endpoint that the timer
+# lists as unconstrained but that a set_max_delay bounds (a scan input fed from its port) has a finite slack and
+# passes.
 proc check_constraints {report} {
-  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
-  if {[file size $report] > 0} {
+  check_setup -verbose -no_clock -generated_clocks -loops > $report
+  set faults [expr {[file size $report] > 0}]
+
+  check_setup -verbose -unconstrained_endpoints > $report.endpoints
+  set channel [open $report.endpoints]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set output [open $report a]
+  foreach line $lines {
+    if {![string match "  *" $line]} {
+      continue
+    }
+    set name [string trim $line]
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    set slack [expr {[llength $pins] == 1 ? [get_property $pins slack_max] : "INF"}]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      puts $output "unconstrained endpoint $name"
+      incr faults
+    }
+  }
+  close $output
+  file delete $report.endpoints
+  if {$faults > 0} {
     error "constraints incomplete, see $report"
   }
 }
@@ -71,6 +97,6 @@ proc check_constraints {report} {
 proc report_timing_summary {report} {
   report_worst_slack -max -digits 3 > $report
   report_tns -max -digits 3 >> $report
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end >> $report
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
 }
