@@ -59,7 +59,7 @@ proc scan_swap {} {
   return $swapped
 }
 
-# Clock source of a clock pin, through clock gates and buffers; inverters mark the falling edge
+# Clock port behind a clock pin, through clock gates and buffers, with inverters marking the falling edge
 proc scan_clock_domain {iterm} {
   set edge ""
   set net [$iterm getNet]
@@ -234,8 +234,8 @@ proc scan_stitch {report} {
     incr assigned
   }
 
-  # Strips of equal count from west to east; each chain runs south on the strip's west side and back north
-  # on its east side, so that both ends lie near the scan ports on the north edge.
+  # Strips of equal count from west to east. Each chain runs south on its strip's west side and back north
+  # on the east side, so that both ends lie near the scan ports on the north edge.
   set chains {}
   foreach domain $domains {
     set sorted {}
