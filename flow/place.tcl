@@ -8,6 +8,11 @@ read_db $results/1_floorplan.odb
 load_layer_settings
 read_constraints
 
+# SRAM read data goes straight into the capture registers. The SRAM views give their outputs a capacitance
+# limit that no load meets, so repair would otherwise put a buffer on every read data net.
+set sram_cells [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $sram_cells -filter "direction == output"]]
+
 # The cells fill about a quarter of the free rows, so a target density above that lets the logic gather
 # along its connections instead of spreading over the whole core.
 set density 0.6
