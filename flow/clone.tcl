@@ -108,7 +108,7 @@ proc split_sinks {entries groups} {
     [split_sinks [lrange $sorted $cut end] [expr {$groups - $first_groups}]]]
 }
 
-set report_lines {}
+set copies {}
 set round 0
 while {1} {
   incr round
@@ -144,7 +144,6 @@ while {1} {
   }
 
   # Sinks are gathered again for each register, because copying an earlier one can add scan inputs to it
-  set clones {}
   foreach candidate $candidates {
     set source [lindex $candidate 0]
     set source_name [$source getName]
@@ -256,7 +255,7 @@ while {1} {
           [expr {round($sum_y / [llength $inverted] * $dbu)}]
         $inverter setPlacementStatus PLACED
       }
-      lappend clones [list $source_name $owner [llength $group] $before]
+      lappend copies [list $source_name [llength $sinks] $owner [llength $group] $before]
       incr index
     }
     foreach pin $kept {
@@ -270,31 +269,38 @@ while {1} {
   global_connect
   repair_design
   detailed_placement
-  estimate_parasitics -placement
-
-  foreach entry $clones {
-    lassign $entry source_name owner sink_count before
-    lappend report_lines [format "%-60s %-70s %5d %9s %9s" $source_name [$owner getName] $sink_count $before \
-      [pin_slack [$owner findITerm Q]]]
-  }
 }
 
 improve_placement
 check_placement
 estimate_parasitics -placement
 
-# Report
+# Report: each register that drives a group of sinks, the source's sinks before cloning, and the slack at its
+# output before cloning and now
 set sources {}
-foreach line $report_lines {
-  dict incr sources [lindex $line 0]
+set lines {}
+set worst_before ""
+set worst_after ""
+foreach entry $copies {
+  lassign $entry source_name total owner sink_count before
+  dict set sources $source_name $total
+  set after [pin_slack [$owner findITerm Q]]
+  foreach {name value} [list worst_before $before worst_after $after] {
+    if {$value ne "none" && ([set $name] eq "" || $value < [set $name])} {
+      set $name $value
+    }
+  }
+  lappend lines [format "%-60s %5d %-70s %5d %9s %9s" $source_name $total [$owner getName] $sink_count $before $after]
 }
 set channel [open $reports/clone_report.txt w]
-puts $channel "registers cloned   [dict size $sources]"
-puts $channel "copies added       [expr {[llength $report_lines] - [dict size $sources]}]"
-puts $channel "sink limit         $max_sinks"
+puts $channel "registers cloned    [dict size $sources]"
+puts $channel "copies added        [expr {[llength $copies] - [dict size $sources]}]"
+puts $channel "sink limit          $max_sinks"
+puts $channel "largest fanout      [lindex [lsort -integer [dict values $sources]] end] sinks before cloning"
+puts $channel "worst output slack  $worst_before ns before, $worst_after ns after"
 puts $channel ""
-puts $channel [format "%-60s %-70s %5s %9s %9s" source register sinks before_ns after_ns]
-puts $channel [join $report_lines "\n"]
+puts $channel [format "%-60s %5s %-70s %5s %9s %9s" source sinks register sinks before_ns after_ns]
+puts $channel [join $lines "\n"]
 close $channel
 
 report_timing_summary $reports/clone_timing.txt
