@@ -32,8 +32,8 @@ reason = "the scan chains are stitched after the first global placement"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "the slave serves single word transfers, so burst type and protection are ignored"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves single word transfers, so burst type and protection are ignored, and NONSEQ and SEQ are served alike"
 
 # Ports that the locked budgets leave out: the AHB reset is released by the
 # bus on an ahb_clk edge and is timed like the other AHB inputs, and in shift
