@@ -1,0 +1,742 @@
+// Reference of the engine's sequencing, registers and flags, driven by the stimulus
+
+  localparam int UNDERRUN = 0;
+  localparam int MALFORMED = 1;
+  localparam int SYNC_ERROR = 2;
+
+  localparam int HALF_FREE = 0;
+  localparam int HALF_BUSY = 1;
+  localparam int HALF_SHOWN = 2;
+  localparam int HALF_UNDECIDED = 3;
+
+  // Rebuild timing of a record: bounded, allowed to straddle its take event, or calibrated
+  localparam int TIMING_BOUNDED = 0;
+  localparam int TIMING_OPEN = 1;
+  localparam int TIMING_EXACT = 2;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  function automatic longint later(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Expected output pixels
+  typedef struct {
+    longint      accept;
+    bit          sol;
+    bit          sof;
+    logic [29:0] input_data;
+    logic [29:0] expect_a;
+    logic [29:0] expect_b;
+    int          ambiguity;
+    int          line;
+    int          column;
+    bit          known;
+    bit          corrected;
+    int          stripe;
+  } expected_pixel_t;
+
+  expected_pixel_t expected_q[$];
+
+  // Outcomes that the stimulus leaves open; the pixels that come out settle them
+  localparam int AMBIGUITIES_MAX = 4096;
+  int    ambiguities = 0;
+  int    settled [AMBIGUITIES_MAX];
+  string ambiguity_text [AMBIGUITIES_MAX];
+
+  function automatic int new_ambiguity(string text);
+    if (ambiguities == AMBIGUITIES_MAX - 1) begin
+      fail("bench: too many undecided outcomes");
+      return ambiguities;
+    end
+    ambiguities++;
+    settled[ambiguities] = 0;
+    ambiguity_text[ambiguities] = text;
+    return ambiguities;
+  endfunction
+
+  // Status flags as events with their earliest and latest cycle
+  typedef struct {
+    longint low;
+    longint high;
+    bit     sure;
+  } flag_event_t;
+
+  flag_event_t flag_events [3][$];
+
+  function automatic void flag_event(int flag, longint low, longint high, bit sure);
+    flag_event_t event_entry;
+    int          size;
+    size = flag_events[flag].size();
+    if (size > 0 && flag_events[flag][size - 1].sure && sure && flag_events[flag][size - 1].low == low)
+      return;
+    event_entry.low = low;
+    event_entry.high = high;
+    event_entry.sure = sure;
+    flag_events[flag].push_back(event_entry);
+  endfunction
+
+  function automatic void flag_clear(int flag, longint first, longint last);
+    flag_event_t kept[$];
+    flag_event_t event_entry;
+    for (int i = 0; i < flag_events[flag].size(); i++) begin
+      event_entry = flag_events[flag][i];
+      if (event_entry.high < first)
+        continue;
+      if (event_entry.low <= last)
+        event_entry.sure = 1'b0;
+      kept.push_back(event_entry);
+    end
+    flag_events[flag] = kept;
+  endfunction
+
+  // 0 must be clear, 1 must be set, 2 either
+  function automatic int flag_expect(int flag, longint first, longint last);
+    bit must;
+    bit may;
+    must = 1'b0;
+    may = 1'b0;
+    for (int i = 0; i < flag_events[flag].size(); i++) begin
+      if (flag_events[flag][i].sure && flag_events[flag][i].high < first)
+        must = 1'b1;
+      if (flag_events[flag][i].low <= last)
+        may = 1'b1;
+    end
+    return must ? 1 : (may ? 2 : 0);
+  endfunction
+
+  // Records handed to the engine
+  typedef struct {
+    int     stripe;
+    int     body;
+    bit     good;
+    bit     malformed;
+    int     rows;
+    int     bubbles;
+    longint last_word;
+    bit     started;
+    bit     aborted;
+    longint start_low;
+    longint start_high;
+    longint ready_low;
+    longint ready_high;
+    int     timing;
+    longint exact_delay;
+    int     epoch;
+  } job_t;
+
+  job_t   jobs[$];
+  int     job_next = 0;
+  longint decoder_low = 0;
+  longint decoder_high = 0;
+
+  // Tile-buffer halves
+  int     half_state [2];
+  int     half_job [2];
+  longint half_free_low [2];
+  longint half_free_high [2];
+  int     half_ambiguity [2];
+
+  // Position and pixel path
+  bit     position_known = 1'b0;
+  int     position_line = 0;
+  int     position_column = 0;
+  int     frame_count = 0;
+  bit     current_valid = 1'b0;
+  int     current_stripe = 0;
+  int     holding = 0;
+  int     holding_ambiguity = 0;
+  bit     staged_valid = 1'b0;
+  int     staged_line = 0;
+  int     staged_group = 0;
+  int     staged_issue = 0;
+  int     staged_job = 0;
+  int     staged_ambiguity = 0;
+  bit     group_ok = 1'b0;
+  int     group_issue = 0;
+  int     group_job = 0;
+  int     group_ambiguity = 0;
+  longint last_pixel_accept = -100;
+  int     takes = 0;
+  int     underruns = 0;
+  int     take_result [int];
+  int     watch_frame = -1;
+  int     watch_pixels = 0;
+  int     watch_corrected = 0;
+  int     watch_changed = 0;
+  int     corrected_pixels = 0;
+
+  // Registers of the pixel domain
+  bit          reg_enable = 1'b0;
+  bit          reg_bypass = 1'b0;
+  band_set_t   staged_set = '0;
+  band_set_t   active_set = '0;
+  band_set_t   previous_set = '0;
+  band_set_t   armed_set = '0;
+  int          set_ambiguity = 0;
+  int          update_state = 0;
+  longint      update_low = 0;
+  longint      update_high = 0;
+  bit          update_early = 1'b0;
+  logic [31:0] reg_qtable [24];
+  int          enable_epoch = 0;
+  int          epoch_first_job = 0;
+  longint      rebuild_clear_low = 0;
+  longint      rebuild_clear_high = 0;
+  bit          history_unknown = 1'b0;
+
+  function automatic void model_reset();
+    flag_events[0].delete();
+    flag_events[1].delete();
+    flag_events[2].delete();
+    expected_q.delete();
+    job_next = jobs.size();
+    epoch_first_job = jobs.size();
+    decoder_low = cycle;
+    decoder_high = cycle + 4;
+    for (int h = 0; h < 2; h++) begin
+      half_state[h] = HALF_FREE;
+      half_free_low[h] = cycle;
+      half_free_high[h] = cycle + 4;
+      half_ambiguity[h] = 0;
+    end
+    position_known = 1'b0;
+    current_valid = 1'b0;
+    holding = 0;
+    staged_valid = 1'b0;
+    group_ok = 1'b0;
+    reg_enable = 1'b0;
+    reg_bypass = 1'b0;
+    staged_set = '0;
+    active_set = '0;
+    previous_set = '0;
+    set_ambiguity = 0;
+    update_state = 0;
+    for (int i = 0; i < 24; i++)
+      reg_qtable[i] = '0;
+    rebuild_clear_low = cycle;
+    rebuild_clear_high = cycle;
+    history_unknown = 1'b0;
+    enable_epoch++;
+  endfunction
+
+  // An undecided half takes the outcome that its pixels showed
+  function automatic void settle_half(int half);
+    int outcome;
+    if (half_state[half] != HALF_UNDECIDED)
+      return;
+    outcome = settled[half_ambiguity[half]];
+    if (outcome == 1)
+      half_state[half] = HALF_SHOWN;
+    else if (outcome == 2)
+      half_state[half] = HALF_BUSY;
+  endfunction
+
+  function automatic void settle_holding();
+    int outcome;
+    if (holding != 2)
+      return;
+    outcome = settled[holding_ambiguity];
+    if (outcome == 1)
+      holding = 1;
+    else if (outcome == 2)
+      holding = 0;
+    settle_half(current_stripe % 2);
+  endfunction
+
+  // Decoder and tile writer
+  function automatic void start_jobs();
+    job_t job;
+    int   half;
+    while (job_next < jobs.size()) begin
+      job = jobs[job_next];
+      if (!job.good) begin
+        job.start_low = later(job.last_word + 1, decoder_low);
+        job.start_high = later(job.last_word + 1, decoder_high) + DISCARD_LIMIT;
+        job.ready_low = NEVER;
+        job.ready_high = NEVER;
+        job.started = 1'b1;
+        decoder_low = job.start_low + 1;
+        decoder_high = job.start_high;
+        jobs[job_next] = job;
+        job_next++;
+        continue;
+      end
+      half = job.stripe % 2;
+      settle_half(half);
+      if (half_state[half] != HALF_FREE)
+        break;
+      job.start_low = later(later(job.last_word + 1, half_free_low[half]), decoder_low);
+      job.start_high = later(later(job.last_word + 1, half_free_high[half]), decoder_high);
+      if (job.timing == TIMING_EXACT) begin
+        if (job.start_high > job.last_word + 1)
+          fail("bench: a calibrated record needs an idle decoder and a free half");
+        job.ready_low = job.last_word + job.exact_delay + job.bubbles;
+        job.ready_high = job.ready_low;
+      end else begin
+        job.ready_low = job.start_low + job.rows;
+        job.ready_high = job.start_high + REBUILD_LIMIT + job.bubbles;
+      end
+      job.started = 1'b1;
+      decoder_low = job.start_low + job.rows;
+      decoder_high = job.ready_high;
+      if (job.malformed)
+        flag_event(MALFORMED, job.start_low, job.ready_high, 1'b1);
+      half_state[half] = HALF_BUSY;
+      half_job[half] = job_next;
+      jobs[job_next] = job;
+      job_next++;
+    end
+  endfunction
+
+  function automatic void model_record(int stripe, int body, longint accept, int timing, longint exact_delay);
+    job_t job;
+    job.stripe = stripe;
+    job.body = body;
+    job.good = record_good[body] && stripe < STRIPES;
+    job.malformed = record_malformed[body] && job.good;
+    job.rows = record_rows[body];
+    job.bubbles = record_bubbles[body];
+    job.last_word = accept;
+    job.started = 1'b0;
+    job.aborted = 1'b0;
+    job.start_low = 0;
+    job.start_high = 0;
+    job.ready_low = NEVER;
+    job.ready_high = NEVER;
+    job.timing = timing;
+    job.exact_delay = exact_delay;
+    job.epoch = enable_epoch;
+    if (!job.good)
+      flag_event(MALFORMED, accept, accept + FLAG_DELAY, 1'b1);
+    jobs.push_back(job);
+    start_jobs();
+  endfunction
+
+  // Pixel path events
+  function automatic void release_current(longint accept);
+    int half;
+    settle_holding();
+    if (holding == 2) begin
+      fail($sformatf("bench: stripe %0d is released before its pixels decided whether it was taken", current_stripe));
+      holding = 0;
+    end
+    if (holding == 1) begin
+      half = current_stripe % 2;
+      half_state[half] = HALF_FREE;
+      half_free_low[half] = accept + 1;
+      half_free_high[half] = accept + RELEASE_DELAY;
+      holding = 0;
+      start_jobs();
+    end
+  endfunction
+
+  function automatic void take_stripe(longint accept, int stripe);
+    int   half;
+    job_t job;
+    if (current_valid && holding != 0)
+      release_current(accept);
+    current_valid = 1'b1;
+    current_stripe = stripe;
+    holding = 0;
+    takes++;
+    half = stripe % 2;
+    settle_half(half);
+    if (half_state[half] == HALF_BUSY && jobs[half_job[half]].stripe == stripe) begin
+      job = jobs[half_job[half]];
+      if (job.ready_high < accept) begin
+        half_state[half] = HALF_SHOWN;
+        holding = 1;
+        take_result[stripe] = 1;
+        return;
+      end
+      if (job.ready_low < accept) begin
+        if (job.timing == TIMING_OPEN) begin
+          holding_ambiguity = new_ambiguity($sformatf("take of stripe %0d", stripe));
+          holding = 2;
+          half_state[half] = HALF_UNDECIDED;
+          half_ambiguity[half] = holding_ambiguity;
+          flag_event(UNDERRUN, accept, accept + FLAG_DELAY, 1'b0);
+          take_result[stripe] = -holding_ambiguity;
+          return;
+        end
+        fail($sformatf("bench: the take of stripe %0d at cycle %0d falls in_panel its rebuild window %0d to %0d",
+                       stripe, accept, job.ready_low, job.ready_high));
+      end
+    end
+    underruns++;
+    take_result[stripe] = 0;
+    flag_event(UNDERRUN, accept, accept + FLAG_DELAY, 1'b1);
+  endfunction
+
+  function automatic void prefetch(longint accept, int line, int group);
+    int target_line;
+    int target_group;
+    int stripe;
+    if (group < GROUPS - 1) begin
+      target_line = line;
+      target_group = group + 1;
+    end else if (line < LINES - 1) begin
+      target_line = line + 1;
+      target_group = 0;
+    end else begin
+      target_line = 0;
+      target_group = 0;
+    end
+    stripe = target_line / 4;
+    if (!current_valid || stripe != current_stripe)
+      take_stripe(accept, stripe);
+    settle_holding();
+    staged_valid = 1'b1;
+    staged_line = target_line;
+    staged_group = target_group;
+    staged_issue = holding;
+    staged_ambiguity = holding_ambiguity;
+    staged_job = half_job[current_stripe % 2];
+    if (holding != 0 && target_line == 4 * current_stripe + 3 && target_group == GROUPS - 1)
+      release_current(accept);
+  endfunction
+
+  function automatic void frame_start(longint accept);
+    frame_count++;
+    if (update_state == 2) begin
+      set_ambiguity = 0;
+      update_state = 0;
+      return;
+    end
+    set_ambiguity = 0;
+    if (update_state == 1) begin
+      if (accept > update_high) begin
+        active_set = armed_set;
+        update_state = 0;
+      end else if (accept > update_low) begin
+        previous_set = active_set;
+        active_set = armed_set;
+        set_ambiguity = new_ambiguity("band set at a frame start");
+        update_state = 2;
+      end
+    end
+  endfunction
+
+  // One accepted pixel
+  function automatic void model_pixel(longint accept, bit sol, bit sof, logic [29:0] data);
+    expected_pixel_t entry;
+    bit              marker_error;
+    bit              in_panel;
+    int              issue;
+    int              group;
+    marker_error = 1'b0;
+    if (sof) begin
+      if (position_known && !(position_line == LINES - 1 && position_column == COLUMNS - 1))
+        marker_error = 1'b1;
+      position_known = 1'b1;
+      position_line = 0;
+      position_column = 0;
+      frame_start(accept);
+    end else if (sol) begin
+      if (position_known) begin
+        if (!(position_column == COLUMNS - 1 && position_line != LINES - 1))
+          marker_error = 1'b1;
+        if (position_line < 4 * LINES)
+          position_line++;
+        position_column = 0;
+      end
+    end else if (position_known && position_column < 4 * COLUMNS) begin
+      position_column++;
+    end
+    if (position_known && (position_column == COLUMNS || (position_column == 0 && position_line == LINES)))
+      marker_error = 1'b1;
+    if (marker_error)
+      flag_event(SYNC_ERROR, accept, accept + FLAG_DELAY, 1'b1);
+
+    in_panel = position_known && position_line < LINES && position_column < COLUMNS;
+    if (in_panel && position_column % 8 == 0) begin
+      group = position_column / 8;
+      group_ok = reg_enable && staged_valid && staged_line == position_line && staged_group == group;
+      group_issue = staged_issue;
+      group_job = staged_job;
+      group_ambiguity = staged_ambiguity;
+      if (reg_enable)
+        prefetch(accept, position_line, group);
+      else
+        staged_valid = 1'b0;
+    end
+
+    entry.accept = accept;
+    entry.sol = sol;
+    entry.sof = sof;
+    entry.input_data = data;
+    entry.expect_a = data;
+    entry.expect_b = data;
+    entry.ambiguity = 0;
+    entry.line = position_line;
+    entry.column = position_column;
+    entry.known = position_known;
+    entry.corrected = 1'b0;
+    entry.stripe = position_line / 4;
+    if (in_panel && reg_enable && group_ok && !reg_bypass) begin
+      issue = group_issue;
+      if (issue == 2 && settled[group_ambiguity] != 0)
+        issue = (settled[group_ambiguity] == 1) ? 1 : 0;
+      if (issue == 1) begin
+        entry.corrected = 1'b1;
+        entry.expect_a = correct_pixel(data, jobs[group_job].body, active_set, position_line, position_column);
+        entry.expect_b = entry.expect_a;
+        if (set_ambiguity != 0 && settled[set_ambiguity] == 2) begin
+          entry.expect_a = correct_pixel(data, jobs[group_job].body, previous_set, position_line, position_column);
+          entry.expect_b = entry.expect_a;
+        end else if (set_ambiguity != 0 && settled[set_ambiguity] == 0) begin
+          entry.expect_b = correct_pixel(data, jobs[group_job].body, previous_set, position_line, position_column);
+          entry.ambiguity = set_ambiguity;
+        end
+      end else if (issue == 2) begin
+        if (set_ambiguity != 0)
+          fail("bench: an undecided take meets an undecided band set");
+        entry.expect_a = correct_pixel(data, jobs[group_job].body, active_set, position_line, position_column);
+        entry.expect_b = data;
+        entry.ambiguity = group_ambiguity;
+      end
+    end
+    if (entry.corrected)
+      corrected_pixels++;
+    if (frame_count == watch_frame && in_panel && position_line == 0 && position_column < 32) begin
+      watch_pixels++;
+      watch_corrected += entry.corrected;
+      watch_changed += (entry.expect_a != data);
+    end
+    last_pixel_accept = accept;
+    expected_q.push_back(entry);
+  endfunction
+
+  // ENABLE changes, performed somewhere between cycles first and last
+  function automatic void engine_disabled(longint first, longint last);
+    job_t job;
+    for (int i = 0; i < jobs.size(); i++) begin
+      job = jobs[i];
+      if (!job.started || job.aborted || !job.good || job.ready_high < first)
+        continue;
+      if (job.ready_low <= last + 1)
+        history_unknown = 1'b1;
+      job.aborted = 1'b1;
+      job.ready_low = NEVER;
+      job.ready_high = NEVER;
+      jobs[i] = job;
+    end
+    job_next = jobs.size();
+    decoder_low = first;
+    decoder_high = last + 2;
+    for (int h = 0; h < 2; h++) begin
+      half_state[h] = HALF_FREE;
+      half_free_low[h] = first;
+      half_free_high[h] = last + 2;
+    end
+    current_valid = 1'b0;
+    holding = 0;
+    staged_valid = 1'b0;
+  endfunction
+
+  // Arms the band-set load before the UPDATE write is posted, so that a frame
+  // start during the write is seen as undecided
+  function automatic void arm_update_early(longint first);
+    if (update_state != 0) begin
+      fail("bench: UPDATE armed twice");
+      return;
+    end
+    armed_set = staged_set;
+    update_state = 1;
+    update_low = first;
+    update_high = NEVER;
+    update_early = 1'b1;
+  endfunction
+
+  function automatic void engine_enabled();
+    enable_epoch++;
+    epoch_first_job = jobs.size();
+  endfunction
+
+  // Register reads
+  function automatic void check_stripe_register(logic [31:0] value, longint first, longint last);
+    int   sure_index;
+    bit   allowed;
+    job_t job;
+    if (history_unknown) begin
+      note("STRIPE not checked after an interrupted rebuild");
+      return;
+    end
+    if (value[31:17] != 0 || value[15:9] != 0) begin
+      fail($sformatf("STRIPE reads %h, unused bits set", value));
+      return;
+    end
+    sure_index = -1;
+    for (int i = epoch_first_job; i < jobs.size(); i++) begin
+      job = jobs[i];
+      if (job.good && job.started && !job.aborted && job.ready_high < first)
+        sure_index = i;
+    end
+    allowed = 1'b0;
+    if (value[16] == 1'b0)
+      allowed = (sure_index < 0);
+    for (int i = (sure_index < 0) ? epoch_first_job : sure_index; i < jobs.size(); i++) begin
+      job = jobs[i];
+      if (value[16] && job.good && job.started && !job.aborted && job.ready_low <= last && job.stripe == int'(value[8:0]))
+        allowed = 1'b1;
+    end
+    if (!allowed)
+      fail($sformatf("STRIPE reads %h (finished flag %0d, stripe %0d), not the last finished rebuild", value, value[16], value[8:0]));
+  endfunction
+
+  function automatic void check_rebuild_register(logic [31:0] value, longint first, longint last);
+    int   least;
+    bit   allowed;
+    job_t job;
+    if (history_unknown) begin
+      note("REBUILD_MAX not checked after an interrupted rebuild");
+      return;
+    end
+    least = 0;
+    foreach (jobs[i]) begin
+      job = jobs[i];
+      if (job.good && job.started && !job.aborted && job.ready_high < first && job.ready_low > rebuild_clear_high + 1 && job.rows > least)
+        least = job.rows;
+    end
+    allowed = (int'(value) == least);
+    foreach (jobs[i]) begin
+      job = jobs[i];
+      if (job.good && job.started && !job.aborted && job.ready_low <= last && job.ready_high >= rebuild_clear_low
+          && job.rows > least && int'(value) == job.rows)
+        allowed = 1'b1;
+    end
+    if (!allowed)
+      fail($sformatf("REBUILD_MAX reads %0d, expected %0d", value, least));
+  endfunction
+
+  function automatic int update_expect(longint first, longint last);
+    if (update_state == 1)
+      return (first > update_high) ? 1 : 2;
+    if (update_state == 2) begin
+      if (settled[set_ambiguity] == 1)
+        return 0;
+      if (settled[set_ambiguity] == 2)
+        return 1;
+      return 2;
+    end
+    return (first > update_high + 2) ? 0 : 2;
+  endfunction
+
+  function automatic void check_read(logic [11:0] address, logic [31:0] value, longint first, longint last);
+    logic [31:0] expected;
+    int          flag;
+    int          outcome;
+    expected = 'x;
+    if (address == A_CTRL) begin
+      expected = {30'd0, reg_bypass, reg_enable};
+    end else if (address == A_UPDATE) begin
+      outcome = update_expect(first, last);
+      if (value[31:1] != 0 || (outcome != 2 && int'(value[0]) != outcome))
+        fail($sformatf("UPDATE reads %h, expected %s", value, (outcome == 2) ? "0 or 1" : $sformatf("%0d", outcome)));
+      return;
+    end else if (address == A_STATUS) begin
+      if (value[31:3] != 0)
+        fail($sformatf("STATUS reads %h, unused bits set", value));
+      for (flag = 0; flag < 3; flag++) begin
+        outcome = flag_expect(flag, first, last);
+        if (outcome != 2 && int'(value[flag]) != outcome)
+          fail($sformatf("STATUS reads %h, bit %0d (%s) should be %0d", value, flag,
+                         (flag == 0) ? "UNDERRUN" : (flag == 1) ? "MALFORMED" : "SYNC_ERROR", outcome));
+      end
+      return;
+    end else if (address == A_STRIPE) begin
+      check_stripe_register(value, first, last);
+      return;
+    end else if (address == A_REBUILD_MAX) begin
+      check_rebuild_register(value, first, last);
+      return;
+    end else if (address == A_LEVEL0) begin
+      expected = {22'd0, staged_set.l0};
+    end else if (address == A_LEVEL1) begin
+      expected = {22'd0, staged_set.l1};
+    end else if (address == A_LEVEL2) begin
+      expected = {22'd0, staged_set.l2};
+    end else if (address == A_RECIP0) begin
+      expected = {16'd0, staged_set.r0};
+    end else if (address == A_RECIP1) begin
+      expected = {16'd0, staged_set.r1};
+    end else if (address >= A_QTABLE && address < A_QTABLE + 12'h060) begin
+      expected = reg_qtable[(address - A_QTABLE) / 4];
+    end else begin
+      fail($sformatf("bench: read check of unmapped address %h", address));
+      return;
+    end
+    if (value !== expected)
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endfunction
+
+  // Register writes: the expected response (0 OKAY, 1 ERROR, 2 either)
+  function automatic int write_expect(logic [11:0] address, logic [2:0] size);
+    if (size != 3'd2 || address[1:0] != 2'd0)
+      return 1;
+    if (address == A_CTRL || address == A_UPDATE || address == A_STATUS || address == A_REBUILD_MAX)
+      return 0;
+    if (address >= A_LEVEL0 && address <= A_RECIP1) begin
+      if (update_state == 1)
+        return 1;
+      if (update_state == 2)
+        return (settled[set_ambiguity] == 1) ? 0 : (settled[set_ambiguity] == 2) ? 1 : 2;
+      return 0;
+    end
+    if (address >= A_QTABLE && address < A_QTABLE + 12'h060)
+      return reg_enable ? 1 : 0;
+    return 1;
+  endfunction
+
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, longint first, longint last);
+    if (address == A_CTRL) begin
+      if (last_pixel_accept >= first - 1 && data[1:0] != {reg_bypass, reg_enable})
+        fail("bench: a CTRL write overlapped accepted pixels");
+      if (reg_enable && !data[0])
+        engine_disabled(first, last);
+      if (!reg_enable && data[0])
+        engine_enabled();
+      reg_enable = data[0];
+      reg_bypass = data[1];
+    end else if (address == A_UPDATE) begin
+      if (data[0] && update_state == 0) begin
+        armed_set = staged_set;
+        update_state = 1;
+        update_low = first;
+        update_high = last;
+      end else if (data[0] && update_early) begin
+        if (update_state == 1)
+          update_high = last;
+      end else if (data[0] && update_state == 2 && settled[set_ambiguity] == 1) begin
+        set_ambiguity = 0;
+        armed_set = staged_set;
+        update_state = 1;
+        update_low = first;
+        update_high = last;
+      end else if (data[0] && update_state == 2 && settled[set_ambiguity] == 0) begin
+        fail("bench: UPDATE written while a load is undecided");
+      end
+      update_early = 1'b0;
+    end else if (address == A_STATUS) begin
+      for (int flag = 0; flag < 3; flag++)
+        if (data[flag])
+          flag_clear(flag, first, last);
+    end else if (address == A_REBUILD_MAX) begin
+      rebuild_clear_low = first;
+      rebuild_clear_high = last;
+      history_unknown = 1'b0;
+    end else if (address == A_LEVEL0) begin
+      staged_set.l0 = data[9:0];
+    end else if (address == A_LEVEL1) begin
+      staged_set.l1 = data[9:0];
+    end else if (address == A_LEVEL2) begin
+      staged_set.l2 = data[9:0];
+    end else if (address == A_RECIP0) begin
+      staged_set.r0 = data[15:0];
+    end else if (address == A_RECIP1) begin
+      staged_set.r1 = data[15:0];
+    end else if (address >= A_QTABLE && address < A_QTABLE + 12'h060) begin
+      reg_qtable[(address - A_QTABLE) / 4] = data;
+    end
+  endfunction

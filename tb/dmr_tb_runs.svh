@@ -1,0 +1,795 @@
+// The runs of the testbench, one task per +test value
+
+  // Sustained workload
+
+  function automatic int workload_body(int serial);
+    int stripe;
+    stripe = serial % STRIPES;
+    if (serial == STRIPES)
+      return record_index("typical_2");
+    if (stripe == 0)
+      return record_index("typical_1");
+    if (stripe == STRIPES - 2)
+      return record_index("typical_3");
+    if (stripe == STRIPES - 1 || stripe % 8 == 3)
+      return record_index("limit");
+    if (stripe % 29 == 5)
+      return record_index("saturate");
+    if (stripe % 31 == 7)
+      return record_index("reserved");
+    if (stripe % 37 == 11)
+      return record_index("empty");
+    return record_index($sformatf("typical_%0d", 1 + stripe % 4));
+  endfunction
+
+  task automatic test_workload();
+    band_set_t   first_set;
+    band_set_t   second_set;
+    logic [31:0] value;
+    watchdog_ns = 1.4e6 * pix_period;
+    reset_all(100.0);
+    first_set = make_band_set(48, 320, 832);
+    second_set = make_band_set(64, 448, 960);
+    configure(first_set);
+    set_ctrl(1'b1);
+
+    // a record for every stripe, streamed as fast as the engine takes them
+    for (int serial = 0; serial < STRIPES + 4; serial++)
+      send_record(serial % STRIPES, workload_body(serial));
+    wait_rebuilt(1);
+
+    // one 90 Hz frame and the first two stripes of the next
+    watch_frame = 2;
+    push_frame(0, 0, LINES, 1'b1, PATTERN_IMAGE);
+    for (int line = LINES; line < 1320; line++)
+      void'(push_idle(period_of(line)));
+    push_frame(1, 0, 8, 1'b1, PATTERN_IMAGE);
+    fork
+      poll_registers(1800);
+    join_none
+
+    // new band settings during traffic, loaded at the next frame start
+    wait_cycle(start_of(0, 700));
+    write_band_set(second_set);
+    reg_write(A_UPDATE, 32'h1);
+
+    wait_lines_done();
+    pollers_stop = 1'b1;
+    wait_cycles(400);
+
+    reg_read(A_REBUILD_MAX, value);
+    $display("FIGURE rebuild_cycles %0d", value);
+    if (value != ROWS)
+      fail($sformatf("REBUILD_MAX reads %0d after a frame of legal records, expected 2,880", value));
+    reg_check(A_STATUS);
+    reg_check(A_STRIPE);
+    reg_check(A_UPDATE);
+
+    // first groups of the next frame come from its own stripe 0
+    $display("next frame, line 0, groups 0 to 3: %0d pixels, %0d corrected, %0d changed", watch_pixels,
+             watch_corrected, watch_changed);
+    if (watch_pixels != 32 || watch_corrected != 32 || watch_changed == 0)
+      fail("the first groups of the next frame were not corrected from its stripe 0");
+    if (underruns != 0)
+      fail($sformatf("%0d stripes underran in the workload", underruns));
+  endtask
+
+  // Rebuild deadline around the take event
+
+  // Disables and enables the engine so that the trial's record finds both
+  // halves free, then holds the record's last word until lead clocks before the take
+  task automatic deadline_setup(int stripe, int body, longint lead, int timing, longint exact_delay);
+    longint take_cycle;
+    at_blanking(0, 4 * stripe - 8);
+    set_ctrl(1'b0);
+    at_blanking(0, 4 * stripe - 7);
+    set_ctrl(1'b1);
+    take_cycle = start_of(0, 4 * stripe - 1) + 8 * (GROUPS - 1);
+    send_record(stripe, body, take_cycle - lead, 0, timing, exact_delay);
+    at_blanking(0, 4 * stripe - 5);
+    reg_write(A_STATUS, 32'h7);
+  endtask
+
+  task automatic deadline_outcome(int stripe, longint lead, output int outcome);
+    logic [31:0] status;
+    longint      take_cycle;
+    int          found;
+    at_blanking(0, 4 * stripe);
+    take_cycle = start_of(0, 4 * stripe - 1) + 8 * (GROUPS - 1);
+    found = -1;
+    for (int i = jobs.size() - 1; i >= 0; i--)
+      if (jobs[i].stripe == stripe) begin
+        found = i;
+        break;
+      end
+    if (found < 0 || take_cycle - jobs[found].last_word != lead)
+      fail($sformatf("bench: the last word of stripe %0d was not accepted %0d clocks before the take", stripe, lead));
+    outcome = take_outcome(stripe);
+    if (outcome == 2)
+      fail($sformatf("no pixel of stripe %0d told whether it was corrected", stripe));
+    reg_read(A_STATUS, status);
+    if (outcome != 2 && status[UNDERRUN] != (outcome == 0))
+      fail($sformatf("stripe %0d %s, yet UNDERRUN reads %0d", stripe, (outcome == 1) ? "was corrected" : "underran",
+                     status[UNDERRUN]));
+    $display("deadline: %s, last word %0d clocks before the take: %s", record_name[jobs[found].body], lead,
+             (outcome == 1) ? "corrected" : (outcome == 0) ? "underrun" : "undecided");
+  endtask
+
+  task automatic test_deadline();
+    int     stripe;
+    int     outcome;
+    int     trial;
+    int     next_fixed;
+    int     body;
+    int     timing;
+    longint lead;
+    longint low;
+    longint high;
+    longint calibrated;
+    string  fixed_name[15] = '{"typical_1", "typical_1", "typical_1", "typical_1", "typical_1", "typical_1",
+                               "typical_1", "typical_1", "typical_1", "limit", "limit", "row5", "row5", "row9", "row9"};
+    int     fixed_offset[15] = '{0, 1, 2, 4, 16, 64, 150, 299, -1, 0, -1, 0, 1, 1, 2};
+    watchdog_ns = 2.6e5 * pix_period;
+    reset_all(100.0);
+    configure(make_band_set(32, 300, 800));
+    set_ctrl(1'b1);
+    push_frame(0, 0, 220, 1'b1, PATTERN_IMAGE);
+
+    // First a record complete early enough, which must make it; then the
+    // smallest lead that still makes it; then completion 1 to 300 clocks
+    // before the take and one clock after it, for a typical, the dense and
+    // two malformed records, whose bubbles move the deadline
+    stripe = 2;
+    low = ROWS;
+    high = REBUILD_LIMIT;
+    calibrated = 0;
+    next_fixed = 0;
+    for (trial = 0; trial < 40; trial++) begin
+      if (trial == 0 || high - low > 1) begin
+        body = record_index("typical_1");
+        lead = (trial == 0) ? REBUILD_LIMIT : (low + high) / 2;
+        timing = TIMING_OPEN;
+      end else begin
+        if (calibrated == 0) begin
+          calibrated = high;
+          $display("deadline: the rebuild completes %0d clocks after the last word of its record", calibrated - 1);
+        end
+        if (next_fixed == 15)
+          break;
+        body = record_index(fixed_name[next_fixed]);
+        lead = calibrated + fixed_offset[next_fixed];
+        timing = TIMING_EXACT;
+        next_fixed++;
+      end
+      stripe += 2;
+      deadline_setup(stripe, body, lead, timing, calibrated - 1);
+      deadline_outcome(stripe, lead, outcome);
+      if (trial == 0 && outcome != 1)
+        fail($sformatf("a record whose last word came %0d clocks before the take was not corrected", lead));
+      if (timing == TIMING_OPEN && trial > 0) begin
+        if (outcome == 1)
+          high = lead;
+        else
+          low = lead;
+      end
+    end
+    wait_lines_done();
+  endtask
+
+  // Band-setting updates around a frame start
+
+  // Two lines of stripe 0 after a frame start; stripe 0 stays shown, since
+  // every later frame start finds it current
+  function automatic longint push_short_frame(int frame, int pattern);
+    longint start;
+    start = push_frame_line(frame, 0, 1'b1, pattern);
+    void'(push_frame_line(frame, 1, 1'b0, pattern));
+    return start;
+  endfunction
+
+  task automatic settle_update(inout int frame);
+    while (update_state == 1 || (update_state == 2 && settled[set_ambiguity] != 1)) begin
+      frame++;
+      void'(push_short_frame(frame, PATTERN_IMAGE));
+      wait_cycle(start_of(frame, 0) + 700);
+    end
+  endtask
+
+  task automatic test_update();
+    band_set_t   sets[2];
+    int          current;
+    int          frame;
+    real         edge_time;
+    longint      edge_cycle;
+    longint      sof_cycle;
+    int          loaded;
+    int          pending;
+    watchdog_ns = 1.2e5 * pix_period;
+    sets[0] = make_band_set(64, 256, 768);
+    sets[1] = make_band_set(100, 400, 900);
+    reset_all(100.0);
+    configure(sets[0]);
+    set_ctrl(1'b1);
+
+    // a table write while enabled is refused, and the rebuilds below use the old table
+    reg_write(A_QTABLE + 12'(4 * 11), ~qtable_words[11]);
+    reg_check(A_QTABLE + 12'(4 * 11));
+    send_record(0, record_index("typical_1"));
+    send_record(1, record_index("typical_2"));
+    wait_rebuilt(0);
+    frame = 0;
+    void'(push_short_frame(frame, PATTERN_IMAGE));
+    wait_cycle(start_of(frame, 1));
+
+    // a level write while a load is armed is refused
+    write_band_set(sets[1]);
+    reg_write(A_UPDATE, 32'h1);
+    reg_write(A_LEVEL0, 32'h5);
+    reg_check(A_LEVEL0);
+    reg_check(A_UPDATE);
+    settle_update(frame);
+    current = 1;
+
+    // the UPDATE write's address phase at every pixel-clock offset from the frame start
+    loaded = 0;
+    pending = 0;
+    for (int offset = -6; offset <= 24; offset++) begin
+      settle_update(frame);
+      current = 1 - current;
+      write_band_set(sets[current]);
+      edge_time = ahb_rise_after(pix_rise_time(later(line_tail, cycle) + 60));
+      edge_cycle = pix_cycle_at(edge_time);
+      sof_cycle = edge_cycle + offset;
+      void'(push_idle(int'(sof_cycle - later(line_tail, drive_next_accept))));
+      frame++;
+      if (push_short_frame(frame, PATTERN_IMAGE) != sof_cycle)
+        fail("bench: frame start not at its planned cycle");
+      wait_until(edge_time - 9.5);
+      arm_update_early(edge_cycle - 1);
+      reg_write(A_UPDATE, 32'h1);
+      wait_cycle(start_of(frame, 1) + COLUMNS + 12);
+      reg_check(A_UPDATE);
+      if (set_ambiguity != 0 && settled[set_ambiguity] == 0)
+        fail($sformatf("no pixel told which band set the frame at offset %0d used", offset));
+      if (update_state == 0 || (update_state == 2 && settled[set_ambiguity] == 1))
+        loaded++;
+      else
+        pending++;
+    end
+    $display("update: %0d frame starts took the new set at once, %0d one frame later", loaded, pending);
+    if (loaded == 0 || pending == 0)
+      fail("the sweep did not cross the point where the load moves to the next frame");
+    settle_update(frame);
+    wait_lines_done();
+    reg_check(A_QTABLE + 12'(4 * 11));
+  endtask
+
+  // Band levels at their extremes
+
+  function automatic void directed_for(band_set_t set);
+    int levels[3];
+    int value;
+    directed_values.delete();
+    levels[0] = int'(set.l0);
+    levels[1] = int'(set.l1);
+    levels[2] = int'(set.l2);
+    foreach (levels[i])
+      for (int delta = -2; delta <= 2; delta++) begin
+        value = levels[i] + delta;
+        if (value >= 0 && value <= 1023)
+          directed_values.push_back(value);
+      end
+    directed_values.push_back(0);
+    directed_values.push_back(1);
+    directed_values.push_back(1022);
+    directed_values.push_back(1023);
+    directed_values.push_back((levels[0] + levels[1]) / 2);
+    directed_values.push_back((levels[1] + levels[2]) / 2);
+    for (int i = 0; i < 6; i++)
+      directed_values.push_back(random_range(0, 1023));
+  endfunction
+
+  task automatic test_levels();
+    band_set_t sets[$];
+    band_set_t set;
+    int        frame;
+    watchdog_ns = 6.0e4 * pix_period;
+    sets.push_back(make_band_set(0, 512, 1023));
+    sets.push_back(make_band_set(64, 256, 768));
+    sets.push_back(make_band_set(0, 0, 1023));
+    sets.push_back(make_band_set(0, 1023, 1023));
+    sets.push_back(make_band_set(512, 512, 512));
+    sets.push_back(make_band_set(0, 1, 2));
+    sets.push_back(make_band_set(1023, 1023, 1023));
+    sets.push_back(make_band_set(100, 700, 1000));
+    sets.push_back(make_band_set(0, 511, 1023));
+    sets.push_back(make_band_set(1, 1000, 1022));
+    set = make_band_set(700, 300, 900);
+    set.r0 = 16'hFFFF;
+    sets.push_back(set);
+    set = make_band_set(5, 5, 1000);
+    set.r0 = 16'hFFFF;
+    sets.push_back(set);
+
+    reset_all(100.0);
+    configure(sets[0]);
+    set_ctrl(1'b1);
+    send_record(0, record_index("saturate"));
+    wait_rebuilt(0);
+    frame = 0;
+    foreach (sets[i]) begin
+      if (i == sets.size() / 2) begin
+        // the other half of the sets with ordinary offsets
+        set_ctrl(1'b0);
+        wait_cycles(2 * COLUMNS);
+        set_ctrl(1'b1);
+        send_record(0, record_index("typical_4"));
+        wait_rebuilt(0);
+      end
+      if (i > 0) begin
+        write_band_set(sets[i]);
+        reg_write(A_UPDATE, 32'h1);
+      end
+      $display("levels: %s", band_set_text(sets[i]));
+      directed_for(sets[i]);
+      void'(push_short_frame(frame, PATTERN_DIRECTED));
+      wait_lines_done();
+      reg_check(A_UPDATE);
+      frame++;
+    end
+  endtask
+
+  // Records: malformed, dense, saturating and bad
+
+  task automatic test_records();
+    string  names[$];
+    int     body;
+    int     stripe;
+    int     count;
+    watchdog_ns = 1.2e5 * pix_period;
+    fixed_period = 1000;
+    names = '{"typical_1", "row5", "row9", "typical_2", "bubbles", "past31", "no_eot", "runout", "extra", "reserved",
+              "empty", "saturate", "limit", "bad_tag", "typical_3", "bad_length_zero", "typical_4", "bad_length_over",
+              "typical_1", "bad_length_under", "typical_2", "bad_overlong", "typical_3", "stripe_number", "typical_4"};
+    count = names.size();
+    reset_all(100.0);
+    configure(make_band_set(40, 350, 850));
+    set_ctrl(1'b1);
+    foreach (names[i]) begin
+      if (names[i] == "stripe_number")
+        send_record(STRIPES + 80 + i, record_index("typical_1"), 0, 15);
+      else
+        send_record(i, record_index(names[i]), 0, 15);
+    end
+    wait_rebuilt(1);
+    push_frame(0, 0, 4 * count + 4, 1'b1, PATTERN_IMAGE);
+    for (stripe = 0; stripe < count; stripe++) begin
+      at_blanking(0, 4 * stripe + 3);
+      reg_check(A_STATUS);
+      reg_write(A_STATUS, 32'h7);
+      reg_check(A_REBUILD_MAX);
+      reg_check(A_STRIPE);
+      if (stripe == 8 || stripe == 16)
+        reg_write(A_REBUILD_MAX, 32'h0);
+    end
+    wait_lines_done();
+    reg_check(A_STATUS);
+    reg_check(A_REBUILD_MAX);
+  endtask
+
+  // Pixel gaps, backpressure, an underrun, disable and enable, BYPASS
+
+  task automatic test_traffic();
+    int lines;
+    watchdog_ns = 1.2e5 * pix_period;
+    fixed_period = 950;
+    lines = 104;
+    reset_all(100.0);
+    configure(make_band_set(80, 300, 700));
+    set_ctrl(1'b1);
+    for (int stripe = 0; stripe < 15; stripe++)
+      if (stripe != 6)
+        send_record(stripe, record_index($sformatf("typical_%0d", 1 + stripe % 4)), 0, 20);
+    wait_rebuilt(1);
+    push_frame(0, 0, lines, 1'b1, PATTERN_IMAGE, 8, 5);
+    pollers_stop = 1'b0;
+    fork
+      poll_registers(2500);
+    join_none
+
+    // BYPASS for two stripes
+    at_blanking(0, 31);
+    set_ctrl(1'b1, 1'b1);
+    at_blanking(0, 39);
+    set_ctrl(1'b1, 1'b0);
+
+    // disabled for three lines in mid-frame; the loader forgets its records
+    at_blanking(0, 59);
+    coef_flush = 1'b1;
+    wait_cycles(2);
+    set_ctrl(1'b0);
+    at_blanking(0, 62);
+    set_ctrl(1'b1);
+    for (int stripe = 18; stripe < lines / 4; stripe++)
+      send_record(stripe, record_index((stripe % 3 == 0) ? "limit" : $sformatf("typical_%0d", 1 + stripe % 4)), 0, 20);
+
+    wait_lines_done();
+    pollers_stop = 1'b1;
+    wait_cycles(400);
+    reg_check(A_STATUS);
+    if (underruns < 5)
+      fail($sformatf("only %0d underruns seen, expected stripe 6 and those after the enable", underruns));
+  endtask
+
+  // Frame starts in mid-frame, short and long lines, a long frame
+
+  task automatic test_sync();
+    line_t  line;
+    longint start;
+    watchdog_ns = 1.2e5 * pix_period;
+    reset_all(100.0);
+    configure(make_band_set(60, 320, 780));
+    set_ctrl(1'b1);
+    for (int stripe = 0; stripe < 10; stripe++)
+      send_record(stripe, record_index($sformatf("typical_%0d", 1 + stripe % 4)));
+
+    // line starts before the first frame start are ignored
+    for (int i = 0; i < 3; i++) begin
+      line = make_line(COLUMNS, 842, 1'b1, 1'b0, 9, i, PATTERN_IMAGE);
+      line.marker_percent = 10;
+      void'(push_line(line));
+    end
+    wait_lines_done();
+    reg_check(A_STATUS);
+    wait_rebuilt(1);
+
+    // a frame start in mid-frame, during stripe 3
+    push_frame(0, 0, 14, 1'b1, PATTERN_IMAGE);
+    push_frame(1, 0, 28, 1'b1, PATTERN_IMAGE);
+    wait_lines_done();
+    reg_check(A_STATUS);
+    reg_write(A_STATUS, 32'h7);
+
+    // a short line, a long line, markers between pixels
+    void'(push_frame_line(1, 28, 1'b0, PATTERN_IMAGE, 0, 0, 300));
+    for (int y = 29; y < 33; y++)
+      void'(push_frame_line(1, y, 1'b0, PATTERN_IMAGE));
+    void'(push_frame_line(1, 33, 1'b0, PATTERN_IMAGE, 0, 0, 700));
+    for (int y = 34; y < 41; y++)
+      void'(push_frame_line(1, y, 1'b0, PATTERN_IMAGE, 6, 10));
+    wait_lines_done();
+    reg_check(A_STATUS);
+    reg_write(A_STATUS, 32'h7);
+
+    // on to the end of the frame with one-pixel lines
+    for (int y = 41; y < 600; y++) begin
+      line = make_line(1, 3, 1'b1, 1'b0, 1, y, PATTERN_IMAGE);
+      void'(push_line(line));
+    end
+    wait_lines_done();
+    set_ctrl(1'b0);
+    wait_cycles(100);
+    set_ctrl(1'b1);
+    send_record(STRIPES - 1, record_index("limit"));
+    send_record(0, record_index("typical_3"));
+    send_record(1, record_index("typical_4"));
+    wait_rebuilt(0);
+    for (int y = 600; y < LINES - 4; y++) begin
+      line = make_line(1, 3, 1'b1, 1'b0, 1, y, PATTERN_IMAGE);
+      void'(push_line(line));
+    end
+    push_frame(1, LINES - 4, 4, 1'b0, PATTERN_IMAGE);
+
+    // a long frame: a line start after the last line, then the frame start
+    void'(push_frame_line(1, LINES, 1'b0, PATTERN_IMAGE));
+    watch_frame = frame_count + 1;
+    push_frame(2, 0, 8, 1'b1, PATTERN_IMAGE);
+    wait_lines_done();
+    reg_check(A_STATUS);
+    $display("sync: after the long frame, line 0 groups 0 to 3: %0d pixels, %0d corrected", watch_pixels, watch_corrected);
+  endtask
+
+  // Resets during an AHB transfer
+
+  int first_cycle_hits = 0;
+  int first_cycle_trials = 0;
+
+  function automatic int rises_between(real first, real last);
+    int  count;
+    real rise;
+    count = 0;
+    rise = ahb_rise_after(first + 0.001);
+    while (rise <= last + 0.001) begin
+      count++;
+      rise += 20.0;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    if (address >= A_LEVEL0 && address <= A_LEVEL2)
+      return 32'h3FF;
+    if (address == A_RECIP0 || address == A_RECIP1)
+      return 32'hFFFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  // kind: 1 AHB reset, 2 pixel reset, 3 both; offset in 10 ns steps from the address phase
+  task automatic reset_trial(int kind, bit write, logic [11:0] address, int offset, real length = 40.0);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    real         edge_time;
+    real         assert_time;
+    real         release_time;
+    int          id;
+    int          first_id;
+    int          rises;
+    bit          must_error;
+    bit          may_error;
+    ahb_result_t result;
+    ahb_result_t first;
+
+    new_value = random32();
+    old_value = 32'h0;
+    if (address >= A_LEVEL0 && address <= A_RECIP1)
+      old_value = (address == A_LEVEL0) ? staged_set.l0 : (address == A_LEVEL1) ? staged_set.l1 :
+                  (address == A_LEVEL2) ? staged_set.l2 : (address == A_RECIP0) ? staged_set.r0 : staged_set.r1;
+    else if (address >= A_QTABLE)
+      old_value = reg_qtable[(address - A_QTABLE) / 4];
+
+    // the transfer, then the reset at the chosen offset
+    edge_time = ahb_rise_after($realtime + 30.0);
+    wait_until(edge_time - 9.5);
+    id = ahb_post(write, address, new_value);
+    assert_time = edge_time + 10.0 * offset + 0.5;
+    wait_until(assert_time);
+    if (kind & 1)
+      ahb_reset_assert();
+    if (kind & 2)
+      pix_reset_assert();
+    release_time = assert_time + length;
+    wait_until(release_time - 0.25);
+    first_id = ahb_post(1'b0, address, 32'h0);
+    wait_until(release_time);
+    if (kind & 1)
+      ahb_reset_release();
+    if (kind & 2)
+      pix_reset_release();
+    ahb_wait(id, result);
+    ahb_wait(first_id, first);
+
+    // response of the transfer that met the reset
+    if (kind & 1) begin
+      if (!result.aborted && result.done_time > assert_time + 1.0)
+        fail($sformatf("transfer completed at %0.2f ns although the AHB reset came at %0.2f ns", result.done_time, assert_time));
+      if (!result.aborted && result.error)
+        fail("transfer before the AHB reset ended with ERROR");
+    end else begin
+      must_error = result.address_time > assert_time || result.done_time - 20.0 > assert_time;
+      may_error = result.done_time > assert_time;
+      if (result.aborted)
+        fail("transfer aborted without an AHB reset");
+      else if (must_error && !result.error)
+        fail($sformatf("transfer in flight when the pixel reset came (offset %0d) ended with OKAY", offset));
+      else if (!may_error && result.error)
+        fail($sformatf("transfer completed before the pixel reset (offset %0d) ended with ERROR", offset));
+    end
+
+    // the first access after the release
+    if (first.aborted) begin
+      fail("first access after the reset was aborted");
+    end else begin
+      rises = rises_between(release_time, first.address_time);
+      first_cycle_trials++;
+      if (rises == 1)
+        first_cycle_hits++;
+      if (kind & 2) begin
+        if (rises == 1 && !first.error)
+          fail("access in the first cycle after the pixel reset got OKAY");
+        if (rises >= 4 && first.error)
+          fail($sformatf("access %0d cycles after the pixel reset got ERROR", rises));
+      end else begin
+        if (first.error)
+          fail("access in the first cycle after the AHB reset got ERROR");
+      end
+    end
+
+    // register state: the pixel reset clears, the AHB reset leaves the old or new value
+    if (!(kind & 2) && write && !first.aborted && !first.error) begin
+      value = first.data;
+      if (value !== (old_value & register_mask(address)) && value !== (new_value & register_mask(address)))
+        fail($sformatf("after the AHB reset register %h reads %h, neither old %h nor new %h", address, value,
+                       old_value & register_mask(address), new_value & register_mask(address)));
+      else if (value === (new_value & register_mask(address)) && value !== (old_value & register_mask(address)))
+        apply_write(address, new_value, result.address_cycle, cycle);
+    end else if (!(kind & 2) && !write && !first.aborted && !first.error) begin
+      check_read(address, first.data, first.address_cycle, first.done_cycle);
+    end else if ((kind & 2) && !first.error && !first.aborted) begin
+      if (first.data != 0)
+        fail($sformatf("after the pixel reset register %h reads %h", address, first.data));
+    end
+    if (kind & 2)
+      wait_until($realtime + 80.0);
+    reg_check(address);
+  endtask
+
+  function automatic logic [11:0] sweep_target(int index);
+    logic [11:0] targets[6] = '{A_LEVEL0, A_LEVEL1, A_LEVEL2, A_RECIP0, A_RECIP1, A_LEVEL1};
+    return targets[index % 6];
+  endfunction
+
+  task automatic check_error_responses();
+    ahb_result_t result;
+    logic [11:0] addresses[5] = '{12'h014, 12'h034, 12'h0FC, 12'h160, 12'hFFC};
+    foreach (addresses[i]) begin
+      reg_write(addresses[i], random32());
+      ahb_transfer(1'b0, addresses[i], 32'h0, result);
+      if (!result.error)
+        fail($sformatf("read of unmapped address %h got OKAY", addresses[i]));
+    end
+    reg_write(A_LEVEL0, 32'h155, 3'd0);
+    reg_write(A_LEVEL0, 32'h155, 3'd1);
+    reg_write(A_LEVEL0 + 12'd2, 32'h155);
+    ahb_transfer(1'b0, A_LEVEL0, 32'h0, result, 3'd1);
+    if (!result.error)
+      fail("halfword read got OKAY");
+    ahb_transfer(1'b0, A_LEVEL0 + 12'd1, 32'h0, result);
+    if (!result.error)
+      fail("misaligned read got OKAY");
+    check_register_file();
+  endtask
+
+  task automatic restart_traffic(int frame, int lines, band_set_t set);
+    configure(set);
+    set_ctrl(1'b1);
+    for (int stripe = 0; stripe < lines / 4; stripe++)
+      send_record(stripe, record_index($sformatf("typical_%0d", 1 + (stripe + frame) % 4)));
+    wait_rebuilt(1);
+    push_frame(frame, 0, lines, 1'b1, PATTERN_IMAGE);
+  endtask
+
+  task automatic test_reset_sweep();
+    int trial;
+    int line;
+    watchdog_ns = 1.2e5 * pix_period;
+    reset_all(100.0);
+    restart_traffic(0, 64, make_band_set(50, 300, 760));
+    check_error_responses();
+
+    // AHB reset alone while the pixel path corrects
+    trial = 0;
+    for (int write = 1; write >= 0; write--)
+      for (int offset = -2; offset <= 18; offset++) begin
+        reset_trial(1, write, sweep_target(trial), offset);
+        if (trial % 8 == 7)
+          check_register_file();
+        trial++;
+      end
+    check_register_file();
+    wait_lines_done();
+    if (corrected_pixels == 0)
+      fail("no corrected pixel during the AHB reset sweep");
+
+    // pixel reset alone and both resets, each in a horizontal blanking
+    push_frame(1, 0, 90, 1'b1, PATTERN_IMAGE);
+    line = 1;
+    for (int kind = 2; kind <= 3; kind++)
+      for (int write = 1; write >= 0; write--)
+        for (int offset = -2; offset <= 18; offset++) begin
+          if (kind == 3 && write == 0)
+            continue;
+          next_blanking(1, line);
+          reset_trial(kind, write, (trial % 3 == 0) ? A_QTABLE + 12'(4 * (trial % 24)) : sweep_target(trial), offset);
+          if (trial % 8 == 7)
+            check_register_file();
+          trial++;
+          line++;
+        end
+    check_register_file();
+    wait_lines_done();
+    $display("reset sweep: %0d trials, %0d first accesses in the first cycle after the release", trial,
+             first_cycle_hits);
+    if (first_cycle_hits < first_cycle_trials / 2)
+      fail("too few accesses fell in the first cycle after a reset");
+
+    // the engine comes back after the resets
+    restart_traffic(2, 12, make_band_set(70, 330, 790));
+    wait_lines_done();
+    reg_check(A_STATUS);
+  endtask
+
+  // Random traffic, then resets in mid-traffic
+
+  bit feeder_stop = 1'b0;
+  bit feeder_done = 1'b0;
+
+  task automatic feed_lines(int frame, int lines, int gap_percent);
+    feeder_done = 1'b0;
+    for (int y = 0; y < lines && !feeder_stop; y++) begin
+      while (line_q.size() > 4 && !feeder_stop)
+        wait_cycles(200);
+      if (!feeder_stop)
+        void'(push_frame_line(frame, y, y == 0, (y % 7 == 3) ? PATTERN_RANDOM : PATTERN_IMAGE, gap_percent,
+                              gap_percent / 2));
+    end
+    feeder_done = 1'b1;
+  endtask
+
+  task automatic random_accesses(int count);
+    logic [11:0] address;
+    for (int i = 0; i < count; i++) begin
+      wait_cycles(random_range(20, 400));
+      case (random_range(0, 6))
+        0: reg_check(A_STATUS);
+        1: reg_check(A_STRIPE);
+        2: reg_check(A_REBUILD_MAX);
+        3: reg_write(A_STATUS, random32());
+        4: reg_write(A_REBUILD_MAX, random32());
+        5: begin
+          address = A_LEVEL0 + 12'(4 * random_range(0, 4));
+          if (update_state == 0)
+            reg_write(address, random32());
+          reg_check(address);
+        end
+        default: reg_check(A_QTABLE + 12'(4 * random_range(0, 23)));
+      endcase
+    end
+  endtask
+
+  task automatic test_reset_traffic();
+    int        kind;
+    int        frame;
+    band_set_t set;
+    watchdog_ns = 1.2e5 * pix_period;
+    fixed_period = 1000;
+    reset_all(100.0);
+    frame = 0;
+    for (int round = 0; round < 4; round++) begin
+      // a random start state
+      set = make_band_set(random_range(0, 300), random_range(300, 600), random_range(600, 1023));
+      configure(set);
+      set_ctrl(1'b1, random_range(0, 3) == 0);
+      for (int stripe = 0; stripe < 12; stripe++)
+        send_record(stripe, random_range(0, 2) == 0 ? random_range(0, records - 1) :
+                            record_index($sformatf("typical_%0d", random_range(1, 4))), 0, random_range(0, 30));
+      wait_rebuilt(0);
+      wait_cycles(500);
+      feeder_stop = 1'b0;
+      fork
+        feed_lines(frame, 48, random_range(0, 5));
+      join_none
+      random_accesses(random_range(4, 12));
+      wait_cycles(random_range(100, 12000));
+
+      // the reset: pixel alone, AHB alone, then both at their minimum length
+      kind = (round == 0) ? 2 : (round == 1) ? 1 : 3;
+      $display("reset_traffic: round %0d, reset kind %0d at cycle %0d", round, kind, cycle);
+      reset_trial(kind, random_range(0, 1), sweep_target(random_range(0, 5)), random_range(-2, 18),
+                  (round < 2) ? 40.0 + 10.0 * random_range(0, 20) : 40.0);
+      if (kind & 2) begin
+        check_register_file();
+        feeder_stop = 1'b1;
+        while (!feeder_done)
+          wait_cycles(64);
+        wait_lines_done();
+      end else begin
+        random_accesses(3);
+        feeder_stop = 1'b1;
+        while (!feeder_done)
+          wait_cycles(64);
+        wait_lines_done();
+        coef_flush = 1'b1;
+        wait_cycles(2);
+        set_ctrl(1'b0);
+      end
+      frame++;
+    end
+
+    // and the engine works after them
+    restart_traffic(frame, 12, make_band_set(40, 340, 800));
+    wait_lines_done();
+    reg_check(A_STATUS);
+    if (corrected_pixels == 0)
+      fail("no corrected pixel in the traffic run");
+  endtask

@@ -1,0 +1,213 @@
+// Self-checking top-level testbench of niaouli_dmr
+`timescale 1ns/1ps
+
+module niaouli_dmr_tb;
+
+  // Panel, stripes and pipeline
+  localparam int LINES = 1280;
+  localparam int COLUMNS = 640;
+  localparam int GROUPS = 80;
+  localparam int STRIPES = 320;
+  localparam int ROWS = 2880;
+  localparam int SPEC_LATENCY = 8;
+
+  // A legal record must be rebuilt within this many clocks of the moment it
+  // can start (record complete, half free, decoder idle). The 90 Hz window is
+  // 3,367 clocks, so an engine that needs more fails the workload anyway.
+  localparam longint REBUILD_LIMIT = 3300;
+
+  // Upper bounds for events whose exact cycle the specification leaves open
+  localparam longint DISCARD_LIMIT = 1100;
+  localparam longint FLAG_DELAY = 10;
+  localparam longint RELEASE_DELAY = 8;
+
+  // Register map
+  localparam logic [11:0] A_CTRL = 12'h000;
+  localparam logic [11:0] A_UPDATE = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_STRIPE = 12'h00C;
+  localparam logic [11:0] A_REBUILD_MAX = 12'h010;
+  localparam logic [11:0] A_LEVEL0 = 12'h020;
+  localparam logic [11:0] A_LEVEL1 = 12'h024;
+  localparam logic [11:0] A_LEVEL2 = 12'h028;
+  localparam logic [11:0] A_RECIP0 = 12'h02C;
+  localparam logic [11:0] A_RECIP1 = 12'h030;
+  localparam logic [11:0] A_QTABLE = 12'h100;
+
+  // Ports
+  logic        pix_clk = 1'b0;
+  logic        pix_rst_n = 1'b0;
+  logic        ahb_clk = 1'b0;
+  logic        ahb_rst_n = 1'b0;
+  logic [29:0] pix_in_data = '0;
+  logic        pix_in_valid = 1'b0;
+  logic        pix_in_sol = 1'b0;
+  logic        pix_in_sof = 1'b0;
+  wire  [29:0] pix_out_data;
+  wire         pix_out_valid;
+  wire         pix_out_sol;
+  wire         pix_out_sof;
+  logic [31:0] coef_data = '0;
+  logic        coef_valid = 1'b0;
+  logic        coef_last = 1'b0;
+  wire         coef_ready;
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = '0;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = '0;
+  logic [2:0]  ahb_hburst = '0;
+  logic [3:0]  ahb_hprot = '0;
+  logic [31:0] ahb_hwdata = '0;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hresp;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  // Single-slave bus
+  assign ahb_hready = ahb_hreadyout;
+
+  niaouli_dmr dut (
+    .pix_clk       (pix_clk),
+    .pix_rst_n     (pix_rst_n),
+    .ahb_clk       (ahb_clk),
+    .ahb_rst_n     (ahb_rst_n),
+    .pix_in_data   (pix_in_data),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_sol    (pix_in_sol),
+    .pix_in_sof    (pix_in_sof),
+    .pix_out_data  (pix_out_data),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_sol   (pix_out_sol),
+    .pix_out_sof   (pix_out_sof),
+    .coef_data     (coef_data),
+    .coef_valid    (coef_valid),
+    .coef_last     (coef_last),
+    .coef_ready    (coef_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run options
+  string  test_name = "workload";
+  int     seed = 1;
+  real    pix_period = 10.0;
+  real    pix_sample = 4.5;
+  real    ahb_phase = 1.13;
+
+  // Pixel clock cycles, counted at rising edges
+  longint cycle = 0;
+  always @(posedge pix_clk) cycle <= cycle + 1;
+
+  // Random numbers, the same sequence in every simulator
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return percent > 0 && int'(random32() % 100) < percent;
+  endfunction
+
+  // Failures
+  int     errors = 0;
+  int     notes = 0;
+  bit     stop_requested = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.2f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 200)
+      stop_requested = 1'b1;
+  endfunction
+
+  function automatic void note(string message);
+    $display("note at cycle %0d: %s", cycle, message);
+  endfunction
+
+  real watchdog_ns = 20_000_000.0;
+
+  `include "dmr_tb_arithmetic.svh"
+  `include "dmr_tb_model.svh"
+  `include "dmr_tb_ports.svh"
+  `include "dmr_tb_tests.svh"
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pix_period))
+      pix_period = 10.0;
+    pix_sample = pix_period / 2.0 - pix_period / 20.0;
+    forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+  end
+
+  // The AHB clock keeps its 20 ns period and takes a phase from the seed
+  initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed))
+      phase_seed = 1;
+    ahb_phase = 1.13 + real'((phase_seed * 7) % 17);
+    #(ahb_phase);
+    forever #10.0 ahb_clk = ~ahb_clk;
+  end
+
+  // Watchdog and early stop
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        end_run();
+      end
+      if (stop_requested) begin
+        $display("too many errors, stopping");
+        end_run();
+      end
+    end
+  end
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = random_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    foreach (test_name[i])
+      random_state = random_state ^ (longint'(test_name[i]) << (8 * (i % 7)));
+    void'(random32());
+    $display("test %s, seed %0d, pixel clock %0.3f ns, AHB clock phase %0.2f ns", test_name, seed, pix_period, ahb_phase);
+
+    load_vectors();
+    check_pixel_cases();
+    run_test();
+    end_run();
+  end
+
+endmodule
