@@ -1,5 +1,12 @@
-// Dequantizer: level times quantization step, eight lanes
-module dmr_dequantizer (
+// Dequantizer: level times quantization step
+//
+// With ROW_CLOCKS = 2 there are four multipliers. They take lanes 0 to 3 of
+// a row in its first clock and lanes 4 to 7 in its second, when the select
+// registers of lanes 4 to 7 have moved down into those of lanes 0 to 3, and
+// the row is passed on complete after the second.
+module dmr_dequantizer #(
+  parameter int ROW_CLOCKS = 1
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -23,9 +30,13 @@ module dmr_dequantizer (
   logic [7:0][7:0] level;
   logic [7:0][7:0] step;
 
+  logic select_enable;
+
+  assign select_enable = row_valid || (ROW_CLOCKS == 2 && select_valid);
+
   dmr_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (row_valid),
+    .enable      (select_enable),
     .test_enable (scan_en),
     .gated_clk   (select_clock)
   );
@@ -48,32 +59,62 @@ module dmr_dequantizer (
   end
 
   always_ff @(posedge select_clock) begin
-    for (int u = 0; u < 8; u++) begin
-      level[u] <= row_levels[8*u +: 8];
-      step[u]  <= color_table[64*row_index + 8*u +: 8];
+    if (ROW_CLOCKS == 1 || row_valid) begin
+      for (int u = 0; u < 8; u++) begin
+        level[u] <= row_levels[8*u +: 8];
+        step[u]  <= color_table[64*row_index + 8*u +: 8];
+      end
+    end else begin
+      for (int u = 0; u < 4; u++) begin
+        level[u] <= level[u + 4];
+        step[u]  <= step[u + 4];
+      end
     end
   end
 
   // Multiply
-  logic product_clock;
+  localparam int Lanes = 8 / ROW_CLOCKS;
 
-  dmr_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (select_valid),
-    .test_enable (scan_en),
-    .gated_clk   (product_clock)
-  );
+  logic second;
+
+  if (ROW_CLOCKS == 2) begin : g_second
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        second <= 1'b0;
+      else
+        second <= enable && select_valid;
+    end
+  end else begin : g_single
+    assign second = 1'b0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       coefficient_valid <= 1'b0;
     else
-      coefficient_valid <= enable && select_valid;
+      coefficient_valid <= enable && ((ROW_CLOCKS == 2) ? second : select_valid);
   end
 
-  always_ff @(posedge product_clock) begin
-    for (int u = 0; u < 8; u++)
-      coefficients[u] <= 16'($signed(level[u]) * $signed({1'b0, step[u]}));
+  logic [Lanes-1:0][15:0] products;
+
+  for (genvar k = 0; k < Lanes; k++) begin : g_lane
+    assign products[k] = 16'($signed(level[k]) * $signed({1'b0, step[k]}));
+  end
+
+  for (genvar half = 0; half < ROW_CLOCKS; half++) begin : g_half
+    logic product_clock;
+
+    dmr_clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      ((half == 0) ? select_valid : second),
+      .test_enable (scan_en),
+      .gated_clk   (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+      for (int k = 0; k < Lanes; k++)
+        coefficients[k + Lanes * half] <= products[k];
+    end
   end
 
 endmodule

@@ -100,7 +100,9 @@ module dmr_rebuild #(
   logic             coefficient_valid;
   logic [7:0][15:0] coefficients;
 
-  dmr_dequantizer u_dequantizer (
+  dmr_dequantizer #(
+    .ROW_CLOCKS (ROW_CLOCKS)
+  ) u_dequantizer (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),

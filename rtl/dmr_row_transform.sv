@@ -27,7 +27,7 @@ module dmr_row_transform #(
 
   localparam int Units    = 4 / ROW_CLOCKS;
   localparam int Width    = 31;
-  localparam int LowBits  = 13;
+  localparam int LowBits  = (ROW_CLOCKS == 1) ? 13 : 9;
   localparam int HighBits = Width - LowBits;
 
   // Sources: C1, C3, C5, C7, C2, C6, C0 + C4, C0 - C4
@@ -177,19 +177,26 @@ module dmr_row_transform #(
   end
 
   // Second clock of a row
-  logic second;
-  logic sum_enable;
-  logic sum_phase;
+  // The clock select is copied for every slot of every unit, because each
+  // slot takes it into some fifty mux and sign inputs.
+  logic                    second;
+  logic                    sum_enable;
+  logic                    sum_phase;
+  logic [Units-1:0][7:0]   slot_phase;
 
   if (ROW_CLOCKS == 2) begin : g_second
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        second <= 1'b0;
-      else
-        second <= enable && multiple_valid;
+      if (!rst_n) begin
+        second     <= 1'b0;
+        slot_phase <= '0;
+      end else begin
+        second     <= enable && multiple_valid;
+        slot_phase <= {(8 * Units){enable && multiple_valid}};
+      end
     end
   end else begin : g_single
-    assign second = 1'b0;
+    assign second     = 1'b0;
+    assign slot_phase = '0;
   end
 
   assign sum_enable = multiple_valid || second;
@@ -251,9 +258,9 @@ module dmr_row_transform #(
           assign chosen = g_source[slot_source(p, slot)].g_multiple[Multiple].g_used.product;
           assign flip   = slot_negative(p, slot) != Negative;
         end else begin : g_paced
-          assign chosen = sum_phase ? g_source[slot_source(p + 2, slot)].g_multiple[Multiple].g_used.product
+          assign chosen = slot_phase[p][slot] ? g_source[slot_source(p + 2, slot)].g_multiple[Multiple].g_used.product
                                     : g_source[slot_source(p, slot)].g_multiple[Multiple].g_used.product;
-          assign flip   = sum_phase ? (slot_negative(p + 2, slot) != Negative)
+          assign flip   = slot_phase[p][slot] ? (slot_negative(p + 2, slot) != Negative)
                                     : (slot_negative(p, slot) != Negative);
         end
 
@@ -272,9 +279,9 @@ module dmr_row_transform #(
       assign even_operands[10] = slot_constant(p, 4, 6) + Width'(4096);
       assign odd_operands[12] = slot_constant(p, 0, 3);
     end else begin : g_paced_constant
-      assign even_operands[10] = sum_phase ? slot_constant(p + 2, 4, 6) + Width'(4096)
+      assign even_operands[10] = slot_phase[p][7] ? slot_constant(p + 2, 4, 6) + Width'(4096)
                                           : slot_constant(p, 4, 6) + Width'(4096);
-      assign odd_operands[12] = sum_phase ? slot_constant(p + 2, 0, 3)
+      assign odd_operands[12] = slot_phase[p][7] ? slot_constant(p + 2, 0, 3)
                                           : slot_constant(p, 0, 3);
     end
 
