@@ -33,9 +33,10 @@ if {[llength $sram_clocks] != $sram_count} {
 }
 
 # Trees of buffers alone, with leaf clusters within the fanout limit of 8 and skew bounded, so the builder
-# spends none on timing
+# spends none on timing. Only the root level gets the double spacing rule: on the levels below, it took the
+# last Metal2 track beside the pin edge of tile SRAM 1.2 and left the global route one track short.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.15 -no_inverters
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_slew 0.15 -no_inverters -apply_ndr root_only
 
 # Root buffers beside the clock pins, for a port that feeds the tree's first level directly
 foreach port {pix_clk ahb_clk} {
