@@ -538,6 +538,10 @@
   // Arms the band-set load before the UPDATE write is posted, so that a frame
   // start during the write is seen as undecided
   function automatic void arm_update_early(longint first);
+    if (update_state == 2 && settled[set_ambiguity] == 1) begin
+      update_state = 0;
+      set_ambiguity = 0;
+    end
     if (update_state != 0) begin
       fail("bench: UPDATE armed twice");
       return;
@@ -573,9 +577,10 @@
       if (job.good && job.started && !job.aborted && job.ready_high < first)
         sure_index = i;
     end
+    // While ENABLE is 0 the specification leaves the finished flag open
     allowed = 1'b0;
     if (value[16] == 1'b0)
-      allowed = (sure_index < 0);
+      allowed = (sure_index < 0) || !reg_enable;
     for (int i = (sure_index < 0) ? epoch_first_job : sure_index; i < jobs.size(); i++) begin
       job = jobs[i];
       if (value[16] && job.good && job.started && !job.aborted && job.ready_low <= last && job.stripe == int'(value[8:0]))

@@ -163,6 +163,11 @@
     forever begin
       @(negedge pix_clk);
       accept = cycle + 1;
+
+      // the outputs are registers, so they hold their value until the next rising edge
+      monitor_pixels(accept);
+      coef_port(accept);
+
       if (!line_active && line_q.size() > 0 && line_q[0].start <= accept) begin
         line_now = line_q.pop_front();
         line_active = 1'b1;
@@ -210,9 +215,6 @@
         pixels_in++;
       end
       drive_next_accept = accept + 1;
-
-      #(pix_sample);
-      monitor_pixels(accept);
     end
   end
 
@@ -256,59 +258,55 @@
     return word;
   endfunction
 
-  initial begin : coef_port
+  // Samples coef_ready and drives the word for the next rising edge
+  function automatic void coef_port(longint accept);
     bit          valid;
     bit          last;
     logic [31:0] data;
-    longint      accept;
-    forever begin
-      @(negedge pix_clk);
-      accept = cycle + 1;
-      if (coef_flush) begin
-        coef_q.delete();
-        coef_active = 1'b0;
-        coef_flush = 1'b0;
-      end
-      if (!coef_active && coef_q.size() > 0) begin
-        coef_now = coef_q.pop_front();
-        coef_active = 1'b1;
-        coef_index = 0;
-      end
-      valid = 1'b0;
-      last = 1'b0;
-      data = random32();
-      if (coef_active) begin
-        last = coef_index == record_words[coef_now.body] - 1;
-        if (!(last && coef_now.last_at > 0 && accept < coef_now.last_at) && !chance(coef_now.gap_percent)) begin
-          valid = 1'b1;
-          data = record_word(coef_now, coef_index);
-        end
-      end
-      coef_valid = valid;
-      coef_data = data;
-      coef_last = valid ? last : random32() % 3 == 0;
-
-      #(pix_sample);
-      if (monitor_on) begin
-        if (coef_ready !== 1'b0 && coef_ready !== 1'b1)
-          fail($sformatf("coef_ready is %b", coef_ready));
-        if (coef_ready === 1'b1 && (pix_rst_n !== 1'b1 || coef_ready_sure_low))
-          fail(pix_rst_n !== 1'b1 ? "coef_ready high during the pixel reset" : "coef_ready high while ENABLE is 0");
-      end
-      if (valid && coef_ready === 1'b1 && pix_rst_n === 1'b1) begin
-        if (coef_index == 0)
-          coef_first_accept = accept;
-        if (last) begin
-          coef_last_accept = accept;
-          coef_records_done++;
-          model_record(coef_now.stripe, coef_now.body, accept, coef_now.timing, coef_now.exact_delay);
-          coef_active = 1'b0;
-        end else begin
-          coef_index++;
-        end
+    logic        ready;
+    ready = coef_ready;
+    if (monitor_on) begin
+      if (ready !== 1'b0 && ready !== 1'b1)
+        fail($sformatf("coef_ready is %b", ready));
+      if (ready === 1'b1 && (pix_rst_n !== 1'b1 || coef_ready_sure_low))
+        fail(pix_rst_n !== 1'b1 ? "coef_ready high during the pixel reset" : "coef_ready high while ENABLE is 0");
+    end
+    if (coef_flush) begin
+      coef_q.delete();
+      coef_active = 1'b0;
+      coef_flush = 1'b0;
+    end
+    if (!coef_active && coef_q.size() > 0) begin
+      coef_now = coef_q.pop_front();
+      coef_active = 1'b1;
+      coef_index = 0;
+    end
+    valid = 1'b0;
+    last = 1'b0;
+    data = random32();
+    if (coef_active) begin
+      last = coef_index == record_words[coef_now.body] - 1;
+      if (!(last && coef_now.last_at > 0 && accept < coef_now.last_at) && !chance(coef_now.gap_percent)) begin
+        valid = 1'b1;
+        data = record_word(coef_now, coef_index);
       end
     end
-  end
+    coef_valid = valid;
+    coef_data = data;
+    coef_last = valid ? last : random32() % 3 == 0;
+    if (valid && ready === 1'b1 && pix_rst_n === 1'b1) begin
+      if (coef_index == 0)
+        coef_first_accept = accept;
+      if (last) begin
+        coef_last_accept = accept;
+        coef_records_done++;
+        model_record(coef_now.stripe, coef_now.body, accept, coef_now.timing, coef_now.exact_delay);
+        coef_active = 1'b0;
+      end else begin
+        coef_index++;
+      end
+    end
+  endfunction
 
   // AHB master
   typedef struct {
@@ -330,6 +328,10 @@
     real         address_time;
     real         done_time;
   } ahb_result_t;
+
+  function automatic longint pix_cycle_at(real when);
+    return longint'($ceil((when - pix_period / 2.0) / pix_period)) + 1;
+  endfunction
 
   ahb_request_t ahb_q[$];
   ahb_result_t  ahb_results [int];
@@ -367,18 +369,20 @@
     ahb_results.delete(id);
   endtask
 
-  function automatic void ahb_finish(ahb_request_t request, bit error, bit aborted, logic [31:0] data);
+  function automatic void ahb_finish(ahb_request_t request, bit error, bit aborted, logic [31:0] data, real edge_time);
     ahb_result_t result;
     result = ahb_results[request.id];
     result.done = 1'b1;
     result.error = error;
     result.aborted = aborted;
     result.data = data;
-    result.done_cycle = cycle + 1;
-    result.done_time = $realtime + 1.0;
+    result.done_cycle = pix_cycle_at(edge_time);
+    result.done_time = edge_time;
     ahb_results[request.id] = result;
   endfunction
 
+  // The slave's outputs are registers, so at a falling edge they show what the
+  // next rising edge samples; the master samples them and then drives
   initial begin : ahb_master
     ahb_request_t address_phase;
     ahb_request_t data_phase;
@@ -389,22 +393,23 @@
     logic         response;
     logic [31:0]  read_data;
     ahb_result_t  result;
+    real          next_rise;
     address_valid = 1'b0;
     data_valid = 1'b0;
     error_first = 1'b0;
     forever begin
       @(negedge ahb_clk);
-      #1.0;
+      next_rise = $realtime + 10.0;
 
-      // reset: the transfer in flight is lost
+      // reset: the transfers in flight and queued are lost
       if (ahb_rst_n !== 1'b1) begin
         if (data_valid)
-          ahb_finish(data_phase, 1'b0, 1'b1, '0);
+          ahb_finish(data_phase, 1'b0, 1'b1, '0, next_rise);
         if (address_valid)
-          ahb_finish(address_phase, 1'b0, 1'b1, '0);
+          ahb_finish(address_phase, 1'b0, 1'b1, '0, next_rise);
         while (ahb_q.size() > 0) begin
           address_phase = ahb_q.pop_front();
-          ahb_finish(address_phase, 1'b0, 1'b1, '0);
+          ahb_finish(address_phase, 1'b0, 1'b1, '0, next_rise);
           address_valid = 1'b1;
         end
         if (data_valid || address_valid)
@@ -414,13 +419,44 @@
         error_first = 1'b0;
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
-        #8.0;
-        if (monitor_on && ahb_rst_n === 1'b0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        if (monitor_on && ahb_rst_n === 1'b0 && ahb_reset_fall < $realtime - 0.1 &&
+            (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
           fail($sformatf("during the AHB reset HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
         continue;
       end
 
-      // address phase and write data
+      // write data of the transfer in its data phase
+      ahb_hwdata = (data_valid && data_phase.write) ? data_phase.data : random32();
+
+      // the response at the next rising edge
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      if (monitor_on && (ready !== 1'b0 && ready !== 1'b1 || response !== 1'b0 && response !== 1'b1))
+        fail($sformatf("HREADYOUT %b HRESP %b", ready, response));
+      if (data_valid) begin
+        if (response === 1'b1 && ready === 1'b0) begin
+          if (error_first)
+            fail("ERROR response longer than two cycles");
+          error_first = 1'b1;
+        end else if (ready === 1'b1) begin
+          if (response === 1'b1 && !error_first)
+            fail("ERROR response without its first cycle");
+          if (response === 1'b0 && error_first)
+            fail("two-cycle ERROR response ends with OKAY");
+          ahb_finish(data_phase, response === 1'b1, 1'b0, read_data, next_rise);
+          ->ahb_event;
+          data_valid = 1'b0;
+          error_first = 1'b0;
+        end else if (error_first) begin
+          fail("ERROR response interrupted");
+          error_first = 1'b0;
+        end
+      end else if (monitor_on && (ready !== 1'b1 || response !== 1'b0)) begin
+        fail($sformatf("no transfer in its data phase, yet HREADYOUT %b HRESP %b", ready, response));
+      end
+
+      // address phase for the next rising edge
       if (!address_valid && ahb_q.size() > 0) begin
         address_phase = ahb_q.pop_front();
         address_valid = 1'b1;
@@ -440,48 +476,16 @@
         ahb_hwrite = random32() % 2 == 0;
         ahb_hsize = 3'd2;
       end
-      ahb_hwdata = (data_valid && data_phase.write) ? data_phase.data : random32();
-
-      // the values that the next rising edge samples
-      #8.0;
-      if (ahb_rst_n !== 1'b1)
-        continue;
-      ready = ahb_hreadyout;
-      response = ahb_hresp;
-      read_data = ahb_hrdata;
-      if (monitor_on && (ready !== 1'b0 && ready !== 1'b1 || response !== 1'b0 && response !== 1'b1))
-        fail($sformatf("HREADYOUT %b HRESP %b", ready, response));
-      if (data_valid) begin
-        if (response === 1'b1 && ready === 1'b0) begin
-          if (error_first)
-            fail("ERROR response longer than two cycles");
-          error_first = 1'b1;
-        end else if (ready === 1'b1) begin
-          if (response === 1'b1 && !error_first)
-            fail("ERROR response without its first cycle");
-          if (response === 1'b0 && error_first)
-            fail("two-cycle ERROR response ends with OKAY");
-          ahb_finish(data_phase, response === 1'b1, 1'b0, read_data);
-          ->ahb_event;
-          data_valid = 1'b0;
-          error_first = 1'b0;
-        end else if (error_first) begin
-          fail("ERROR response interrupted");
-          error_first = 1'b0;
-        end
-      end else if (monitor_on && (ready !== 1'b1 || response !== 1'b0)) begin
-        fail($sformatf("no transfer in its data phase, yet HREADYOUT %b HRESP %b", ready, response));
-      end
       if (ready === 1'b1 && address_valid) begin
         if (address_phase.trans[1]) begin
           data_phase = address_phase;
           data_valid = 1'b1;
           result = ahb_results[address_phase.id];
-          result.address_cycle = cycle + 1;
-          result.address_time = $realtime + 1.0;
+          result.address_cycle = pix_cycle_at(next_rise);
+          result.address_time = next_rise;
           ahb_results[address_phase.id] = result;
         end else begin
-          ahb_finish(address_phase, 1'b0, 1'b0, '0);
+          ahb_finish(address_phase, 1'b0, 1'b0, '0, next_rise);
           ->ahb_event;
         end
         address_valid = 1'b0;
@@ -518,22 +522,20 @@
     ahb_reset_rise = $realtime;
   endfunction
 
-  // Time of the next AHB clock edge of either kind, plus an offset
-  function automatic real ahb_grid(real from, real offset);
-    real base;
-    base = ahb_phase + 10.0 * $ceil((from - ahb_phase - offset) / 10.0);
-    return base + offset;
-  endfunction
-
   task automatic wait_until(real time_ns);
     if (time_ns > $realtime)
       #(time_ns - $realtime);
   endtask
 
+  // One wake-up just after the target cycle's rising edge
   task automatic wait_cycle(longint target);
+    real rise;
     while (cycle < target) begin
-      @(posedge pix_clk);
-      #0.01;
+      rise = real'(target - 1) * pix_period + pix_period / 2.0 + 0.01;
+      if (rise > $realtime)
+        #(rise - $realtime);
+      else
+        @(posedge pix_clk);
     end
   endtask
 

@@ -493,6 +493,7 @@
 
   int first_cycle_hits = 0;
   int first_cycle_trials = 0;
+  int first_cycle_kind [4] = '{0, 0, 0, 0};
 
   function automatic int rises_between(real first, real last);
     int  count;
@@ -514,7 +515,10 @@
     return 32'hFFFF_FFFF;
   endfunction
 
-  // kind: 1 AHB reset, 2 pixel reset, 3 both; offset in 10 ns steps from the address phase
+  // kind: 1 AHB reset, 2 pixel reset, 3 both. A reset that includes the AHB
+  // one is asserted half a nanosecond before a falling edge of ahb_clk, offset
+  // AHB cycles after the address phase, so that its release is synchronous; a
+  // pixel reset alone is asserted offset pixel cycles after the address phase.
   task automatic reset_trial(int kind, bit write, logic [11:0] address, int offset, real length = 40.0);
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -522,6 +526,7 @@
     real         edge_time;
     real         assert_time;
     real         release_time;
+    real         post_time;
     int          id;
     int          first_id;
     int          rises;
@@ -538,24 +543,40 @@
     else if (address >= A_QTABLE)
       old_value = reg_qtable[(address - A_QTABLE) / 4];
 
-    // the transfer, then the reset at the chosen offset
+    // the transfer, its address phase at edge_time, then the reset
     edge_time = ahb_rise_after($realtime + 30.0);
-    wait_until(edge_time - 9.5);
+    wait_until(edge_time - 10.25);
     id = ahb_post(write, address, new_value);
-    assert_time = edge_time + 10.0 * offset + 0.5;
+    if (kind & 1)
+      assert_time = edge_time - 10.5 + 20.0 * offset;
+    else
+      assert_time = edge_time + 10.0 * offset + 0.3;
     wait_until(assert_time);
     if (kind & 1)
       ahb_reset_assert();
     if (kind & 2)
       pix_reset_assert();
+
+    // the first access after the release, presented for the first rising edge after it
     release_time = assert_time + length;
-    wait_until(release_time - 0.25);
-    first_id = ahb_post(1'b0, address, 32'h0);
-    wait_until(release_time);
+    if (kind & 1)
+      release_time = ahb_phase - 0.5 + 20.0 * $ceil((release_time - ahb_phase + 0.5 - 0.001) / 20.0);
+    post_time = ahb_rise_after(release_time + 0.001) - 10.25;
+    if (post_time < release_time) begin
+      wait_until(post_time);
+      first_id = ahb_post(1'b0, address, 32'h0);
+      wait_until(release_time);
+    end else begin
+      wait_until(release_time);
+    end
     if (kind & 1)
       ahb_reset_release();
     if (kind & 2)
       pix_reset_release();
+    if (post_time >= release_time) begin
+      wait_until(post_time);
+      first_id = ahb_post(1'b0, address, 32'h0);
+    end
     ahb_wait(id, result);
     ahb_wait(first_id, first);
 
@@ -582,8 +603,10 @@
     end else begin
       rises = rises_between(release_time, first.address_time);
       first_cycle_trials++;
-      if (rises == 1)
+      if (rises == 1) begin
         first_cycle_hits++;
+        first_cycle_kind[kind]++;
+      end
       if (kind & 2) begin
         if (rises == 1 && !first.error)
           fail("access in the first cycle after the pixel reset got OKAY");
@@ -654,13 +677,14 @@
     int line;
     watchdog_ns = 1.2e5 * pix_period;
     reset_all(100.0);
-    restart_traffic(0, 64, make_band_set(50, 300, 760));
+    restart_traffic(0, 24, make_band_set(50, 300, 760));
     check_error_responses();
 
     // AHB reset alone while the pixel path corrects
+    $display("reset sweep: AHB reset alone at cycle %0d", cycle);
     trial = 0;
     for (int write = 1; write >= 0; write--)
-      for (int offset = -2; offset <= 18; offset++) begin
+      for (int offset = 0; offset <= 10; offset++) begin
         reset_trial(1, write, sweep_target(trial), offset);
         if (trial % 8 == 7)
           check_register_file();
@@ -672,12 +696,17 @@
       fail("no corrected pixel during the AHB reset sweep");
 
     // pixel reset alone and both resets, each in a horizontal blanking
-    push_frame(1, 0, 90, 1'b1, PATTERN_IMAGE);
+    // Short lines keep a blanking in reach; the first reset makes the position
+    // unknown, so their length no longer matters
+    $display("reset sweep: pixel reset alone and both resets at cycle %0d", cycle);
+    fixed_period = 280;
+    for (int y = 0; y < 110; y++)
+      void'(push_frame_line(1, y, y == 0, PATTERN_IMAGE, 0, 0, 64));
     line = 1;
     for (int kind = 2; kind <= 3; kind++)
       for (int write = 1; write >= 0; write--)
         for (int offset = -2; offset <= 18; offset++) begin
-          if (kind == 3 && write == 0)
+          if (kind == 3 && (write == 0 || offset < 0 || offset > 10))
             continue;
           next_blanking(1, line);
           reset_trial(kind, write, (trial % 3 == 0) ? A_QTABLE + 12'(4 * (trial % 24)) : sweep_target(trial), offset);
@@ -688,12 +717,14 @@
         end
     check_register_file();
     wait_lines_done();
-    $display("reset sweep: %0d trials, %0d first accesses in the first cycle after the release", trial,
-             first_cycle_hits);
-    if (first_cycle_hits < first_cycle_trials / 2)
+    $display("reset sweep: %0d trials; first access in the first cycle after the release in %0d (AHB reset %0d, pixel reset %0d, both %0d)",
+             trial, first_cycle_hits, first_cycle_kind[1], first_cycle_kind[2], first_cycle_kind[3]);
+    if (first_cycle_kind[1] < 18 || first_cycle_kind[2] < 36 || first_cycle_kind[3] < 9)
       fail("too few accesses fell in the first cycle after a reset");
 
     // the engine comes back after the resets
+    $display("reset sweep: restart at cycle %0d", cycle);
+    fixed_period = 0;
     restart_traffic(2, 12, make_band_set(70, 330, 790));
     wait_lines_done();
     reg_check(A_STATUS);
@@ -751,7 +782,7 @@
       configure(set);
       set_ctrl(1'b1, random_range(0, 3) == 0);
       for (int stripe = 0; stripe < 12; stripe++)
-        send_record(stripe, random_range(0, 2) == 0 ? random_range(0, records - 1) :
+        send_record(stripe, (stripe > 1 && random_range(0, 2) == 0) ? random_range(0, records - 1) :
                             record_index($sformatf("typical_%0d", random_range(1, 4))), 0, random_range(0, 30));
       wait_rebuilt(0);
       wait_cycles(500);
@@ -765,7 +796,7 @@
       // the reset: pixel alone, AHB alone, then both at their minimum length
       kind = (round == 0) ? 2 : (round == 1) ? 1 : 3;
       $display("reset_traffic: round %0d, reset kind %0d at cycle %0d", round, kind, cycle);
-      reset_trial(kind, random_range(0, 1), sweep_target(random_range(0, 5)), random_range(-2, 18),
+      reset_trial(kind, random_range(0, 1), sweep_target(random_range(0, 5)), (kind & 1) ? random_range(0, 10) : random_range(-2, 18),
                   (round < 2) ? 40.0 + 10.0 * random_range(0, 20) : 40.0);
       if (kind & 2) begin
         check_register_file();

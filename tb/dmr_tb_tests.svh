@@ -135,17 +135,15 @@
   endtask
 
   // Resets of both domains together; the AHB reset is released just after a rising edge
+  // The AHB clock rises at ahb_phase + 10 ns and every 20 ns after
   function automatic real ahb_rise_after(real from);
-    return ahb_phase + 20.0 * $ceil((from - ahb_phase) / 20.0);
+    return ahb_phase + 10.0 + 20.0 * $ceil((from - ahb_phase - 10.0) / 20.0);
   endfunction
 
   function automatic real pix_rise_time(longint number);
     return real'(number - 1) * pix_period + pix_period / 2.0;
   endfunction
 
-  function automatic longint pix_cycle_at(real when);
-    return longint'($ceil((when - pix_period / 2.0) / pix_period)) + 1;
-  endfunction
 
   task automatic reset_all(real length);
     pix_reset_assert();
@@ -217,20 +215,24 @@
     wait_cycle(line_tail + 24);
   endtask
 
-  // Waits until the model is sure that the record of a stripe is rebuilt
+  // Waits until the model is sure that the record of a stripe is rebuilt, or
+  // that it was a bad record
   task automatic wait_rebuilt(int stripe);
     int found;
     found = -1;
     while (found < 0) begin
       for (int i = jobs.size() - 1; i >= epoch_first_job; i--)
-        if (jobs[i].stripe == stripe && jobs[i].good && jobs[i].started && !jobs[i].aborted) begin
+        if (jobs[i].stripe == stripe && jobs[i].started && !jobs[i].aborted) begin
           found = i;
           break;
         end
       if (found < 0)
         wait_cycles(16);
     end
-    wait_cycle(jobs[found].ready_high + 2);
+    if (jobs[found].good)
+      wait_cycle(jobs[found].ready_high + 2);
+    else
+      wait_cycle(jobs[found].start_high + 2);
   endtask
 
   task automatic poll_registers(int interval);

@@ -110,7 +110,6 @@ module niaouli_dmr_tb;
   string  test_name = "workload";
   int     seed = 1;
   real    pix_period = 10.0;
-  real    pix_sample = 4.5;
   real    ahb_phase = 1.13;
 
   // Pixel clock cycles, counted at rising edges
@@ -163,7 +162,6 @@ module niaouli_dmr_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", pix_period))
       pix_period = 10.0;
-    pix_sample = pix_period / 2.0 - pix_period / 20.0;
     forever #(pix_period / 2.0) pix_clk = ~pix_clk;
   end
 
@@ -183,6 +181,10 @@ module niaouli_dmr_tb;
       #1000.0;
       if ($realtime > watchdog_ns) begin
         fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        $display("state: %0d AHB requests queued, register access %0d of %0d, %0d lines queued, record %s, HREADYOUT %b",
+                 ahb_q.size(), reg_finished, reg_issued, line_q.size(), coef_active ? "in flight" : "idle", ahb_hreadyout);
+        $display("state: record of stripe %0d at word %0d, coef_ready %b, ENABLE %0d, %0d records accepted, last at cycle %0d",
+                 coef_now.stripe, coef_index, coef_ready, reg_enable, coef_records_done, coef_last_accept);
         end_run();
       end
       if (stop_requested) begin
