@@ -10,9 +10,9 @@ foreach file $fast_libraries {
   read_liberty $file
 }
 
-# Extraction rules of the kit's corners, max RC with the slow corner and min RC with the fast one
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set corner_rules [dict create slow $rules_dir/ihp-sg13g2.max.magic.rules fast $rules_dir/ihp-sg13g2.min.magic.rules]
+# Extraction rules of the kit's flow, the ones sign-off reads. They hold one model, so the slow and fast
+# scenes share one extraction.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 set modes {func shift}
 set scenes {func_slow func_fast shift_slow shift_fast}
@@ -57,18 +57,12 @@ proc reload_constraints {} {
   read_mode_constraints
 }
 
-# Extracted parasitics of each corner, written as SPEF and read into its scenes
-proc extract_corners {prefix} {
-  global corner_rules modes
-  dict for {corner rules} $corner_rules {
-    extract_parasitics -ext_model_file $rules
-    write_spef $prefix.$corner.spef
-  }
-  dict for {corner rules} $corner_rules {
-    foreach mode $modes {
-      read_spef -corner ${mode}_$corner $prefix.$corner.spef
-    }
-  }
+# Extracted parasitics, written as SPEF and read into every scene
+proc extract_routes {spef} {
+  global extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  read_spef $spef
 }
 
 proc report_scenes {report} {

@@ -6,7 +6,7 @@ source $flow_dir/corners.tcl
 
 read_db $results/3_clone.odb
 load_layer_settings
-set_extraction_rules_file [dict get $corner_rules slow]
+set_extraction_rules_file $extraction_rules
 load_scenes
 
 set block [ord::get_db_block]

@@ -24,8 +24,8 @@ set antennas [check_antennas -report_file $reports/final_antennas.rpt]
 save_stage final
 write_verilog -remove_cells $fill_cells $results/final.v
 
-# Timing on each corner's extracted routes, with the port budgets taken from them
-extract_corners $results/final
+# Timing on the extracted routes, with the port budgets taken from them
+extract_routes $results/final.spef
 reload_constraints
 report_stage final
 foreach mode $modes {

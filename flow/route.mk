@@ -25,7 +25,7 @@ $(FLOW_DIR)/4_cts.odb: $(CTS_INPUTS)
 $(FLOW_DIR)/5_route.odb: $(ROUTE_INPUTS)
 	$(call flow_stage,route,5_route)
 
-# The finish stage also writes the netlist, both corners' SPEF, each mode's SDC and the abstract
+# The finish stage also writes the netlist, the SPEF, each mode's SDC and the abstract
 $(FLOW_DIR)/final.odb: $(FINISH_INPUTS)
 	$(call flow_stage,finish,final)
 

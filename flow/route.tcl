@@ -6,7 +6,7 @@ source $flow_dir/corners.tcl
 
 read_db $results/4_cts.odb
 load_layer_settings
-set_extraction_rules_file [dict get $corner_rules slow]
+set_extraction_rules_file $extraction_rules
 set ::clock_tree_built 1
 load_scenes
 estimate_parasitics -placement

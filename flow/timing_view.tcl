@@ -24,7 +24,7 @@ switch $corner {
 }
 
 read_db $results/final.odb
-read_spef $results/final.$corner.spef
+read_spef $results/final.spef
 
 # Functional constraints without the drivers of the inputs, which the model would otherwise count into every
 # arc from a port. The chip's own drivers take their place.
