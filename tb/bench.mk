@@ -29,7 +29,7 @@ $(BENCH_DIR)/files.f: $(BENCH_SOURCES) tb/bench.mk
 $(BENCH_BINARY): $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_HEADERS)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f -j $(BENCH_THREADS) \
-	  --Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) > $(BENCH_DIR)/build.log 2>&1 \
+	  --Mdir $(dir $@) -o $(notdir $@) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_BINARY)

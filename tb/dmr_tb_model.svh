@@ -63,6 +63,8 @@
   } flag_event_t;
 
   flag_event_t flag_events [3][$];
+  int          flag_seen_set [3] = '{0, 0, 0};
+  int          flag_seen_clear = 0;
 
   function automatic void flag_event(int flag, longint low, longint high, bit sure);
     flag_event_t event_entry;
@@ -645,6 +647,10 @@
         fail($sformatf("STATUS reads %h, unused bits set", value));
       for (flag = 0; flag < 3; flag++) begin
         outcome = flag_expect(flag, first, last);
+        if (outcome == 1 && value[flag])
+          flag_seen_set[flag]++;
+        if (outcome == 0 && !value[flag])
+          flag_seen_clear++;
         if (outcome != 2 && int'(value[flag]) != outcome)
           fail($sformatf("STATUS reads %h, bit %0d (%s) should be %0d", value, flag,
                          (flag == 0) ? "UNDERRUN" : (flag == 1) ? "MALFORMED" : "SYNC_ERROR", outcome));

@@ -1,5 +1,11 @@
 // Port drivers and monitors of the testbench
 
+  // Reset times
+  real    pix_reset_fall = -1.0e9;
+  real    pix_reset_rise = -1.0e9;
+  real    ahb_reset_fall = -1.0e9;
+  real    ahb_reset_rise = -1.0e9;
+
   // Pixel lines
   typedef struct {
     int     pixels;
@@ -237,6 +243,8 @@
   longint       coef_first_accept = 0;
   int           coef_records_done = 0;
   bit           coef_ready_sure_low = 1'b0;
+  longint       coef_stalls = 0;
+  bit           ctrl_busy = 1'b0;
 
   function automatic void send_record(int stripe, int body, longint last_at = 0, int gap_percent = 0,
                                       int timing = TIMING_BOUNDED, longint exact_delay = 0);
@@ -265,6 +273,8 @@
     logic [31:0] data;
     logic        ready;
     ready = coef_ready;
+    if (coef_valid && ready === 1'b0 && reg_enable && !ctrl_busy && pix_rst_n === 1'b1)
+      coef_stalls++;
     if (monitor_on) begin
       if (ready !== 1'b0 && ready !== 1'b1)
         fail($sformatf("coef_ready is %b", ready));
@@ -493,12 +503,8 @@
     end
   end
 
-  // Resets
-  real    pix_reset_fall = -1.0e9;
-  real    pix_reset_rise = -1.0e9;
-  real    ahb_reset_fall = -1.0e9;
-  real    ahb_reset_rise = -1.0e9;
 
+  // Resets
   function automatic void pix_reset_assert();
     pix_rst_n = 1'b0;
     pix_reset_fall = $realtime;

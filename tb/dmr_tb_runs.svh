@@ -72,6 +72,8 @@
       fail("the first groups of the next frame were not corrected from its stripe 0");
     if (underruns != 0)
       fail($sformatf("%0d stripes underran in the workload", underruns));
+    if (coef_stalls == 0)
+      fail("the record stream never waited for a free coefficient SRAM");
   endtask
 
   // Rebuild deadline around the take event
@@ -375,6 +377,8 @@
     wait_lines_done();
     reg_check(A_STATUS);
     reg_check(A_REBUILD_MAX);
+    if (flag_seen_set[MALFORMED] < 5 || flag_seen_set[UNDERRUN] < 5)
+      fail("MALFORMED or UNDERRUN was not seen set after the bad records");
   endtask
 
   // Pixel gaps, backpressure, an underrun, disable and enable, BYPASS
@@ -419,6 +423,10 @@
     reg_check(A_STATUS);
     if (underruns < 5)
       fail($sformatf("only %0d underruns seen, expected stripe 6 and those after the enable", underruns));
+    if (coef_stalls == 0)
+      fail("the record stream never waited for a free coefficient SRAM");
+    if (flag_seen_set[UNDERRUN] == 0)
+      fail("UNDERRUN was never seen set");
   endtask
 
   // Frame starts in mid-frame, short and long lines, a long frame

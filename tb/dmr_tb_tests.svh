@@ -1,7 +1,6 @@
 // Test sequences of the testbench
 
   // Register access
-  bit     ctrl_busy = 1'b0;
   longint ctrl_done = 0;
   bit     pollers_stop = 1'b0;
 
@@ -269,8 +268,10 @@
     end
     if (expected_q.size() > 0)
       fail($sformatf("%0d accepted pixels never came out", expected_q.size()));
-    $display("pixels in %0d, out %0d, corrected %0d, takes %0d, underruns %0d, records %0d",
-             pixels_in, pixels_out, corrected_pixels, takes, underruns, coef_records_done);
+    $display("pixels in %0d, out %0d, corrected %0d, takes %0d, underruns %0d, records %0d, stream stalls %0d",
+             pixels_in, pixels_out, corrected_pixels, takes, underruns, coef_records_done, coef_stalls);
+    $display("STATUS bits seen set when required: UNDERRUN %0d, MALFORMED %0d, SYNC_ERROR %0d; clear when required %0d",
+             flag_seen_set[0], flag_seen_set[1], flag_seen_set[2], flag_seen_clear);
     if (latency < 0)
       fail("no pixel came out, so the latency was not measured");
     else
