@@ -4,8 +4,9 @@
 PNR_THREADS ?= 8
 PNR ?= laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 
-# Simulation
+# Simulation: SIM_RUN,FILELIST,TOP,SEED compiles and runs in four states
 SIM ?= poppy
+SIM_RUN = $(SIM) sim -f $(1) --timescale 1ns/1ps --top $(2) --seed $(3)
 
 # Synthesis
 SYNTH_THREADS ?= 8
