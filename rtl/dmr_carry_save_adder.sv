@@ -30,42 +30,49 @@ module dmr_carry_save_adder #(
 
   localparam int Levels = level_count();
 
-  logic [W-1:0] row [Levels + 1][N];
+  // One word array for each level, so that no array feeds itself
+  for (genvar l = 0; l <= Levels; l++) begin : g_level
+    logic [W-1:0] words [N];
 
-  for (genvar i = 0; i < N; i++) begin : g_input
-    assign row[0][i] = operands[i];
-  end
+    if (l == 0) begin : g_input
+      for (genvar i = 0; i < N; i++) begin : g_word
+        assign words[i] = operands[i];
+      end
+    end else begin : g_reduce
+      localparam int Count  = count_after(l - 1);
+      localparam int Groups = Count / 3;
 
-  for (genvar l = 0; l < Levels; l++) begin : g_level
-    localparam int Count  = count_after(l);
-    localparam int Groups = Count / 3;
+      for (genvar g = 0; g < Groups; g++) begin : g_adder
+        logic [W-1:0] a;
+        logic [W-1:0] b;
+        logic [W-1:0] c;
+        logic [W-1:0] majority;
 
-    for (genvar g = 0; g < Groups; g++) begin : g_adder
-      logic [W-1:0] a;
-      logic [W-1:0] b;
-      logic [W-1:0] c;
-      logic [W-1:0] majority;
+        assign a        = g_level[l - 1].words[3*g];
+        assign b        = g_level[l - 1].words[3*g + 1];
+        assign c        = g_level[l - 1].words[3*g + 2];
+        assign majority = (a & b) | (a & c) | (b & c);
 
-      assign a        = row[l][3*g];
-      assign b        = row[l][3*g + 1];
-      assign c        = row[l][3*g + 2];
-      assign majority = (a & b) | (a & c) | (b & c);
+        assign words[2*g]     = a ^ b ^ c;
+        assign words[2*g + 1] = {majority[W-2:0], 1'b0};
+      end
 
-      assign row[l + 1][2*g]     = a ^ b ^ c;
-      assign row[l + 1][2*g + 1] = {majority[W-2:0], 1'b0};
-    end
+      for (genvar r = 3 * Groups; r < Count; r++) begin : g_pass
+        assign words[r - Groups] = g_level[l - 1].words[r];
+      end
 
-    for (genvar r = 3 * Groups; r < Count; r++) begin : g_pass
-      assign row[l + 1][r - Groups] = row[l][r];
+      for (genvar r = Count - Groups; r < N; r++) begin : g_unused
+        assign words[r] = '0;
+      end
     end
   end
 
   if (N == 1) begin : g_single
-    assign sum   = row[Levels][0];
+    assign sum   = g_level[Levels].words[0];
     assign carry = '0;
   end else begin : g_pair
-    assign sum   = row[Levels][0];
-    assign carry = row[Levels][1];
+    assign sum   = g_level[Levels].words[0];
+    assign carry = g_level[Levels].words[1];
   end
 
 endmodule
