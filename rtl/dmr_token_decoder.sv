@@ -151,7 +151,7 @@ module dmr_token_decoder #(
   end
 
   // Word queue
-  word_t      queue [QueueDepth];
+  word_t [QueueDepth-1:0] queue;
   logic [2:0] occupancy;
   logic       head_ready;
 

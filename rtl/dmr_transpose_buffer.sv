@@ -29,7 +29,7 @@ module dmr_transpose_buffer #(
   logic [1:0]            write_row;
   logic                  write_bank;
   logic                  read_bank;
-  logic [7:0][17:0]      bank [2][4];
+  logic [1:0][3:0][7:0][17:0] bank;
 
   // Write side
   always_ff @(posedge clk or negedge rst_n) begin
