@@ -62,7 +62,8 @@ address   name         access fields
                               the load; writing 0 has no effect
 0x008     STATUS       W1C    [0] UNDERRUN, [1] MALFORMED, [2] SYNC_ERROR
 0x00C     STRIPE       RO     [8:0] stripe of the last finished rebuild,
-                              [16] a rebuild has finished since ENABLE was set
+                              [16] a rebuild has finished since ENABLE was
+                              last set (0 while ENABLE is 0)
 0x010     REBUILD_MAX  RO/W   [12:0] the largest rebuild time, in cycles from
                               the first to the last tile-buffer write of a
                               stripe, inclusive; any write clears it

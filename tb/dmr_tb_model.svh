@@ -579,10 +579,15 @@
       if (job.good && job.started && !job.aborted && job.ready_high < first)
         sure_index = i;
     end
-    // While ENABLE is 0 the specification leaves the finished flag open
+    // While ENABLE is 0 no rebuild has finished since it was set
+    if (!reg_enable) begin
+      if (value[16])
+        fail($sformatf("STRIPE reads %h, finished flag set while ENABLE is 0", value));
+      return;
+    end
     allowed = 1'b0;
     if (value[16] == 1'b0)
-      allowed = (sure_index < 0) || !reg_enable;
+      allowed = sure_index < 0;
     for (int i = (sure_index < 0) ? epoch_first_job : sure_index; i < jobs.size(); i++) begin
       job = jobs[i];
       if (value[16] && job.good && job.started && !job.aborted && job.ready_low <= last && job.stripe == int'(value[8:0]))

@@ -412,6 +412,7 @@
     coef_flush = 1'b1;
     wait_cycles(2);
     set_ctrl(1'b0);
+    reg_check(A_STRIPE);
     at_blanking(0, 62);
     set_ctrl(1'b1);
     for (int stripe = 18; stripe < lines / 4; stripe++)
