@@ -88,3 +88,8 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The extra rules of the kit's deck run on one core for over an hour at this
+# die size; a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
