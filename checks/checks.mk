@@ -1,0 +1,54 @@
+# Project checks beside sign-off: scan shift, reset X, TopMetal2, fanout and clones
+# Each prints PASS and FAIL lines, keeps its logs in build/checks/NAME/ and fails on any FAIL. Each also runs once on a
+# broken input, which it must refuse.
+
+CHECKS_DIR   := $(BUILD)/checks
+CHECK_CPUS   ?= 0-3
+CHECK_KIT    := $(PDK_ROOT)/ihp-sg13g2
+CHECK_MODELS := $(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(foreach sram,1024x64_c2_bm_bist 512x64_c2_bm_bist core_behavioral_bm_bist, \
+                  $(CHECK_KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(sram).v)
+CHECK_SIM     = taskset -c $(CHECK_CPUS) $(call SIM_RUN,$(1),$(2),1)
+CHECK_VERDICT = grep -E '^(PASS|FAIL|FATAL)' $(1)
+
+CHECKS := check-scan
+
+.PHONY: checks $(CHECKS)
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  echo "$$check: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks: $(CHECKS)"
+
+# Scan shift through the chains of the final netlist
+# $(1): netlist, $(2): run name, $(3): more options of the trace. Sets trace and shift to the exit codes.
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+define scan_run
+{ echo "+nospecify"; echo "+define+FUNCTIONAL"; \
+  for file in $(CHECK_MODELS) $(1) checks/scan_shift_tb.sv; do echo $$file; done; \
+  echo "-f $(SCAN_DIR)/$(2).plusargs"; } > $(SCAN_DIR)/$(2).f; \
+$(PYTHON) checks/scan_chains.py $(1) $(FLOW_DIR)/reports/scan_chains.txt $(SCAN_DIR)/$(2).plusargs $(3) \
+  > $(SCAN_DIR)/$(2).txt 2>&1; trace=$$?; \
+$(call CHECK_SIM,$(SCAN_DIR)/$(2).f,scan_shift_tb) >> $(SCAN_DIR)/$(2).txt 2>&1; shift=$$?
+endef
+
+# The broken copy swaps the scan inputs of the middle flip-flops of chains 2 and 5, so both chains must fail
+# in the trace and in the shift.
+check-scan: $(FLOW_DIR)/final.odb checks/scan_chains.py checks/scan_shift_tb.sv
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@$(call scan_run,$(FLOW_DIR)/final.v,final,--broken $(SCAN_DIR)/broken.v); \
+	$(call CHECK_VERDICT,$(SCAN_DIR)/final.txt); \
+	[ $$trace -eq 0 ] && [ $$shift -eq 0 ] && grep -q '^PASS scan_shift:' $(SCAN_DIR)/final.txt
+	@$(call scan_run,$(SCAN_DIR)/broken.v,broken,); \
+	[ $$trace -ne 0 ] && [ $$shift -ne 0 ] \
+	  && grep -q '^FAIL scan_trace_2: .*ends on scan_out\[5\]' $(SCAN_DIR)/broken.txt \
+	  && grep -q '^FAIL scan_shift_2:' $(SCAN_DIR)/broken.txt && grep -q '^FAIL scan_shift_5:' $(SCAN_DIR)/broken.txt \
+	  || { echo "FAIL scan_broken: the copy with swapped scan inputs was not refused"; exit 1; }
+	@echo "PASS scan_broken: the copy with swapped scan inputs fails chains 2 and 5"
