@@ -12,7 +12,7 @@ CHECK_MODELS := $(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 CHECK_SIM     = taskset -c $(CHECK_CPUS) $(call SIM_RUN,$(1),$(2),1)
 CHECK_VERDICT = grep -E '^(PASS|FAIL|FATAL)' $(1)
 
-CHECKS := check-scan
+CHECKS := check-scan check-reset-x
 
 .PHONY: checks $(CHECKS)
 
@@ -52,3 +52,29 @@ check-scan: $(FLOW_DIR)/final.odb checks/scan_chains.py checks/scan_shift_tb.sv
 	  && grep -q '^FAIL scan_shift_2:' $(SCAN_DIR)/broken.txt && grep -q '^FAIL scan_shift_5:' $(SCAN_DIR)/broken.txt \
 	  || { echo "FAIL scan_broken: the copy with swapped scan inputs was not refused"; exit 1; }
 	@echo "PASS scan_broken: the copy with swapped scan inputs fails chains 2 and 5"
+
+# Reset X check of the RTL
+# The run without reset and the copy of the AHB slave without the reset of HREADYOUT must both fail.
+RESET_X_DIR := $(CHECKS_DIR)/reset_x
+RESET_X_RTL := $(sort $(wildcard rtl/*.sv))
+
+check-reset-x: $(RESET_X_RTL) checks/reset_x_tb.sv
+	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)/mutant
+	@{ echo "+define+FUNCTIONAL"; for file in $(CHECK_MODELS) $(RESET_X_RTL) checks/reset_x_tb.sv; do echo $$file; done; } \
+	  > $(RESET_X_DIR)/rtl.f
+	@$(call CHECK_SIM,$(RESET_X_DIR)/rtl.f,reset_x_tb) > $(RESET_X_DIR)/rtl.txt 2>&1; rc=$$?; \
+	$(call CHECK_VERDICT,$(RESET_X_DIR)/rtl.txt); grep '^FIGURE' $(RESET_X_DIR)/rtl.txt; \
+	[ $$rc -eq 0 ] && grep -q '^PASS reset_x:' $(RESET_X_DIR)/rtl.txt
+	@echo "+no_reset" | cat $(RESET_X_DIR)/rtl.f - > $(RESET_X_DIR)/no_reset.f
+	@! $(call CHECK_SIM,$(RESET_X_DIR)/no_reset.f,reset_x_tb) > $(RESET_X_DIR)/no_reset.txt 2>&1 \
+	  && grep -q '^FAIL reset_x_ahb_hreadyout' $(RESET_X_DIR)/no_reset.txt \
+	  || { echo "FAIL reset_x_no_reset: the run without reset was not refused"; exit 1; }
+	@echo "PASS reset_x_no_reset: the run without reset fails"
+	@sed "0,/hreadyout *<= 1'b1;/{//d}" rtl/dmr_ahb_slave.sv > $(RESET_X_DIR)/mutant/dmr_ahb_slave.sv
+	@! cmp -s rtl/dmr_ahb_slave.sv $(RESET_X_DIR)/mutant/dmr_ahb_slave.sv \
+	  || { echo "FAIL reset_x_mutant: no reset of HREADYOUT found to remove"; exit 1; }
+	@sed "s|^rtl/dmr_ahb_slave.sv$$|$(RESET_X_DIR)/mutant/dmr_ahb_slave.sv|" $(RESET_X_DIR)/rtl.f > $(RESET_X_DIR)/mutant.f
+	@! $(call CHECK_SIM,$(RESET_X_DIR)/mutant.f,reset_x_tb) > $(RESET_X_DIR)/mutant.txt 2>&1 \
+	  && grep -q '^FAIL reset_x_ahb_hreadyout' $(RESET_X_DIR)/mutant.txt \
+	  || { echo "FAIL reset_x_mutant: the slave without the reset of HREADYOUT was not refused"; exit 1; }
+	@echo "PASS reset_x_mutant: the slave without the reset of HREADYOUT fails"
