@@ -12,7 +12,7 @@ CHECK_MODELS := $(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 CHECK_SIM     = taskset -c $(CHECK_CPUS) $(call SIM_RUN,$(1),$(2),1)
 CHECK_VERDICT = grep -E '^(PASS|FAIL|FATAL)' $(1)
 
-CHECKS := check-scan check-reset-x
+CHECKS := check-scan check-reset-x check-top-metal2
 
 .PHONY: checks $(CHECKS)
 
@@ -78,3 +78,17 @@ check-reset-x: $(RESET_X_RTL) checks/reset_x_tb.sv
 	  && grep -q '^FAIL reset_x_ahb_hreadyout' $(RESET_X_DIR)/mutant.txt \
 	  || { echo "FAIL reset_x_mutant: the slave without the reset of HREADYOUT was not refused"; exit 1; }
 	@echo "PASS reset_x_mutant: the slave without the reset of HREADYOUT fails"
+
+# No TopMetal2 in the GDS, SRAMs included; the copy with one box added must fail
+TOP_METAL2_DIR := $(CHECKS_DIR)/top_metal2
+TOP_METAL2_MAP := $(CHECK_KIT)/libs.tech/klayout/tech/sg13g2.map
+
+check-top-metal2: $(FLOW_DIR)/final.gds checks/top_metal2.py
+	@rm -rf $(TOP_METAL2_DIR) && mkdir -p $(TOP_METAL2_DIR)
+	@$(PYTHON_EXE) checks/top_metal2.py $(FLOW_DIR)/final.gds $(TOP_METAL2_MAP) --planted $(TOP_METAL2_DIR)/planted.gds \
+	  > $(TOP_METAL2_DIR)/final.txt 2>&1; rc=$$?; \
+	$(call CHECK_VERDICT,$(TOP_METAL2_DIR)/final.txt); [ $$rc -eq 0 ]
+	@! $(PYTHON_EXE) checks/top_metal2.py $(TOP_METAL2_DIR)/planted.gds $(TOP_METAL2_MAP) > $(TOP_METAL2_DIR)/planted.txt 2>&1 \
+	  && grep -q '^FAIL top_metal2: 1 shapes' $(TOP_METAL2_DIR)/planted.txt \
+	  || { echo "FAIL top_metal2_planted: the copy with a TopMetal2 box was not refused"; exit 1; }
+	@echo "PASS top_metal2_planted: the copy with one TopMetal2 box fails"
