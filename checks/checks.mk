@@ -12,7 +12,7 @@ CHECK_MODELS := $(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 CHECK_SIM     = taskset -c $(CHECK_CPUS) $(call SIM_RUN,$(1),$(2),1)
 CHECK_VERDICT = grep -E '^(PASS|FAIL|FATAL)' $(1)
 
-CHECKS := check-scan check-reset-x check-top-metal2
+CHECKS := check-scan check-reset-x check-top-metal2 check-fanout
 
 .PHONY: checks $(CHECKS)
 
@@ -92,3 +92,24 @@ check-top-metal2: $(FLOW_DIR)/final.gds checks/top_metal2.py
 	  && grep -q '^FAIL top_metal2: 1 shapes' $(TOP_METAL2_DIR)/planted.txt \
 	  || { echo "FAIL top_metal2_planted: the copy with a TopMetal2 box was not refused"; exit 1; }
 	@echo "PASS top_metal2_planted: the copy with one TopMetal2 box fails"
+
+# Register fanout in the final layout and the clone report. A limit of 2 and a report with one slack
+# missing must both fail.
+FANOUT_DIR := $(CHECKS_DIR)/fanout
+FANOUT_RUN  = CHECK_DEF=$(FLOW_DIR)/final.def FANOUT_LIMIT=$(1) $(OPENROAD) -no_init -exit checks/fanout_check.tcl
+CLONE_REPORT := $(FLOW_DIR)/reports/clone_report.txt
+
+check-fanout: $(FLOW_DIR)/final.odb checks/fanout_check.tcl checks/clone_report.py
+	@rm -rf $(FANOUT_DIR) && mkdir -p $(FANOUT_DIR)
+	@$(call FANOUT_RUN,24) > $(FANOUT_DIR)/final.txt 2>&1; rc=$$?; \
+	$(PYTHON) checks/clone_report.py $(CLONE_REPORT) $(FLOW_DIR)/final.v >> $(FANOUT_DIR)/final.txt 2>&1; report=$$?; \
+	$(call CHECK_VERDICT,$(FANOUT_DIR)/final.txt); [ $$rc -eq 0 ] && [ $$report -eq 0 ]
+	@! $(call FANOUT_RUN,2) > $(FANOUT_DIR)/limit_2.txt 2>&1 && grep -q '^FAIL fanout:' $(FANOUT_DIR)/limit_2.txt \
+	  || { echo "FAIL fanout_limit_2: a limit of 2 sinks was not refused"; exit 1; }
+	@echo "PASS fanout_limit_2: a limit of 2 sinks fails"
+	@awk '!done && $$NF ~ /^-?[0-9.]+$$/ && NF == 6 { $$NF = "none"; done = 1 } { print }' $(CLONE_REPORT) \
+	  > $(FANOUT_DIR)/clone_report_gap.txt
+	@! $(PYTHON) checks/clone_report.py $(FANOUT_DIR)/clone_report_gap.txt $(FLOW_DIR)/final.v \
+	  > $(FANOUT_DIR)/clone_report_gap.log 2>&1 && grep -q 'lacks a slack' $(FANOUT_DIR)/clone_report_gap.log \
+	  || { echo "FAIL clone_report_gap: a report with one slack missing was not refused"; exit 1; }
+	@echo "PASS clone_report_gap: a report with one slack missing fails"
