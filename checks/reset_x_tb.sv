@@ -123,7 +123,7 @@ module reset_x_tb;
     unknown = unknown_valid + unknown_sol + unknown_sof + unknown_ready + unknown_hreadyout + unknown_hresp;
     $display("FIGURE reset_x_unknown %0d", unknown);
     if (failures > 0) begin
-      $fatal(1, "FAIL reset_x: %0d outputs", failures);
+      $fatal(1, "FAIL reset_x: %0d of 7 outputs", failures);
     end
     $display("PASS reset_x: %0d pixel and %0d AHB samples", pixel_samples, ahb_samples);
     $finish;
