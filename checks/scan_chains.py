@@ -147,6 +147,7 @@ def main():
 
     failed = 0
     traces = {}
+    plusargs = []
     for index in range(CHAINS):
         order, end, inverted, shadows = netlist.trace(index)
         traces[index] = order
@@ -156,20 +157,21 @@ def main():
             faults.append(f"ends on {end}")
         if expected != len(order):
             faults.append(f"report gives {expected}")
-        elif order != report_orders.get(index):
-            position = next(i for i, (a, b) in enumerate(zip(order, report_orders[index])) if a != b)
+        elif order != report_orders.get(index, []):
+            reported = report_orders.get(index, [])
+            position = next((i for i, (a, b) in enumerate(zip(order, reported)) if a != b), len(reported))
             faults.append(f"order differs from the report at flip-flop {position}")
         verdict = "FAIL" if faults else "PASS"
         failed += bool(faults)
         print(f"{verdict} scan_trace_{index}: {len(order)} flip-flops, {shadows} clones beside the chain, "
               f"{'inverted' if inverted else 'same polarity'} at the output"
               + (f", {', '.join(faults)}" if faults else ""))
-        with open(arguments.plusargs, "w" if index == 0 else "a") as channel:
-            channel.write(f"+length{index}={len(order)} +inverted{index}={inverted}\n")
+        plusargs.append(f"+length{index}={len(order)} +inverted{index}={inverted}")
 
     longest = max(len(order) for order in traces.values())
-    with open(arguments.plusargs, "a") as channel:
-        channel.write(f"+shift_cycles={longest + 256}\n")
+    plusargs.append(f"+shift_cycles={longest + 256}")
+    with open(arguments.plusargs, "w") as channel:
+        channel.write("\n".join(plusargs) + "\n")
 
     if arguments.broken:
         first = traces[2][len(traces[2]) // 2]
