@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # SRAM clock pins
-# The tree builder gives the SRAMs a branch of their own and clocks them about a nanosecond ahead of the
-# registers, which neither the read path's budget nor the hold margin at their inputs assumes. Their clock
-# pins are taken off before the tree and hung on its register branches afterwards.
+# The tree builder gives the SRAMs a branch of their own that reaches them well ahead of the registers,
+# which neither the read path's budget nor the hold margin at their inputs assumes. Their clock pins are
+# taken off before the tree and hung on its register branches afterwards.
 set sram_count 0
 foreach inst [$block getInsts] {
   incr sram_count [[$inst getMaster] isBlock]
