@@ -148,6 +148,20 @@ Start, disable and irregular timing
 * First frame after reset. The position is unknown until the first frame
   start, so the first group of that frame passes uncorrected without an error.
 
+Details of the sequencing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The writer starts the next record only after the last tile-buffer write of
+  the stripe before it, so two stripes never share the transform pipeline.
+  This costs about 15 clocks of fill per stripe.
+* No prefetch is made from a pixel at column 640 or beyond or on line 1,280
+  or beyond. The group after such a pixel therefore keeps the words staged
+  before it and is corrected if they are its own.
+* When two group starts come less than three cycles apart (lines of a few
+  pixels), the newer prefetch replaces the older one.
+* A pixel accepted in the cycle in which ENABLE is seen low, or later, passes
+  uncorrected. The band settings load at a frame start whatever ENABLE is.
+
 Position tracking
 ~~~~~~~~~~~~~~~~~
 
@@ -248,6 +262,12 @@ agree on every record:
   which is an end-of-tile token, so the remaining tiles are zero.
 * Tokens left after the 720th tile are ignored. This is legal for a single
   padding token in the last word, and malformed otherwise.
+
+An end-of-tile token may carry any run and any reserved bits, and a single
+padding token in the last word may hold any value. The length check counts
+every token word up to ``coef_last``, the dropped ones included. Tokens read
+past the record's end count as examined tokens but never add a bubble,
+because each one closes its row.
 
 Each of these sets MALFORMED once the decoder reaches it. A stripe decoded from
 a malformed record is written normally and may underrun if its bubbles make it
@@ -401,8 +421,10 @@ raises the acknowledge. These holding registers take no reset, so a reset can
 stop a handshake but never change data under it. The slave starts a new
 request only after it has seen the previous acknowledge fall.
 
-An access takes about six ``ahb_clk`` cycles with ``HREADYOUT`` low, and ends
-with OKAY or with the two-cycle ERROR response.
+An access takes five to seven ``ahb_clk`` cycles with ``HREADYOUT`` low, and
+ends with OKAY or with the two-cycle ERROR response. An access that the pixel
+side has completed but whose OKAY would start while the pixel domain is
+already in reset ends with ERROR instead.
 
 Accesses
 ~~~~~~~~
@@ -410,8 +432,11 @@ Accesses
 Only word accesses (``HSIZE`` = 2, ``HADDR[1:0]`` = 0) are served. Any other
 size or alignment, an unmapped address, or a forbidden write (below) gets an
 ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait
-OKAY. ``HBURST`` and ``HPROT`` are ignored. ``HRDATA`` holds the data of the
-last completed read.
+OKAY. ``HBURST`` and ``HPROT`` are ignored, and NONSEQ and SEQ are served
+alike. ``HRDATA`` is 0 after ``ahb_rst_n`` and then holds the data of the last
+read that went through the handshake. A write to a read-only register gets
+OKAY and changes nothing. Writing 1 to UPDATE in the cycle in which a frame
+start loads the settings arms it again.
 
 Band settings and UPDATE
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,8 +461,9 @@ Resets
   pipeline's valid bits, both halves, both coefficient SRAMs' states and the
   pixel side of the handshake. A second two-flop synchronizer of the same pin
   in the AHB domain tells the slave that the pixel domain is in reset: while it
-  is asserted, and for two ``ahb_clk`` cycles after ``pix_rst_n`` rises, an
-  access gets an ERROR response, and a request in flight is abandoned with an
+  is asserted, and for two to three ``ahb_clk`` cycles after ``pix_rst_n``
+  rises (two synchronizer stages and the phase between the clocks), an access
+  gets an ERROR response, and a request in flight is abandoned with an
   ERROR response.
 * ``ahb_rst_n`` is asserted asynchronously and released synchronously to
   ``ahb_clk``, as the AHB protocol defines for HRESETn. It resets the AHB front
@@ -462,7 +488,7 @@ one. The minimum lengths come from the synchronizers that must see the reset:
 * ``pix_rst_n`` low for at least 40 ns: two ``pix_clk`` periods for the pixel
   reset synchronizer and two ``ahb_clk`` periods for its copy in the AHB
   domain, whose assertion is asynchronous but whose two stages must both have
-  been cleared to give the two cycles of ERROR after the release.
+  been set to give the cycles of ERROR after the release.
 * ``ahb_rst_n`` low for at least 40 ns, two ``ahb_clk`` periods, which the
   AHB protocol's synchronous release needs.
 

@@ -93,3 +93,25 @@ load_ff = 10
 # die size; a release of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# Register access between ahb_clk and pix_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.access_request", "u_registers.access_acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_address*", "u_ahb.access_write*"]
+reason = "address, direction and write data are held while the request is high and are read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_read_data*", "u_registers.access_error*"]
+reason = "read data and the error flag are held until the next request and are read only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset.stage1", "u_pix_reset.stage2", "u_pix_reset_ahb.stage1", "u_pix_reset_ahb.stage2"]
+reason = "the pixel reset is released through a two-flop reset synchronizer in each domain"
