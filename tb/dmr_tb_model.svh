@@ -565,6 +565,12 @@
     int   sure_index;
     bit   allowed;
     job_t job;
+    // While ENABLE is 0 no rebuild has finished since it was set
+    if (!reg_enable) begin
+      if (value[16])
+        fail($sformatf("STRIPE reads %h, finished flag set while ENABLE is 0", value));
+      return;
+    end
     if (history_unknown) begin
       note("STRIPE not checked after an interrupted rebuild");
       return;
@@ -578,12 +584,6 @@
       job = jobs[i];
       if (job.good && job.started && !job.aborted && job.ready_high < first)
         sure_index = i;
-    end
-    // While ENABLE is 0 no rebuild has finished since it was set
-    if (!reg_enable) begin
-      if (value[16])
-        fail($sformatf("STRIPE reads %h, finished flag set while ENABLE is 0", value));
-      return;
     end
     allowed = 1'b0;
     if (value[16] == 1'b0)
