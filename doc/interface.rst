@@ -80,3 +80,43 @@ address   name         access fields
 
 STATUS bits are set by events and cleared by writing 1. An event in the cycle
 of the clearing write wins. REBUILD_MAX saturates at 8,191.
+
+Requests that meet
+------------------
+
+=============================================== ==============================
+requests                                        outcome
+=============================================== ==============================
+AHB write to a level or reciprocal, and the     The write gets ERROR while
+frame-start load of the band settings           UPDATE reads 1, so the load
+                                                takes the whole staged set. A
+                                                write while UPDATE is 0 cannot
+                                                meet a load.
+AHB write of 1 to UPDATE in the cycle of a      UPDATE is armed again, and the
+frame-start load                                next frame start loads the same
+                                                staged set once more.
+AHB write that clears a STATUS bit, and the     The event wins and the bit
+event that sets it in the same cycle            stays set.
+AHB write to REBUILD_MAX, and the end of a      The new measurement is kept.
+rebuild in the same cycle
+Tile writer and pixel-path prefetch on one      Never both: a half is written
+half of the tile buffer                         only while FREE or WRITING and
+                                                read only while SHOWN. The
+                                                tile buffer asserts it.
+Loader and token decoder on one coefficient     Never both: the loader writes
+SRAM                                            only an SRAM that the decoder
+                                                has released, and the decoder
+                                                reads only a complete record.
+A record word offered while both coefficient    ``coef_ready`` stays low until
+SRAMs hold records                              the decoder releases the older
+                                                SRAM, and no word is lost.
+AHB access while the pixel domain is in reset   ERROR, with nothing changed; a
+                                                request in flight is abandoned
+                                                with ERROR.
+AHB access in the cycles after ``pix_rst_n``    ERROR for two to three
+rises                                           ``ahb_clk`` cycles, then served.
+AHB access in the first cycle after             Served normally.
+``ahb_rst_n`` rises
+Pixel or record word while the pixel domain is  Not accepted: ``coef_ready``
+in reset                                        and ``pix_out_valid`` are low.
+=============================================== ==============================
