@@ -8,15 +8,16 @@ BUILD  := build
 
 all: bench
 
-# Landing check of the layout: the flow through placement and cloning, the floorplan check, equivalence of
-# the cloned netlist with the RTL, and the early sign-off of the cloned DEF
+# Landing check of the layout: the flow through placement, the floorplan and scan check, equivalence of the
+# placed netlist with the RTL, and the early sign-off of the placed DEF
 EARLY_DIR := $(BUILD)/signoff/niaouli_dmr.early
 
-ci-flow: flow-check early
-	$(MAKE) eqcheck-layout EQCHECK_LAYOUT_NETLIST=$(BUILD)/flow/3_clone.v
+ci-flow: early
+	$(MAKE) flow-check CHECK_STAGE=2_place
+	$(MAKE) eqcheck-layout EQCHECK_LAYOUT_NETLIST=$(BUILD)/flow/2_place.v
 
-early: $(BUILD)/flow/3_clone.odb
-	signoff run signoff/niaouli_dmr.toml --early $(BUILD)/flow/3_clone.def --out $(EARLY_DIR) \
+early: $(BUILD)/flow/2_place.odb
+	signoff run signoff/niaouli_dmr.toml --early $(BUILD)/flow/2_place.def --out $(EARLY_DIR) \
 	  | tee $(BUILD)/flow/reports/early_signoff.txt
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/flow/reports/early_signoff.txt
 

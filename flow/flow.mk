@@ -27,6 +27,10 @@ define flow_stage
 	  || { rm -f $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).def; tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 endef
 
+# Every stage writes its netlist beside its database
+$(addprefix $(FLOW_DIR)/,1_floorplan.v 2_place.v 3_clone.v): $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
+	@test -f $@
+
 $(FLOW_DIR)/1_floorplan.odb: $(FLOORPLAN_INPUTS)
 	$(call flow_stage,floorplan,1_floorplan)
 
@@ -45,15 +49,17 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_clone.odb flow/picture.tcl
 
 # Floorplan and scan check of the placed layout. A copy with pix_in_valid moved to the east edge must fail
 # it on the pin sides, which shows that the check can fail.
+CHECK_STAGE ?= 3_clone
+
 .PHONY: flow-check
-flow-check: $(FLOW_DIR)/3_clone.odb checks/floorplan_check.tcl
-	CHECK_DEF=$(FLOW_DIR)/3_clone.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
+flow-check: $(FLOW_DIR)/$(CHECK_STAGE).odb checks/floorplan_check.tcl
+	CHECK_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/reports/floorplan_check.txt 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(FLOW_DIR)/reports/floorplan_check.txt; exit 1; }
 	grep -E '^[0-9]+ passed' $(FLOW_DIR)/reports/floorplan_check.txt
 	awk '/^DIEAREA/ { east = $$7 } /^ *- pix_in_valid \+ NET/ { moving = 1 } \
 	  moving && /PLACED/ { sub(/PLACED \( -?[0-9]+ /, "PLACED ( " east - 360 " "); moving = 0 } { print }' \
-	  $(FLOW_DIR)/3_clone.def > $(FLOW_DIR)/wrong_edge.def
+	  $(FLOW_DIR)/$(CHECK_STAGE).def > $(FLOW_DIR)/wrong_edge.def
 	! CHECK_DEF=$(FLOW_DIR)/wrong_edge.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/reports/floorplan_check_wrong_edge.txt 2>&1
 	grep -E '^FAIL pin_sides' $(FLOW_DIR)/reports/floorplan_check_wrong_edge.txt

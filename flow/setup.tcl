@@ -35,6 +35,7 @@ proc save_stage {name} {
   global results
   write_db $results/$name.odb
   write_def $results/$name.def
+  write_verilog $results/$name.v
 }
 
 # Constraints: every object that the SDC names must exist, so a stale name stops the stage
