@@ -494,14 +494,120 @@ one. The minimum lengths come from the synchronizers that must see the reset:
 
 Both resets may be asserted together or in any order.
 
+Timing budgets
+--------------
+
+Every path is judged at the slow corner (1.08 V, 125 C) with 5% derates on
+cells and nets, early and late, and hold also at the fast corner. A register
+to register path on ``pix_clk`` has 10 ns less 0.3 ns of setup uncertainty,
+so about 8.7 ns of logic and wire remain once the clock-to-output and setup
+times of a scan flip-flop (about 0.45 and 0.15 ns) are taken off. The
+transform's stages are cut so that each takes at most about 6.5 ns in
+synthesis, which leaves room for the wires and the repair of placement.
+
+The tile SRAM read is the tightest path by design. The 1024x64's
+clock-to-data time of 7.35 ns at the slow corner grows to 7.72 ns with the
+derate, against 9.7 ns less the capture register's setup, so the read data
+goes straight into a capture register beside the macro with no logic in
+between. The read address and select come from registers copied for each
+SRAM.
+
+========================= ========= =====================================
+port group                budget    left inside the block at 10 ns (20 ns)
+========================= ========= =====================================
+``pix_in_*``              4.0 ns    5.7 ns to the input port register
+``pix_out_*``             4.5 ns    5.2 ns from the output port register
+``coef_*``                5.5 ns    4.2 ns in and out
+``ahb_h*``, ``ahb_rst_n`` 10 ns     9.4 ns of the 20 ns period
+``scan_*`` (shift)        10 ns     29.7 ns of the 40 ns period
+========================= ========= =====================================
+
+Port budgets count from the mean clock arrival at the registers, so every
+port goes straight to or from a register: the input port register of the
+pixel path, the output port register, and registers beside the coefficient
+and AHB pins. Each crossing between the clocks is bounded to 10 ns and has no
+hold check. ``pix_rst_n`` is bounded to 10 ns into its two synchronizers.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge horizontal, sized at RTL
+freeze for 56% utilization with the SRAMs counted. The cell area that sizes
+it is the synthesized area with every flip-flop counted as its scan version
+and an allowance for the clock trees, as the design review asked (R7):
+
+================================================ ==============
+item                                             area
+================================================ ==============
+synthesized cells (registers kept)               725,932 um2
+scan flip-flops, 7,480 x 14.5 um2                108,574 um2
+clock trees, 1,078 buffers                       25,427 um2
+SRAMs, six 1024x64 and two 512x64                1,883,882 um2
+total                                            2,743,815 um2
+core at 56%                                      4,899,669 um2
+================================================ ==============
+
+On the row and track grid this gives a core of 3,147.36 x 1,561.14 um and a
+die of 3,167.64 x 1,583.82 um (5.017 mm2), which is frozen.
+
+.. code-block:: text
+
+   north  coef_*, pix_clk, pix_rst_n   [coef SRAM 0][coef SRAM 1]   ahb_*, ahb_clk, scan_*, test_mode
+          loader, decoder, dequantizer, transforms, tile writer, registers  (517 um)
+          [tile 1.0]   160 um   [tile 1.1]   160 um   [tile 1.2]        pins face south
+   west   pix_in_* ==== read channel, 181 um: capture, staging, pixel lanes ==== pix_out_*   east
+          [tile 0.0]   160 um   [tile 0.1]   160 um   [tile 0.2]        pins face north
+   south
+
+Tile SRAM h.b holds half h of band b. Half 0 sits on the south core edge,
+mirrored so that its pins face north, and half 1 sits above it with its pins
+facing south across the read channel that both halves share. Each column
+holds both halves of one band, so the pixel path meets bands 0, 1 and 2 as it
+runs from west to east. The transform's write bus and the configuration reach
+the channel through the 160 um gaps, because only Metal5 and TopMetal1 cross
+an SRAM. The two coefficient SRAMs sit on the north edge with their pins
+facing south into the transform region, so the data flows from north to
+south. The halos are 10 um, 15 um on pin edges, and the gaps between the
+columns carry soft placement blockages so that the placer leaves them to the
+wires.
+
+The power grid uses Metal1 follow-pin rails and TopMetal1 straps, which are
+also the block's supply pins. Metal5 straps over each SRAM tie its Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to TopMetal1. TopMetal2 belongs to
+the chip and carries no shape of ours. Signals and clocks route on Metal2 to
+Metal5.
+
+Clock trees
+-----------
+
+Each clock has its own tree of buffers, rooted at a large buffer beside its
+pin on the north edge (``pix_clk`` in the north-west, ``ahb_clk`` in the
+north-east). Leaf clusters hold at most eight sinks, because IHP's Liberty
+limits every fanout to 8, clock nets included. The builder bounds skew at
+0.2 ns and slew at 0.15 ns and uses no inverters. The SRAM clock pins are
+taken off before the tree is built and hung afterwards on buffers driven from
+the register tree's leaf level, so that each SRAM sees the latency of the
+registers around it rather than an early branch of its own. The constraints
+are read again once the tree is built, so that the port budgets count from
+the mean arrival of the tree. Hold is then repaired with 0.1 ns of extra
+margin into the SRAM inputs.
+
 DFT
 ---
 
 The design is full scan with eight chains, ``scan_in[7:0]`` to
-``scan_out[7:0]``. No chain crosses a clock domain, and none ends on a
+``scan_out[7:0]``: seven of 1,055 or 1,056 flip-flops on ``pix_clk`` and one
+of 93 on ``ahb_clk``. No chain crosses a clock domain, and none ends on a
 synchronizer's first stage. Flip-flops are swapped for scan flip-flops after
 the floorplan, and the chains are stitched by location after the first global
 placement. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
 ``scan_en``. The shift mode holds ``scan_en`` and ``test_mode`` at 1, and the
 functional mode holds both at 0. The SRAM BIST ports are tied off, ``A_DLY`` is
 tied to 1, and the SRAMs are tested through the functional path.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``becceda``, with 45,651 synthesized cells and
+the outline above. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and is recorded with it.

@@ -5,6 +5,9 @@ FLOW_NETLIST ?= $(BUILD)/synth/niaouli_dmr.v
 FLOW_SDC     ?= flow/constraints/niaouli_dmr_func.sdc
 OPENROAD     ?= openroad
 
+# Outline frozen at RTL freeze, from the synthesized area of that RTL
+DIE_SIZE ?= 3167.64 1583.82
+
 FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) DIE_SIZE="$(DIE_SIZE)"
 
 # Each stage restarts only when its own inputs change

@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates unless noted; hold is the worst of all
+corners. Area is the standard-cell area without the SRAMs.
+
+=============================== ============ ========= ======= ======= ========== ===== ========== =====================
+run                             stage        WNS ns    TNS ns  hold ns overflow   DRC   cell area  record
+=============================== ============ ========= ======= ======= ========== ===== ========== =====================
+synthesis, first RTL            synthesis    -1.87     -344    --      --         --    0.750 mm2  ``synthesis-first.rst``
+synthesis, restaged RTL         synthesis    -0.84     -11.6   --      --         --    0.726 mm2  ``synthesis-first.rst``
+layout of ``becceda``           placement    +1.13     0       --      0          --    --         ``layout-first.rst``
+layout of ``becceda``           routing      +1.59     0       +0.066  0          0     --         ``layout-first.rst``
+sign-off 1 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-1.rst``
+=============================== ============ ========= ======= ======= ========== ===== ========== =====================
+
+Synthesis timing uses ideal clocks and wire loads from fan-out, before any
+repair. The layout rows come from the flow's own timing with the kit's
+extraction rules; the sign-off row from the sign-off command, which extracts
+afresh. ``layout.png`` is the routed layout of ``becceda`` and ``placed.png``
+the placed one.
