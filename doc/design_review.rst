@@ -27,7 +27,7 @@ requirement was eased.
      - Both hand-overs of a half are prefetch events (release after the last
        read, take at the first prefetch of the next stripe). An incomplete
        stripe underruns and its half is not read.
-     - bench run ``review_r1``; the tile buffer's assertion in every run
+     - bench run ``deadline``; the tile buffer's assertion in every run
    * - R2
      - A 32-kbit record can put four levels and the end-of-tile token in one
        row of 331 tiles, so a four-token decoder took 3,211 cycles, and a
@@ -37,7 +37,7 @@ requirement was eased.
        in exactly 2,880 consecutive cycles. A denser row is malformed and
        decoded exactly with bubbles.
      - bench runs ``workload`` (dense record, ``FIGURE rebuild_cycles``) and
-       ``malformed``
+       ``records`` (rows of five and nine tokens)
    * - R3
      - Stripe 0 was rebuilt only in the vertical blanking, so the first group
        of every frame was staged from stripe 318.
@@ -52,27 +52,27 @@ requirement was eased.
      - serious
      - Levels and reciprocals load together at the first frame start after
        UPDATE is set. Table writes while enabled get ERROR.
-     - bench run ``review_r4``
+     - bench run ``update``
    * - R5
      - With L1 = 256 and L2 = 768, v = 767 gave a fraction of 256, which
        wrapped to 0.
      - serious
      - The rounded fraction saturates at 255, in the RTL and in the model.
-     - bench run ``review_r5``; model self-test
+     - bench run ``levels``; the model's self-test
    * - R6
      - A reset of one domain cleared the crossing's held address, data or read
        data while the other side still sampled them.
      - serious
      - The holding registers take no reset. A write already seen by the pixel
        side may land after ``ahb_rst_n``.
-     - bench run ``resets``
+     - bench runs ``reset_sweep`` and ``reset_traffic``
    * - R7
      - Sizing the core from the plain synthesized area raised utilization to
        58% after scan and the clock tree.
      - minor
      - The outline is sized from the synthesized area with every flip-flop
        counted as its scan version, plus a clock-tree allowance.
-     - floorplan check in CI
+     - floorplan check in CI (``checks/floorplan_check.tcl``)
    * - S1
      - With a two-flop release of ``ahb_rst_n``, a master reset by the same
        signal issued its first transfer while the slave was still in reset,
@@ -81,11 +81,12 @@ requirement was eased.
      - ``ahb_rst_n`` is released synchronously to ``ahb_clk``, as the AHB
        protocol defines, and resets the AHB front end directly, with recovery
        and removal timed.
-     - bench run ``resets`` (access in the first cycle after the release)
+     - bench run ``reset_sweep`` (an access in the first cycle after the
+       release)
    * - S2
      - Writing a level while UPDATE was still 1 changed the set that the
        next frame start loads, so a frame mixed two settings.
      - serious
      - While UPDATE reads 1, writes to the levels and reciprocals get ERROR
        and change nothing.
-     - bench run ``review_r4``
+     - bench run ``update``
