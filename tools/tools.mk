@@ -23,7 +23,8 @@ SRAM_LIBS := $(foreach sram,1024x64 512x64,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG1
 
 synth: $(SYNTH_DIR)/niaouli_dmr.v
 
-$(SYNTH_DIR)/niaouli_dmr.v: tools/synth.tcl tools/unit_cells.py $(SYNTH_SOURCES) $(SYNTH_SDC)
+synth_STAMPED = tools/synth.tcl tools/unit_cells.py $(SYNTH_SOURCES) $(SYNTH_SDC)
+$(SYNTH_DIR)/niaouli_dmr.v: $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages $@
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
