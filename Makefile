@@ -22,6 +22,18 @@ early: $(BUILD)/flow/2_place.odb
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/flow/reports/early_signoff.txt
 
 
+# Content stamps: a stage depends on build/stamps/STAGE.sha, which is rewritten only when the content of
+# STAGE_STAMPED changes, so a fresh checkout over a kept build folder redoes nothing that has not changed
+STAMP_DIR := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $($*_STAMPED) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk

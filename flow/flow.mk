@@ -34,13 +34,19 @@ endef
 $(addprefix $(FLOW_DIR)/,1_floorplan.v 2_place.v 3_clone.v): $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
 	@test -f $@
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOORPLAN_INPUTS)
+floorplan_STAMPED = $(FLOORPLAN_INPUTS)
+$(STAMP_DIR)/floorplan.sha: | $(FLOORPLAN_INPUTS)
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(call flow_stage,floorplan,1_floorplan)
 
-$(FLOW_DIR)/2_place.odb: $(PLACE_INPUTS)
+place_STAMPED = $(PLACE_INPUTS)
+$(STAMP_DIR)/place.sha: | $(PLACE_INPUTS)
+$(FLOW_DIR)/2_place.odb: $(STAMP_DIR)/place.sha
 	$(call flow_stage,place,2_place)
 
-$(FLOW_DIR)/3_clone.odb: $(CLONE_INPUTS)
+clone_STAMPED = $(CLONE_INPUTS)
+$(STAMP_DIR)/clone.sha: | $(CLONE_INPUTS)
+$(FLOW_DIR)/3_clone.odb: $(STAMP_DIR)/clone.sha
 	$(call flow_stage,clone,3_clone)
 
 # Picture of the placed layout

@@ -19,14 +19,20 @@ cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/4_cts.odb: $(CTS_INPUTS)
+cts_STAMPED = $(CTS_INPUTS)
+$(STAMP_DIR)/cts.sha: | $(CTS_INPUTS)
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(call flow_stage,cts,4_cts)
 
-$(FLOW_DIR)/5_route.odb: $(ROUTE_INPUTS)
+route_STAMPED = $(ROUTE_INPUTS)
+$(STAMP_DIR)/route.sha: | $(ROUTE_INPUTS)
+$(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	$(call flow_stage,route,5_route)
 
 # The finish stage also writes the netlist, the SPEF, each mode's SDC and the abstract
-$(FLOW_DIR)/final.odb: $(FINISH_INPUTS)
+finish_STAMPED = $(FINISH_INPUTS)
+$(STAMP_DIR)/finish.sha: | $(FINISH_INPUTS)
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 	$(call flow_stage,finish,final)
 
 # Hand-off views
