@@ -13,6 +13,7 @@ synthesis, restaged RTL         synthesis    -0.84     -11.6   --      --       
 layout of ``becceda``           placement    +1.13     0       --      0          --    --         ``layout-first.rst``
 layout of ``becceda``           routing      +1.59     0       +0.066  0          0     --         ``layout-first.rst``
 sign-off 1 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-1.rst``
+sign-off 2 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-2.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
