@@ -14,6 +14,7 @@ layout of ``becceda``           placement    +1.13     0       --      0        
 layout of ``becceda``           routing      +1.59     0       +0.066  0          0     --         ``layout-first.rst``
 sign-off 1 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-1.rst``
 sign-off 2 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-2.rst``
+sign-off 3 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-3.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
