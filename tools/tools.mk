@@ -19,7 +19,7 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS := $(foreach sram,1024x64 512x64,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: synth eqcheck eqcheck-layout
+.PHONY: synth equivalence equivalence-layout tools-present
 
 synth: $(SYNTH_DIR)/niaouli_dmr.v
 
@@ -40,7 +40,7 @@ EQCHECK_WALL_S  ?= 3600
 EQCHECK         ?= eqcheck
 EQCHECK_DIR     := $(BUILD)/eqcheck
 
-eqcheck: $(EQCHECK_DIR)/synth/pass
+equivalence: $(EQCHECK_DIR)/synth/pass
 
 # $(1): job name, $(2): netlist
 define eqcheck_job
@@ -63,8 +63,14 @@ endef
 $(eval $(call eqcheck_job,synth,$(SYNTH_DIR)/niaouli_dmr.v))
 
 # A netlist written by the layout flow, the finished one unless the caller names another
-EQCHECK_LAYOUT_NETLIST ?= $(BUILD)/flow/final.v
+EQUIVALENCE_NETLIST ?= $(BUILD)/flow/final.v
 
-eqcheck-layout: $(EQCHECK_DIR)/layout/pass
+equivalence-layout: $(EQCHECK_DIR)/layout/pass
 
-$(eval $(call eqcheck_job,layout,$(EQCHECK_LAYOUT_NETLIST)))
+$(eval $(call eqcheck_job,layout,$(EQUIVALENCE_NETLIST)))
+
+# Every installed tool that the build calls
+tools-present:
+	@for command in signoff verilator openroad $(SYNTH) $(EQCHECK) $(SIM) laypnr; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
