@@ -14,7 +14,7 @@ EARLY_DIR := $(BUILD)/signoff/niaouli_dmr.early
 
 ci-flow: early
 	$(MAKE) flow-check CHECK_STAGE=2_place
-	$(MAKE) eqcheck-layout EQCHECK_LAYOUT_NETLIST=$(BUILD)/flow/2_place.v
+	$(MAKE) equivalence-layout EQUIVALENCE_NETLIST=$(BUILD)/flow/2_place.v
 
 early: $(BUILD)/flow/2_place.odb
 	signoff run signoff/niaouli_dmr.toml --early $(BUILD)/flow/2_place.def --out $(EARLY_DIR) \

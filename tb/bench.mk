@@ -1,5 +1,5 @@
 # Top-level testbench: `make bench` builds it and runs every run in Verilator,
-# `make bench-poppy` runs them in the four-state simulator of tools/tools.mk
+# `make bench-four-state` runs them in the four-state simulator of tools/tools.mk
 
 BENCH_DIR   := $(BUILD)/bench
 BENCH_TOP   := niaouli_dmr_tb
@@ -19,7 +19,7 @@ BENCH_RUNS := workload deadline update levels records traffic sync reset_sweep r
 BENCH_THREADS ?= 4
 BENCH_BINARY  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 $(BENCH_DIR)/files.f: $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
@@ -55,12 +55,12 @@ bench: $(BENCH_BINARY)
 	printf 'all runs: %.2f s\n' $$total; \
 	exit $$failed
 
-bench-poppy: $(BENCH_DIR)/files.f
+bench-four-state: $(BENCH_DIR)/files.f
 	@test -n '$(call SIM_RUN,x,y,1)' || { echo "SIM_RUN is not defined; tools/tools.mk names the simulator"; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%/*}; seed=$${run#*/}; [ "$$seed" = "$$run" ] && seed=1; \
-	  name=$$test-$$seed; log=$(BENCH_DIR)/$$name.poppy.log; \
+	  name=$$test-$$seed; log=$(BENCH_DIR)/$$name.four_state.log; \
 	  $(call SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$seed) +test=$$test +seed=$$seed +period_ns=10 > $$log 2>&1; rc=$$?; \
 	  if $(BENCH_VERDICT); then echo "$$name PASS"; else echo "$$name FAIL, see $$log"; failed=1; fi; \
 	done; \
