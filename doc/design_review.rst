@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and who were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show. A second
-review of the plan later added S1 and S2. Each row gives the failing case, its
-severity, the fix, and the testbench run or script that covers it. No
-requirement was eased.
+review of the plan later added S1 and S2, and a review of the rule that frees
+the half of a stripe that underran, added after the first review, gave U1 and
+U2. Each row gives the failing case, its severity, the fix, and the testbench
+run or script that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +91,22 @@ requirement was eased.
      - While UPDATE reads 1, writes to the levels and reciprocals get ERROR
        and change nothing.
      - bench run ``update``
+   * - U1
+     - A stripe that underran is still rebuilt in full, and the writer starts
+       the next record only after its last write. A record about 1,000
+       clocks late therefore makes the next two stripes underrun as well,
+       and one whose rebuild starts after its own release event waits in its
+       half for the next frame, so about a frame of stripes underrun.
+     - medium
+     - Not made yet: stop the rebuild of a stripe at a take event that finds
+       it incomplete, and skip a record whose take event has passed. The
+       offsets that are shown stay correct meanwhile.
+     - none yet
+   * - U2
+     - The half of a stripe that underran is freed only at the prefetch of
+       group 79 of its last line. A short last line or a frame start in
+       mid-frame skips that prefetch, so the half waits a whole frame.
+     - medium
+     - Not made yet: free it at the next take event as well, as is already
+       done for a half that the pixel path holds.
+     - none yet
