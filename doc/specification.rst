@@ -104,10 +104,14 @@ known (see Position tracking).
   that prefetch its half becomes FREE if it is WRITING or READY with stripe
   ``c`` itself, because the stripe can no longer be shown. A rebuild that is
   still running finishes into the free half, and the next rebuild into that
-  half starts only after its last write. A late record therefore costs its own
-  stripe and not the stripes after it. A record that arrives after its
-  stripe's release event is rebuilt and waits in its half for the same stripe
-  of the next frame, and the stripes in between underrun.
+  half starts only after its last write. The writer then catches up by the
+  spare 472 clocks of each window (3,367 less 2,880 writes and 15 of fill), so
+  a record up to that late costs only its own stripe, and a later one also
+  the stripes that the writer needs to catch up. A record that arrives after
+  its stripe's release event is rebuilt and waits in its half for the same
+  stripe of the next frame, and the stripes in between underrun. A short last
+  line or a frame start in mid-frame skips the release event of an underrun
+  stripe, and its half then waits for the next frame as well.
 
 In normal operation the take event of stripe ``s+1`` is the prefetch issued at
 the first pixel of group 79 of line ``4s+3``, and the release of stripe ``s``
