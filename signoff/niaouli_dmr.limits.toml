@@ -86,3 +86,8 @@ max = 9
 figure = "pixel_latency_spread"
 value = "bench_max_pixel_latency - bench_min_pixel_latency"
 max = 0
+
+# Outline frozen at RTL freeze: a 2:1 die of 3,167.64 x 1,583.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 5017000
