@@ -4,7 +4,7 @@ Niaouli-DMR specification
 Niaouli-DMR is the Demura correction engine of an automotive OLED display
 driver. It corrects per-subpixel luminance mura on a 640 x 1,280 panel at up
 to 90 Hz. The block is one flat hard macro, ``niaouli_dmr``, on IHP SG13G2,
-with two clocks, eight SRAMs and about 31,000 standard cells.
+with two clocks, eight SRAMs and 45,651 standard cells at RTL freeze.
 
 The chip's flash loader streams compressed correction data for each stripe of
 four lines. We decode the record, rebuild the stripe's offsets with an 8x4
@@ -608,6 +608,38 @@ placement. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
 ``scan_en``. The shift mode holds ``scan_en`` and ``test_mode`` at 1, and the
 functional mode holds both at 0. The SRAM BIST ports are tied off, ``A_DLY`` is
 tied to 1, and the SRAMs are tested through the functional path.
+
+Planned size
+------------
+
+The plan's first estimate was about 31,000 cells with about 5,400 flip-flops.
+The planned size is the count measured at ``ROW_CLOCKS`` = 1 at RTL freeze,
+45,651 cells and 7,480 flip-flops (synthesis at the slow corner with every
+register kept, ``build/synth/units.txt``). The locked cell limit of 62,000 is
+a ceiling at twice the first estimate. The difference lies in four units:
+
+======================================= ========= ========= ==========
+unit                                    estimate  measured  flip-flops
+======================================= ========= ========= ==========
+loader and token decoder                4,500     5,028     941
+dequantizer                             3,500     2,958     258
+row transform                           7,000     10,717    809
+transpose buffer                        2,500     2,652     1,264
+column transform                        6,000     9,236     380
+tile writer and tile-buffer muxes       1,000     1,669     752
+pixel path with read staging            4,000     10,547    2,033
+half control, glue                      --        493       75
+register file, AHB slave and top        2,500     2,351     968
+total                                   31,000    45,651    7,480
+======================================= ========= ========= ==========
+
+The pixel path holds 1,536 flip-flops of staging alone (capture, next group
+and current group, 64 bits for each band and color) beside its eight-stage
+lanes, which the estimate did not count. The row and column passes are staged
+around carry-save trees to meet 10 ns with scan flip-flops in, which costs
+adders and pipeline registers. ``ROW_CLOCKS`` = 2 would halve the transform
+(21,722 cells for the rebuild unit against 30,765) but limits the panel to
+about 52 Hz, so it is not used.
 
 RTL freeze
 ----------
