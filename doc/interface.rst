@@ -61,9 +61,9 @@ address   name         access fields
                               settings at the next frame start; reads 1 until
                               the load; writing 0 has no effect
 0x008     STATUS       W1C    [0] UNDERRUN, [1] MALFORMED, [2] SYNC_ERROR
-0x00C     STRIPE       RO     [8:0] stripe of the last finished rebuild,
-                              [16] a rebuild has finished since ENABLE was
-                              last set (0 while ENABLE is 0)
+0x00C     STRIPE       RO     [8:0] stripe of the last finished rebuild
+                              (0 after reset), [16] a rebuild has finished
+                              since ENABLE was last set (0 while ENABLE is 0)
 0x010     REBUILD_MAX  RO/W   [12:0] the largest rebuild time, in cycles from
                               the first to the last tile-buffer write of a
                               stripe, inclusive; any write clears it
@@ -79,7 +79,12 @@ address   name         access fields
 ========= ============ ====== ================================================
 
 STATUS bits are set by events and cleared by writing 1. An event in the cycle
-of the clearing write wins. REBUILD_MAX saturates at 8,191.
+of the clearing write wins. REBUILD_MAX saturates at 8,191. A rebuild
+finishes in the cycle after its last tile-buffer write, while ENABLE is 1. One
+whose last write falls in the cycle in which the pixel domain first sees
+ENABLE low (the cycle from which accepted pixels pass uncorrected) has not
+finished and changes neither STRIPE nor REBUILD_MAX, and neither does a
+rebuild that was stopped or a record that was dropped.
 
 Requests that meet
 ------------------
@@ -100,9 +105,26 @@ event that sets it in the same cycle            stays set.
 AHB write to REBUILD_MAX, and the end of a      The new measurement is kept.
 rebuild in the same cycle
 Tile writer and pixel-path prefetch on one      Never both: a half is written
-half of the tile buffer                         only while FREE or WRITING and
-                                                read only while SHOWN. The
-                                                tile buffer asserts it.
+half of the tile buffer                         only while WRITING or in its
+                                                first FREE cycle after a
+                                                stopped rebuild, and read only
+                                                while SHOWN. The tile buffer
+                                                asserts it.
+Take event of a READY stripe, and that stripe   The take wins: the half
+becoming passed by the same take                becomes SHOWN.
+Last tile-buffer write of a rebuild, and its    Finished if the last write is
+stripe becoming passed                          made in the first cycle in
+                                                which the stripe is passed or
+                                                earlier (STRIPE and
+                                                REBUILD_MAX take it), else
+                                                stopped. The half is FREE
+                                                either way.
+Decoder start of a record, and its stripe       Order free: the record is
+becoming passed                                 dropped, or started and
+                                                stopped at once. Nothing is
+                                                written, and STRIPE,
+                                                REBUILD_MAX and MALFORMED do
+                                                not change.
 Loader and token decoder on one coefficient     Never both: the loader writes
 SRAM                                            only an SRAM that the decoder
                                                 has released, and the decoder

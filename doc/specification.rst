@@ -64,17 +64,19 @@ SHOWN        The pixel path reads stripe ``k`` from it.
 Both halves are FREE after reset and while ENABLE is 0. The transitions are:
 
 * FREE to WRITING when the token decoder starts a good record whose stripe
-  number ``k`` has ``k mod 2`` equal to the half, and no earlier rebuild is
-  still writing into that half.
+  number ``k`` has ``k mod 2`` equal to the half, and the writer has ended
+  the rebuild before it (last write made, or stopped).
 * WRITING to READY in the cycle after the last tile-buffer write of that
   stripe.
-* WRITING or READY to FREE at the release event of that stripe when it
-  underran (below).
+* WRITING or READY to FREE when the pixel path has passed stripe ``k``
+  (see Passed stripes below). A READY half that a take event takes becomes
+  SHOWN instead.
 * READY to SHOWN at the pixel path's take event for stripe ``k`` (below).
-* SHOWN to FREE at the pixel path's release event for stripe ``k``.
+* SHOWN to FREE at the pixel path's release event for stripe ``k``, or at the
+  next take event if that comes first.
 
-The rebuild of a record therefore waits until the stripe two places earlier in
-the ring has been read for the last time.
+In normal operation the rebuild of a record therefore waits until the stripe
+two places earlier in the ring has been read for the last time.
 
 Prefetch, take and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,18 +102,8 @@ known (see Position tracking).
 * Release event. Once the prefetch whose target is group 79 of line ``4c+3``
   has issued its nine reads (the last read of stripe ``c``), half ``c mod 2``
   becomes FREE. This happens about 218 clocks before the first line of the
-  next stripe at 90 Hz. If stripe ``c`` underran, no read is issued, and at
-  that prefetch its half becomes FREE if it is WRITING or READY with stripe
-  ``c`` itself, because the stripe can no longer be shown. A rebuild that is
-  still running finishes into the free half, and the next rebuild into that
-  half starts only after its last write. The writer then catches up by the
-  spare 472 clocks of each window (3,367 less 2,880 writes and 15 of fill), so
-  a record up to that late costs only its own stripe, and a later one also
-  the stripes that the writer needs to catch up. A record that arrives after
-  its stripe's release event is rebuilt and waits in its half for the same
-  stripe of the next frame, and the stripes in between underrun. A short last
-  line or a frame start in mid-frame skips the release event of an underrun
-  stripe, and its half then waits for the next frame as well.
+  next stripe at 90 Hz. An underrun stripe has no release event, because its
+  half was never taken.
 
 In normal operation the take event of stripe ``s+1`` is the prefetch issued at
 the first pixel of group 79 of line ``4s+3``, and the release of stripe ``s``
@@ -125,15 +117,72 @@ A group is corrected only if its nine words were staged for that exact group
 the same latency.
 
 The tile writer and the pixel path never use one half in the same cycle,
-because a half is either FREE or WRITING (writer only) or SHOWN (pixel path
-only). The tile buffer asserts this in simulation.
+because a half is written only while WRITING or in its first FREE cycle after
+a stopped rebuild, and read only while SHOWN. The tile buffer asserts this in
+simulation.
+
+Passed stripes
+~~~~~~~~~~~~~~
+
+The pixel path has passed stripe ``k`` while ``c`` is valid and
+``(c - k) mod 320`` is less than 160, so ``k`` is ``c`` itself or one of the
+159 stripes before it in the ring. A record for a passed stripe can no longer
+be shown in this frame, so it must not hold a half or the writer. The rules
+are exact to the cycle, because STRIPE, REBUILD_MAX and MALFORMED show them:
+
+* The pixel path sets ``c`` at the third clock edge after the edge that
+  accepts the pixel of a take event. At the next edge, every WRITING or READY
+  half whose stripe is then passed becomes FREE, except a READY half that this
+  take event takes. The same holds in any cycle in which a half is WRITING or
+  READY with a passed stripe, for example in the cycle after the decoder
+  starts a passed record.
+* A rebuild whose last tile-buffer write is made in the cycle in which its
+  stripe is first seen passed, or earlier, has finished: STRIPE and
+  REBUILD_MAX take it as usual, and the half is freed with nothing to stop.
+* Any other rebuild in a WRITING half is stopped. One more write can land in
+  the half in its first FREE cycle and none later. In that cycle the decoder
+  leaves the record and releases its coefficient SRAM if it is still reading
+  it, rows already released are flushed from the transform, the writer ends
+  the rebuild, and the rebuild-time measurement is dropped. A stopped rebuild
+  changes neither STRIPE nor REBUILD_MAX. MALFORMED is set for a malformed
+  row only if the decoder reached that row before the stop. The loader and
+  the other coefficient SRAM are not touched.
+* A good record whose stripe is passed is dropped as soon as it is the next
+  record and the decoder is idle, whether or not its half is free, as a bad
+  record is: its coefficient SRAM is released, nothing is written, no flag is
+  set, and STRIPE keeps its value. A record that the decoder starts just
+  before its stripe becomes passed is stopped by the rules above instead, with
+  the same outcome at the ports.
+
+A late record therefore costs its own stripe only, provided the records
+behind it arrive in time. The take event of an underrun stripe ``t`` sets
+``c = t``, so a rebuild of ``t`` that is still running stops, and its half is
+FREE, four clock edges after the pixel of that take event is accepted. The
+writer then starts the next record, whose own take event is four line periods
+after the take event of ``t`` (3,367 clocks at 90 Hz), so a next record that
+is complete in time still has over 450 clocks to spare. A record that arrives
+after its stripe was passed is dropped when it reaches the decoder, and the
+records behind it go on as soon as they are complete. The half of an
+underrun stripe is FREE from that same take event whatever the lines after it
+look like, so a short last line or a frame start in mid-frame holds no half.
+
+The rules assume the record source of the interface: records in ring order,
+each complete before its stripe's rebuild window closes. A source that falls
+behind the panel, for example after a frame start in mid-frame, sees its
+records for passed stripes dropped as fast as the loader accepts them, about
+one word a clock, so it catches up after about ``p / (r - 1)`` stripe
+periods, where ``p`` is the number of stripes that it is behind and ``r`` is
+the number of records that it delivers in one stripe period.
 
 Start, disable and irregular timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ENABLE set. The loader starts to accept records and the writer rebuilds them
   as the halves allow. The pixel path makes take events from its next
-  prefetch on, so stripes before the first complete one underrun.
+  prefetch on, so stripes before the first complete one underrun. A stripe
+  rebuilt before that first take event is freed if the take event finds it
+  passed, and records for passed stripes are dropped, so a source that starts
+  at stripe 0 catches up with the panel as given under Passed stripes.
 * ENABLE cleared. The loader drops ``coef_ready`` and forgets any partial
   record, both coefficient SRAMs are marked empty, the transform pipeline
   stops writing from the next cycle, both halves become FREE and the current
@@ -144,9 +193,15 @@ Start, disable and irregular timing
   BYPASS clear.
 * Frame start in mid-frame, or a short line. The group that starts at the
   unexpected marker was not staged and passes uncorrected, SYNC_ERROR is set,
-  and the prefetch order continues from the new position. The ring of stripes
-  continues, so stripes whose half holds another stripe underrun until the
-  ring order meets the panel again, which takes at most one frame.
+  and the prefetch order continues from the new position. After a frame start
+  in mid-frame, ``c`` becomes 0 at the next take event, which frees every
+  WRITING or READY half whose stripe is 0 or 161 to 319, unread. A half that
+  holds a stripe from 1 to 160 keeps it for that stripe in the new frame.
+  Stripes of both parities then underrun until the halves and the records
+  meet the panel again: a half waits for its stripe, at most half a frame,
+  and the records for stripes that are now passed are dropped. If frames
+  keep restarting before the panel reaches a held stripe, the half is never
+  freed and ``coef_ready`` stays low; clearing ENABLE recovers.
 * Long line or long frame. Pixels at column 640 or beyond, or on line 1,280 or
   beyond, pass uncorrected, and SYNC_ERROR is set.
 * First frame after reset. The position is unknown until the first frame
@@ -156,8 +211,9 @@ Details of the sequencing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The writer starts the next record only after the last tile-buffer write of
-  the stripe before it, so two stripes never share the transform pipeline.
-  This costs about 15 clocks of fill per stripe.
+  the stripe before it, or after that rebuild was stopped, so two stripes
+  never share the transform pipeline. This costs about 15 clocks of fill per
+  stripe.
 * No prefetch is made from a pixel at column 640 or beyond or on line 1,280
   or beyond. The group after such a pixel therefore keeps the words staged
   before it and is corrected if they are its own.
@@ -234,7 +290,9 @@ the length. Words after the 1,023rd token word are accepted and dropped. A bad
 record still occupies its coefficient SRAM, sets MALFORMED when its last word
 is accepted, and is discarded by the decoder without any tile-buffer write, so
 its stripe underruns. Records go to coefficient SRAM 0 and 1 in turn, and the
-decoder takes them in the same order.
+decoder takes them in the same order. A good record whose stripe the pixel
+path has passed is dropped in the same way, without a flag (see Prefetch,
+take and release).
 
 Token decoding and the row rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,3 +705,9 @@ RTL freeze
 The RTL was frozen at commit ``becceda``, with 45,651 synthesized cells and
 the outline above. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and is recorded with it.
+
+One change has followed the freeze. The review of the rule that freed the
+half of an underrun stripe at its release event found that a late record
+could cost a frame of stripes (design review U1 and U2). The rule of Passed
+stripes replaced it, inside the frozen outline, and ``runs/underrun.rst``
+records the change with the figures before and after.
