@@ -19,6 +19,7 @@
     "rtl/dmr_row_transform.sv",
     "rtl/dmr_sram_1024x64.sv",
     "rtl/dmr_sram_512x64.sv",
+    "rtl/dmr_stripe_passed.sv",
     "rtl/dmr_sync2.sv",
     "rtl/dmr_tile_buffer.sv",
     "rtl/dmr_tile_writer.sv",

@@ -26,6 +26,9 @@ module dmr_correction (
   output logic        update_load,
 
   output logic [1:0]  half_free,
+  output logic [8:0]  current_stripe,
+  output logic        current_valid,
+  output logic        rebuild_abort,
   input  logic        rebuild_start,
   input  logic [8:0]  rebuild_stripe,
   input  logic        write_valid,
@@ -48,7 +51,6 @@ module dmr_correction (
   logic [8:0]            half1_stripe;
   logic [1:0]            take;
   logic [1:0]            release_half;
-  logic [1:0]            discard;
   logic                  read_valid;
   logic                  read_half;
   logic [9:0]            read_address;
@@ -65,7 +67,9 @@ module dmr_correction (
     .write_last        (write_last),
     .take              (take),
     .release_half      (release_half),
-    .discard           (discard),
+    .current_stripe    (current_stripe),
+    .current_valid     (current_valid),
+    .rebuild_abort     (rebuild_abort),
     .half_free         (half_free),
     .half_ready        (half_ready),
     .half0_stripe      (half0_stripe),
@@ -115,7 +119,8 @@ module dmr_correction (
     .half1_stripe     (half1_stripe),
     .take             (take),
     .release_half     (release_half),
-    .discard          (discard),
+    .current_stripe   (current_stripe),
+    .current_valid    (current_valid),
     .read_valid       (read_valid),
     .read_half        (read_half),
     .read_address     (read_address),

@@ -2,7 +2,8 @@
 // A half goes FREE, WRITING, READY, SHOWN and back to FREE: the writer starts a
 // stripe in a free half, its last write makes the half ready, the pixel path's
 // take event shows it and the release event after its last read frees it. A
-// stripe that underruns is discarded at once. Clearing ENABLE frees both halves.
+// half whose stripe the pixel path has passed is freed at once, and a rebuild
+// still writing into it is stopped. Clearing ENABLE frees both halves.
 module dmr_half_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,8 +17,10 @@ module dmr_half_control (
 
   input  logic [1:0]  take,
   input  logic [1:0]  release_half,
-  input  logic [1:0]  discard,
+  input  logic [8:0]  current_stripe,
+  input  logic        current_valid,
 
+  output logic        rebuild_abort,
   output logic [1:0]  half_free,
   output logic [1:0]  half_ready,
   output logic [8:0]  half0_stripe,
@@ -38,12 +41,24 @@ module dmr_half_control (
 
   half_state_t [1:0] state;
   logic [1:0][8:0]   stripe;
-  logic [1:0]        busy;
+  logic [1:0]        passed;
+  logic [1:0]        stopped;
   logic              finish;
 
   assign finish = write_valid && write_last && state[write_half] == WRITING;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
+    dmr_stripe_passed u_passed (
+      .current_stripe (current_stripe),
+      .current_valid  (current_valid),
+      .stripe         (stripe[half]),
+      .passed         (passed[half])
+    );
+
+    // A rebuild that ends in this cycle is complete and needs no flush
+    assign stopped[half] = state[half] == WRITING && passed[half]
+                           && !(finish && write_half == 1'(half));
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state[half] <= FREE;
@@ -59,17 +74,19 @@ module dmr_half_control (
             end
           end
           WRITING: begin
-            if (discard[half]) begin
+            if (passed[half]) begin
               state[half] <= FREE;
             end else if (finish && write_half == 1'(half)) begin
               state[half] <= READY;
             end
           end
+          // The take pulse comes with the new current stripe, which the
+          // taken stripe itself has passed, so the take goes first
           READY: begin
-            if (discard[half]) begin
-              state[half] <= FREE;
-            end else if (take[half]) begin
+            if (take[half]) begin
               state[half] <= SHOWN;
+            end else if (passed[half]) begin
+              state[half] <= FREE;
             end
           end
           default: begin
@@ -81,21 +98,17 @@ module dmr_half_control (
       end
     end
 
-    // A discarded stripe may still be writing into a free half
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        busy[half] <= 1'b0;
-      end else if (!enable) begin
-        busy[half] <= 1'b0;
-      end else if (rebuild_start && rebuild_stripe[0] == 1'(half)) begin
-        busy[half] <= 1'b1;
-      end else if (write_valid && write_last && write_half == 1'(half)) begin
-        busy[half] <= 1'b0;
-      end
-    end
-
-    assign half_free[half] = state[half] == FREE && !busy[half];
+    assign half_free[half] = state[half] == FREE;
     assign half_ready[half] = state[half] == READY;
+  end
+
+  // Flush of the rebuild pipeline, one cycle after its half is freed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_abort <= 1'b0;
+    end else begin
+      rebuild_abort <= enable && |stopped;
+    end
   end
 
   assign half0_stripe = stripe[0];
@@ -133,7 +146,7 @@ module dmr_half_control (
       measured_cycles <= '0;
     end else begin
       measured <= 1'b0;
-      if (!enable) begin
+      if (!enable || rebuild_abort) begin
         measuring <= 1'b0;
       end else if (measuring) begin
         elapsed <= elapsed_next;

@@ -24,8 +24,9 @@ module dmr_prefetch (
   input  logic [8:0]            half1_stripe,
   output logic [1:0]            take,
   output logic [1:0]            release_half,
-  output logic [1:0]            discard,
   output logic                  underrun_event,
+  output logic [8:0]            current_stripe,
+  output logic                  current_valid,
 
   // tile buffer
   output logic                  read_valid,
@@ -96,12 +97,6 @@ module dmr_prefetch (
                                          : (half_ready[0] && half0_stripe == target_stripe);
   assign issue = new_stripe ? target_ready : stripe_held;
 
-  // The target's half holds the target stripe itself, complete or not
-  logic       target_owned;
-
-  assign target_owned = target_stripe[0] ? half1_stripe == target_stripe
-                                         : half0_stripe == target_stripe;
-
   // Read sequence
   logic [1:0] read_color;
   logic       reads_left;
@@ -117,14 +112,12 @@ module dmr_prefetch (
       stripe_held <= 1'b0;
       take <= '0;
       release_half <= '0;
-      discard <= '0;
       underrun_event <= 1'b0;
       read_valid <= 1'b0;
       reads_left <= 1'b0;
     end else begin
       take <= '0;
       release_half <= '0;
-      discard <= '0;
       underrun_event <= 1'b0;
       if (!enable) begin
         stripe_valid <= 1'b0;
@@ -144,8 +137,6 @@ module dmr_prefetch (
           end else begin
             underrun_event <= 1'b1;
           end
-        end else if (target_stripe_end && !stripe_held) begin
-          discard[target_stripe[0]] <= target_owned;
         end
         read_valid <= issue;
         reads_left <= issue;
@@ -175,6 +166,9 @@ module dmr_prefetch (
       read_color <= read_color + 2'd1;
     end
   end
+
+  assign current_stripe = stripe;
+  assign current_valid = stripe_valid;
 
   // Read data reaches the capture registers three cycles after the request
   logic [2:0]       flight_valid;

@@ -14,6 +14,9 @@ module dmr_rebuild #(
   input  logic          enable,
   input  logic [767:0]  qtable,
   input  logic [1:0]    half_free,
+  input  logic [8:0]    current_stripe,
+  input  logic          current_valid,
+  input  logic          rebuild_abort,
   output logic          rebuild_start,
   output logic [8:0]    rebuild_stripe,
 
@@ -59,9 +62,16 @@ module dmr_rebuild #(
     .malformed    (loader_malformed)
   );
 
+  // A stopped rebuild flushes the pipeline as a cleared ENABLE does, while the
+  // loader keeps the other record
+  logic        run;
+
+  assign run = enable && !rebuild_abort;
+
   // Token decoding
   logic        start_request;
   logic [8:0]  start_stripe;
+  logic        record_passed;
   logic        start_grant;
   logic        row_valid;
   logic [63:0] row_levels;
@@ -69,12 +79,21 @@ module dmr_rebuild #(
   logic [1:0]  row_index;
   logic        decoder_malformed;
 
+  dmr_stripe_passed u_record_passed (
+    .current_stripe (current_stripe),
+    .current_valid  (current_valid),
+    .stripe         (start_stripe),
+    .passed         (record_passed)
+  );
+
   dmr_token_decoder #(
     .ROW_CLOCKS (ROW_CLOCKS)
   ) u_decoder (
     .clk           (clk),
     .rst_n         (rst_n),
     .enable        (enable),
+    .abort         (rebuild_abort),
+    .record_passed (record_passed),
     .slot_full     (slot_full),
     .slot_good     (slot_good),
     .slot_stripe   (slot_stripe),
@@ -106,7 +125,7 @@ module dmr_rebuild #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .enable            (enable),
+    .enable            (run),
     .qtable            (qtable),
     .row_valid         (row_valid),
     .row_levels        (row_levels),
@@ -126,7 +145,7 @@ module dmr_rebuild #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .enable            (enable),
+    .enable            (run),
     .coefficient_valid (coefficient_valid),
     .coefficients      (coefficients),
     .result_valid      (result_valid),
@@ -149,7 +168,7 @@ module dmr_rebuild #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .enable        (enable),
+    .enable        (run),
     .result_valid  (result_valid),
     .results       (results),
     .column_valid  (column_valid),
@@ -170,7 +189,7 @@ module dmr_rebuild #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .enable        (enable),
+    .enable        (run),
     .column_valid  (column_valid),
     .column_line   (column_line),
     .column_half   (column_half),
@@ -186,7 +205,7 @@ module dmr_rebuild #(
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .enable         (enable),
+    .enable         (run),
     .start_request  (start_request),
     .start_stripe   (start_stripe),
     .start_grant    (start_grant),

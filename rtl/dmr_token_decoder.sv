@@ -13,6 +13,8 @@ module dmr_token_decoder #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             enable,
+  input  logic             abort,
+  input  logic             record_passed,
 
   input  logic [1:0]       slot_full,
   input  logic [1:0]       slot_good,
@@ -61,12 +63,12 @@ module dmr_token_decoder #(
   state_t state;
   logic   slot;
 
-  // Record slots
+  // Record slots: a bad record, or one whose stripe the pixel path has passed, is dropped
   logic       discard;
 
-  assign start_request = (state == IDLE) && slot_full[slot] && slot_good[slot];
+  assign start_request = (state == IDLE) && slot_full[slot] && slot_good[slot] && !record_passed;
   assign start_stripe  = slot_stripe[slot];
-  assign discard       = (state == IDLE) && slot_full[slot] && !slot_good[slot];
+  assign discard       = (state == IDLE) && slot_full[slot] && (!slot_good[slot] || record_passed);
   assign read_slot     = slot;
 
   // Fetch
@@ -87,7 +89,7 @@ module dmr_token_decoder #(
       read_delay2  <= 1'b0;
       read_address <= '0;
       allocated    <= '0;
-    end else if (!enable || start_grant) begin
+    end else if (!enable || abort || start_grant) begin
       read_enable  <= 1'b0;
       read_delay1  <= 1'b0;
       read_delay2  <= 1'b0;
@@ -160,7 +162,7 @@ module dmr_token_decoder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       occupancy <= '0;
-    else if (!enable || start_grant)
+    else if (!enable || abort || start_grant)
       occupancy <= '0;
     else
       occupancy <= occupancy - 3'(advance) + 3'(read_delay2);
@@ -316,15 +318,18 @@ module dmr_token_decoder #(
       slot          <= 1'b0;
       slot_release  <= '0;
       malformed     <= 1'b0;
+    end else if (abort && state != IDLE) begin
+      state              <= IDLE;
+      slot_release       <= '0;
+      slot_release[slot] <= 1'b1;
+      slot               <= !slot;
+      malformed          <= 1'b0;
     end else begin
       slot_release <= '0;
       malformed    <= 1'b0;
       case (state)
         IDLE: begin
-          if (discard) begin
-            slot_release[slot] <= 1'b1;
-            slot               <= !slot;
-          end else if (start_grant) begin
+          if (start_grant) begin
             state         <= RUN;
             offset        <= '0;
             anchor        <= '0;
@@ -335,6 +340,9 @@ module dmr_token_decoder #(
             color         <= '0;
             band          <= '0;
             ran_out       <= 1'b0;
+          end else if (discard) begin
+            slot_release[slot] <= 1'b1;
+            slot               <= !slot;
           end
         end
 
@@ -396,7 +404,7 @@ module dmr_token_decoder #(
     if (!rst_n)
       step_valid <= 1'b0;
     else
-      step_valid <= enable && step;
+      step_valid <= enable && !abort && step;
   end
 
   always_ff @(posedge clk) begin
@@ -418,7 +426,7 @@ module dmr_token_decoder #(
     if (!rst_n)
       row_valid <= 1'b0;
     else
-      row_valid <= enable && step_valid && step_release;
+      row_valid <= enable && !abort && step_valid && step_release;
   end
 
   always_ff @(posedge clk) begin

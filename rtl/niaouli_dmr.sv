@@ -71,6 +71,9 @@ module niaouli_dmr #(
   logic         rebuild_max_clear;
 
   logic [1:0]   half_free;
+  logic [8:0]   current_stripe;
+  logic         current_valid;
+  logic         rebuild_abort;
   logic         rebuild_start;
   logic [8:0]   rebuild_stripe;
   logic         write_valid;
@@ -168,6 +171,9 @@ module niaouli_dmr #(
     .enable         (enable),
     .qtable         (qtable),
     .half_free      (half_free),
+    .current_stripe (current_stripe),
+    .current_valid  (current_valid),
+    .rebuild_abort  (rebuild_abort),
     .rebuild_start  (rebuild_start),
     .rebuild_stripe (rebuild_stripe),
     .write_valid    (write_valid),
@@ -202,6 +208,9 @@ module niaouli_dmr #(
     .update_pending    (update_pending),
     .update_load       (update_load),
     .half_free         (half_free),
+    .current_stripe    (current_stripe),
+    .current_valid     (current_valid),
+    .rebuild_abort     (rebuild_abort),
     .rebuild_start     (rebuild_start),
     .rebuild_stripe    (rebuild_stripe),
     .write_valid       (write_valid),
