@@ -45,7 +45,7 @@ include tools/tools.mk
 signoff: views gds layout-picture flow-check
 	signoff run signoff/niaouli_dmr.toml | tee $(BUILD)/signoff.log
 	$(MAKE) checks
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/signoff.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log
 
 clean:
 	rm -rf $(BUILD)/*
