@@ -318,6 +318,56 @@ def past_row3_tokens(tiles, index):
     return missing_end_tokens(with_tile(tiles, index + 1, following), index)
 
 
+def past_row3_word_tokens(tiles, starts):
+    """Tokens in which, from each tile of starts on, one tile stops in row 0 without its end-of-tile
+    token and the next tile's first level, at position 29, closes its row 3 from past position 31.
+
+    The decoder reads four tokens per clock, so that level is placed first in its read word (a token
+    index divisible by four), where no level of the row precedes it. The sum of run + 1 over the
+    tokens before it, modulo 256, has bit 6 set. This sum is where the next tile's positions count
+    from, so an error in bit 6 of it moves every later level out of its tile.
+    """
+    following = [0] * model.COEFFICIENTS
+    following[29] = -9
+    following[31] = 7
+    pending = sorted(starts)
+    tokens = []
+    skip = False
+    for index, levels in enumerate(tiles):
+        if skip:
+            skip = False
+            continue
+        if pending and index >= pending[0] and index + 1 < len(tiles):
+            opened = _row0_opening(tokens)
+            if opened is not None:
+                tokens.extend(opened)
+                tokens.extend(tile_tokens(following))
+                pending.pop(0)
+                skip = True
+                continue
+        tokens.extend(tile_tokens(levels))
+    if pending:
+        raise ValueError("no aligned place for a level past position 31 after tile %d" % pending[0])
+    return tokens
+
+
+def _row0_opening(tokens):
+    """Tokens of a tile with levels in row 0 only and no end-of-tile token, such that the token after
+    them starts a read word with bit 6 of the running sum before it set, or None."""
+    total = sum(model.token_fields(token)[0] + 1 for token in tokens)
+    for count in (1, 2, 3):
+        if (len(tokens) + count) % model.TOKENS_PER_CLOCK:
+            continue
+        for last in range(max(2, count - 1), 8):
+            positions = list(range(count - 1)) + [last]
+            if (total + last + 1) >> 6 & 1:
+                levels = [0] * model.COEFFICIENTS
+                for number, position in enumerate(positions):
+                    levels[position] = (6, -5, 4)[number]
+                return tile_tokens(levels)[:-1]
+    return None
+
+
 def missing_end_tokens(tiles, index):
     """Tokens with the end-of-tile token of one tile left out, so the next tile runs into it."""
     tokens = []

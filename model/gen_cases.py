@@ -44,6 +44,7 @@ def special_records(qtable):
     records["bubbles"] = encoder.record_words(encoder.stripe_tokens(encoder.most_bubbles_tiles(15)))
     records["bubbles_max"] = encoder.record_words(encoder.most_bubbles_tokens(16))
     records["past31"] = encoder.record_words(encoder.past_row3_tokens(base, 200))
+    records["past31_word"] = encoder.record_words(encoder.past_row3_word_tokens(base, (150, 350, 550)))
     records["no_eot"] = encoder.record_words(encoder.missing_end_tokens(base, 420))
 
     tokens = encoder.stripe_tokens(base)

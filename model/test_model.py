@@ -318,6 +318,7 @@ class Records(unittest.TestCase):
     def test_malformed_records_are_flagged(self):
         expected = {
             "past31": "row 3 closed by a level",
+            "past31_word": "row 3 closed by a level",
             "runout": "tokens ran out",
             "extra": "extra tokens",
             "bubbles": "dense row",

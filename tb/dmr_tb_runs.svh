@@ -348,10 +348,10 @@
     int     body;
     int     stripe;
     int     count;
-    watchdog_ns = 1.2e5 * pix_period;
+    watchdog_ns = 1.3e5 * pix_period;
     fixed_period = 1000;
-    names = '{"typical_1", "row5", "row9", "typical_2", "bubbles", "past31", "no_eot", "runout", "extra", "reserved",
-              "empty", "saturate", "limit", "bad_tag", "typical_3", "bad_length_zero", "typical_4", "bad_length_over",
+    names = '{"typical_1", "row5", "row9", "typical_2", "bubbles", "past31", "past31_word", "no_eot", "runout", "extra",
+              "reserved", "empty", "saturate", "limit", "bad_tag", "typical_3", "bad_length_zero", "typical_4", "bad_length_over",
               "typical_1", "bad_length_under", "typical_2", "bad_overlong", "typical_3", "stripe_number", "typical_4"};
     count = names.size();
     reset_all(100.0);
