@@ -117,6 +117,150 @@
              (outcome == 1) ? "corrected" : (outcome == 0) ? "underrun" : "undecided");
   endtask
 
+  // ENABLE cleared around the last write of a calibrated rebuild
+
+  localparam bit [7:0] CUT_OFFSETS = 8'b0111_1110;
+
+  bit     cut_watch = 1'b0;
+  longint cut_seen = 0;
+  longint cut_accept [$];
+  int     cut_choice [$];
+
+  // A pixel accepted while the CTRL write may be landing is corrected or not.
+  // Each gets an undecided outcome of its own, which its output settles; -1
+  // marks a pixel that the reference already takes as uncorrected.
+  always @(posedge pix_clk)
+    if (cut_watch) begin
+      int first;
+      first = expected_q.size();
+      while (first > 0 && expected_q[first - 1].accept > cut_seen)
+        first--;
+      for (int i = first; i < expected_q.size(); i++) begin
+        if (expected_q[i].corrected && expected_q[i].ambiguity == 0) begin
+          expected_q[i].ambiguity = new_ambiguity("pixel accepted while the ENABLE write landed");
+          expected_q[i].expect_b = expected_q[i].input_data;
+          cut_choice.push_back(expected_q[i].ambiguity);
+        end else begin
+          cut_choice.push_back(-1);
+        end
+        cut_accept.push_back(expected_q[i].accept);
+        cut_seen = expected_q[i].accept;
+      end
+    end
+
+  // The first uncorrected pixel gives the cycle in which ENABLE was seen low;
+  // the pixel one cycle before it must have been corrected
+  function automatic longint cut_cycle();
+    longint last_corrected;
+    longint first_uncorrected;
+    int     outcome;
+    last_corrected = -1;
+    first_uncorrected = NEVER;
+    foreach (cut_accept[i]) begin
+      outcome = (cut_choice[i] < 0) ? 2 : settled[cut_choice[i]];
+      if (outcome == 1 && cut_accept[i] > first_uncorrected)
+        fail($sformatf("pixel accepted at cycle %0d corrected after an uncorrected one at %0d", cut_accept[i],
+                       first_uncorrected));
+      if (outcome == 1)
+        last_corrected = cut_accept[i];
+      if (outcome == 2 && first_uncorrected == NEVER)
+        first_uncorrected = cut_accept[i];
+    end
+    if (first_uncorrected == NEVER || last_corrected != first_uncorrected - 1) begin
+      fail($sformatf("bench: the pixels left the cycle of ENABLE low open (last corrected %0d, first uncorrected %0d)",
+                     last_corrected, first_uncorrected));
+      return NEVER;
+    end
+    return first_uncorrected;
+  endfunction
+
+  function automatic logic [31:0] stripe_word(bit finished, int stripe);
+    return {15'd0, finished, 7'd0, 9'(stripe)};
+  endfunction
+
+  // Stripe s - 1 (saturating offsets) is shown while stripe s rebuilds, and
+  // ENABLE is cleared by a write planned so that the pixel domain sees it low
+  // offset cycles after the rebuild's calibrated completion; landing is the
+  // learned delay from the write's address phase to that cycle
+  task automatic enable_cut_trial(int stripe, longint offset, longint exact_delay, inout longint landing,
+                                  output longint measured, output bit finished);
+    longint      low_cycle;
+    longint      ready;
+    longint      cut_last;
+    longint      shown_last;
+    real         edge_time;
+    longint      edge_cycle;
+    int          id;
+    ahb_result_t result;
+    logic [31:0] value;
+    logic [31:0] rebuild;
+    int          kept;
+
+    // The planned cycle of ENABLE low is at column 324 or 325 of line 4s - 3.
+    // It keeps clear of group starts, because a group that starts in the
+    // cycle before it passes uncorrected as a whole.
+    edge_time = ahb_rise_after(pix_rise_time(start_of(0, 4 * stripe - 3) + 324 - landing));
+    edge_cycle = pix_cycle_at(edge_time);
+    ready = edge_cycle + landing - offset;
+    cut_last = ready - exact_delay;
+    shown_last = cut_last - 150 - exact_delay;
+    send_record(stripe - 1, record_index("saturate"), shown_last, 0, TIMING_EXACT, exact_delay);
+    send_record(stripe, record_index("typical_1"), cut_last, 0, TIMING_EXACT, exact_delay);
+
+    // REBUILD_MAX cleared between the two rebuilds, so that it tells whether the second finished
+    wait_cycle(shown_last + exact_delay + 60);
+    reg_write(A_REBUILD_MAX, 32'h0);
+
+    // the CTRL write among corrected pixels
+    wait_until(edge_time - 10.25);
+    cut_accept.delete();
+    cut_choice.delete();
+    cut_seen = edge_cycle - 1;
+    cut_watch = 1'b1;
+    ctrl_busy = 1'b1;
+    id = ahb_post(1'b1, A_CTRL, {30'(random32()), 2'b00});
+    ahb_wait(id, result);
+    if (result.aborted || result.error)
+      fail("the write that clears ENABLE did not get OKAY");
+    if (result.address_cycle != edge_cycle)
+      fail($sformatf("bench: the CTRL write's address phase came at cycle %0d, planned %0d", result.address_cycle,
+                     edge_cycle));
+    if (jobs[jobs.size() - 1].stripe != stripe || jobs[jobs.size() - 1].last_word != cut_last)
+      fail($sformatf("bench: the last word of stripe %0d was not accepted at cycle %0d", stripe, cut_last));
+    engine_disabled(result.address_cycle, result.done_cycle);
+    reg_enable = 1'b0;
+    reg_bypass = 1'b0;
+    ctrl_busy = 1'b0;
+    ctrl_done = cycle;
+    wait_cycles(4);
+    cut_watch = 1'b0;
+    wait_cycles(SPEC_LATENCY + 8);
+    low_cycle = cut_cycle();
+    landing = low_cycle - edge_cycle;
+    measured = low_cycle - ready;
+
+    // STRIPE keeps the last rebuild that finished while ENABLE was 1
+    reg_read(A_REBUILD_MAX, rebuild);
+    finished = rebuild == ROWS;
+    if (rebuild != 0 && rebuild != ROWS)
+      fail($sformatf("REBUILD_MAX reads %0d after ENABLE was cleared around the last write, expected 0 or %0d",
+                     rebuild, ROWS));
+    kept = finished ? stripe : stripe - 1;
+    reg_read(A_STRIPE, value);
+    if (value != stripe_word(1'b0, kept))
+      fail($sformatf("STRIPE reads %h with ENABLE low %0d clocks after the calibrated completion of stripe %0d, expected %h (REBUILD_MAX %0d)",
+                     value, measured, stripe, stripe_word(1'b0, kept), rebuild));
+
+    // and after ENABLE is set again, before any rebuild
+    at_blanking(0, 4 * stripe - 2);
+    set_ctrl(1'b1);
+    reg_read(A_STRIPE, value);
+    if (value != stripe_word(1'b0, kept))
+      fail($sformatf("STRIPE reads %h after ENABLE was set again, expected %h", value, stripe_word(1'b0, kept)));
+    $display("deadline: ENABLE low %0d clocks after the calibrated completion of stripe %0d: %s, STRIPE %h",
+             measured, stripe, finished ? "finished" : "not finished", value);
+  endtask
+
   task automatic test_deadline();
     int     stripe;
     int     outcome;
@@ -128,10 +272,18 @@
     longint low;
     longint high;
     longint calibrated;
+    int     lines;
+    longint landing;
+    longint offset;
+    longint measured;
+    bit     finished;
+    bit [7:0] covered;
+    bit [7:0] finished_at;
+    int     first_finished;
     string  fixed_name[15] = '{"typical_1", "typical_1", "typical_1", "typical_1", "typical_1", "typical_1",
                                "typical_1", "typical_1", "typical_1", "limit", "limit", "row5", "row5", "row9", "row9"};
     int     fixed_offset[15] = '{0, 1, 2, 4, 16, 64, 150, 299, -1, 0, -1, 0, 1, 1, 2};
-    watchdog_ns = 2.6e5 * pix_period;
+    watchdog_ns = 3.0e5 * pix_period;
     reset_all(100.0);
     configure(make_band_set(32, 300, 800));
     set_ctrl(1'b1);
@@ -175,6 +327,46 @@
           low = lead;
       end
     end
+
+    // ENABLE cleared 1 to 6 clocks after a calibrated completion, on lines of
+    // 700 clocks. Whether the rebuild finished is read from REBUILD_MAX, it
+    // must switch once along the sweep, and STRIPE must agree with it.
+    stripe += 4;
+    fixed_period = 700;
+    lines = 220;
+    push_frame(0, lines, 4 * stripe + 4 - lines, 1'b0, PATTERN_IMAGE);
+    lines = 4 * stripe + 4;
+    at_blanking(0, 4 * stripe - 15);
+    set_ctrl(1'b0);
+    at_blanking(0, 4 * stripe - 14);
+    set_ctrl(1'b1);
+    landing = 6;
+    covered = '0;
+    finished_at = '0;
+    for (trial = 0; trial < 10 && covered != CUT_OFFSETS; trial++) begin
+      offset = 6;
+      while (covered[offset])
+        offset--;
+      enable_cut_trial(stripe, offset, calibrated - 1, landing, measured, finished);
+      if (measured >= 1 && measured <= 6) begin
+        covered[measured] = 1'b1;
+        finished_at[measured] = finished;
+      end
+      stripe += 3;
+      push_frame(0, lines, 4 * stripe + 4 - lines, 1'b0, PATTERN_IMAGE);
+      lines = 4 * stripe + 4;
+    end
+    first_finished = 7;
+    for (int i = 6; i >= 1; i--)
+      if (finished_at[i])
+        first_finished = i;
+    if (covered != CUT_OFFSETS)
+      fail($sformatf("bench: the ENABLE sweep reached only offsets %b", covered));
+    else if (first_finished < 2 || first_finished > 6 || finished_at != (CUT_OFFSETS & 8'(8'hFF << first_finished)))
+      fail($sformatf("the rebuild finished at offsets %b of the ENABLE sweep, not from one offset on", finished_at));
+    else
+      $display("deadline: a rebuild finishes when ENABLE is seen low %0d or more clocks after its calibrated completion",
+               first_finished);
     wait_lines_done();
   endtask
 
