@@ -40,11 +40,17 @@ views: gds lef liberty netlist spef sdc
 
 lef netlist spef sdc: $(FLOW_DIR)/final.odb
 
-liberty: $(FLOW_DIR)/niaouli_dmr_slow.lib $(FLOW_DIR)/niaouli_dmr_fast.lib
+# Functional views, niaouli_dmr_CORNER.lib, and scan shift views, niaouli_dmr_shift_CORNER.lib
+VIEW_CORNERS := slow fast
+LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/niaouli_dmr_$(corner).lib $(FLOW_DIR)/niaouli_dmr_shift_$(corner).lib)
 
-# One session for each corner, so that neither view takes the other's delays
-$(FLOW_DIR)/niaouli_dmr_%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl $(FLOW_SDC) $(FLOW_COMMON_SDC)
-	$(FLOW_ENV) VIEW_CORNER=$* $(PNR) flow/timing_view.tcl > $(FLOW_DIR)/logs/timing_view_$*.log 2>&1 \
+liberty: $(LIBERTY_VIEWS)
+
+# One session for each corner and mode, so that no view takes another's delays or constants
+$(LIBERTY_VIEWS): $(FLOW_DIR)/%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl $(ROUTE_CONSTRAINTS)
+	$(FLOW_ENV) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_FILE=$@ \
+	  VIEW_SDC=$(if $(findstring _shift_,$*),$(FLOW_SHIFT_SDC),$(FLOW_SDC)) \
+	  $(PNR) flow/timing_view.tcl > $(FLOW_DIR)/logs/timing_view_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(FLOW_DIR)/logs/timing_view_$*.log; exit 1; }
 
 # GDS from the DEF with the kit's layer map and the cells' layouts from the kit
