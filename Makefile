@@ -39,6 +39,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 -include checks/checks.mk
 
 # Whole sign-off: every view from the sources, the sign-off run, then the own checks
