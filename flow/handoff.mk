@@ -18,7 +18,7 @@ HANDOFF_FILES := niaouli_dmr.gds:$(FLOW_DIR)/final.gds \
                  $(foreach corner,$(HANDOFF_CORNERS),niaouli_dmr_$(corner).lib:$(FLOW_DIR)/niaouli_dmr_$(corner).lib \
                    niaouli_dmr_shift_$(corner).lib:$(FLOW_DIR)/niaouli_dmr_shift_$(corner).lib)
 
-.PHONY: handoff handoff-check handoff-compare
+.PHONY: handoff handoff-check handoff-compare handoff-notes
 
 # The views are collected as the finished layout left them and never rebuilt here, so a missing one stops
 # the target. The finish stage writes each mode's SDC with the slow library's name on the driving cells;
@@ -104,3 +104,10 @@ handoff-compare: handoff-check
 	  || { echo "FAIL compare_swapped: the fast view against the slow block was not refused"; exit 1; }
 	@echo "PASS compare_swapped: the fast view against the slow block fails on" \
 	  "$$(grep -c '^FAIL compare' $(HANDOFF_WORK)/swapped/compare.txt) figures"
+
+# Figures of doc/integration.rst from the hand-off LEF, the scan report and a sign-off run's report
+SIGNOFF_REPORT ?= $(BUILD)/signoff/niaouli_dmr/report.json
+
+handoff-notes: handoff
+	$(PYTHON) flow/handoff_notes.py --lef $(HANDOFF_DIR)/niaouli_dmr.lef --scan $(HANDOFF_DIR)/scan_chains.txt \
+	  --report $(SIGNOFF_REPORT)
