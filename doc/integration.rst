@@ -1,0 +1,361 @@
+Niaouli-DMR integration notes
+=============================
+
+``niaouli_dmr`` is one flat hard macro on IHP SG13G2. It takes pixels on the
+west edge, gives the corrected pixels on the east edge, and takes the
+coefficient stream, the AHB-Lite bus, the clocks, resets and scan ports on the
+north edge. It runs on two asynchronous clocks, ``pix_clk`` at 100 MHz and
+``ahb_clk`` at 50 MHz, and holds eight SRAMs. The ports and registers are
+specified in the interface page, the behaviour in the specification.
+
+These notes give what the chip needs to place, supply, clock, time and test
+the block. Unless a row names another source, the figures come from the layout
+of the third whole sign-off run (``runs/signoff-3.rst``), either from its
+report or from the hand-off views that ``make handoff`` collects from it.
+``make handoff-notes`` prints the pin, supply, antenna and scan tables below
+from the hand-off LEF and the scan report, and the sign-off figures from a
+run's ``report.json``.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of the finished layout into
+``build/handoff/`` and writes ``MANIFEST`` with the SHA-256 of each file, the
+commit and whether the work tree was clean. It stops if any view is missing.
+
+=============================== ================================================
+file                            contents
+=============================== ================================================
+``niaouli_dmr.gds``             layout, SRAMs and cells included
+``niaouli_dmr.lef``             abstract: outline, pins, obstructions, antenna
+                                figures of the pins
+``niaouli_dmr_slow.lib``,       functional Liberty views at 1.08 V, 125 C and
+``niaouli_dmr_fast.lib``        1.32 V, -40 C
+``niaouli_dmr_shift_slow.lib``, scan shift Liberty views at the same corners
+``niaouli_dmr_shift_fast.lib``
+``niaouli_dmr.v``               final netlist, fill cells left out
+``niaouli_dmr.spef``            extracted parasitics of the final layout
+``niaouli_dmr_func.sdc``,       constraints of each mode as the timer wrote them
+``niaouli_dmr_shift.sdc``       on the routed block
+``clone_report.txt``            registers cloned after placement, with each
+                                clone's slack before and after
+``scan_chains.txt``             scan chains and their order
+=============================== ================================================
+
+The SDC files need nothing but the netlist, the SPEF and the kit's cell and
+SRAM Liberty. ``make handoff-check`` reads each of them in that way at both
+corners and fails on any SDC error or warning.
+
+Outline and pins
+----------------
+
+The die is 3,167.64 x 1,583.82 um and the core 3,147.36 x 1,561.14 um, with its
+lower left corner at (10.08, 11.34) um. The block's own shapes use Metal1 to
+TopMetal1, and the LEF obstructs Metal1 to TopMetal1 over the block. The chip
+must keep its cells out of the outline and route across the block on
+TopMetal2 only. Every pin is one shape on the die edge. Positions are the pin
+centres along the edge, from the lower left corner of the die.
+
+===== ================== ====== ====== ========== ==================== =====
+edge  pins               dir    layer  shape um   centre along edge um pitch
+===== ================== ====== ====== ========== ==================== =====
+west  pix_in_valid       in     Metal3 0.72 x 0.2 446.88
+west  pix_in_sol         in     Metal3 0.72 x 0.2 448.98
+west  pix_in_sof         in     Metal3 0.72 x 0.2 451.08
+west  pix_in_data[29:0]  in     Metal3 0.72 x 0.2 453.18 to 514.08     2.1
+east  pix_out_valid      out    Metal3 0.72 x 0.2 446.88
+east  pix_out_sol        out    Metal3 0.72 x 0.2 448.98
+east  pix_out_sof        out    Metal3 0.72 x 0.2 451.08
+east  pix_out_data[29:0] out    Metal3 0.72 x 0.2 453.18 to 514.08     2.1
+north pix_clk            in     Metal4 0.2 x 0.72 440.64
+north pix_rst_n          in     Metal4 0.2 x 0.72 685.44
+north coef_valid         in     Metal4 0.2 x 0.72 687.84
+north coef_ready         out    Metal4 0.2 x 0.72 690.24
+north coef_last          in     Metal4 0.2 x 0.72 692.64
+north coef_data[31:0]    in     Metal4 0.2 x 0.72 695.04 to 769.44     2.4
+north ahb_hwdata[31:0]   in     Metal4 0.2 x 0.72 2,399.04 to 2,639.04 2.4
+north ahb_hrdata[31:0]   out    Metal4 0.2 x 0.72 2,408.64 to 2,552.64 2.4
+north ahb_haddr[11:0]    in     Metal4 0.2 x 0.72 2,461.44 to 2,528.64 2.4
+north scan_in[7:0]       in     Metal4 0.2 x 0.72 2,475.84 to 2,509.44 4.8
+north scan_out[7:0]      out    Metal4 0.2 x 0.72 2,478.24 to 2,511.84 4.8
+north ahb_clk            in     Metal4 0.2 x 0.72 2,514.24
+north ahb_hready         in     Metal4 0.2 x 0.72 2,555.04
+north ahb_hreadyout      out    Metal4 0.2 x 0.72 2,557.44
+north ahb_hresp          out    Metal4 0.2 x 0.72 2,559.84
+north ahb_hsel           in     Metal4 0.2 x 0.72 2,562.24
+north ahb_hsize[2:0]     in     Metal4 0.2 x 0.72 2,564.64 to 2,569.44 2.4
+north ahb_htrans[1:0]    in     Metal4 0.2 x 0.72 2,571.84, 2,648.64
+north ahb_hwrite         in     Metal4 0.2 x 0.72 2,641.44
+north ahb_rst_n          in     Metal4 0.2 x 0.72 2,643.84
+north test_mode          in     Metal4 0.2 x 0.72 2,646.24
+north scan_en            in     Metal4 0.2 x 0.72 2,939.04
+north ahb_hprot[3:0]     in     Metal4 0.2 x 0.72 2,941.44 to 2,948.64 2.4
+north ahb_hburst[2:0]    in     Metal4 0.2 x 0.72 3,131.04 to 3,135.84 2.4
+===== ================== ====== ====== ========== ==================== =====
+
+The bits of a bus are not in order along the edge, because the pins were
+placed next to the logic that they reach, and on the north edge the AHB data,
+address and scan buses share one range. Only the scan ports run in order, bit
+0 first. The LEF gives each bit's position. ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` are not read by the block.
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS, at 1.2 V nominal. Its supply pins are the
+TopMetal1 straps of its grid, which run north to south over the whole core:
+
+==== ========= ====== ===== ===== ========================== ===================
+net  layer     straps width pitch first and last left edge   extent in y
+==== ========= ====== ===== ===== ========================== ===================
+VDD  TopMetal1 62     2.2   50.4  46.78 and 3,121.18 um      11.12 to 1,573.11 um
+VSS  TopMetal1 63     2.2   50.4  21.58 and 3,146.38 um      10.71 to 1,572.70 um
+==== ========= ====== ===== ===== ========================== ===================
+
+VSS and VDD straps alternate every 25.2 um. The chip's grid must reach them
+from TopMetal2, with TopMetal2 straps that run east to west across the block
+and TopVia2 on every crossing with a strap of the same net. The block carries
+no TopMetal2 shape (``make checks``, 0 shapes on layer 134). The chip's straps
+over the block must keep the kit's TM2.bR rule: 5 um between TopMetal2 lines
+where one is wider than 5 um and they run side by side for over 50 um. The
+block's own straps give no relief from it.
+
+The block's static IR drop, with ideal supplies at every TopMetal1 pin shape,
+is 0.042% on VDD (0.50 mV) and 0.041% on VSS (0.49 mV). Of the 3% per rail
+that the specification allows, this leaves 2.95% (35.5 mV) to the chip's grid
+down to the TopMetal1 pins, because the two drops add.
+
+Power
+-----
+
+The block draws 56.3 mW at the typical corner (1.2 V, 25 C) in the functional
+mode, with the activity of the testbench's sustained workload at 100 MHz and
+50 MHz. The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+================ =======
+part             power
+================ =======
+internal         44.8 mW
+switching        11.5 mW
+leakage          0.017 mW
+of which clocks  7.7 mW
+of which SRAMs   16.3 mW
+================ =======
+
+Clocks
+------
+
+``pix_clk`` and ``ahb_clk`` are asynchronous to each other in every mode, and
+each crossing inside the block is synchronized. In scan shift both run at
+25 MHz (40 ns). Each clock has its own tree from a buffer beside its pin. The
+port budgets below count from the mean clock arrival at the registers beside
+the ports, which is the insertion delay that the chip must balance against:
+a chip register that launches into or captures from a port must see its
+clock edge at that time, and any difference comes out of the budget.
+
+========= ====================== ============= ================ ============
+clock     mean arrival, slow     typical       fast             period
+========= ====================== ============= ================ ============
+pix_clk   1.498 ns               0.980 ns      0.678 ns         10 ns (40 ns)
+ahb_clk   0.436 ns               0.280 ns      0.195 ns         20 ns (40 ns)
+========= ====================== ============= ================ ============
+
+The arrivals are the mean over the port registers, counted from the clock
+pin driven by ``sg13g2_buf_4``. The largest skew between registers is 161 ps,
+the largest distance of a port register from that mean is 73 ps, and the
+clock-pin slew is at most 101 ps at the typical corner. The Liberty views
+give each clock pin its tree's delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``.
+
+Resets
+------
+
+``pix_rst_n`` and ``ahb_rst_n`` are active low and may be asserted together or
+in any order.
+
+================ ========== =====================================================
+reset            min length what it does alone
+================ ========== =====================================================
+``pix_rst_n``    40 ns      Clears the pixel domain: the registers, the pixel
+                            pipeline, both halves of the tile buffer, the
+                            coefficient SRAMs' states and the pixel side of the
+                            register access. While it is low and for two to
+                            three ``ahb_clk`` cycles after it rises, an AHB
+                            access gets an ERROR response.
+``ahb_rst_n``    40 ns      Clears the AHB front end. The pixel domain and the
+                            registers keep running; a write that the pixel side
+                            has already seen can still land.
+================ ========== =====================================================
+
+``pix_rst_n`` is asserted asynchronously and released through a two-flop
+reset synchronizer in each clock domain, so it needs no timing at the chip;
+inside the block it is bounded to 10 ns from the pin to the synchronizers.
+``ahb_rst_n`` may be asserted at any time but must be released synchronously
+to ``ahb_clk``, as HRESETn is, because it resets the AHB front end directly. It
+is timed like the AHB inputs, with recovery and removal against ``ahb_clk``.
+In test mode (``test_mode`` = 1) both reset pins drive the flip-flops
+directly, so they must be held high during scan shift.
+
+Port budgets
+------------
+
+Input delays are the time that the chip's logic takes from its clock edge,
+output delays the time that it needs before its capturing edge, both counted
+from the insertion delay above. Minimum delays are 0 ns. Every input is
+driven by ``sg13g2_buf_4``, and the outputs see 10 fF, 20 fF on
+``coef_ready``.
+
+=================================== ========== ========= =========== ===========
+ports                               clock      direction functional  scan shift
+=================================== ========== ========= =========== ===========
+``pix_in_*``                        pix_clk    in        4.0 ns      4.0 ns
+``pix_out_*``                       pix_clk    out       4.5 ns      4.5 ns
+``coef_data``, ``coef_valid``,      pix_clk    in        5.5 ns      5.5 ns
+``coef_last``
+``coef_ready``                      pix_clk    out       5.5 ns      5.5 ns
+``ahb_h*`` inputs, ``ahb_rst_n``    ahb_clk    in        10 ns       10 ns
+``ahb_hreadyout``, ``ahb_hrdata``,  ahb_clk    out       10 ns       10 ns
+``ahb_hresp``
+``scan_in``                         both       in        unclocked   10 ns
+``scan_out``                        both       out       unclocked   10 ns
+``pix_rst_n``                       none       in        bounded     bounded
+=================================== ========== ========= =========== ===========
+
+The setup uncertainty is 0.3 ns on ``pix_clk`` and 0.6 ns on ``ahb_clk``, the
+hold uncertainty 0.05 ns, with 5% derates early and late on cells and nets.
+In the functional mode the scan ports are only bounded to 10 ns inside the
+block, and in scan shift they are budgeted against both clocks because a
+chain keeps to one clock that the port does not tell.
+
+Scan
+----
+
+The block is full scan with eight chains. ``scan_en`` and ``test_mode`` are 1
+in scan shift and 0 in the functional mode, and every clock gate opens on
+``scan_en``. Shift runs at 25 MHz on both clocks.
+
+===== ======= ========== ============ =============
+chain clock   flip-flops input        output
+===== ======= ========== ============ =============
+0     pix_clk 1,056      scan_in[0]   scan_out[0]
+1     pix_clk 1,055      scan_in[1]   scan_out[1]
+2     pix_clk 1,055      scan_in[2]   scan_out[2]
+3     pix_clk 1,056      scan_in[3]   scan_out[3]
+4     pix_clk 1,055      scan_in[4]   scan_out[4]
+5     pix_clk 1,055      scan_in[5]   scan_out[5]
+6     ahb_clk 93         scan_in[6]   scan_out[6]
+7     pix_clk 1,055      scan_in[7]   scan_out[7]
+===== ======= ========== ============ =============
+
+``scan_chains.txt`` gives this table and then each chain's flip-flops, one a
+line, from ``scan_in`` to ``scan_out``. No chain inverts. ``make checks``
+shifts every chain through the final netlist. Capture and the coverage of a
+pattern set have not been checked.
+
+SRAMs
+-----
+
+The block holds six ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and two
+``RM_IHPSG13_1P_512x64_c2_bm_bist``. Their BIST ports are tied off inside the
+block (``A_BIST_EN`` and the other BIST inputs at 0), ``A_DLY`` is tied to 1
+as the SRAM's datasheet asks, and every bit of ``A_BM`` is 1. No SRAM pin
+reaches the block's ports, so the chip's memory test cannot reach them
+directly. They are tested through the functional path: records in through the
+coefficient stream, and corrected pixels out.
+
+Antennas at the pins
+--------------------
+
+The LEF carries antenna figures on the pins. Each read input gives the gate
+area that it drives inside the block, the block's own metal on the net by
+layer, the antenna model and the largest cumulative ratio that this metal
+already reaches (``ANTENNAMAXAREACAR``, with its side-area and cut forms).
+Inputs with an antenna diode inside the block, and every output, also give a
+diffusion area. The three unread AHB inputs (8 pins) carry no figure.
+
+========= ==== ================================== ============== ============ ==========
+direction pins statements                         gate area um2  diffusion    largest
+                                                                 area um2     ratio
+========= ==== ================================== ============== ============ ==========
+input     37   gate, diffusion, metal, ratios     0.18 to 0.21   2.0154       1,523.4
+input     95   gate, metal, ratios                0.18 to 1.45                196.4
+input     8    none
+output    76   diffusion, metal                                  0.7086
+========= ==== ================================== ============== ============ ==========
+
+The chip's router must meet the kit's antenna rule on every net into the
+block's inputs with these figures counted, which the OpenROAD antenna check
+does when it reads the LEF. The technology LEF allows a cumulative area ratio
+of 200 on the metal layers, and far more with a diode of at least 0.16 um2.
+The pixel data inputs reach ratios over 1,000 inside the block and rely on
+their own diodes. Two inputs without a diode are close to 200 already
+(``scan_in[0]`` at 196.4 and ``pix_in_data[28]`` at 195.0), so the chip's
+wire into them must be short or carry a diode at the pin. Sign-off found no
+net of the block that breaks the rule.
+
+Fill and density
+----------------
+
+The rows carry filler cells only (``sg13g2_fill_1`` to ``sg13g2_fill_8``), no
+decap cells and no metal fill. Metal fill and the density rules are the
+chip's, over the block's area too. The kit's density rules were not run on
+the block, and neither were its extra DRC rules (sign-off run 3).
+
+Port timing of the views
+------------------------
+
+``make handoff-compare`` reads the LEF and each Liberty view on their own, the
+block as one cell with each mode's port budgets, drivers and loads around it,
+and compares every port with the routed block's own timing (netlist, SPEF and
+the mode's SDC) at the same corner, both with the kit's Liberty. For each
+input it compares the setup and hold times, and for each output the late and
+early clock-to-output times, all against the clock edge at the block's pin.
+A difference is optimistic where the view promises more margin than the block
+has.
+
+====== ====== ================= ==================== =========================
+mode   corner most optimistic   most pessimistic     long port nets
+====== ====== ================= ==================== =========================
+func   slow   1.6 ps            32.9 ps (coef_valid  61.8 ps setup,
+                                hold)                57.7 ps hold
+func   fast   0.7 ps            13.0 ps (coef_valid  47.2 ps setup,
+                                hold)                37.9 ps hold
+shift  slow   1.8 ps            32.9 ps              61.8 ps setup,
+                                                     57.7 ps hold
+shift  fast   0.9 ps            13.0 ps              47.2 ps setup,
+                                                     37.9 ps hold
+====== ====== ================= ==================== =========================
+
+Setup and clock-to-output agree within 3 ps on every port but the long port
+nets. The hold times of the views are pessimistic, by up to 8.4 ps at the slow
+corner and 2.5 ps at the fast one on inputs that reach one register (this
+stays so with ideal input slews, at exact points of the tables), and by 33 ps
+(13 ps fast) on ``coef_valid``, which reaches 38 registers. In the functional
+mode ``scan_out`` is only bounded without clock latency, which a Liberty arc
+cannot express, so it is compared in scan shift alone.
+
+The long port nets are the 30 ``pix_in_data`` inputs and ``scan_in[0]``,
+whose wires run from the pin to their first cell with 0.13 to 0.28 pF, where
+every other port has at most 0.045 pF. Liberty can give such a wire only as a
+pin capacitance, so the chip's driver sees it lumped. The views are then
+pessimistic in setup by up to 62 ps and optimistic in hold by up to 58 ps at
+the slow corner (38 ps at the fast one, 29 ps on ``scan_in[0]``). The chip
+must keep 60 ps of hold margin on these inputs against the views, or time
+them from the netlist and SPEF.
+
+The views are written from the kit's own cell Liberty, which gives each pin a
+capacitance range. Written from the flow platform's older copy, which gives
+one value, they were optimistic by up to 105 ps against the same block. A
+view may be optimistic by 5 ps and pessimistic by 40 ps, and a long port net
+may differ by 70 ps either way, or the target fails. It also fails when the
+fast view is compared with the slow block.
+
+Refreshing these notes
+----------------------
+
+After a new layout, ``make handoff handoff-check handoff-compare`` and
+``make handoff-notes`` with the new sign-off report give every figure above
+again. The pins, straps and outline should not move with the same floorplan
+scripts; the IR drop, power, insertion delays, skews, antenna figures, chain
+lengths, the long port nets and the comparison will.
