@@ -136,6 +136,7 @@ module niaouli_dmr_tb;
 
   // Failures
   int     errors = 0;
+  int     errors_max = 200;
   int     notes = 0;
   bit     stop_requested = 1'b0;
 
@@ -143,7 +144,7 @@ module niaouli_dmr_tb;
     errors++;
     if (errors <= 40)
       $display("ERROR at %0.2f ns, cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 200)
+    if (errors >= errors_max)
       stop_requested = 1'b1;
   endfunction
 
@@ -200,6 +201,8 @@ module niaouli_dmr_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("errors_max=%d", errors_max))
+      errors_max = 200;
     random_state = random_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     foreach (test_name[i])
       random_state = random_state ^ (longint'(test_name[i]) << (8 * (i % 7)));
