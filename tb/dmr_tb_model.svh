@@ -34,6 +34,7 @@
     bit          known;
     bit          corrected;
     int          stripe;
+    int          frame;
   } expected_pixel_t;
 
   expected_pixel_t expected_q[$];
@@ -118,6 +119,9 @@
     longint last_word;
     bit     started;
     bit     aborted;
+    bit     dropped;
+    bit     finish_open;
+    longint prior_free_low;
     longint start_low;
     longint start_high;
     longint ready_low;
@@ -132,12 +136,16 @@
   longint decoder_low = 0;
   longint decoder_high = 0;
 
+  // The decoder is looked at again only from this cycle on, or after an event
+  longint decoder_wake = 0;
+
   // Tile-buffer halves
   int     half_state [2];
   int     half_job [2];
   longint half_free_low [2];
   longint half_free_high [2];
   int     half_ambiguity [2];
+  longint half_take [2];
 
   // Position and pixel path
   bit     position_known = 1'b0;
@@ -162,6 +170,18 @@
   int     takes = 0;
   int     underruns = 0;
   int     take_result [int];
+
+  // Every take event, and the pixels of each stripe by frame when a run asks
+  bit     stripe_stats = 1'b0;
+  int     take_log_stripe [$];
+  int     take_log_frame [$];
+  int     take_log_result [$];
+  longint take_log_cycle [$];
+  int     stripe_pixels [int];
+  int     stripe_corrected [int];
+  int     stripe_changed [int];
+  int     stripe_wrong [int];
+  int     stripe_raw [int];
   int     watch_frame = -1;
   int     watch_pixels = 0;
   int     watch_corrected = 0;
@@ -192,6 +212,7 @@
     flag_events[1].delete();
     flag_events[2].delete();
     expected_q.delete();
+    decoder_wake = 0;
     job_next = jobs.size();
     epoch_first_job = jobs.size();
     decoder_low = cycle;
@@ -222,16 +243,87 @@
     enable_epoch++;
   endfunction
 
+  // The pixel path has passed a stripe from its take event on, until it is
+  // half the ring further
+  function automatic bit passed(int stripe);
+    return current_valid && (current_stripe - stripe + STRIPES) % STRIPES < STRIPES / 2;
+  endfunction
+
+  function automatic longint earlier(longint a, longint b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // A flag event that a stopped rebuild may not have reached
+  function automatic void soften_flag(int flag, longint low, longint high, longint limit);
+    for (int i = 0; i < flag_events[flag].size(); i++)
+      if (flag_events[flag][i].low == low && flag_events[flag][i].high == high) begin
+        flag_events[flag][i].sure = 1'b0;
+        flag_events[flag][i].high = earlier(high, limit);
+      end
+  endfunction
+
+  function automatic int pixel_key(int frame, int stripe);
+    return frame * 2048 + stripe;
+  endfunction
+
+  // A rebuild whose half is freed at a take event. It finished if it was
+  // ready by the take cycle, it may still finish until the half is seen free,
+  // and otherwise it never finishes.
+  function automatic void stop_job(int index, longint accept);
+    job_t job;
+    job = jobs[index];
+    if (job.ready_high <= accept)
+      return;
+    if (job.malformed)
+      soften_flag(MALFORMED, job.start_low, job.ready_high, accept + FLAG_DELAY);
+    if (index == job_next - 1) begin
+      decoder_low = earlier(decoder_low, (job.start_high < accept) ? accept + 1 : job.start_low + 1);
+      decoder_high = earlier(decoder_high, accept + FLAG_DELAY);
+    end
+    if (job.ready_low > accept + RELEASE_DELAY) begin
+      job.aborted = 1'b1;
+      job.ready_low = NEVER;
+      job.ready_high = NEVER;
+    end else begin
+      job.finish_open = 1'b1;
+      job.ready_high = accept + RELEASE_DELAY;
+    end
+    jobs[index] = job;
+  endfunction
+
+  // A record that may not have started by the take was dropped instead, and
+  // then its half was free all along
+  function automatic void free_half(int half, longint accept);
+    int index;
+    index = half_job[half];
+    stop_job(index, accept);
+    decoder_wake = 0;
+    half_state[half] = HALF_FREE;
+    half_free_low[half] = (jobs[index].start_high < accept) ? accept + 1 : jobs[index].prior_free_low;
+    half_free_high[half] = accept + RELEASE_DELAY;
+  endfunction
+
   // An undecided half takes the outcome that its pixels showed
   function automatic void settle_half(int half);
-    int outcome;
+    int   outcome;
+    int   index;
+    job_t job;
     if (half_state[half] != HALF_UNDECIDED)
       return;
     outcome = settled[half_ambiguity[half]];
-    if (outcome == 1)
+    index = half_job[half];
+    job = jobs[index];
+    if (outcome != 0)
+      decoder_wake = 0;
+    if (outcome == 1) begin
       half_state[half] = HALF_SHOWN;
-    else if (outcome == 2)
-      half_state[half] = HALF_BUSY;
+      job.ready_high = earlier(job.ready_high, half_take[half] - 1);
+      jobs[index] = job;
+    end else if (outcome == 2) begin
+      job.ready_low = later(job.ready_low, half_take[half]);
+      jobs[index] = job;
+      free_half(half, half_take[half]);
+    end
   endfunction
 
   function automatic void settle_holding();
@@ -246,30 +338,57 @@
     settle_half(current_stripe % 2);
   endfunction
 
-  // Decoder and tile writer
-  function automatic void start_jobs();
-    job_t job;
-    int   half;
+  // Decoder and tile writer. A record is taken up once the decoder may have
+  // reached it, so that the stripe it finds passed or not is known.
+  function automatic void start_jobs(longint now);
+    job_t   job;
+    int     half;
+    longint reach_low;
+    longint reach_high;
+    if (now < decoder_wake)
+      return;
+    decoder_wake = NEVER;
     while (job_next < jobs.size()) begin
       job = jobs[job_next];
-      if (!job.good) begin
-        job.start_low = later(job.last_word + 1, decoder_low);
-        job.start_high = later(job.last_word + 1, decoder_high) + DISCARD_LIMIT;
+      reach_low = later(job.last_word + 1, decoder_low);
+      reach_high = later(job.last_word + 1, decoder_high);
+      if (reach_low > now) begin
+        decoder_wake = reach_low;
+        break;
+      end
+
+      // bad records, and good ones whose stripe is passed, are dropped
+      if (!job.good || passed(job.stripe)) begin
+        job.start_low = reach_low;
+        if (job.good)
+          job.start_high = later(reach_high, now) + DROP_DELAY;
+        else
+          job.start_high = reach_high + DISCARD_LIMIT;
         job.ready_low = NEVER;
         job.ready_high = NEVER;
         job.started = 1'b1;
+        job.dropped = job.good;
+        job.aborted = job.good;
         decoder_low = job.start_low + 1;
         decoder_high = job.start_high;
         jobs[job_next] = job;
         job_next++;
         continue;
       end
+
       half = job.stripe % 2;
       settle_half(half);
-      if (half_state[half] != HALF_FREE)
+      if (half_state[half] != HALF_FREE) begin
+        if (half_state[half] == HALF_UNDECIDED)
+          decoder_wake = now + 1;
         break;
-      job.start_low = later(later(job.last_word + 1, half_free_low[half]), decoder_low);
-      job.start_high = later(later(job.last_word + 1, half_free_high[half]), decoder_high);
+      end
+      job.start_low = later(reach_low, half_free_low[half]);
+      job.start_high = later(reach_high, half_free_high[half]);
+      if (job.start_low > now) begin
+        decoder_wake = job.start_low;
+        break;
+      end
       if (job.timing == TIMING_EXACT) begin
         if (job.start_high > job.last_word + 1)
           fail("bench: a calibrated record needs an idle decoder and a free half");
@@ -280,6 +399,7 @@
         job.ready_high = job.start_high + REBUILD_LIMIT + job.bubbles;
       end
       job.started = 1'b1;
+      job.prior_free_low = half_free_low[half];
       decoder_low = job.start_low + job.rows;
       decoder_high = job.ready_high;
       if (job.malformed)
@@ -302,6 +422,9 @@
     job.last_word = accept;
     job.started = 1'b0;
     job.aborted = 1'b0;
+    job.dropped = 1'b0;
+    job.finish_open = 1'b0;
+    job.prior_free_low = 0;
     job.start_low = 0;
     job.start_high = 0;
     job.ready_low = NEVER;
@@ -312,7 +435,8 @@
     if (!job.good)
       flag_event(MALFORMED, accept, accept + FLAG_DELAY, 1'b1);
     jobs.push_back(job);
-    start_jobs();
+    decoder_wake = 0;
+    start_jobs(accept);
   endfunction
 
   // Pixel path events
@@ -329,12 +453,14 @@
       half_free_low[half] = accept + 1;
       half_free_high[half] = accept + RELEASE_DELAY;
       holding = 0;
-      start_jobs();
+      decoder_wake = 0;
+      start_jobs(accept);
     end
   endfunction
 
-  function automatic void take_stripe(longint accept, int stripe);
+  function automatic void take_stripe(longint accept, int stripe, int frame);
     int   half;
+    int   result;
     job_t job;
     if (current_valid && holding != 0)
       release_current(accept);
@@ -344,31 +470,52 @@
     takes++;
     half = stripe % 2;
     settle_half(half);
+    result = 0;
     if (half_state[half] == HALF_BUSY && jobs[half_job[half]].stripe == stripe) begin
       job = jobs[half_job[half]];
       if (job.ready_high < accept) begin
         half_state[half] = HALF_SHOWN;
         holding = 1;
-        take_result[stripe] = 1;
-        return;
-      end
-      if (job.ready_low < accept) begin
+        result = 1;
+      end else if (job.ready_low < accept) begin
         if (job.timing == TIMING_OPEN) begin
           holding_ambiguity = new_ambiguity($sformatf("take of stripe %0d", stripe));
           holding = 2;
           half_state[half] = HALF_UNDECIDED;
           half_ambiguity[half] = holding_ambiguity;
+          half_take[half] = accept;
+          if (half_job[half] == job_next - 1)
+            decoder_high = earlier(decoder_high, accept + FLAG_DELAY);
           flag_event(UNDERRUN, accept, accept + FLAG_DELAY, 1'b0);
-          take_result[stripe] = -holding_ambiguity;
-          return;
+          result = -holding_ambiguity;
+        end else begin
+          fail($sformatf("bench: the take of stripe %0d at cycle %0d falls inside its rebuild window %0d to %0d",
+                         stripe, accept, job.ready_low, job.ready_high));
         end
-        fail($sformatf("bench: the take of stripe %0d at cycle %0d falls in_panel its rebuild window %0d to %0d",
-                       stripe, accept, job.ready_low, job.ready_high));
       end
     end
-    underruns++;
-    take_result[stripe] = 0;
-    flag_event(UNDERRUN, accept, accept + FLAG_DELAY, 1'b1);
+    if (result == 0) begin
+      underruns++;
+      flag_event(UNDERRUN, accept, accept + FLAG_DELAY, 1'b1);
+    end
+    take_result[stripe] = result;
+    take_log_stripe.push_back(stripe);
+    take_log_frame.push_back(frame);
+    take_log_result.push_back(result);
+    take_log_cycle.push_back(accept);
+    decoder_wake = 0;
+
+    // a half still writing or ready with a passed stripe is freed, the
+    // underrun stripe's own included
+    for (int h = 0; h < 2; h++)
+      if (half_state[h] == HALF_BUSY && passed(jobs[half_job[h]].stripe))
+        free_half(h, accept);
+
+    // a dropped record must not become wanted again before it is surely gone
+    for (int i = epoch_first_job; i < job_next; i++)
+      if (jobs[i].dropped && jobs[i].start_high >= accept && !passed(jobs[i].stripe))
+        fail($sformatf("bench: the record of stripe %0d is dropped or rebuilt depending on when the decoder reaches it",
+                       jobs[i].stripe));
   endfunction
 
   function automatic void prefetch(longint accept, int line, int group);
@@ -387,7 +534,7 @@
     end
     stripe = target_line / 4;
     if (!current_valid || stripe != current_stripe)
-      take_stripe(accept, stripe);
+      take_stripe(accept, stripe, (target_line < line) ? frame_count + 1 : frame_count);
     settle_holding();
     staged_valid = 1'b1;
     staged_line = target_line;
@@ -427,6 +574,7 @@
     bit              in_panel;
     int              issue;
     int              group;
+    int              key;
     marker_error = 1'b0;
     if (sof) begin
       if (position_known && !(position_line == LINES - 1 && position_column == COLUMNS - 1))
@@ -476,6 +624,7 @@
     entry.known = position_known;
     entry.corrected = 1'b0;
     entry.stripe = position_line / 4;
+    entry.frame = frame_count;
     if (in_panel && reg_enable && group_ok && !reg_bypass) begin
       issue = group_issue;
       if (issue == 2 && settled[group_ambiguity] != 0)
@@ -501,6 +650,17 @@
     end
     if (entry.corrected)
       corrected_pixels++;
+    if (in_panel && stripe_stats) begin
+      key = pixel_key(frame_count, entry.stripe);
+      if (!stripe_pixels.exists(key)) begin
+        stripe_pixels[key] = 0;
+        stripe_corrected[key] = 0;
+        stripe_changed[key] = 0;
+      end
+      stripe_pixels[key]++;
+      stripe_corrected[key] += entry.corrected;
+      stripe_changed[key] += (entry.expect_a != data);
+    end
     if (frame_count == watch_frame && in_panel && position_line == 0 && position_column < 32) begin
       watch_pixels++;
       watch_corrected += entry.corrected;
@@ -525,6 +685,7 @@
       jobs[i] = job;
     end
     job_next = jobs.size();
+    decoder_wake = 0;
     decoder_low = first;
     decoder_high = last + 2;
     for (int h = 0; h < 2; h++) begin
@@ -560,7 +721,16 @@
     epoch_first_job = jobs.size();
   endfunction
 
-  // Register reads
+  // Register reads. A rebuild stopped while its half was being freed may or
+  // may not have finished.
+  function automatic bit finished_before(job_t job, longint first);
+    return job.good && job.started && !job.aborted && !job.finish_open && job.ready_high < first;
+  endfunction
+
+  function automatic bit may_finish_by(job_t job, longint last);
+    return job.good && job.started && !job.aborted && job.ready_low <= last;
+  endfunction
+
   function automatic void check_stripe_register(logic [31:0] value, longint first, longint last);
     int   sure_index;
     bit   allowed;
@@ -582,7 +752,7 @@
     sure_index = -1;
     for (int i = epoch_first_job; i < jobs.size(); i++) begin
       job = jobs[i];
-      if (job.good && job.started && !job.aborted && job.ready_high < first)
+      if (finished_before(job, first))
         sure_index = i;
     end
     allowed = 1'b0;
@@ -590,7 +760,7 @@
       allowed = sure_index < 0;
     for (int i = (sure_index < 0) ? epoch_first_job : sure_index; i < jobs.size(); i++) begin
       job = jobs[i];
-      if (value[16] && job.good && job.started && !job.aborted && job.ready_low <= last && job.stripe == int'(value[8:0]))
+      if (value[16] && may_finish_by(job, last) && job.stripe == int'(value[8:0]))
         allowed = 1'b1;
     end
     if (!allowed)
@@ -608,14 +778,13 @@
     least = 0;
     foreach (jobs[i]) begin
       job = jobs[i];
-      if (job.good && job.started && !job.aborted && job.ready_high < first && job.ready_low > rebuild_clear_high + 1 && job.rows > least)
+      if (finished_before(job, first) && job.ready_low > rebuild_clear_high + 1 && job.rows > least)
         least = job.rows;
     end
     allowed = (int'(value) == least);
     foreach (jobs[i]) begin
       job = jobs[i];
-      if (job.good && job.started && !job.aborted && job.ready_low <= last && job.ready_high >= rebuild_clear_low
-          && job.rows > least && int'(value) == job.rows)
+      if (may_finish_by(job, last) && job.ready_high >= rebuild_clear_low && job.rows > least && int'(value) == job.rows)
         allowed = 1'b1;
     end
     if (!allowed)

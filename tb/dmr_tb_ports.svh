@@ -108,6 +108,8 @@
     expected_pixel_t entry;
     int              measured;
     logic [29:0]     data;
+    int              key;
+    bit              wrong;
     if (!monitor_on)
       return;
     if (pix_out_valid === 1'b1) begin
@@ -128,24 +130,35 @@
         fail($sformatf("markers sol %b sof %b, expected %b %b (line %0d column %0d)", pix_out_sol, pix_out_sof,
                        entry.sol, entry.sof, entry.line, entry.column));
       data = pix_out_data;
+      wrong = 1'b0;
       if (entry.ambiguity != 0 && settled[entry.ambiguity] == 0) begin
         if (data === entry.expect_a && data !== entry.expect_b)
           settled[entry.ambiguity] = 1;
         else if (data === entry.expect_b && data !== entry.expect_a)
           settled[entry.ambiguity] = 2;
-        else if (!(data === entry.expect_a && data === entry.expect_b))
+        else if (!(data === entry.expect_a && data === entry.expect_b)) begin
+          wrong = 1'b1;
           fail($sformatf("pixel %h at line %0d column %0d (input %h), expected %h or %h (%s)", data, entry.line,
                          entry.column, entry.input_data, entry.expect_a, entry.expect_b, ambiguity_text[entry.ambiguity]));
+        end
       end else if (entry.ambiguity != 0) begin
-        if (data !== ((settled[entry.ambiguity] == 1) ? entry.expect_a : entry.expect_b))
+        wrong = data !== ((settled[entry.ambiguity] == 1) ? entry.expect_a : entry.expect_b);
+        if (wrong)
           fail($sformatf("pixel %h at line %0d column %0d (input %h), expected %h after %s was decided as choice %0d",
                          data, entry.line, entry.column, entry.input_data,
                          (settled[entry.ambiguity] == 1) ? entry.expect_a : entry.expect_b,
                          ambiguity_text[entry.ambiguity], settled[entry.ambiguity]));
       end else if (data !== entry.expect_a) begin
+        wrong = 1'b1;
         fail($sformatf("pixel %h at line %0d column %0d of frame %0d (input %h, %s), expected %h", data, entry.line,
-                       entry.column, frame_count, entry.input_data, entry.corrected ? "corrected" : "uncorrected",
+                       entry.column, entry.frame, entry.input_data, entry.corrected ? "corrected" : "uncorrected",
                        entry.expect_a));
+      end
+      if (wrong && stripe_stats) begin
+        key = pixel_key(entry.frame, entry.stripe);
+        stripe_wrong[key] = stripe_wrong.exists(key) ? stripe_wrong[key] + 1 : 1;
+        if (data === entry.input_data)
+          stripe_raw[key] = stripe_raw.exists(key) ? stripe_raw[key] + 1 : 1;
       end
     end else begin
       if (pix_out_valid !== 1'b0)
@@ -173,6 +186,7 @@
       // the outputs are registers, so they hold their value until the next rising edge
       monitor_pixels(accept);
       coef_port(accept);
+      start_jobs(accept);
 
       if (!line_active && line_q.size() > 0 && line_q[0].start <= accept) begin
         line_now = line_q.pop_front();

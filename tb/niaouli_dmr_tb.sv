@@ -21,6 +21,10 @@ module niaouli_dmr_tb;
   localparam longint FLAG_DELAY = 10;
   localparam longint RELEASE_DELAY = 8;
 
+  // The decoder drops a good record of a passed stripe on reaching it, so the
+  // record behind it waits only a few clocks
+  localparam longint DROP_DELAY = 10;
+
   // Register map
   localparam logic [11:0] A_CTRL = 12'h000;
   localparam logic [11:0] A_UPDATE = 12'h004;
