@@ -74,7 +74,9 @@
       "+test=sync",
       "+test=reset_sweep",
       "+test=reset_traffic +seed=1",
-      "+test=reset_traffic +seed=2"
+      "+test=reset_traffic +seed=2",
+      "+test=late_record",
+      "+test=late_sync"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,7 @@ BENCH_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/niaouli_dmr_tb.sv
 BENCH_HEADERS := $(wildcard tb/*.svh)
 
 # Runs as TEST or TEST/SEED; each gets +period_ns=10 last, as in sign-off
-BENCH_RUNS := workload deadline update levels records traffic sync reset_sweep reset_traffic/1 reset_traffic/2
+BENCH_RUNS := workload deadline update levels records traffic sync reset_sweep reset_traffic/1 reset_traffic/2 late_record late_sync
 
 BENCH_THREADS ?= 4
 BENCH_BINARY  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)

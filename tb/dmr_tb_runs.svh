@@ -833,3 +833,348 @@
     if (corrected_pixels == 0)
       fail("no corrected pixel in the traffic run");
   endtask
+
+  // Late records at 90 Hz
+
+  // The take event of a stripe on full lines: the prefetch at group 79 of the
+  // line before it
+  function automatic longint take_cycle(int frame, int stripe);
+    return start_of(frame, 4 * stripe - 1) + 8 * (GROUPS - 1);
+  endfunction
+
+  function automatic int latest_record(int stripe);
+    for (int i = jobs.size() - 1; i >= epoch_first_job; i--)
+      if (jobs[i].stripe == stripe)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int record_of(int stripe);
+    if (latest_record(stripe) < 0) begin
+      fail($sformatf("bench: no record of stripe %0d was accepted", stripe));
+      return 0;
+    end
+    return latest_record(stripe);
+  endfunction
+
+  // Outcome of the take of a stripe in a frame of the model: 1 shown, 0
+  // underrun, 2 still open, -1 no take
+  function automatic int take_of(int frame, int stripe, output longint at);
+    int value;
+    at = -1;
+    for (int i = take_log_stripe.size() - 1; i >= 0; i--)
+      if (take_log_stripe[i] == stripe && take_log_frame[i] == frame) begin
+        at = take_log_cycle[i];
+        value = take_log_result[i];
+        if (value >= 0)
+          return value;
+        if (settled[-value] == 0)
+          return 2;
+        return (settled[-value] == 1) ? 1 : 0;
+      end
+    return -1;
+  endfunction
+
+  typedef struct {
+    int frame;
+    int stripe;
+    bit shown;
+    int corrected;
+  } case_stripe_t;
+
+  function automatic case_stripe_t case_stripe(int frame, int stripe, bit shown, int corrected);
+    case_stripe_t entry;
+    entry.frame = frame;
+    entry.stripe = stripe;
+    entry.shown = shown;
+    entry.corrected = corrected;
+    return entry;
+  endfunction
+
+  function automatic int stripe_count(ref int counts[int], input int key);
+    return counts.exists(key) ? counts[key] : 0;
+  endfunction
+
+  // Every stripe of a case against its expected outcome. What the design did
+  // is read from its pixels: a stripe came out uncorrected when every pixel
+  // that the correction changes came out as its input.
+  task automatic check_case(string name, case_stripe_t stripes[$]);
+    int     key;
+    int     outcome;
+    int     record;
+    string  arrival;
+    longint take_at;
+    int     seen;
+    int     changed;
+    int     wrong;
+    int     raw;
+    int     underrun_count;
+    int     shown_count;
+    string  expected_list;
+    string  seen_list;
+    underrun_count = 0;
+    shown_count = 0;
+    expected_list = "";
+    seen_list = "";
+    foreach (stripes[i]) begin
+      key = pixel_key(stripes[i].frame, stripes[i].stripe);
+      outcome = take_of(stripes[i].frame, stripes[i].stripe, take_at);
+      changed = stripe_count(stripe_changed, key);
+      wrong = stripe_count(stripe_wrong, key);
+      raw = stripe_count(stripe_raw, key);
+      if (stripe_count(stripe_corrected, key) > 0)
+        seen = (wrong == 0) ? 1 : (raw == changed && wrong == changed) ? 0 : 2;
+      else
+        seen = (wrong == 0) ? 0 : 2;
+      record = latest_record(stripes[i].stripe);
+      arrival = (record < 0) ? "no record" : $sformatf("record at cycle %0d", jobs[record].last_word);
+      $display("%s: stripe %0d, %0s, take at cycle %0d, came out %0s: %0d pixels, %0d corrected by the reference, %0d changed by it, %0d wrong",
+               name, stripes[i].stripe, arrival, take_at, (seen == 1) ? "corrected" : (seen == 0) ? "uncorrected" : "wrong",
+               stripe_count(stripe_pixels, key), stripe_count(stripe_corrected, key), changed, wrong);
+      if (!stripes[i].shown)
+        expected_list = {expected_list, $sformatf(" %0d", stripes[i].stripe)};
+      if (seen == 0) begin
+        underrun_count++;
+        seen_list = {seen_list, $sformatf(" %0d", stripes[i].stripe)};
+      end
+      if (seen == 1 && underrun_count > 0)
+        shown_count++;
+
+      // the reference must agree with the case, then the design with the reference
+      if (outcome != int'(stripes[i].shown))
+        fail($sformatf("%s: the reference %s stripe %0d (%0s), the case expects it %s", name,
+                       (outcome == 1) ? "shows" : (outcome == 0) ? "underruns" : "has no decided take of",
+                       stripes[i].stripe, arrival, stripes[i].shown ? "shown" : "underrun"));
+      if (stripe_count(stripe_corrected, key) != stripes[i].corrected)
+        fail($sformatf("%s: the reference corrects %0d pixels of stripe %0d, the case expects %0d", name,
+                       stripe_count(stripe_corrected, key), stripes[i].stripe, stripes[i].corrected));
+      if (stripe_count(stripe_corrected, key) > 0 && changed == 0)
+        fail($sformatf("bench: %s: the correction of stripe %0d changes no pixel", name, stripes[i].stripe));
+      if (stripes[i].shown && seen == 0)
+        fail($sformatf("%s: stripe %0d came out uncorrected, the case expects it corrected", name, stripes[i].stripe));
+      else if (wrong != 0)
+        fail($sformatf("%s: %0d pixels of stripe %0d differ from the reference", name, wrong, stripes[i].stripe));
+    end
+    $display("%s: underrun stripes expected%s, seen%s", name, (expected_list == "") ? " none" : expected_list,
+             (seen_list == "") ? " none" : seen_list);
+    $display("FIGURE %s_underruns %0d", name, underrun_count);
+    $display("FIGURE %s_shown_after %0d", name, shown_count);
+  endtask
+
+  // UNDERRUN read and cleared; the model checks it, and the case says what it means
+  task automatic expect_underrun(string name, bit expected, string reason);
+    logic [31:0] value;
+    reg_read(A_STATUS, value);
+    if (value[UNDERRUN] != expected)
+      fail($sformatf("%s: UNDERRUN reads %0d, %s", name, value[UNDERRUN], reason));
+    reg_write(A_STATUS, 32'h7);
+  endtask
+
+  task automatic expect_stripe(string name, int stripe, string reason);
+    logic [31:0] value;
+    reg_read(A_STRIPE, value);
+    if (value[16] != 1'b1 || int'(value[8:0]) != stripe)
+      fail($sformatf("%s: STRIPE reads %0d (finished flag %0d), expected %0d: %s", name, value[8:0], value[16],
+                     stripe, reason));
+  endtask
+
+  // A record about 1,000 clocks late, and one that comes after its stripe's
+  // release event, on one frame of 90 Hz lines
+  task automatic test_late_record();
+    int          frame;
+    int          late;
+    int          passed_record;
+    longint      take;
+    logic [31:0] value;
+    case_stripe_t stripes[$];
+    watchdog_ns = 1.2e5 * pix_period;
+    stripe_stats = 1'b1;
+    reset_all(100.0);
+    configure(make_band_set(56, 310, 820));
+    set_ctrl(1'b1);
+    send_record(0, record_index("typical_1"));
+    send_record(1, record_index("typical_2"));
+    send_record(2, record_index("typical_3"));
+    wait_rebuilt(1);
+    frame = frame_count + 1;
+    push_frame(0, 0, 60, 1'b1, PATTERN_IMAGE);
+
+    // Stripe 3 completes 1,900 clocks before its take event, about 1,000
+    // too late for the 2,900 that a rebuild needs, so its half is still
+    // being written at the take.
+    take = take_cycle(0, 3);
+    send_record(3, record_index("typical_4"), take - 1900);
+    for (int stripe = 4; stripe < 7; stripe++)
+      send_record(stripe, record_index($sformatf("typical_%0d", 1 + stripe % 4)));
+
+    // late record: the stopped rebuild of stripe 3 finishes nothing
+    at_blanking(0, 9);
+    reg_write(A_STATUS, 32'h7);
+    at_blanking(0, 10);
+    reg_write(A_REBUILD_MAX, 32'h0);
+    at_blanking(0, 12);
+    expect_underrun("late_record", 1'b1, "stripe 3 underran");
+    at_blanking(0, 13);
+    expect_stripe("late_record", 2, "the rebuild of stripe 3 was stopped at its take event");
+    reg_read(A_REBUILD_MAX, value);
+    if (value != 0)
+      fail($sformatf("late_record: REBUILD_MAX reads %0d, but only the stopped rebuild of stripe 3 ran since it was cleared", value));
+    at_blanking(0, 26);
+    expect_underrun("late_record", 1'b0, "no stripe after 3 may underrun");
+    reg_check(A_REBUILD_MAX);
+
+    // The engine is disabled for line 28, so that the next case starts clean
+    at_blanking(0, 27);
+    coef_flush = 1'b1;
+    wait_cycles(2);
+    set_ctrl(1'b0);
+    late = record_of(3);
+    $display("late_record: last word of stripe 3 at %0d clocks before its take event", take - jobs[late].last_word);
+    if (take - jobs[late].last_word != 1900)
+      fail("bench: the late record was not completed at its planned cycle");
+    stripes.push_back(case_stripe(frame, 2, 1'b1, 2560));
+    stripes.push_back(case_stripe(frame, 3, 1'b0, 0));
+    for (int stripe = 4; stripe < 7; stripe++)
+      stripes.push_back(case_stripe(frame, stripe, 1'b1, 2560));
+    check_case("late_record", stripes);
+    at_blanking(0, 28);
+    set_ctrl(1'b1);
+
+    // Stripe 10 comes after its release event. The records of 11 and 12 go
+    // ahead of it, so that the stream itself delays no other stripe.
+    send_record(9, record_index("typical_2"));
+    send_record(11, record_index("typical_4"));
+    send_record(12, record_index("typical_1"));
+    send_record(10, record_index("typical_3"), take_cycle(0, 11) + 300);
+    for (int stripe = 13; stripe < 16; stripe++)
+      send_record(stripe, record_index($sformatf("typical_%0d", 1 + stripe % 4)));
+
+    // record after its release event: dropped, never rebuilt
+    at_blanking(0, 38);
+    reg_write(A_STATUS, 32'h7);
+    at_blanking(0, 40);
+    expect_underrun("passed_record", 1'b1, "stripe 10 had no record at its take event");
+    for (int line = 47; line < 60; line += 4) begin
+      at_blanking(0, line);
+      reg_read(A_STRIPE, value);
+      if (int'(value[8:0]) == 10)
+        fail($sformatf("passed_record: STRIPE reads 10 after line %0d, so the record of a passed stripe was rebuilt", line));
+    end
+    expect_underrun("passed_record", 1'b0, "no stripe after 10 may underrun");
+    wait_lines_done();
+
+    passed_record = record_of(10);
+    $display("passed_record: last word of stripe 10 at %0d clocks after its release event",
+             jobs[passed_record].last_word - (take_cycle(0, 11) - 8));
+    if (jobs[passed_record].last_word <= take_cycle(0, 11) - 8)
+      fail("bench: the record of stripe 10 came before its release event");
+    if (!jobs[passed_record].dropped)
+      fail("bench: the record of stripe 10 was not dropped by the reference");
+    stripes.delete();
+    stripes.push_back(case_stripe(frame, 9, 1'b1, 2560));
+    stripes.push_back(case_stripe(frame, 10, 1'b0, 0));
+    for (int stripe = 11; stripe < 15; stripe++)
+      stripes.push_back(case_stripe(frame, stripe, 1'b1, 2560));
+    check_case("passed_record", stripes);
+  endtask
+
+  // One-pixel lines move the panel quickly to a chosen line
+  task automatic skip_lines(int frame, int first, int last);
+    for (int y = first; y <= last; y++)
+      void'(push_line(make_line(1, 3, 1'b1, y == 0, frame, y, PATTERN_IMAGE)));
+    wait_lines_done();
+  endtask
+
+  // A frame start in mid-frame and a short last line, each while a stripe
+  // underruns with its half still being written
+  task automatic test_late_sync();
+    int          base;
+    longint      take;
+    longint      start;
+    logic [31:0] value;
+    case_stripe_t stripes[$];
+    watchdog_ns = 1.2e5 * pix_period;
+    stripe_stats = 1'b1;
+    reset_all(100.0);
+    configure(make_band_set(44, 330, 800));
+    set_ctrl(1'b1);
+    base = frame_count + 1;
+
+    // Frame 0 up to stripe 198, records for 198 and 199 rebuilt meanwhile
+    skip_lines(0, 0, 791);
+    send_record(198, record_index("typical_1"));
+    send_record(199, record_index("typical_2"));
+    wait_rebuilt(199);
+    for (int y = 792; y <= 800; y++)
+      void'(push_frame_line(0, y, 1'b0, PATTERN_IMAGE));
+    start = push_frame_line(1, 0, 1'b1, PATTERN_IMAGE);
+    for (int y = 1; y < 16; y++)
+      void'(push_frame_line(1, y, 1'b0, PATTERN_IMAGE));
+
+    // Stripe 200 completes 1,400 clocks before its take, and the next frame
+    // starts on its second line, so an unstopped rebuild would still be
+    // writing. Stripe 0 of that frame gets no record, because its take event
+    // is the frame start itself.
+    take = take_cycle(0, 200);
+    send_record(200, record_index("typical_3"), take - 1400);
+    for (int stripe = 1; stripe < 4; stripe++)
+      send_record(stripe, record_index($sformatf("typical_%0d", 1 + stripe % 4)));
+    $display("mid_frame: frame start %0d clocks after the take of stripe 200, %0d before its rebuild would end",
+             start - take, take + 1500 - start);
+
+    at_blanking(0, 797);
+    reg_write(A_STATUS, 32'h7);
+    at_blanking(1, 1);
+    expect_underrun("mid_frame", 1'b1, "stripes 200 and 0 underran");
+    expect_stripe("mid_frame", 199, "the rebuild of stripe 200 was stopped at its take event");
+    at_blanking(1, 14);
+    expect_underrun("mid_frame", 1'b0, "no stripe after 0 may underrun");
+    at_blanking(1, 15);
+    stripes.push_back(case_stripe(base, 199, 1'b1, 2560));
+    stripes.push_back(case_stripe(base, 200, 1'b0, 0));
+    stripes.push_back(case_stripe(base + 1, 0, 1'b0, 0));
+    for (int stripe = 1; stripe < 4; stripe++)
+      stripes.push_back(case_stripe(base + 1, stripe, 1'b1, 2560));
+    check_case("mid_frame", stripes);
+    coef_flush = 1'b1;
+    wait_cycles(2);
+    set_ctrl(1'b0);
+    set_ctrl(1'b1);
+
+    // Frame 1 up to stripe 316, records for 316 to 318 rebuilt meanwhile
+    skip_lines(1, 16, 1263);
+    send_record(316, record_index("typical_4"));
+    send_record(317, record_index("typical_1"));
+    send_record(318, record_index("typical_2"));
+    wait_rebuilt(317);
+    for (int y = 1264; y < LINES - 1; y++)
+      void'(push_frame_line(1, y, 1'b0, PATTERN_IMAGE));
+    void'(push_frame_line(1, LINES - 1, 1'b0, PATTERN_IMAGE, 0, 0, 300));
+    for (int line = LINES; line < 1320; line++)
+      void'(push_idle(period_of(line)));
+    push_frame(2, 0, 16, 1'b1, PATTERN_IMAGE);
+
+    // Stripe 319 completes 1,900 clocks before its take and line 1,279 ends
+    // after 300 pixels, before the prefetch of its group 79
+    take = take_cycle(1, 319);
+    send_record(319, record_index("typical_3"), take - 1900);
+    for (int stripe = 0; stripe < 4; stripe++)
+      send_record(stripe, record_index($sformatf("typical_%0d", 1 + stripe % 4)));
+
+    at_blanking(1, 1273);
+    reg_write(A_STATUS, 32'h7);
+    at_blanking(1, 1277);
+    expect_underrun("short_line", 1'b1, "stripe 319 underran");
+    expect_stripe("short_line", 318, "the rebuild of stripe 319 was stopped at its take event");
+    at_blanking(2, 14);
+    expect_underrun("short_line", 1'b0, "no stripe after 319 may underrun");
+    wait_lines_done();
+    stripes.delete();
+    stripes.push_back(case_stripe(base + 1, 317, 1'b1, 2560));
+    stripes.push_back(case_stripe(base + 1, 318, 1'b1, 2560));
+    stripes.push_back(case_stripe(base + 1, 319, 1'b0, 0));
+    stripes.push_back(case_stripe(base + 2, 0, 1'b1, 2552));
+    for (int stripe = 1; stripe < 4; stripe++)
+      stripes.push_back(case_stripe(base + 2, stripe, 1'b1, 2560));
+    check_case("short_line", stripes);
+  endtask

@@ -299,6 +299,8 @@
       "sync":          test_sync();
       "reset_sweep":   test_reset_sweep();
       "reset_traffic": test_reset_traffic();
+      "late_record":   test_late_record();
+      "late_sync":     test_late_sync();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
