@@ -21,6 +21,10 @@ module niaouli_dmr_tb;
   localparam longint FLAG_DELAY = 10;
   localparam longint RELEASE_DELAY = 8;
 
+  // The decoder drops a good record of a passed stripe on reaching it, so the
+  // record behind it waits only a few clocks
+  localparam longint DROP_DELAY = 10;
+
   // Register map
   localparam logic [11:0] A_CTRL = 12'h000;
   localparam logic [11:0] A_UPDATE = 12'h004;
@@ -136,6 +140,7 @@ module niaouli_dmr_tb;
 
   // Failures
   int     errors = 0;
+  int     errors_max = 200;
   int     notes = 0;
   bit     stop_requested = 1'b0;
 
@@ -143,7 +148,7 @@ module niaouli_dmr_tb;
     errors++;
     if (errors <= 40)
       $display("ERROR at %0.2f ns, cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 200)
+    if (errors >= errors_max)
       stop_requested = 1'b1;
   endfunction
 
@@ -200,6 +205,8 @@ module niaouli_dmr_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("errors_max=%d", errors_max))
+      errors_max = 200;
     random_state = random_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     foreach (test_name[i])
       random_state = random_state ^ (longint'(test_name[i]) << (8 * (i % 7)));
