@@ -194,8 +194,9 @@ Start, disable and irregular timing
 * Frame start in mid-frame, or a short line. The group that starts at the
   unexpected marker was not staged and passes uncorrected, SYNC_ERROR is set,
   and the prefetch order continues from the new position. After a frame start
-  in mid-frame, ``c`` becomes 0 at the next take event, which frees every
-  WRITING or READY half whose stripe is 0 or 161 to 319, unread. A half that
+  in mid-frame, ``c`` becomes 0 at the next take event, which takes stripe 0
+  if it is READY and frees every other WRITING or READY half whose stripe is 0
+  or 161 to 319, unread. A half that
   holds a stripe from 1 to 160 keeps it for that stripe in the new frame.
   Stripes of both parities then underrun until the halves and the records
   meet the panel again: a half waits for its stripe, at most half a frame,
@@ -220,7 +221,9 @@ Details of the sequencing
 * When two group starts come less than three cycles apart (lines of a few
   pixels), the newer prefetch replaces the older one.
 * A pixel accepted in the cycle in which ENABLE is seen low, or later, passes
-  uncorrected. The band settings load at a frame start whatever ENABLE is.
+  uncorrected. So does every pixel of a group whose first pixel is accepted
+  in the cycle just before, because that group's words are dropped with
+  ENABLE before its first pixel reaches the staging. The band settings load at a frame start whatever ENABLE is.
 
 Position tracking
 ~~~~~~~~~~~~~~~~~
