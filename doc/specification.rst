@@ -223,7 +223,8 @@ Details of the sequencing
 * A pixel accepted in the cycle in which ENABLE is seen low, or later, passes
   uncorrected. So does every pixel of a group whose first pixel is accepted
   in the cycle just before, because that group's words are dropped with
-  ENABLE before its first pixel reaches the staging. The band settings load at a frame start whatever ENABLE is.
+  ENABLE before its first pixel reaches the staging. The band settings load
+  at a frame start whatever ENABLE is.
 
 Position tracking
 ~~~~~~~~~~~~~~~~~
