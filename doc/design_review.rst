@@ -6,8 +6,11 @@ it and who were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show. A second
 review of the plan later added S1 and S2, and a review of the rule that frees
 the half of a stripe that underran, added after the first review, gave U1 and
-U2. Each row gives the failing case, its severity, the fix, and the testbench
-run or script that covers it. No requirement was eased.
+U2. The rule that replaced it (Passed stripes in the specification) was given
+with the requirements and the specification to a reviewer who had no part in
+it, which gave V1 to V7 before its RTL was written. Each row gives the failing
+case, its severity, the fix, and the testbench run or script that covers it.
+No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -98,15 +101,78 @@ run or script that covers it. No requirement was eased.
        and one whose rebuild starts after its own release event waits in its
        half for the next frame, so about a frame of stripes underrun.
      - medium
-     - Not made yet: stop the rebuild of a stripe at a take event that finds
-       it incomplete, and skip a record whose take event has passed. The
-       offsets that are shown stay correct meanwhile.
-     - none yet
+     - A half whose stripe the pixel path has passed is freed, a rebuild into
+       it is stopped, and a record for a passed stripe is dropped when it
+       reaches the decoder. A late record costs its own stripe only.
+     - bench run ``late_record`` (a record 1,000 clocks late, and one that
+       arrives after its release event)
    * - U2
      - The half of a stripe that underran is freed only at the prefetch of
        group 79 of its last line. A short last line or a frame start in
        mid-frame skips that prefetch, so the half waits a whole frame.
      - medium
-     - Not made yet: free it at the next take event as well, as is already
-       done for a half that the pixel path holds.
-     - none yet
+     - The half is freed four clock edges after the take event that finds
+       its stripe incomplete, whatever the lines after it look like.
+     - bench run ``late_sync`` (a short last line of a frame, and a frame
+       start in mid-frame during an underrun)
+   * - V1
+     - The take event of a READY stripe also makes that stripe passed, so a
+       rule without priority freed every stripe at its own take, and the
+       next rebuild overwrote the shown half.
+     - serious
+     - The take wins: a READY half that the take event takes becomes SHOWN.
+     - every run (the tile buffer's assertion fired in all but two runs
+       before the fix)
+   * - V2
+     - The stop cycle was not given, and a rebuild whose last write meets
+       the take event could be counted as finished or stopped, which STRIPE
+       and REBUILD_MAX show.
+     - medium
+     - Exact cycles: ``c`` changes at the third edge after the take's pixel,
+       the half is FREE at the fourth, and a rebuild whose last write is made
+       in the first passed cycle or earlier has finished.
+     - bench run ``late_record`` (STRIPE and REBUILD_MAX after a stop)
+   * - V3
+     - A flush that acts like ENABLE low met the writer's grant of the next
+       record in the same edge, so the writer lost its busy state and two
+       stripes shared the pipeline.
+     - serious
+     - A rebuild that writes its last word in the first passed cycle is not
+       stopped, and a stop can then never meet a grant. The stop ends the
+       writer's rebuild.
+     - bench run ``late_record`` (the record after a stopped one is rebuilt
+       and shown)
+   * - V4
+     - Resetting only the decoder's fetch restarted the stopped record, and a
+       full reset moved its SRAM pointer back, so records ran out of order.
+       The rebuild-time measurement also ran on.
+     - medium
+     - The stop ends the decoder's record (idle, queue cleared, pointer moved
+       once past the record if it still reads it), the transform's valid
+       bits, the writer's rebuild and the measurement. The loader is not
+       touched.
+     - bench runs ``late_record`` and ``late_sync`` (the records behind a
+       stopped one, in order, and REBUILD_MAX)
+   * - V5
+     - "Dropped when it would start" and "dropped when it reaches the
+       decoder" disagreed; the first can make the next record late.
+     - medium
+     - A passed record is dropped as soon as it is the next record and the
+       decoder is idle, whatever the halves.
+     - bench run ``late_record`` (a passed record ahead of one in time)
+   * - V6
+     - The recovery after a frame start in mid-frame or ENABLE rests on the
+       source's rate: a source that continues the ring after a frame start at
+       stripe 170 has its records dropped until it laps the panel, 146 / (r
+       - 1) stripe periods at r records a period. Repeated frame starts
+       before a held stripe keep its half forever.
+     - medium
+     - The specification states the source's contract and the recovery as a
+       function of it, and that clearing ENABLE recovers. No bound is
+       claimed beyond that.
+     - specification only; integration notes
+   * - V7
+     - Three sentences were stale after the change.
+     - minor
+     - Reworded.
+     - none needed
