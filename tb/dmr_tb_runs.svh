@@ -627,6 +627,7 @@
   task automatic test_sync();
     line_t  line;
     longint start;
+    int     first;
     watchdog_ns = 1.2e5 * pix_period;
     reset_all(100.0);
     configure(make_band_set(60, 320, 780));
@@ -671,11 +672,26 @@
     set_ctrl(1'b0);
     wait_cycles(100);
     set_ctrl(1'b1);
+
+    // records rebuilt before the first take event, which finds them passed
     send_record(STRIPES - 1, record_index("limit"));
     send_record(0, record_index("typical_3"));
     send_record(1, record_index("typical_4"));
     wait_rebuilt(0);
-    for (int y = 600; y < LINES - 4; y++) begin
+    for (int y = 600; y < 700; y++) begin
+      line = make_line(1, 3, 1'b1, 1'b0, 1, y, PATTERN_IMAGE);
+      void'(push_line(line));
+    end
+    wait_lines_done();
+
+    // Past stripe 160 the last stripe and the first two of the next frame
+    // are ahead of the panel again, so their records are rebuilt and shown.
+    first = jobs.size();
+    send_record(STRIPES - 1, record_index("limit"));
+    send_record(0, record_index("typical_3"));
+    send_record(1, record_index("typical_4"));
+    wait_rebuilt(0, first);
+    for (int y = 700; y < LINES - 4; y++) begin
       line = make_line(1, 3, 1'b1, 1'b0, 1, y, PATTERN_IMAGE);
       void'(push_line(line));
     end
@@ -1278,14 +1294,15 @@
   endtask
 
   // A frame start in mid-frame and a short last line, each while a stripe
-  // underruns with its half still being written
+  // underruns with its half still being written, then a frame start in
+  // mid-frame that finds stripe 0 ready
   task automatic test_late_sync();
     int          base;
     longint      take;
     longint      start;
     logic [31:0] value;
     case_stripe_t stripes[$];
-    watchdog_ns = 1.2e5 * pix_period;
+    watchdog_ns = 1.6e5 * pix_period;
     stripe_stats = 1'b1;
     reset_all(100.0);
     configure(make_band_set(44, 330, 800));
@@ -1369,4 +1386,37 @@
     for (int stripe = 1; stripe < 4; stripe++)
       stripes.push_back(case_stripe(base + 2, stripe, 1'b1, 2560));
     check_case("short_line", stripes);
+    set_ctrl(1'b0);
+    set_ctrl(1'b1);
+
+    // Frame 2 up to stripe 249. Stripe 0 of the next frame is rebuilt into
+    // half 0 and stripe 251 into half 1, neither passed while the panel is
+    // there, so stripe 250 underruns.
+    skip_lines(2, 16, 999);
+    send_record(0, record_index("typical_1"));
+    send_record(251, record_index("typical_2"));
+    wait_rebuilt(251);
+    expect_stripe("ready_zero", 251, "the records of stripes 0 and 251 were rebuilt");
+    reg_write(A_STATUS, 32'h7);
+    for (int y = 1000; y < 1002; y++)
+      void'(push_frame_line(2, y, 1'b0, PATTERN_IMAGE));
+    push_frame(3, 0, 16, 1'b1, PATTERN_IMAGE);
+
+    // The frame start on the third line of stripe 250 takes the ready
+    // stripe 0 and frees stripe 251. Stripe 1 has no record, since its
+    // half is freed by that same take event.
+    for (int stripe = 2; stripe < 4; stripe++)
+      send_record(stripe, record_index($sformatf("typical_%0d", 1 + stripe % 4)));
+    at_blanking(2, 1001);
+    expect_underrun("ready_zero", 1'b1, "stripe 250 underran");
+    at_blanking(3, 14);
+    expect_stripe("ready_zero", 3, "the record of stripe 3 was rebuilt in the half that stripe 251 held");
+    wait_lines_done();
+    stripes.delete();
+    stripes.push_back(case_stripe(base + 2, 250, 1'b0, 0));
+    stripes.push_back(case_stripe(base + 3, 0, 1'b1, 2552));
+    stripes.push_back(case_stripe(base + 3, 1, 1'b0, 0));
+    for (int stripe = 2; stripe < 4; stripe++)
+      stripes.push_back(case_stripe(base + 3, stripe, 1'b1, 2560));
+    check_case("ready_zero", stripes);
   endtask

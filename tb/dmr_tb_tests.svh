@@ -215,12 +215,13 @@
   endtask
 
   // Waits until the model is sure that the record of a stripe is rebuilt, or
-  // that it was a bad record
-  task automatic wait_rebuilt(int stripe);
+  // that it was a bad record. Records accepted before job index first are
+  // skipped, so that an earlier record of the same stripe does not count.
+  task automatic wait_rebuilt(int stripe, int first = 0);
     int found;
     found = -1;
     while (found < 0) begin
-      for (int i = jobs.size() - 1; i >= epoch_first_job; i--)
+      for (int i = jobs.size() - 1; i >= later(first, epoch_first_job); i--)
         if (jobs[i].stripe == stripe && jobs[i].started && !jobs[i].aborted) begin
           found = i;
           break;
