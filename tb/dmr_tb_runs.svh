@@ -261,6 +261,73 @@
              measured, stripe, finished ? "finished" : "not finished", value);
   endtask
 
+  // The AHB edge of a CTRL write's address phase after which the pixel domain
+  // sees ENABLE low in cycle low, or -1 if no edge gives that cycle
+  function automatic real enable_edge(longint low, longint landing);
+    real edge_time;
+    for (longint target = low - landing - 3; target <= low - landing; target++) begin
+      edge_time = ahb_rise_after(pix_rise_time(target));
+      if (pix_cycle_at(edge_time) + landing == low)
+        return edge_time;
+    end
+    return -1.0;
+  endfunction
+
+  // ENABLE seen low at a chosen column of line 4s - 3 while stripe s - 1 is
+  // shown, planned with the landing that the sweep learned. A group whose
+  // first pixel comes in the cycle before ENABLE low passes uncorrected as a
+  // whole, so the first uncorrected pixel is that first pixel.
+  task automatic enable_group_trial(int stripe, int column, longint landing);
+    longint      start;
+    real         edge_time;
+    longint      edge_cycle;
+    longint      low_cycle;
+    longint      expected;
+    int          id;
+    ahb_result_t result;
+
+    send_record(stripe - 1, record_index("saturate"));
+    start = start_of(0, 4 * stripe - 3);
+    edge_time = enable_edge(start + column, landing);
+    if (edge_time < 0.0) begin
+      fail($sformatf("bench: ENABLE low cannot be planned at column %0d of line %0d", column, 4 * stripe - 3));
+      return;
+    end
+    edge_cycle = pix_cycle_at(edge_time);
+    expected = (column % 8 == 1) ? start + column - 1 : start + column;
+
+    wait_until(edge_time - 10.25);
+    cut_accept.delete();
+    cut_choice.delete();
+    cut_seen = edge_cycle - 1;
+    cut_watch = 1'b1;
+    ctrl_busy = 1'b1;
+    id = ahb_post(1'b1, A_CTRL, {30'(random32()), 2'b00});
+    ahb_wait(id, result);
+    if (result.aborted || result.error)
+      fail("the write that clears ENABLE did not get OKAY");
+    if (result.address_cycle != edge_cycle)
+      fail($sformatf("bench: the CTRL write's address phase came at cycle %0d, planned %0d", result.address_cycle,
+                     edge_cycle));
+    engine_disabled(result.address_cycle, result.done_cycle);
+    reg_enable = 1'b0;
+    reg_bypass = 1'b0;
+    ctrl_busy = 1'b0;
+    ctrl_done = cycle;
+    wait_cycles(4);
+    cut_watch = 1'b0;
+    wait_cycles(SPEC_LATENCY + 8);
+    low_cycle = cut_cycle();
+    if (low_cycle != expected)
+      fail($sformatf("ENABLE seen low at column %0d of line %0d: the first uncorrected pixel is at column %0d, expected %0d",
+                     column, 4 * stripe - 3, low_cycle - start, expected - start));
+    $display("deadline: ENABLE seen low at column %0d of line %0d, group start + %0d: first uncorrected pixel at column %0d",
+             column, 4 * stripe - 3, column % 8, low_cycle - start);
+
+    at_blanking(0, 4 * stripe - 2);
+    set_ctrl(1'b1);
+  endtask
+
   task automatic test_deadline();
     int     stripe;
     int     outcome;
@@ -280,10 +347,11 @@
     bit [7:0] covered;
     bit [7:0] finished_at;
     int     first_finished;
+    int     columns[4];
     string  fixed_name[15] = '{"typical_1", "typical_1", "typical_1", "typical_1", "typical_1", "typical_1",
                                "typical_1", "typical_1", "typical_1", "limit", "limit", "row5", "row5", "row9", "row9"};
     int     fixed_offset[15] = '{0, 1, 2, 4, 16, 64, 150, 299, -1, 0, -1, 0, 1, 1, 2};
-    watchdog_ns = 3.0e5 * pix_period;
+    watchdog_ns = 3.5e5 * pix_period;
     reset_all(100.0);
     configure(make_band_set(32, 300, 800));
     set_ctrl(1'b1);
@@ -367,6 +435,24 @@
     else
       $display("deadline: a rebuild finishes when ENABLE is seen low %0d or more clocks after its calibrated completion",
                first_finished);
+
+    // ENABLE seen low zero to three cycles after the first pixel of group 40.
+    // Lines of 700 clocks keep the parity of the column that the write can
+    // reach, so one idle clock after two trials gives the other two columns.
+    if (enable_edge(start_of(0, 4 * stripe - 3) + 321, landing) < 0.0)
+      columns = '{320, 322, 321, 323};
+    else
+      columns = '{321, 323, 320, 322};
+    for (trial = 0; trial < 4; trial++) begin
+      enable_group_trial(stripe, columns[trial], landing);
+      if (trial == 3)
+        break;
+      stripe += 3;
+      if (trial == 1)
+        void'(push_idle(1));
+      push_frame(0, lines, 4 * stripe + 4 - lines, 1'b0, PATTERN_IMAGE);
+      lines = 4 * stripe + 4;
+    end
     wait_lines_done();
   endtask
 
