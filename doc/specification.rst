@@ -204,7 +204,9 @@ Start, disable and irregular timing
   keep restarting before the panel reaches a held stripe, the half is never
   freed and ``coef_ready`` stays low; clearing ENABLE recovers.
 * Long line or long frame. Pixels at column 640 or beyond, or on line 1,280 or
-  beyond, pass uncorrected, and SYNC_ERROR is set.
+  beyond, pass uncorrected, and SYNC_ERROR is set. The frame start that ends
+  a long frame is not one in mid-frame: group 0 of line 0 was prefetched from
+  line 1,279 and is corrected if its stripe is SHOWN.
 * First frame after reset. The position is unknown until the first frame
   start, so the first group of that frame passes uncorrected without an error.
 
