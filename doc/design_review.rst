@@ -121,8 +121,8 @@ No requirement was eased.
        next rebuild overwrote the shown half.
      - serious
      - The take wins: a READY half that the take event takes becomes SHOWN.
-     - every run (the tile buffer's assertion fired in all but two runs
-       before the fix)
+     - the tile buffer's assertion in every run (a draft without the fix
+       failed seven of ten runs on it)
    * - V2
      - The stop cycle was not given, and a rebuild whose last write meets
        the take event could be counted as finished or stopped, which STRIPE
