@@ -9,9 +9,10 @@ north edge. It runs on two asynchronous clocks, ``pix_clk`` at 100 MHz and
 specified in the interface page, the behaviour in the specification.
 
 These notes give what the chip needs to place, supply, clock, time and test
-the block. Unless a row names another source, the figures come from the layout
-of the third whole sign-off run (``runs/signoff-3.rst``), either from its
-report or from the hand-off views that ``make handoff`` collects from it.
+the block. Unless a row names another source, the figures come from the final
+layout, read by the fifth whole sign-off run (``runs/signoff-5.rst``), either
+from its report or from the hand-off views that ``make handoff`` collects
+from it. The release run read the same layout (``runs/release-1.0.rst``).
 ``make handoff-notes`` prints the pin, supply, antenna and scan tables below
 from the hand-off LEF and the scan report, and the sign-off figures from a
 run's ``report.json``.
@@ -56,42 +57,42 @@ must keep its cells out of the outline and route across the block on
 TopMetal2 only. Every pin is one shape on the die edge. Positions are the pin
 centres along the edge, from the lower left corner of the die.
 
-===== ================== ====== ====== ========== ==================== =====
-edge  pins               dir    layer  shape um   centre along edge um pitch
-===== ================== ====== ====== ========== ==================== =====
-west  pix_in_valid       in     Metal3 0.72 x 0.2 446.88
-west  pix_in_sol         in     Metal3 0.72 x 0.2 448.98
-west  pix_in_sof         in     Metal3 0.72 x 0.2 451.08
-west  pix_in_data[29:0]  in     Metal3 0.72 x 0.2 453.18 to 514.08     2.1
-east  pix_out_valid      out    Metal3 0.72 x 0.2 446.88
-east  pix_out_sol        out    Metal3 0.72 x 0.2 448.98
-east  pix_out_sof        out    Metal3 0.72 x 0.2 451.08
-east  pix_out_data[29:0] out    Metal3 0.72 x 0.2 453.18 to 514.08     2.1
-north pix_clk            in     Metal4 0.2 x 0.72 440.64
-north pix_rst_n          in     Metal4 0.2 x 0.72 685.44
-north coef_valid         in     Metal4 0.2 x 0.72 687.84
-north coef_ready         out    Metal4 0.2 x 0.72 690.24
-north coef_last          in     Metal4 0.2 x 0.72 692.64
-north coef_data[31:0]    in     Metal4 0.2 x 0.72 695.04 to 769.44     2.4
-north ahb_hwdata[31:0]   in     Metal4 0.2 x 0.72 2,399.04 to 2,639.04 2.4
-north ahb_hrdata[31:0]   out    Metal4 0.2 x 0.72 2,408.64 to 2,552.64 2.4
-north ahb_haddr[11:0]    in     Metal4 0.2 x 0.72 2,461.44 to 2,528.64 2.4
-north scan_in[7:0]       in     Metal4 0.2 x 0.72 2,475.84 to 2,509.44 4.8
-north scan_out[7:0]      out    Metal4 0.2 x 0.72 2,478.24 to 2,511.84 4.8
-north ahb_clk            in     Metal4 0.2 x 0.72 2,514.24
-north ahb_hready         in     Metal4 0.2 x 0.72 2,555.04
-north ahb_hreadyout      out    Metal4 0.2 x 0.72 2,557.44
-north ahb_hresp          out    Metal4 0.2 x 0.72 2,559.84
-north ahb_hsel           in     Metal4 0.2 x 0.72 2,562.24
-north ahb_hsize[2:0]     in     Metal4 0.2 x 0.72 2,564.64 to 2,569.44 2.4
-north ahb_htrans[1:0]    in     Metal4 0.2 x 0.72 2,571.84, 2,648.64
-north ahb_hwrite         in     Metal4 0.2 x 0.72 2,641.44
-north ahb_rst_n          in     Metal4 0.2 x 0.72 2,643.84
-north test_mode          in     Metal4 0.2 x 0.72 2,646.24
-north scan_en            in     Metal4 0.2 x 0.72 2,939.04
-north ahb_hprot[3:0]     in     Metal4 0.2 x 0.72 2,941.44 to 2,948.64 2.4
-north ahb_hburst[2:0]    in     Metal4 0.2 x 0.72 3,131.04 to 3,135.84 2.4
-===== ================== ====== ====== ========== ==================== =====
+===== ================== ========= ====== ========== ==================== ========
+edge  pins               direction layer  shape um   centre along edge um pitch um
+===== ================== ========= ====== ========== ==================== ========
+east  pix_out_valid      output    Metal3 0.72 x 0.2 446.88
+east  pix_out_sol        output    Metal3 0.72 x 0.2 448.98
+east  pix_out_sof        output    Metal3 0.72 x 0.2 451.08
+east  pix_out_data[29:0] output    Metal3 0.72 x 0.2 453.18 to 514.08     2.1
+north pix_clk            input     Metal4 0.2 x 0.72 517.44
+north pix_rst_n          input     Metal4 0.2 x 0.72 685.44
+north coef_valid         input     Metal4 0.2 x 0.72 687.84
+north coef_ready         output    Metal4 0.2 x 0.72 690.24
+north coef_last          input     Metal4 0.2 x 0.72 692.64
+north coef_data[31:0]    input     Metal4 0.2 x 0.72 695.04 to 769.44     2.4
+north ahb_htrans[1:0]    input     Metal4 0.2 x 0.72 2399.04 to 2562.24   163.2
+north ahb_hprot[3:0]     input     Metal4 0.2 x 0.72 2401.44 to 2408.64   2.4
+north ahb_hburst[2:0]    input     Metal4 0.2 x 0.72 2411.04 to 2415.84   2.4
+north ahb_hwdata[31:0]   input     Metal4 0.2 x 0.72 2454.24 to 2730.24   2.4
+north ahb_hrdata[31:0]   output    Metal4 0.2 x 0.72 2456.64 to 2756.64   2.4
+north scan_in[7:0]       input     Metal4 0.2 x 0.72 2495.04 to 2528.64   4.8
+north scan_out[7:0]      output    Metal4 0.2 x 0.72 2497.44 to 2531.04   4.8
+north ahb_haddr[11:0]    input     Metal4 0.2 x 0.72 2547.84 to 2646.24   2.4
+north ahb_hsize[2:0]     input     Metal4 0.2 x 0.72 2552.64 to 2557.44   2.4
+north test_mode          input     Metal4 0.2 x 0.72 2559.84
+north ahb_hsel           input     Metal4 0.2 x 0.72 2564.64
+north ahb_hready         input     Metal4 0.2 x 0.72 2567.04
+north ahb_hresp          output    Metal4 0.2 x 0.72 2569.44
+north ahb_hreadyout      output    Metal4 0.2 x 0.72 2574.24
+north ahb_hwrite         input     Metal4 0.2 x 0.72 2600.64
+north ahb_rst_n          input     Metal4 0.2 x 0.72 2603.04
+north ahb_clk            input     Metal4 0.2 x 0.72 2612.64
+north scan_en            input     Metal4 0.2 x 0.72 2648.64
+west  pix_in_valid       input     Metal3 0.72 x 0.2 446.88
+west  pix_in_sol         input     Metal3 0.72 x 0.2 448.98
+west  pix_in_sof         input     Metal3 0.72 x 0.2 451.08
+west  pix_in_data[29:0]  input     Metal3 0.72 x 0.2 453.18 to 514.08     2.1
+===== ================== ========= ====== ========== ==================== ========
 
 The bits of a bus are not in order along the edge, because the pins were
 placed next to the logic that they reach, and on the north edge the AHB data,
@@ -121,14 +122,14 @@ where one is wider than 5 um and they run side by side for over 50 um. The
 block's own straps give no relief from it.
 
 The block's static IR drop, with ideal supplies at every TopMetal1 pin shape,
-is 0.042% on VDD (0.50 mV) and 0.041% on VSS (0.49 mV). Of the 3% per rail
-that the specification allows, this leaves 2.95% (35.5 mV) to the chip's grid
+is 0.038% on VDD (0.46 mV) and 0.037% on VSS (0.45 mV). Of the 3% per rail
+that the specification allows, this leaves 2.96% (35.5 mV) to the chip's grid
 down to the TopMetal1 pins, because the two drops add.
 
 Power
 -----
 
-The block draws 56.3 mW at the typical corner (1.2 V, 25 C) in the functional
+The block draws 56.9 mW at the typical corner (1.2 V, 25 C) in the functional
 mode, with the activity of the testbench's sustained workload at 100 MHz and
 50 MHz. The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -136,10 +137,10 @@ power is left out.
 ================ =======
 part             power
 ================ =======
-internal         44.8 mW
-switching        11.5 mW
+internal         45.1 mW
+switching        11.8 mW
 leakage          0.017 mW
-of which clocks  7.7 mW
+of which clocks  8.1 mW
 of which SRAMs   16.3 mW
 ================ =======
 
@@ -157,14 +158,14 @@ clock edge at that time, and any difference comes out of the budget.
 ========= ====================== ============= ================ ============
 clock     mean arrival, slow     typical       fast             period
 ========= ====================== ============= ================ ============
-pix_clk   1.498 ns               0.980 ns      0.678 ns         10 ns (40 ns)
-ahb_clk   0.436 ns               0.280 ns      0.195 ns         20 ns (40 ns)
+pix_clk   1.870 ns               1.190 ns      0.799 ns         10 ns (40 ns)
+ahb_clk   0.464 ns               0.296 ns      0.203 ns         20 ns (40 ns)
 ========= ====================== ============= ================ ============
 
 The arrivals are the mean over the port registers, counted from the clock
-pin driven by ``sg13g2_buf_4``. The largest skew between registers is 161 ps,
-the largest distance of a port register from that mean is 73 ps, and the
-clock-pin slew is at most 101 ps at the typical corner. The Liberty views
+pin driven by ``sg13g2_buf_4``. The largest skew between registers is 170 ps,
+the largest distance of a port register from that mean is 76 ps, and the
+clock-pin slew is at most 100 ps at the typical corner. The Liberty views
 give each clock pin its tree's delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -238,14 +239,14 @@ in scan shift and 0 in the functional mode, and every clock gate opens on
 ===== ======= ========== ============ =============
 chain clock   flip-flops input        output
 ===== ======= ========== ============ =============
-0     pix_clk 1,056      scan_in[0]   scan_out[0]
+0     pix_clk 1,055      scan_in[0]   scan_out[0]
 1     pix_clk 1,055      scan_in[1]   scan_out[1]
 2     pix_clk 1,055      scan_in[2]   scan_out[2]
-3     pix_clk 1,056      scan_in[3]   scan_out[3]
+3     pix_clk 1,055      scan_in[3]   scan_out[3]
 4     pix_clk 1,055      scan_in[4]   scan_out[4]
 5     pix_clk 1,055      scan_in[5]   scan_out[5]
 6     ahb_clk 93         scan_in[6]   scan_out[6]
-7     pix_clk 1,055      scan_in[7]   scan_out[7]
+7     pix_clk 1,054      scan_in[7]   scan_out[7]
 ===== ======= ========== ============ =============
 
 ``scan_chains.txt`` gives this table and then each chain's flip-flops, one a
@@ -271,28 +272,28 @@ The LEF carries antenna figures on the pins. Each read input gives the gate
 area that it drives inside the block, the block's own metal on the net by
 layer, the antenna model and the largest cumulative ratio that this metal
 already reaches (``ANTENNAMAXAREACAR``, with its side-area and cut forms).
-Inputs with an antenna diode inside the block, and every output, also give a
-diffusion area. The three unread AHB inputs (8 pins) carry no figure.
+Every output also gives a diffusion area. The three unread AHB inputs (8
+pins) carry no figure.
 
 ========= ==== ================================== ============== ============ ==========
 direction pins statements                         gate area um2  diffusion    largest
                                                                  area um2     ratio
 ========= ==== ================================== ============== ============ ==========
-input     37   gate, diffusion, metal, ratios     0.18 to 0.21   2.0154       1,523.4
-input     95   gate, metal, ratios                0.18 to 1.45                196.4
+input     131  gate, metal, ratios                0.18 to 0.73                17.4
+input     1    gate, metal, cut, ratios           1.45                        22.6
 input     8    none
-output    76   diffusion, metal                                  0.7086
+output    76   diffusion, metal                                  0.68 to 0.71
 ========= ==== ================================== ============== ============ ==========
 
-The chip's router must meet the kit's antenna rule on every net into the
-block's inputs with these figures counted, which the OpenROAD antenna check
-does when it reads the LEF. The technology LEF allows a cumulative area ratio
-of 200 on the metal layers, and far more with a diode of at least 0.16 um2.
-The pixel data inputs reach ratios over 1,000 inside the block and rely on
-their own diodes. Two inputs without a diode are close to 200 already
-(``scan_in[0]`` at 196.4 and ``pix_in_data[28]`` at 195.0), so the chip's
-wire into them must be short or carry a diode at the pin. Sign-off found no
-net of the block that breaks the rule.
+Every read input drives one buffer on the row beside its pin, so the block
+adds little metal to the net: the largest ratio is 22.6, on ``ahb_clk``,
+against the 200 that the technology LEF allows on the metal layers. The
+chip's router must meet the kit's antenna rule on every net into the block's
+inputs with these figures counted, which the OpenROAD antenna check does when
+it reads the LEF. No input of the block carries its own diode, so a long chip
+wire into an input needs one at the pin or a jump to a higher layer, as any
+gate input of the chip would. Sign-off found no net of the block that breaks
+the rule.
 
 Fill and density
 ----------------
@@ -314,42 +315,53 @@ early clock-to-output times, all against the clock edge at the block's pin.
 A difference is optimistic where the view promises more margin than the block
 has.
 
-====== ====== ================= ==================== =========================
-mode   corner most optimistic   most pessimistic     long port nets
-====== ====== ================= ==================== =========================
-func   slow   1.6 ps            32.9 ps (coef_valid  61.8 ps setup,
-                                hold)                57.7 ps hold
-func   fast   0.7 ps            13.0 ps (coef_valid  47.2 ps setup,
-                                hold)                37.9 ps hold
-shift  slow   1.8 ps            32.9 ps              61.8 ps setup,
-                                                     57.7 ps hold
-shift  fast   0.9 ps            13.0 ps              47.2 ps setup,
-                                                     37.9 ps hold
-====== ====== ================= ==================== =========================
+====== ====== ===================== ============================
+mode   corner most optimistic       most pessimistic
+====== ====== ===================== ============================
+func   slow   2.9 ps (ahb_hrdata)   33.7 ps (coef_valid hold)
+func   fast   1.5 ps (ahb_haddr)    12.8 ps (coef_valid hold)
+shift  slow   2.9 ps (ahb_hrdata)   33.7 ps (coef_valid hold)
+shift  fast   1.5 ps (ahb_haddr)    12.8 ps (coef_valid hold)
+====== ====== ===================== ============================
 
-Setup and clock-to-output agree within 3 ps on every port but the long port
-nets. The hold times of the views are pessimistic, by up to 8.4 ps at the slow
-corner and 2.5 ps at the fast one on inputs that reach one register (this
-stays so with ideal input slews, at exact points of the tables), and by 33 ps
-(13 ps fast) on ``coef_valid``, which reaches 38 registers. In the functional
-mode ``scan_out`` is only bounded without clock latency, which a Liberty arc
-cannot express, so it is compared in scan shift alone.
+No view is optimistic by more than 3 ps on any port. Apart from
+``coef_valid`` the views are within 8.6 ps of the block (the hold time of
+``ahb_haddr[2]`` at the slow corner, pessimistic). The hold time of
+``coef_valid``, which reaches 38 registers, is pessimistic by 33.7 ps at the
+slow corner and 12.8 ps at the fast one, so the chip loses that much margin
+and no more. In the functional mode ``scan_out`` is only bounded without
+clock latency, which a Liberty arc cannot express, so it is compared in scan
+shift alone.
 
-The long port nets are the 30 ``pix_in_data`` inputs and ``scan_in[0]``,
-whose wires run from the pin to their first cell with 0.13 to 0.28 pF, where
-every other port has at most 0.045 pF. Liberty can give such a wire only as a
-pin capacitance, so the chip's driver sees it lumped. The views are then
-pessimistic in setup by up to 62 ps and optimistic in hold by up to 58 ps at
-the slow corner (38 ps at the fast one, 29 ps on ``scan_in[0]``). The chip
-must keep 60 ps of hold margin on these inputs against the views, or time
-them from the netlist and SPEF.
+Every input's buffer sits on the row beside its pin, so no port net is
+longer than a few micrometres inside the block and Liberty's lumped pin
+capacitance describes it well. On an earlier layout the pixel data inputs
+ran 1.6 mm to their first cell (up to 0.28 pF), and the views then differed
+by up to 72 ps on them (``runs/signoff-4.rst``).
 
 The views are written from the kit's own cell Liberty, which gives each pin a
 capacitance range. Written from the flow platform's older copy, which gives
 one value, they were optimistic by up to 105 ps against the same block. A
-view may be optimistic by 5 ps and pessimistic by 40 ps, and a long port net
-may differ by 70 ps either way, or the target fails. It also fails when the
-fast view is compared with the slow block.
+view may be optimistic by 5 ps and pessimistic by 40 ps, and a port net over
+0.1 pF may differ by 70 ps either way, or the target fails. It also fails
+when the fast view is compared with the slow block (373 figures differ).
+
+Record source
+-------------
+
+The block assumes that the chip's record source streams the records in ring
+order, stripe after stripe, each complete before its stripe's rebuild
+window closes (four line periods before the stripe is shown, 3,367 clocks at
+90 Hz, of which the rebuild takes 2,895). A record that is late costs its
+own stripe, which passes uncorrected with UNDERRUN set, and nothing more if
+the records behind it are in time. A record for a stripe that the panel has
+already passed is dropped as fast as the loader takes its words, one a
+clock, so a source that has fallen ``p`` stripes behind, for example after a
+frame start in mid-frame, catches up after about ``p / (r - 1)`` stripe
+periods, where ``r`` is the number of records that it delivers in one stripe
+period. If frames keep restarting before the panel reaches a stripe that a
+half holds, clearing ENABLE recovers. The specification gives the rule
+(Passed stripes).
 
 Refreshing these notes
 ----------------------
@@ -358,4 +370,4 @@ After a new layout, ``make handoff handoff-check handoff-compare`` and
 ``make handoff-notes`` with the new sign-off report give every figure above
 again. The pins, straps and outline should not move with the same floorplan
 scripts; the IR drop, power, insertion delays, skews, antenna figures, chain
-lengths, the long port nets and the comparison will.
+lengths and the comparison will.
