@@ -15,10 +15,14 @@ layout of ``becceda``           routing      +1.59     0       +0.066  0        
 sign-off 1 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-1.rst``
 sign-off 2 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-2.rst``
 sign-off 3 of ``becceda``       sign-off     +1.562    0       +0.063  0          0     0.913 mm2  ``signoff-3.rst``
+passed stripes, first layout    placement    +1.183    0       --      0          --    --         ``underrun.rst``
+sign-off 4, first layout        sign-off     +1.535    0       +0.071  0          0     0.915 mm2  ``signoff-4.rst``
+passed stripes, pin buffers     placement    +1.070    0       --      0          --    --         ``underrun.rst``
+sign-off 5, final layout        sign-off     +1.199    0       +0.047  0          0     0.915 mm2  ``signoff-5.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
 repair. The layout rows come from the flow's own timing with the kit's
 extraction rules; the sign-off row from the sign-off command, which extracts
-afresh. ``layout.png`` is the routed layout of ``becceda`` and ``placed.png``
-the placed one.
+afresh. ``layout.png`` is the routed final layout and ``placed.png`` the
+placed layout of ``becceda``.
