@@ -339,6 +339,7 @@
     logic [31:0] data;
     logic [2:0]  size;
     logic [1:0]  trans;
+    bit          late;
     int          id;
   } ahb_request_t;
 
@@ -346,6 +347,7 @@
     bit          done;
     bit          error;
     bit          aborted;
+    bit          back_to_back;
     logic [31:0] data;
     longint      address_cycle;
     longint      done_cycle;
@@ -362,9 +364,13 @@
   int           ahb_next_id = 1;
   event         ahb_event;
   bit           ahb_idle_select = 1'b0;
+  int           ahb_okay_waits [8] = '{default: 0};
+  int           ahb_back_to_back = 0;
 
+  // A late request waits while a data phase is stretched, so that its address
+  // phase is driven only in the last cycle of that data phase
   function automatic int ahb_post(bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2,
-                                  logic [1:0] trans = 2'b10);
+                                  logic [1:0] trans = 2'b10, bit late = 1'b0);
     ahb_request_t request;
     ahb_result_t  result;
     request.write = write;
@@ -372,10 +378,12 @@
     request.data = data;
     request.size = size;
     request.trans = trans;
+    request.late = late;
     request.id = ahb_next_id++;
     result.done = 1'b0;
     result.error = 1'b0;
     result.aborted = 1'b0;
+    result.back_to_back = 1'b0;
     result.data = '0;
     result.address_cycle = 0;
     result.done_cycle = 0;
@@ -413,6 +421,8 @@
     bit           address_valid;
     bit           data_valid;
     bit           error_first;
+    bit           completing;
+    int           waits;
     logic         ready;
     logic         response;
     logic [31:0]  read_data;
@@ -421,6 +431,7 @@
     address_valid = 1'b0;
     data_valid = 1'b0;
     error_first = 1'b0;
+    waits = 0;
     forever begin
       @(negedge ahb_clk);
       next_rise = $realtime + 10.0;
@@ -458,6 +469,7 @@
       read_data = ahb_hrdata;
       if (monitor_on && (ready !== 1'b0 && ready !== 1'b1 || response !== 1'b0 && response !== 1'b1))
         fail($sformatf("HREADYOUT %b HRESP %b", ready, response));
+      completing = data_valid && ready === 1'b1;
       if (data_valid) begin
         if (response === 1'b1 && ready === 1'b0) begin
           if (error_first)
@@ -468,6 +480,13 @@
             fail("ERROR response without its first cycle");
           if (response === 1'b0 && error_first)
             fail("two-cycle ERROR response ends with OKAY");
+
+          // The access length holds for the specification's pixel clock only
+          if (response === 1'b0 && pix_period == 10.0 && (waits < 5 || waits > 7))
+            fail($sformatf("access to %h (HWRITE %b) ended with OKAY after %0d cycles with HREADYOUT low, not 5 to 7",
+                           data_phase.address, data_phase.write, waits));
+          if (response === 1'b0)
+            ahb_okay_waits[(waits < 7) ? waits : 7]++;
           ahb_finish(data_phase, response === 1'b1, 1'b0, read_data, next_rise);
           ->ahb_event;
           data_valid = 1'b0;
@@ -475,15 +494,19 @@
         end else if (error_first) begin
           fail("ERROR response interrupted");
           error_first = 1'b0;
+        end else begin
+          waits++;
         end
       end else if (monitor_on && (ready !== 1'b1 || response !== 1'b0)) begin
         fail($sformatf("no transfer in its data phase, yet HREADYOUT %b HRESP %b", ready, response));
       end
 
-      // address phase for the next rising edge
-      if (!address_valid && ahb_q.size() > 0) begin
+      // address phase for the next rising edge, held while the data phase before it waits
+      if (!address_valid && ahb_q.size() > 0 && !(ahb_q[0].late && data_valid)) begin
         address_phase = ahb_q.pop_front();
         address_valid = 1'b1;
+        ahb_hburst = 3'(random32());
+        ahb_hprot = 4'(random32());
       end
       if (address_valid) begin
         ahb_hsel = 1'b1;
@@ -491,8 +514,6 @@
         ahb_htrans = address_phase.trans;
         ahb_hwrite = address_phase.write;
         ahb_hsize = address_phase.size;
-        ahb_hburst = 3'(random32());
-        ahb_hprot = 4'(random32());
       end else begin
         ahb_hsel = ahb_idle_select && random32() % 2 == 0;
         ahb_haddr = 12'(random32());
@@ -504,7 +525,11 @@
         if (address_phase.trans[1]) begin
           data_phase = address_phase;
           data_valid = 1'b1;
+          waits = 0;
           result = ahb_results[address_phase.id];
+          result.back_to_back = completing;
+          if (completing)
+            ahb_back_to_back++;
           result.address_cycle = pix_cycle_at(next_rise);
           result.address_time = next_rise;
           ahb_results[address_phase.id] = result;

@@ -270,6 +270,8 @@
       fail($sformatf("%0d accepted pixels never came out", expected_q.size()));
     $display("pixels in %0d, out %0d, corrected %0d, takes %0d, underruns %0d, records %0d, stream stalls %0d",
              pixels_in, pixels_out, corrected_pixels, takes, underruns, coef_records_done, coef_stalls);
+    $display("AHB accesses with OKAY after 5, 6, 7 cycles of HREADYOUT low: %0d, %0d, %0d; back to back %0d",
+             ahb_okay_waits[5], ahb_okay_waits[6], ahb_okay_waits[7], ahb_back_to_back);
     $display("STATUS bits seen set when required: UNDERRUN %0d, MALFORMED %0d, SYNC_ERROR %0d; clear when required %0d",
              flag_seen_set[0], flag_seen_set[1], flag_seen_set[2], flag_seen_clear);
     if (latency < 0)
