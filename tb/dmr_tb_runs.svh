@@ -456,6 +456,9 @@
     settle_update(frame);
     wait_lines_done();
     reg_check(A_QTABLE + 12'(4 * 11));
+
+    // each address phase in the last data-phase cycle of the access before
+    back_to_back_accesses(3);
   endtask
 
   // Band levels at their extremes
@@ -591,6 +594,7 @@
     pollers_stop = 1'b0;
     fork
       poll_registers(2500);
+      poll_back_to_back(1900);
     join_none
 
     // BYPASS for two stripes

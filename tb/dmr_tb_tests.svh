@@ -2,6 +2,7 @@
 
   // Register access
   longint ctrl_done = 0;
+  int     ctrl_writes = 0;
   bit     pollers_stop = 1'b0;
 
   always @(posedge pix_clk)
@@ -24,6 +25,8 @@
     logic [11:0] address;
     logic [31:0] data;
     logic [2:0]  size;
+    bit          chained;
+    bit          late;
     int          id;
   } reg_request_t;
 
@@ -41,6 +44,8 @@
     request.address = address;
     request.data = data;
     request.size = size;
+    request.chained = 1'b0;
+    request.late = 1'b0;
     request.id = ++reg_issued;
     reg_q.push_back(request);
     ->reg_posted;
@@ -64,42 +69,205 @@
     reg_access(REG_READ, address, 32'h0, 3'd2, value);
   endtask
 
+  // The expected response of a write is taken as its address phase is driven
+  function automatic int reg_write_expect(reg_request_t request);
+    if (request.operation != REG_WRITE)
+      return 0;
+    return write_expect(request.address, request.size);
+  endfunction
+
+  task automatic reg_finish(reg_request_t request, ahb_result_t result, int expected);
+    if (request.operation == REG_WRITE) begin
+      if (result.aborted)
+        fail($sformatf("write of %h to %h was aborted", request.data, request.address));
+      else if (expected != 2 && int'(result.error) != expected)
+        fail($sformatf("write of %h to %h (size %0d): response %s, expected %s", request.data, request.address,
+                       request.size, result.error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY"));
+      if (!result.aborted && !result.error && request.size == 3'd2 && request.address[1:0] == 2'd0)
+        apply_write(request.address, request.data, result.address_cycle, result.done_cycle);
+      if (request.address == A_CTRL) begin
+        ctrl_writes--;
+        ctrl_busy = ctrl_writes > 0;
+        ctrl_done = cycle;
+      end
+    end else begin
+      if (result.aborted || result.error)
+        fail($sformatf("read of %h: %s", request.address, result.aborted ? "aborted" : "ERROR response"));
+      else
+        check_read(request.address, result.data, result.address_cycle, result.done_cycle);
+    end
+    reg_values[request.id] = result.data;
+    reg_finished = request.id;
+    ->reg_completed;
+  endtask
+
+  // A request and the chained ones behind it are posted together, so that
+  // every chained address phase meets the last data-phase cycle before it
   initial begin : register_agent
-    reg_request_t request;
+    reg_request_t group[$];
+    int           ids[$];
     ahb_result_t  result;
     int           expected;
     forever begin
       while (reg_q.size() == 0)
         @(reg_posted);
-      request = reg_q.pop_front();
-      if (request.operation == REG_WRITE) begin
-        expected = write_expect(request.address, request.size);
-        if (request.address == A_CTRL)
+      group.delete();
+      ids.delete();
+      group.push_back(reg_q.pop_front());
+      while (reg_q.size() > 0 && reg_q[0].chained)
+        group.push_back(reg_q.pop_front());
+
+      expected = reg_write_expect(group[0]);
+      foreach (group[i]) begin
+        if (group[i].operation == REG_WRITE && group[i].address == A_CTRL) begin
+          ctrl_writes++;
           ctrl_busy = 1'b1;
-        ahb_transfer(1'b1, request.address, request.data, result, request.size);
-        if (result.aborted)
-          fail($sformatf("write of %h to %h was aborted", request.data, request.address));
-        else if (expected != 2 && int'(result.error) != expected)
-          fail($sformatf("write of %h to %h (size %0d): response %s, expected %s", request.data, request.address,
-                         request.size, result.error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY"));
-        if (!result.aborted && !result.error && request.size == 3'd2 && request.address[1:0] == 2'd0)
-          apply_write(request.address, request.data, result.address_cycle, result.done_cycle);
-        if (request.address == A_CTRL) begin
-          ctrl_busy = 1'b0;
-          ctrl_done = cycle;
         end
-      end else begin
-        ahb_transfer(1'b0, request.address, 32'h0, result, request.size);
-        if (result.aborted || result.error)
-          fail($sformatf("read of %h: %s", request.address, result.aborted ? "aborted" : "ERROR response"));
-        else
-          check_read(request.address, result.data, result.address_cycle, result.done_cycle);
+        ids.push_back(ahb_post(group[i].operation == REG_WRITE, group[i].address, group[i].data, group[i].size,
+                               2'b10, group[i].late));
       end
-      reg_values[request.id] = result.data;
-      reg_finished = request.id;
-      ->reg_completed;
+
+      foreach (group[i]) begin
+        if (i > 0)
+          expected = reg_write_expect(group[i]);
+        ahb_wait(ids[i], result);
+        if (i > 0 && !result.aborted && !result.back_to_back)
+          fail($sformatf("bench: chained access to %h did not follow the one before back to back", group[i].address));
+        reg_finish(group[i], result, expected);
+      end
     end
   end
+
+  // Back-to-back accesses, checked like every other
+  reg_request_t chain_steps[$];
+
+  function automatic void chain_add(int operation, logic [11:0] address, logic [31:0] data);
+    reg_request_t request;
+    request.operation = operation;
+    request.address = address;
+    request.data = data;
+    request.size = 3'd2;
+    request.chained = chain_steps.size() > 0;
+    request.late = random32() % 2 == 0;
+    request.id = 0;
+    chain_steps.push_back(request);
+  endfunction
+
+  function automatic void chain_write(logic [11:0] address, logic [31:0] data);
+    chain_add(REG_WRITE, address, data);
+  endfunction
+
+  function automatic void chain_read(logic [11:0] address);
+    chain_add(REG_READ, address, 32'h0);
+  endfunction
+
+  task automatic chain_run();
+    int first;
+    int last;
+    first = reg_issued + 1;
+    foreach (chain_steps[i]) begin
+      chain_steps[i].id = ++reg_issued;
+      reg_q.push_back(chain_steps[i]);
+    end
+    last = reg_issued;
+    chain_steps.delete();
+    ->reg_posted;
+    while (reg_finished < last)
+      @(reg_completed);
+    for (int id = first; id <= last; id++)
+      reg_values.delete(id);
+  endtask
+
+  // A write value whose register bits differ from what the register holds
+  function automatic logic [31:0] fresh_value(logic [11:0] address);
+    logic [31:0] held;
+    logic [31:0] mask;
+    logic [31:0] value;
+    held = '0;
+    mask = 32'hFFFF_FFFF;
+    case (address)
+      A_LEVEL0: held = {22'd0, staged_set.l0};
+      A_LEVEL1: held = {22'd0, staged_set.l1};
+      A_LEVEL2: held = {22'd0, staged_set.l2};
+      A_RECIP0: held = {16'd0, staged_set.r0};
+      A_RECIP1: held = {16'd0, staged_set.r1};
+      default:  held = reg_qtable[(address - A_QTABLE) / 4];
+    endcase
+    if (address >= A_LEVEL0 && address <= A_LEVEL2)
+      mask = 32'h3FF;
+    else if (address == A_RECIP0 || address == A_RECIP1)
+      mask = 32'hFFFF;
+    value = random32();
+    if ((value & mask) == held)
+      value ^= 32'h1;
+    return value;
+  endfunction
+
+  // Back-to-back sequences on an idle pixel path with the band settings
+  // unarmed. The tables are rewritten while ENABLE is 0.
+  task automatic back_to_back_accesses(int rounds);
+    logic [11:0] address;
+    logic [31:0] control;
+    for (int round = 0; round < rounds; round++) begin
+      // each band register written and read back at once, then read in turn
+      for (int i = 0; i < 5; i++) begin
+        address = A_LEVEL0 + 12'(4 * i);
+        chain_write(address, fresh_value(address));
+        chain_read(address);
+      end
+      for (int i = 4; i >= 0; i--)
+        chain_read(A_LEVEL0 + 12'(4 * ((i + round) % 5)));
+      chain_read(A_QTABLE + 12'(4 * random_range(0, 11)));
+      chain_read(A_QTABLE + 12'(4 * random_range(12, 23)));
+      chain_run();
+
+      // CTRL rewritten with its value, then STRIPE and STATUS at once
+      control = {30'(random32()), reg_bypass, reg_enable};
+      chain_write(A_STATUS, 32'h7);
+      chain_write(A_CTRL, control);
+      chain_read(A_STRIPE);
+      chain_write(A_CTRL, control);
+      chain_read(A_STATUS);
+      chain_read(A_REBUILD_MAX);
+      chain_read(A_CTRL);
+      chain_run();
+    end
+
+    // ENABLE cleared and set again, a table word written while it is 0 and refused while it is 1
+    address = A_QTABLE + 12'(4 * random_range(0, 23));
+    chain_write(A_CTRL, {30'(random32()), 2'b00});
+    chain_read(A_STRIPE);
+    chain_read(A_STATUS);
+    chain_write(address, fresh_value(address));
+    chain_read(address);
+    chain_write(A_CTRL, {30'(random32()), 2'b01});
+    chain_read(A_STRIPE);
+    chain_write(address, ~reg_qtable[(address - A_QTABLE) / 4]);
+    chain_read(address);
+    chain_read(A_CTRL);
+    chain_run();
+  endtask
+
+  // Reads of different registers back to back, in a random order
+  task automatic poll_back_to_back(int interval);
+    logic [11:0] addresses[6] = '{A_STATUS, A_STRIPE, A_REBUILD_MAX, A_UPDATE, A_CTRL, A_LEVEL1};
+    logic [11:0] swap;
+    int          pick;
+    while (!pollers_stop) begin
+      wait_cycles(interval + random_range(0, interval / 4));
+      if (pollers_stop)
+        break;
+      for (int i = 5; i > 0; i--) begin
+        pick = random_range(0, i);
+        swap = addresses[i];
+        addresses[i] = addresses[pick];
+        addresses[pick] = swap;
+      end
+      foreach (addresses[i])
+        chain_read(addresses[i]);
+      chain_run();
+    end
+  endtask
 
   task automatic check_register_file();
     reg_check(A_CTRL);
