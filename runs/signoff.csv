@@ -6,6 +6,8 @@ niaouli_dmr,bench_mid_frame_underruns,2
 niaouli_dmr,bench_passed_record_shown_after,4
 niaouli_dmr,bench_passed_record_underruns,1
 niaouli_dmr,bench_pixel_latency,8
+niaouli_dmr,bench_ready_zero_shown_after,3
+niaouli_dmr,bench_ready_zero_underruns,2
 niaouli_dmr,bench_rebuild_cycles,2880
 niaouli_dmr,bench_short_line_shown_after,4
 niaouli_dmr,bench_short_line_underruns,1
