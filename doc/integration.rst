@@ -301,7 +301,8 @@ Fill and density
 The rows carry filler cells only (``sg13g2_fill_1`` to ``sg13g2_fill_8``), no
 decap cells and no metal fill. Metal fill and the density rules are the
 chip's, over the block's area too. The kit's density rules were not run on
-the block, and neither were its extra DRC rules (sign-off run 3).
+the block. Its extra DRC rules were run once on the final layout and found no
+marker (``runs/extra-drc.rst``).
 
 Port timing of the views
 ------------------------
