@@ -19,10 +19,14 @@ passed stripes, first layout    placement    +1.183    0       --      0        
 sign-off 4, first layout        sign-off     +1.535    0       +0.071  0          0     0.915 mm2  ``signoff-4.rst``
 passed stripes, pin buffers     placement    +1.070    0       --      0          --    --         ``underrun.rst``
 sign-off 5, final layout        sign-off     +1.199    0       +0.047  0          0     0.915 mm2  ``signoff-5.rst``
+``make signoff``, clean         sign-off     +1.199    0       +0.047  0          0     0.915 mm2  ``release-1.0.rst``
+release 1.0 run                 sign-off     +1.199    0       +0.047  0          0     0.915 mm2  ``release-1.0.rst``
+extra DRC rules, final layout   DRC          --        --      --      --         0     --         ``extra-drc.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
 repair. The layout rows come from the flow's own timing with the kit's
 extraction rules; the sign-off row from the sign-off command, which extracts
-afresh. ``layout.png`` is the routed final layout and ``placed.png`` the
-placed layout of ``becceda``.
+afresh. ``layout.png`` is the routed layout of release 1.0, drawn by
+``flow/layout_picture.tcl`` at 640 pixels from the final DEF, and
+``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.
