@@ -8,9 +8,11 @@ review of the plan later added S1 and S2, and a review of the rule that frees
 the half of a stripe that underran, added after the first review, gave U1 and
 U2. The rule that replaced it (Passed stripes in the specification) was given
 with the requirements and the specification to a reviewer who had no part in
-it, which gave V1 to V7 before its RTL was written. Each row gives the failing
-case, its severity, the fix, and the testbench run or script that covers it.
-No requirement was eased.
+it, which gave V1 to V7 before its RTL was written. The specification and
+interface change of release 1.1, the per-color bypass, went the same way to
+another reviewer, which gave W1 to W7 before its RTL patch was written. Each
+row gives the failing case, its severity, the fix, and the testbench run or
+script that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +178,74 @@ No requirement was eased.
      - minor
      - Reworded.
      - none needed
+   * - W1
+     - Release 1.0 ignored CTRL[4:2], and its own bench wrote random values
+       there. On 1.1 a write of 0x1D (ENABLE with random bits 4:2 = 111)
+       bypasses every color where 1.0 corrected them all, so "nothing else
+       changes" was false for such software.
+     - medium
+     - The Release 1.1 section says that software for 1.0 must write 0 to
+       CTRL[4:2], and the interface asks for 0 in every unlisted bit. The
+       bench's random fill of CTRL keeps to bits 31:5.
+     - bench run ``color_bypass``; every run that writes CTRL
+   * - W2
+     - The 18 new flip-flops were not said to be scan flip-flops. Stitched in,
+       they change the chain lengths that the integration notes give; left
+       out, the block is no longer full scan.
+     - medium
+     - The new flip-flops are scan flip-flops, each stitched behind its
+       nearest release flip-flop. The DFT section and the integration notes
+       give the new lengths (chains 4, 5 and 7 hold 1,056, 1,062 and 1,064).
+       The DFT section's "1,055 or 1,056" for release 1.0 was wrong too
+       (chain 7 holds 1,054).
+     - own scan shift check on the ECO layout (``make eco-checks``)
+   * - W3
+     - The switch pixel was tied to "the cycle in which the write is performed
+       in the pixel domain", which a testbench that sees only ports cannot
+       find. The access leaves a window of about 10 to 14 pixel clocks.
+     - medium
+     - The interface gives the outcome at the ports: pixels up to the
+       ``ahb_clk`` edge that ends the write's first data-phase cycle take the
+       old bits, pixels after the edge at which HREADYOUT rises for its OKAY
+       the new ones, and one switch pixel between them is the same for all
+       four bits and for any CTRL write with the same port timing.
+     - bench run ``color_bypass`` (each bit against BYPASS in a replay of the
+       same stimulus)
+   * - W4
+     - The new interface row left ENABLE out. A write of ENABLE 0 with
+       BYPASS_G 1 whose switch pixel starts a group would, by the row, correct
+       that pixel, where the specification passes the whole group
+       uncorrected.
+     - minor
+     - The row names the bypass bits only and refers ENABLE to Start, disable
+       and irregular timing.
+     - bench run ``color_bypass`` (bits with ENABLE cleared)
+   * - W5
+     - The text put BYPASS's clearing at stage 3, where the pipeline table has
+       the byte and band select at stage 4.
+     - minor
+     - Reworded to stage 4, and the reason for stage 6 moved to the Release
+       1.1 section.
+     - none needed
+   * - W6
+     - The register table dropped the ``u_correction`` prefix, counted 24
+       registers where there are 24 flip-flops in two registers, and did not
+       say that the lane reads the stage-5 copy of its bit (the register's
+       own output would switch five pixels early).
+     - minor
+     - Full names, flip-flop counts and the stage-5 bit.
+     - ECO sign-off equiv and rtl checks
+   * - W7
+     - Copying whole cones copies logic that does not change (the +512
+       rounding of each lane, the whole read multiplexer of bits 4:2) and
+       leaves the release cones without a load. Hold of the new flip-flop to
+       flip-flop paths, room on the clock leaves (in release 1.0, 173 of the
+       563 ``pix_clk`` leaf nets have eight sinks, the Liberty fanout limit)
+       and the ECO's own sign-off were not mentioned.
+     - minor
+     - The cones stop at nets whose values the layout already carries, and
+       release cells that only the changed registers read are removed. The new
+       flip-flops take leaves with fewer than eight sinks, a delay cell goes in
+       front of each changed input with under 0.1 ns of hold, and the ECO has
+       its own sign-off configuration.
+     - ECO sign-off (slack, electrical, frozen, goals)

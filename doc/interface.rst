@@ -51,12 +51,13 @@ Registers
 ---------
 
 All registers are 32 bits wide and reset to 0. Unlisted bits read 0 and
-ignore writes.
+ignore writes, and software writes them as 0.
 
 ========= ============ ====== ================================================
 address   name         access fields
 ========= ============ ====== ================================================
-0x000     CTRL         RW     [0] ENABLE, [1] BYPASS
+0x000     CTRL         RW     [0] ENABLE, [1] BYPASS, [2] BYPASS_R,
+                              [3] BYPASS_G, [4] BYPASS_B (release 1.1)
 0x004     UPDATE       RW     [0] UPDATE: write 1 to arm the load of the band
                               settings at the next frame start; reads 1 until
                               the load; writing 0 has no effect
@@ -100,6 +101,23 @@ frame-start load of the band settings           UPDATE reads 1, so the load
 AHB write of 1 to UPDATE in the cycle of a      UPDATE is armed again, and the
 frame-start load                                next frame start loads the same
                                                 staged set once more.
+AHB write to CTRL's bypass bits, and accepted   Pixels accepted up to the
+pixels                                          ``ahb_clk`` edge that ends the
+                                                write's first data-phase cycle
+                                                take the old BYPASS, BYPASS_R,
+                                                BYPASS_G and BYPASS_B, and
+                                                pixels accepted after the edge
+                                                at which HREADYOUT rises for
+                                                its OKAY take the new ones.
+                                                Between them one pixel is the
+                                                first with the new bits, the
+                                                same for all four bits and for
+                                                any CTRL write with the same
+                                                port timing, also in the cycle
+                                                of a group start. ENABLE
+                                                follows Start, disable and
+                                                irregular timing in the
+                                                specification.
 AHB write that clears a STATUS bit, and the     The event wins and the bit
 event that sets it in the same cycle            stays set.
 AHB write to REBUILD_MAX, and the end of a      The new measurement is kept.

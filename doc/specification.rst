@@ -191,6 +191,10 @@ Start, disable and irregular timing
 * BYPASS set. Only the offset applied to pixels is forced to zero. Records,
   rebuilds, prefetches, take and release events and UNDERRUN continue as with
   BYPASS clear.
+* BYPASS_R, BYPASS_G or BYPASS_B set (release 1.1). The offset applied to
+  that color's subpixels is zero, exactly as under BYPASS, and the other two
+  colors are corrected as before. A color is bypassed while BYPASS or its own
+  bit is set. Nothing else changes.
 * Frame start in mid-frame, or a short line. The group that starts at the
   unexpected marker was not staged and passes uncorrected, SYNC_ERROR is set,
   and the prefetch order continues from the new position. After a frame start
@@ -443,6 +447,12 @@ offsets ``Olo`` and ``Ohi`` of that subpixel's color in bands ``lo`` and
 An uncorrected pixel has ``out = v``. The three subpixels are R in
 ``pix_in_data[29:20]``, G in ``[19:10]`` and B in ``[9:0]``.
 
+BYPASS travels with the pixel to stage 3 and clears both offsets of every
+color in the byte and band select of stage 4, so ``P`` is 0 and ``delta`` is
+``512 >> 10 = 0``. A color bit of release 1.1 is sampled in the same cycle,
+travels with the pixel through stages 1 to 5 and clears its own lane's
+``delta`` at stage 6, which gives the same ``delta`` of 0 for the same pixel.
+
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -664,8 +674,10 @@ DFT
 ---
 
 The design is full scan with eight chains, ``scan_in[7:0]`` to
-``scan_out[7:0]``: seven of 1,055 or 1,056 flip-flops on ``pix_clk`` and one
-of 93 on ``ahb_clk``. No chain crosses a clock domain, and none ends on a
+``scan_out[7:0]``: seven on ``pix_clk`` and one of 93 on ``ahb_clk``. In
+release 1.0 the ``pix_clk`` chains hold 1,055 flip-flops, but chain 7 holds
+1,054. Release 1.1 adds its 18 flip-flops to chains 4, 5 and 7, which then hold
+1,056, 1,062 and 1,064. No chain crosses a clock domain, and none ends on a
 synchronizer's first stage. Flip-flops are swapped for scan flip-flops after
 the floorplan, and the chains are stitched by location after the first global
 placement. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
@@ -717,3 +729,54 @@ half of an underrun stripe at its release event found that a late record
 could cost a frame of stripes (design review U1 and U2). The rule of Passed
 stripes replaced it, inside the frozen outline, and ``runs/underrun.rst``
 records the change with the figures before and after.
+
+Release 1.1
+-----------
+
+Release 1.0 is commit ``b8b75b1``. Release 1.1 adds the per-color bypass bits
+BYPASS_R, BYPASS_G and BYPASS_B to CTRL. Software written for release 1.0 must
+write 0 to CTRL[4:2] on 1.1, because those bits were ignored on 1.0 and now
+bypass a color. Nothing else that the ports show changes, apart from the scan
+chains below.
+
+Release 1.1 is made as a functional ECO on the routed database of release
+1.0: ``rtl/`` and the flow stay at release 1.0, so ``make`` still builds that
+database, and ``eco/`` holds the RTL, model and bench changes as a patch that
+the build applies to a copy of the sources. The color bits clear ``delta`` at
+stage 6 rather than the offsets at stage 4, so that the change touches only the
+short rounding path of each lane and leaves the interpolation path of release
+1.0 as it was routed.
+
+The patch adds 18 flip-flops and gives 24 others a new next state:
+
+================================================== ====== ======================
+flip-flops                                         bits   change
+================================================== ====== ======================
+``u_registers.bypass_color``                       3      new, CTRL[4:2], reset
+                                                          to 0
+``u_correction.u_pixel_path.color_bypass``         15     new, the color bits
+                                                          beside the pixel in
+                                                          stages 1 to 5, reset
+                                                          to 0
+``u_correction.u_pixel_path.g_lane[c].u_lane.``    21     0 while the lane's
+``s6_delta``                                              stage-5 color bit is
+                                                          set
+``u_registers.access_read_data[4:2]``              3      CTRL reads the new
+                                                          bits
+================================================== ====== ======================
+
+The ECO copies the fan-in cones of these flip-flops from the resynthesized
+patched RTL into the routed database, but only down to the nets whose values
+the release layout already carries, so only the difference is added. The
+release cells that only the changed flip-flops read are removed. The new cells
+go into free sites near their loads without moving a release cell, the new
+flip-flops hang on leaves of the ``pix_clk`` tree that have room for another
+sink, and each joins the scan chain behind its nearest release flip-flop, which
+makes chains 4, 5 and 7 one, seven and ten flip-flops longer. Only the nets
+whose pins changed are routed again. Setup and hold are closed in both modes at
+both corners, and the ECO has its own sign-off configuration,
+``signoff/niaouli_dmr_eco1.toml``, with the locked limits and a frozen table
+that holds the release's ports, pins, outline, placement and clock tree.
+
+Pixel latency stays 8 for every pixel, and a stripe still rebuilds in 2,880
+clocks.
