@@ -6,6 +6,7 @@ HANDOFF_WORK    := $(BUILD)/handoff_check
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_THREADS ?= 4
+HANDOFF_RELEASE ?= 1.0
 STA             ?= sta
 
 # Hand-off file and the build file that it is taken from
@@ -34,7 +35,7 @@ handoff:
 	@for mode in $(HANDOFF_MODES); do \
 	  sed -e 's/ -library [^ ]*//' -e '/^# libraries:/d' $(FLOW_DIR)/final_$$mode.sdc > $(HANDOFF_DIR)/niaouli_dmr_$$mode.sdc; \
 	done
-	@{ echo "niaouli_dmr hand-off"; \
+	@{ echo "niaouli_dmr release $(HANDOFF_RELEASE) hand-off"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  changed=$$(git status --porcelain --untracked-files=no | cut -c4- | tr '\n' ' '); \
 	  if [ -z "$$changed" ]; then echo "work tree clean"; else echo "work tree modified: $$changed"; fi; \
