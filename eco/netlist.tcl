@@ -276,10 +276,20 @@ foreach inst $new_registers {
   eco_connect [$inst findITerm RESET_B] $net
 }
 
-# Clock: the nearest leaf of the pixel clock tree with a free load
+# Clock: the nearest leaf of the pixel clock tree with a free load. A leaf that also feeds clock gates runs
+# ahead of the gated branches below it, so only leaves whose sinks are all flip-flops are taken.
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_*_pix_clk [$net getName]]} {
+  if {![string match clknet_leaf_*_pix_clk [$net getName]]} {
+    continue
+  }
+  set flip_flops_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      set flip_flops_only 0
+    }
+  }
+  if {$flip_flops_only} {
     lappend leaves $net
   }
 }

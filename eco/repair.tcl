@@ -103,8 +103,13 @@ close $channel
 if {[llength $touched] > 0} {
   global_route -allow_congestion -congestion_report_file $reports/eco_repair_congestion.rpt
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $reports/route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+} else {
+  # nothing was routed here, so the route step's count stands
+  set channel [open $reports/route_summary.txt]
+  regexp {router violations (\d+)} [read $channel] -> violations
+  close $channel
 }
-set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas sg13g2_antennanp
