@@ -25,3 +25,32 @@ niaouli_dmr,setup_slack_ns,1.19882
 niaouli_dmr,synth_cells,45694
 niaouli_dmr,timed_endpoints,34898
 niaouli_dmr,wire_length_um,2.99991e+06
+niaouli_dmr_eco1,bench_color_bypass_compared,21
+niaouli_dmr_eco1,bench_color_bypass_differing,0
+niaouli_dmr_eco1,bench_color_bypass_landing,5
+niaouli_dmr_eco1,bench_late_record_shown_after,3
+niaouli_dmr_eco1,bench_late_record_underruns,1
+niaouli_dmr_eco1,bench_mid_frame_shown_after,3
+niaouli_dmr_eco1,bench_mid_frame_underruns,2
+niaouli_dmr_eco1,bench_passed_record_shown_after,4
+niaouli_dmr_eco1,bench_passed_record_underruns,1
+niaouli_dmr_eco1,bench_pixel_latency,8
+niaouli_dmr_eco1,bench_ready_zero_shown_after,3
+niaouli_dmr_eco1,bench_ready_zero_underruns,2
+niaouli_dmr_eco1,bench_rebuild_cycles,2880
+niaouli_dmr_eco1,bench_short_line_shown_after,4
+niaouli_dmr_eco1,bench_short_line_underruns,1
+niaouli_dmr_eco1,cell_area_um2,916590
+niaouli_dmr_eco1,core_area_um2,4.91347e+06
+niaouli_dmr_eco1,die_area_um2,5.01697e+06
+niaouli_dmr_eco1,excepted_endpoints,6854
+niaouli_dmr_eco1,exceptions,16
+niaouli_dmr_eco1,hold_slack_ns,0.048507
+niaouli_dmr_eco1,max_delays_ns,10
+niaouli_dmr_eco1,period_ns,10
+niaouli_dmr_eco1,pixel_latency_spread,0
+niaouli_dmr_eco1,power_mw,56.9614
+niaouli_dmr_eco1,setup_slack_ns,1.19769
+niaouli_dmr_eco1,synth_cells,45813
+niaouli_dmr_eco1,timed_endpoints,35006
+niaouli_dmr_eco1,wire_length_um,3.01434e+06
