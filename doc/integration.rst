@@ -364,6 +364,37 @@ period. If frames keep restarting before the panel reaches a stripe that a
 half holds, clearing ENABLE recovers. The specification gives the rule
 (Passed stripes).
 
+Release 1.1
+-----------
+
+Release 1.1 is the same macro after a functional ECO that adds three CTRL
+bits, BYPASS_R, BYPASS_G and BYPASS_B (interface, Registers). Software
+written for release 1.0 must write 0 to CTRL[4:2]. Ports, pins, pin order,
+outline, supplies and the placement of every release cell are those of
+release 1.0: the ECO's sign-off configuration holds them in its frozen table,
+and the LEF gives the same pins. What the chip sees change:
+
+=============================== ============================================
+item                            release 1.1
+=============================== ============================================
+scan chains 4, 5 and 7          1,056, 1,062 and 1,064 flip-flops; the others
+                                as above
+power (typical, func, workload) 56.96 mW
+clock arrivals, skew            ``pix_clk`` 1.871 / 0.800 ns (slow / fast),
+                                ``ahb_clk`` unchanged; skew 184 ps, port
+                                skew 78 ps
+static IR drop                  0.038%, as in release 1.0
+=============================== ============================================
+
+``make eco-handoff`` collects the views of the ECO layout into
+``build/eco1/handoff/`` with a ``MANIFEST`` that names release 1.1 and the
+commit, reads each SDC at both corners and compares the views with the
+routed ECO block under the same bounds as release 1.0. No view is optimistic
+by more than 2.9 ps or pessimistic by more than 33.7 ps (``coef_valid`` hold
+at the slow corner), as in release 1.0. The
+figures come from the ECO's sign-off run (``runs/eco1.rst``) and the release
+run of 1.1 (``runs/release-1.1.rst``).
+
 Refreshing these notes
 ----------------------
 

@@ -776,7 +776,11 @@ makes chains 4, 5 and 7 one, seven and ten flip-flops longer. Only the nets
 whose pins changed are routed again. Setup and hold are closed in both modes at
 both corners, and the ECO has its own sign-off configuration,
 ``signoff/niaouli_dmr_eco1.toml``, with the locked limits and a frozen table
-that holds the release's ports, pins, outline, placement and clock tree.
+that holds the release's ports, pins, outline, placement and clock tree. Its
+goals are the plan's bounds on the frozen figures: at most 160 cells added
+(the cones, the flip-flops and room for hold and antenna cells), at most 60
+removed, none moved or resized, and at most 450 nets rerouted (the nets whose
+pins change and room for the router's neighbours).
 
 Pixel latency stays 8 for every pixel, and a stripe still rebuilds in 2,880
 clocks.

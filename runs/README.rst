@@ -22,11 +22,16 @@ sign-off 5, final layout        sign-off     +1.199    0       +0.047  0        
 ``make signoff``, clean         sign-off     +1.199    0       +0.047  0          0     0.915 mm2  ``release-1.0.rst``
 release 1.0 run                 sign-off     +1.199    0       +0.047  0          0     0.915 mm2  ``release-1.0.rst``
 extra DRC rules, final layout   DRC          --        --      --      --         0     --         ``extra-drc.rst``
+ECO 1.1, first sign-off         sign-off     +1.197    0       +0.048  0          0     0.917 mm2  ``eco1.rst``
+ECO 1.1, second sign-off        sign-off     +1.198    0       +0.049  0          0     0.917 mm2  ``eco1.rst``
+``make signoff``, clean, 1.1    sign-off     +1.198    0       +0.049  0          0     0.917 mm2  ``release-1.1.rst``
+release 1.1 run                 sign-off     +1.198    0       +0.049  0          0     0.917 mm2  ``release-1.1.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
 repair. The layout rows come from the flow's own timing with the kit's
 extraction rules; the sign-off row from the sign-off command, which extracts
 afresh. ``layout.png`` is the routed layout of release 1.0, drawn by
-``flow/layout_picture.tcl`` at 640 pixels from the final DEF, and
+``flow/layout_picture.tcl`` at 640 pixels from the final DEF,
+``layout-1.1.png`` the ECO layout of release 1.1, drawn by the same script, and
 ``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.
