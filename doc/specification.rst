@@ -771,7 +771,7 @@ the release layout already carries, so only the difference is added. The
 release cells that only the changed flip-flops read are removed. The new cells
 go into free sites near their loads without moving a release cell, the new
 flip-flops hang on leaves of the ``pix_clk`` tree that have room for another
-sink, and each joins the scan chain behind its nearest release flip-flop, which
+sink and feed no clock gate, and each joins the scan chain behind its nearest release flip-flop, which
 makes chains 4, 5 and 7 one, seven and ten flip-flops longer. Only the nets
 whose pins changed are routed again. Setup and hold are closed in both modes at
 both corners, and the ECO has its own sign-off configuration,

@@ -44,8 +44,8 @@ changes:
    place for each new cell at the mean place of its neighbours, legalized with
    every release cell locked, the reset and clock of each new flip-flop from
    the nearest copy of its reset net and the nearest ``pix_clk`` leaf with
-   fewer than eight sinks, and a scan chain place behind the nearest release
-   flip-flop. It writes ``1_netlist``.
+   fewer than eight sinks that feeds no clock gate, and a scan chain place
+   behind the nearest release flip-flop. It writes ``1_netlist``.
 #. ``route.tcl`` removes the wires of every net whose pins changed, routes
    globally and routes those nets in detail. Every other wire stays. It writes
    ``2_route``.
