@@ -64,6 +64,15 @@ in 3 minutes 4 seconds::
 No view differs from the routed ECO block by more than 2.9 ps optimistic or
 33.7 ps pessimistic, as for release 1.0.
 
+Landing check
+-------------
+
+``.ci/run`` on a clean clone of the record's commit (``70091ed``, whose code is
+that of ``288e0da``), with only ``PATH`` set and an empty ``HOME``, passed in
+14 minutes 14 seconds. It now also runs lock, design, bench, coverage and
+mutants for the patched sources under ``signoff/niaouli_dmr_eco1.toml``
+(about 5 minutes of it).
+
 Figures
 -------
 
