@@ -91,3 +91,14 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 5017000
+
+# Power recovery: at least 10% below the 56.96 mW of release 1.1, over the whole
+# sustained workload at the typical corner in the functional mode
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 51.0
