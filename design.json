@@ -77,7 +77,7 @@
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=2",
       "+test=late_record",
-      "+test=late_sync"
+      "+test=late_sync,color_bypass"
     ]
   },
   "spec": "doc/specification.rst",

@@ -320,12 +320,23 @@ def buffer_offsets(buffer, color, line, column):
     return [signed(buffer[band][word_address] >> (8 * (column % 8)), 8) for band in range(BANDS)]
 
 
-def correct_pixel(data, line, column, buffer, levels, reciprocals):
-    """Corrected 30-bit pixel (R in 29:20) at a line of the stripe that the buffer holds."""
+def correct_pixel(data, line, column, buffer, levels, reciprocals, bypassed=(False, False, False)):
+    """Corrected 30-bit pixel (R in 29:20) at a line of the stripe that the buffer holds.
+
+    bypassed holds one flag per color (R, G, B), set where BYPASS or that
+    color's own CTRL bit gives it a zero offset.
+    """
     result = 0
     for color in range(COLORS):
         shift = 20 - 10 * color
         value = data >> shift & 0x3FF
-        offsets = buffer_offsets(buffer, color, line % LINES, column)
-        result |= correct_subpixel(value, levels, reciprocals, offsets) << shift
+        if not bypassed[color]:
+            offsets = buffer_offsets(buffer, color, line % LINES, column)
+            value = correct_subpixel(value, levels, reciprocals, offsets)
+        result |= value << shift
     return result
+
+
+def bypassed_colors(control):
+    """Per-color bypass flags (R, G, B) of a CTRL value: BYPASS [1], BYPASS_R [2], BYPASS_G [3], BYPASS_B [4]."""
+    return tuple(bool(control >> 1 & 1 or control >> (2 + color) & 1) for color in range(COLORS))

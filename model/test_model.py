@@ -413,6 +413,38 @@ class PixelPath(unittest.TestCase):
         corrected = model.correct_pixel(data, 2, 29, buffer, (0, 10, 20), (6554, 6554))
         self.assertEqual(corrected, (1023 << 20) | (1010 << 10) | 1000)
 
+    def test_control_bits_bypass_their_colors(self):
+        self.assertEqual(model.bypassed_colors(0x01), (False, False, False))
+        self.assertEqual(model.bypassed_colors(0x02), (True, True, True))
+        self.assertEqual(model.bypassed_colors(0x04), (True, False, False))
+        self.assertEqual(model.bypassed_colors(0x08), (False, True, False))
+        self.assertEqual(model.bypassed_colors(0x10), (False, False, True))
+        self.assertEqual(model.bypassed_colors(0x1C), (True, True, True))
+        self.assertEqual(model.bypassed_colors(0x0A), (True, True, True))
+        self.assertEqual(model.bypassed_colors(0xE1), (False, False, False))
+
+    def test_per_color_bypass(self):
+        # every color corrected at this pixel, so each bypass shows
+        buffer = [[0] * model.BAND_WORDS for _ in range(model.BANDS)]
+        for color, offset in enumerate((40, -36, 24)):
+            for band in range(model.BANDS):
+                buffer[band][model.buffer_address(color, 1, 5)] = model.pack_offsets([offset] * 8)
+        levels = (64, 400, 900)
+        reciprocals = (model.reciprocal(64, 400), model.reciprocal(400, 900))
+        data = (500 << 20) | (300 << 10) | 700
+        fields = [500, 300, 700]
+        corrected = model.correct_pixel(data, 1, 42, buffer, levels, reciprocals)
+        self.assertEqual(corrected, (510 << 20) | (291 << 10) | 706)
+        for control in range(32):
+            bypassed = model.bypassed_colors(control)
+            result = model.correct_pixel(data, 1, 42, buffer, levels, reciprocals, bypassed)
+            for color in range(model.COLORS):
+                shift = 20 - 10 * color
+                expected = fields[color] if bypassed[color] else corrected >> shift & 0x3FF
+                self.assertEqual(result >> shift & 0x3FF, expected, (control, color))
+        all_bypassed = model.correct_pixel(data, 1, 42, buffer, levels, reciprocals, (True, True, True))
+        self.assertEqual(all_bypassed, data)
+
 
 class CommittedCases(unittest.TestCase):
     def test_cases_are_current(self):

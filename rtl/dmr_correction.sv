@@ -17,6 +17,7 @@ module dmr_correction (
 
   input  logic        enable,
   input  logic        bypass,
+  input  logic [2:0]  bypass_color,
   input  logic [9:0]  staged_level0,
   input  logic [9:0]  staged_level1,
   input  logic [9:0]  staged_level2,
@@ -107,6 +108,7 @@ module dmr_correction (
     .pix_out_sof      (pix_out_sof),
     .enable           (enable),
     .bypass           (bypass),
+    .bypass_color     (bypass_color),
     .staged_level0    (staged_level0),
     .staged_level1    (staged_level1),
     .staged_level2    (staged_level2),

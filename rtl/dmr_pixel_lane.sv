@@ -18,6 +18,7 @@ module dmr_pixel_lane (
   input  logic [9:0]  value,
   input  logic [2:0]  pixel_index,
   input  logic        apply,
+  input  logic        clear_delta,
   input  logic [63:0] band_word0,
   input  logic [63:0] band_word1,
   input  logic [63:0] band_word2,
@@ -177,7 +178,7 @@ module dmr_pixel_lane (
   assign rounded = s5_product + 18'sd512;
 
   always_ff @(posedge clk) begin
-    s6_delta <= rounded[16:10];
+    s6_delta <= clear_delta ? 7'sd0 : rounded[16:10];
     s6_value <= s5_value;
   end
 

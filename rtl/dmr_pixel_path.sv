@@ -18,6 +18,7 @@ module dmr_pixel_path (
 
   input  logic                  enable,
   input  logic                  bypass,
+  input  logic [2:0]            bypass_color,
   input  logic [9:0]            staged_level0,
   input  logic [9:0]            staged_level1,
   input  logic [9:0]            staged_level2,
@@ -169,6 +170,19 @@ module dmr_pixel_path (
 
   assign apply = s3_eligible && current_match;
 
+  // Color bypass bits beside the pixel, stages 1 to 5. A set bit clears its
+  // lane's rounded offset at stage 6, which gives the same zero offset for the
+  // same pixel as BYPASS does at stage 3.
+  logic [5:1][2:0] color_bypass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      color_bypass <= '0;
+    end else begin
+      color_bypass <= {color_bypass[4:1], bypass_color};
+    end
+  end
+
   // Lanes: R in bits 29:20, G in 19:10, B in 9:0
   logic [2:0][9:0] lane_result;
 
@@ -185,6 +199,7 @@ module dmr_pixel_path (
       .value         (s1_data[29-10*color -: 10]),
       .pixel_index   (s2_column[2:0]),
       .apply         (apply),
+      .clear_delta   (color_bypass[5][color]),
       .band_word0    (current_word[0][color]),
       .band_word1    (current_word[1][color]),
       .band_word2    (current_word[2][color]),

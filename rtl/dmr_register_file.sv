@@ -19,6 +19,7 @@ module dmr_register_file (
 
   output logic         enable,
   output logic         bypass,
+  output logic [2:0]   bypass_color,
   output logic [9:0]   staged_level0,
   output logic [9:0]   staged_level1,
   output logic [9:0]   staged_level2,
@@ -125,9 +126,11 @@ module dmr_register_file (
     if (!rst_n) begin
       enable <= 1'b0;
       bypass <= 1'b0;
+      bypass_color <= '0;
     end else if (write_strobe & select_ctrl) begin
       enable <= access_write_data[0];
       bypass <= access_write_data[1];
+      bypass_color <= access_write_data[4:2];
     end
   end
 
@@ -227,7 +230,7 @@ module dmr_register_file (
   always_comb begin
     read_word = '0;
     if (select_ctrl) begin
-      read_word |= {30'b0, bypass, enable};
+      read_word |= {27'b0, bypass_color, bypass, enable};
     end
     if (select_update) begin
       read_word |= {31'b0, update_pending};

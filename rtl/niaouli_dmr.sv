@@ -53,6 +53,7 @@ module niaouli_dmr #(
 
   logic         enable;
   logic         bypass;
+  logic [2:0]   bypass_color;
   logic [9:0]   staged_level0;
   logic [9:0]   staged_level1;
   logic [9:0]   staged_level2;
@@ -140,6 +141,7 @@ module niaouli_dmr #(
     .access_error       (access_error),
     .enable             (enable),
     .bypass             (bypass),
+    .bypass_color       (bypass_color),
     .staged_level0      (staged_level0),
     .staged_level1      (staged_level1),
     .staged_level2      (staged_level2),
@@ -200,6 +202,7 @@ module niaouli_dmr #(
     .pix_out_sof       (pix_out_sof),
     .enable            (enable),
     .bypass            (bypass),
+    .bypass_color      (bypass_color),
     .staged_level0     (staged_level0),
     .staged_level1     (staged_level1),
     .staged_level2     (staged_level2),

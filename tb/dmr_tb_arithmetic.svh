@@ -197,7 +197,9 @@
     return int'($signed(offset));
   endfunction
 
-  function automatic logic [29:0] correct_pixel(logic [29:0] value, int body, band_set_t set, int line, int column);
+  // A color whose bit is set in bypassed (R in bit 0) keeps its input value
+  function automatic logic [29:0] correct_pixel(logic [29:0] value, int body, band_set_t set, int line, int column,
+                                                logic [2:0] bypassed = 3'b000);
     logic [29:0] result;
     int          subpixel;
     for (int color = 0; color < 3; color++) begin
@@ -205,6 +207,8 @@
                                   tile_offset(body, 0, color, line, column),
                                   tile_offset(body, 1, color, line, column),
                                   tile_offset(body, 2, color, line, column));
+      if (bypassed[color])
+        subpixel = int'(value[29 - 10 * color -: 10]);
       result[29 - 10 * color -: 10] = subpixel[9:0];
     end
     return result;

@@ -139,6 +139,23 @@
   // The decoder is looked at again only from this cycle on, or after an event
   longint decoder_wake = 0;
 
+  // A reset leaves the SRAM words in place. When tests share a run, the first
+  // records that a later test streams into the coefficient SRAMs and rebuilds
+  // into each half must differ from those that the test before may have left
+  // there, or a missed write would read back the expected words.
+  string  carried_from = "";
+  int     carried_records [$];
+  int     carried_records_open = 0;
+  int     carried_half [2][$];
+  bit     carried_half_open [2] = '{1'b0, 1'b0};
+
+  function automatic void check_carried(int body, int bodies[$], string place);
+    foreach (bodies[i])
+      if (bodies[i] == body)
+        fail($sformatf("bench: record %s may still be in %s from test %s, so a missed write would not show; order the tests differently",
+                       record_name[body], place, carried_from));
+  endfunction
+
   // Tile-buffer halves
   int     half_state [2];
   int     half_job [2];
@@ -191,6 +208,7 @@
   // Registers of the pixel domain
   bit          reg_enable = 1'b0;
   bit          reg_bypass = 1'b0;
+  logic [2:0]  reg_color_bypass = '0;
   band_set_t   staged_set = '0;
   band_set_t   active_set = '0;
   band_set_t   previous_set = '0;
@@ -230,6 +248,7 @@
     group_ok = 1'b0;
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
+    reg_color_bypass = '0;
     staged_set = '0;
     active_set = '0;
     previous_set = '0;
@@ -398,6 +417,10 @@
         job.ready_low = job.start_low + job.rows;
         job.ready_high = job.start_high + REBUILD_LIMIT + job.bubbles;
       end
+      if (carried_half_open[half]) begin
+        carried_half_open[half] = 1'b0;
+        check_carried(job.body, carried_half[half], $sformatf("tile-buffer half %0d", half));
+      end
       job.started = 1'b1;
       job.prior_free_low = half_free_low[half];
       decoder_low = job.start_low + job.rows;
@@ -434,6 +457,10 @@
     job.epoch = enable_epoch;
     if (!job.good)
       flag_event(MALFORMED, accept, accept + FLAG_DELAY, 1'b1);
+    if (carried_records_open > 0) begin
+      carried_records_open--;
+      check_carried(body, carried_records, "a coefficient SRAM");
+    end
     jobs.push_back(job);
     decoder_wake = 0;
     start_jobs(accept);
@@ -567,14 +594,56 @@
     end
   endfunction
 
+  // Colors whose offset is zero (R in bit 0)
+  function automatic logic [2:0] bypassed_colors(bit bypass, logic [2:0] color_bypass);
+    return bypass ? 3'b111 : color_bypass;
+  endfunction
+
+  // A CTRL write that changes the bypass bits while pixels flow. A pixel
+  // accepted after the write's address phase and up to its completion may take
+  // the old or the new bits, so each such pixel gets an undecided outcome of
+  // its own, which its output settles.
+  bit          switch_active = 1'b0;
+  longint      switch_first = 0;
+  longint      switch_last = NEVER;
+  logic [4:0]  switch_control = '0;
+  logic [2:0]  switch_old = '0;
+  logic [2:0]  switch_new = '0;
+  longint      switch_accept [$];
+  int          switch_choice [$];
+
+  function automatic void switch_begin(logic [4:0] control, longint first);
+    if (control[0] != reg_enable)
+      fail("bench: a CTRL write in flight may not change ENABLE");
+    switch_active = 1'b1;
+    switch_first = first;
+    switch_last = NEVER;
+    switch_control = control;
+    switch_old = bypassed_colors(reg_bypass, reg_color_bypass);
+    switch_new = bypassed_colors(control[1], control[4:2]);
+    switch_accept.delete();
+    switch_choice.delete();
+  endfunction
+
+  function automatic void switch_end();
+    if (switch_active && switch_last == NEVER)
+      fail("bench: a CTRL write in flight never completed");
+    switch_active = 1'b0;
+  endfunction
+
   // One accepted pixel
   function automatic void model_pixel(longint accept, bit sol, bit sof, logic [29:0] data);
     expected_pixel_t entry;
     bit              marker_error;
     bit              in_panel;
+    bit              in_switch;
     int              issue;
     int              group;
     int              key;
+    int              choice;
+    logic [2:0]      bypassed;
+    logic [29:0]     alternative;
+    band_set_t       set_used;
     marker_error = 1'b0;
     if (sof) begin
       if (position_known && !(position_line == LINES - 1 && position_column == COLUMNS - 1))
@@ -625,28 +694,50 @@
     entry.corrected = 1'b0;
     entry.stripe = position_line / 4;
     entry.frame = frame_count;
-    if (in_panel && reg_enable && group_ok && !reg_bypass) begin
+    bypassed = bypassed_colors(reg_bypass, reg_color_bypass);
+    in_switch = switch_active && accept > switch_first && accept <= switch_last;
+    if (in_switch)
+      bypassed = switch_old;
+    issue = 0;
+    if (in_panel && reg_enable && group_ok) begin
       issue = group_issue;
       if (issue == 2 && settled[group_ambiguity] != 0)
         issue = (settled[group_ambiguity] == 1) ? 1 : 0;
-      if (issue == 1) begin
-        entry.corrected = 1'b1;
-        entry.expect_a = correct_pixel(data, jobs[group_job].body, active_set, position_line, position_column);
-        entry.expect_b = entry.expect_a;
-        if (set_ambiguity != 0 && settled[set_ambiguity] == 2) begin
-          entry.expect_a = correct_pixel(data, jobs[group_job].body, previous_set, position_line, position_column);
-          entry.expect_b = entry.expect_a;
-        end else if (set_ambiguity != 0 && settled[set_ambiguity] == 0) begin
-          entry.expect_b = correct_pixel(data, jobs[group_job].body, previous_set, position_line, position_column);
-          entry.ambiguity = set_ambiguity;
-        end
-      end else if (issue == 2) begin
-        if (set_ambiguity != 0)
-          fail("bench: an undecided take meets an undecided band set");
-        entry.expect_a = correct_pixel(data, jobs[group_job].body, active_set, position_line, position_column);
-        entry.expect_b = data;
-        entry.ambiguity = group_ambiguity;
+    end
+    set_used = active_set;
+    if (set_ambiguity != 0 && settled[set_ambiguity] == 2)
+      set_used = previous_set;
+    if (issue == 1 && bypassed != 3'b111) begin
+      entry.corrected = 1'b1;
+      entry.expect_a = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, bypassed);
+      entry.expect_b = entry.expect_a;
+      if (set_ambiguity != 0 && settled[set_ambiguity] == 0) begin
+        entry.expect_b = correct_pixel(data, jobs[group_job].body, previous_set, position_line, position_column, bypassed);
+        entry.ambiguity = set_ambiguity;
       end
+    end else if (issue == 2 && bypassed != 3'b111) begin
+      if (set_ambiguity != 0)
+        fail("bench: an undecided take meets an undecided band set");
+      entry.expect_a = correct_pixel(data, jobs[group_job].body, active_set, position_line, position_column, bypassed);
+      entry.expect_b = data;
+      entry.ambiguity = group_ambiguity;
+    end
+
+    // the same pixel with the bits of the CTRL write in flight
+    if (in_switch) begin
+      choice = -1;
+      alternative = data;
+      if (issue == 1 && switch_new != 3'b111)
+        alternative = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, switch_new);
+      if ((issue == 2 && (bypassed != 3'b111 || switch_new != 3'b111)) || entry.ambiguity != 0) begin
+        fail("bench: a pixel accepted while a CTRL write lands meets another undecided outcome");
+      end else if (alternative != entry.expect_a) begin
+        choice = new_ambiguity("pixel accepted while a CTRL write landed");
+        entry.ambiguity = choice;
+        entry.expect_b = alternative;
+      end
+      switch_accept.push_back(accept);
+      switch_choice.push_back(choice);
     end
     if (entry.corrected)
       corrected_pixels++;
@@ -810,7 +901,7 @@
     int          outcome;
     expected = 'x;
     if (address == A_CTRL) begin
-      expected = {30'd0, reg_bypass, reg_enable};
+      expected = {27'd0, reg_color_bypass, reg_bypass, reg_enable};
     end else if (address == A_UPDATE) begin
       outcome = update_expect(first, last);
       if (value[31:1] != 0 || (outcome != 2 && int'(value[0]) != outcome))
@@ -876,7 +967,10 @@
 
   function automatic void apply_write(logic [11:0] address, logic [31:0] data, longint first, longint last);
     if (address == A_CTRL) begin
-      if (last_pixel_accept >= first - 1 && data[1:0] != {reg_bypass, reg_enable})
+      // Only the planned write in flight may change the bits among accepted pixels
+      if (switch_active && switch_last == NEVER && first == switch_first && data[4:0] == switch_control)
+        switch_last = last;
+      else if (last_pixel_accept >= first - 1 && data[4:0] != {reg_color_bypass, reg_bypass, reg_enable})
         fail("bench: a CTRL write overlapped accepted pixels");
       if (reg_enable && !data[0])
         engine_disabled(first, last);
@@ -884,6 +978,7 @@
         engine_enabled();
       reg_enable = data[0];
       reg_bypass = data[1];
+      reg_color_bypass = data[4:2];
     end else if (address == A_UPDATE) begin
       if (data[0] && update_state == 0) begin
         armed_set = staged_set;

@@ -26,6 +26,7 @@
   localparam int PATTERN_IMAGE = 0;
   localparam int PATTERN_DIRECTED = 1;
   localparam int PATTERN_RANDOM = 2;
+  localparam int PATTERN_SWITCH = 3;
 
   line_t  line_q[$];
   line_t  line_now;
@@ -51,7 +52,31 @@
     return (phase < period) ? phase : 2 * period - phase;
   endfunction
 
-  // A smooth picture with some texture, or directed or random values
+  // Band set and record of the stripe that PATTERN_SWITCH lines are corrected with
+  band_set_t switch_set = '0;
+  int        switch_body = 0;
+
+  // A value that the correction changes, so that a bypass bit shows in this
+  // subpixel. The first candidate is a ramp, and the others use one band alone.
+  function automatic int switch_value(int color, int line, int column);
+    int candidates[4];
+    int result;
+    candidates[0] = (7 * column + 131 * line + 341 * color) % 1024;
+    candidates[1] = int'(switch_set.l0) / 2;
+    candidates[2] = int'(switch_set.l1);
+    candidates[3] = (int'(switch_set.l2) + 1024) / 2;
+    foreach (candidates[i]) begin
+      result = correct_subpixel(candidates[i], switch_set, tile_offset(switch_body, 0, color, line, column),
+                                tile_offset(switch_body, 1, color, line, column),
+                                tile_offset(switch_body, 2, color, line, column));
+      if (result != candidates[i])
+        return candidates[i];
+    end
+    return candidates[0];
+  endfunction
+
+  // A smooth picture with some texture, directed or random values, or values
+  // that show every bypass bit
   function automatic logic [29:0] pixel_value(line_t line, int column);
     int red;
     int green;
@@ -62,6 +87,10 @@
       red = directed_values[index % directed_values.size()];
       green = directed_values[(index + 1) % directed_values.size()];
       blue = directed_values[(index + 2) % directed_values.size()];
+    end else if (line.pattern == PATTERN_SWITCH) begin
+      red = switch_value(0, line.line, column);
+      green = switch_value(1, line.line, column);
+      blue = switch_value(2, line.line, column);
     end else if (line.pattern == PATTERN_RANDOM) begin
       red = random_range(0, 1023);
       green = random_range(0, 1023);

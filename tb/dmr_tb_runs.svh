@@ -218,7 +218,7 @@
     cut_seen = edge_cycle - 1;
     cut_watch = 1'b1;
     ctrl_busy = 1'b1;
-    id = ahb_post(1'b1, A_CTRL, {30'(random32()), 2'b00});
+    id = ahb_post(1'b1, A_CTRL, {27'(random32()), 5'b00000});
     ahb_wait(id, result);
     if (result.aborted || result.error)
       fail("the write that clears ENABLE did not get OKAY");
@@ -230,6 +230,7 @@
     engine_disabled(result.address_cycle, result.done_cycle);
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
+    reg_color_bypass = 3'b000;
     ctrl_busy = 1'b0;
     ctrl_done = cycle;
     wait_cycles(4);
@@ -302,7 +303,7 @@
     cut_seen = edge_cycle - 1;
     cut_watch = 1'b1;
     ctrl_busy = 1'b1;
-    id = ahb_post(1'b1, A_CTRL, {30'(random32()), 2'b00});
+    id = ahb_post(1'b1, A_CTRL, {27'(random32()), 5'b00000});
     ahb_wait(id, result);
     if (result.aborted || result.error)
       fail("the write that clears ENABLE did not get OKAY");
@@ -312,6 +313,7 @@
     engine_disabled(result.address_cycle, result.done_cycle);
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
+    reg_color_bypass = 3'b000;
     ctrl_busy = 1'b0;
     ctrl_done = cycle;
     wait_cycles(4);
@@ -1043,6 +1045,7 @@
   bit feeder_done = 1'b0;
 
   task automatic feed_lines(int frame, int lines, int gap_percent);
+    helpers_running++;
     feeder_done = 1'b0;
     for (int y = 0; y < lines && !feeder_stop; y++) begin
       while (line_q.size() > 4 && !feeder_stop)
@@ -1052,6 +1055,7 @@
                               gap_percent / 2));
     end
     feeder_done = 1'b1;
+    helpers_running--;
   endtask
 
   task automatic random_accesses(int count);
@@ -1509,4 +1513,331 @@
     for (int stripe = 2; stripe < 4; stripe++)
       stripes.push_back(case_stripe(base + 3, stripe, 1'b1, 2560));
     check_case("ready_zero", stripes);
+  endtask
+
+  // Per-color bypass
+
+  localparam logic [4:0] CTRL_ENABLE = 5'b00001;
+  localparam logic [4:0] CTRL_BYPASS = 5'b00010;
+  localparam logic [4:0] CTRL_RED = 5'b00100;
+  localparam logic [4:0] CTRL_GREEN = 5'b01000;
+  localparam logic [4:0] CTRL_BLUE = 5'b10000;
+  localparam logic [4:0] CTRL_COLORS = 5'b11100;
+
+  function automatic string ctrl_text(logic [4:0] bits);
+    string text;
+    text = bits[0] ? "ENABLE" : "disabled";
+    if (bits[1])
+      text = {text, " BYPASS"};
+    if (bits[2])
+      text = {text, " R"};
+    if (bits[3])
+      text = {text, " G"};
+    if (bits[4])
+      text = {text, " B"};
+    return text;
+  endfunction
+
+  task automatic write_ctrl(logic [4:0] bits);
+    reg_write(A_CTRL, {27'(random32()), bits});
+    reg_check(A_CTRL);
+  endtask
+
+  // The reserved CTRL bits of the timed writes keep one value for the whole
+  // run, so that two replays differ only in the bits under test
+  logic [26:0] ctrl_upper = '0;
+
+  // A CTRL write with its address phase at the AHB edge edge_time, among
+  // accepted pixels
+  task automatic ctrl_write_at(real edge_time, logic [4:0] bits);
+    longint      edge_cycle;
+    int          id;
+    ahb_result_t result;
+    edge_cycle = pix_cycle_at(edge_time);
+    wait_until(edge_time - 10.25);
+    switch_begin(bits, edge_cycle);
+    ctrl_busy = 1'b1;
+    id = ahb_post(1'b1, A_CTRL, {ctrl_upper, bits});
+    ahb_wait(id, result);
+    if (result.aborted || result.error) begin
+      fail($sformatf("the CTRL write of %s among pixels did not get OKAY", ctrl_text(bits)));
+    end else begin
+      if (result.address_cycle != edge_cycle)
+        fail($sformatf("bench: the CTRL write's address phase came at cycle %0d, planned %0d", result.address_cycle,
+                       edge_cycle));
+      apply_write(A_CTRL, {ctrl_upper, bits}, result.address_cycle, result.done_cycle);
+    end
+    ctrl_busy = 1'b0;
+    ctrl_done = cycle;
+  endtask
+
+  // The first pixel that took the new bits of the write in flight. Every
+  // pixel before it must have taken the old bits and every one after it the
+  // new, and the two sides must meet in adjacent cycles. NEVER when no pixel
+  // in flight tells the old bits from the new.
+  function automatic longint switch_cycle(string name, output int distinct);
+    longint last_old;
+    longint first_new;
+    int     outcome;
+    last_old = -1;
+    first_new = NEVER;
+    distinct = 0;
+    foreach (switch_accept[i]) begin
+      if (switch_choice[i] < 0)
+        continue;
+      distinct++;
+      outcome = settled[switch_choice[i]];
+      if (outcome == 0)
+        fail($sformatf("%s: the pixel accepted at cycle %0d came out with neither the old nor the new CTRL bits", name,
+                       switch_accept[i]));
+      else if (outcome == 1 && first_new != NEVER)
+        fail($sformatf("%s: the pixel accepted at cycle %0d took the old CTRL bits after the one at cycle %0d took the new",
+                       name, switch_accept[i], first_new));
+      else if (outcome == 1)
+        last_old = switch_accept[i];
+      else if (first_new == NEVER)
+        first_new = switch_accept[i];
+    end
+    if (distinct == 0)
+      return NEVER;
+    if (first_new == NEVER) begin
+      fail($sformatf("%s: no pixel took the new CTRL bits before the write completed", name));
+      return NEVER;
+    end
+    if (last_old != first_new - 1) begin
+      fail($sformatf("bench: %s: the pixels left the cycle of the change open (last old %0d, first new %0d)", name,
+                     last_old, first_new));
+      return NEVER;
+    end
+    return first_new;
+  endfunction
+
+  // Every combination of BYPASS and the color bits on whole lines, written in
+  // the blanking, with an underrun stripe among them. Then the bits with
+  // ENABLE cleared, one of them written in mid-line.
+  task automatic color_bypass_lines();
+    int          combination;
+    int          distinct;
+    logic [4:0]  line_bits [23];
+    logic [31:0] value;
+    fixed_period = 1000;
+    reset_all(100.0);
+    reg_check(A_CTRL);
+    configure(switch_set);
+
+    // lines 0 to 7 and 12 to 19 take the 16 combinations, stripe 2 underruns
+    combination = 12;
+    for (int line = 0; line < 20; line++) begin
+      if (line >= 8 && line < 12) begin
+        line_bits[line] = CTRL_ENABLE | ((line % 2) ? CTRL_RED | CTRL_BYPASS : CTRL_GREEN | CTRL_BLUE);
+      end else begin
+        line_bits[line] = {3'(combination >> 1), 1'(combination), 1'b1};
+        combination = (combination + 1) % 16;
+      end
+    end
+    line_bits[20] = CTRL_RED | CTRL_BLUE;
+    line_bits[21] = CTRL_BYPASS | CTRL_GREEN;
+    line_bits[22] = CTRL_COLORS;
+
+    write_ctrl(line_bits[0]);
+    send_record(0, switch_body);
+    send_record(1, record_index("typical_1"));
+    send_record(3, record_index("typical_2"));
+    send_record(4, record_index("typical_3"));
+    wait_rebuilt(1);
+    push_frame(0, 0, 23, 1'b1, PATTERN_IMAGE);
+    for (int line = 0; line < 21; line++) begin
+      at_blanking(0, line);
+      if (line == 12) begin
+        reg_read(A_STATUS, value);
+        if (!value[UNDERRUN])
+          fail("UNDERRUN reads 0 after stripe 2 had no record");
+        reg_write(A_STATUS, 32'h7);
+      end
+      write_ctrl(line_bits[line + 1]);
+    end
+    ctrl_write_at(ahb_rise_after(pix_rise_time(start_of(0, 21) + 300)), CTRL_RED | CTRL_GREEN);
+    wait_cycles(SPEC_LATENCY + 24);
+    if (switch_cycle("bits written with ENABLE cleared", distinct) != NEVER || distinct != 0)
+      fail("bench: pixels accepted with ENABLE cleared depend on the bypass bits");
+    switch_end();
+    reg_check(A_CTRL);
+    at_blanking(0, 21);
+    write_ctrl(line_bits[22]);
+    at_blanking(0, 22);
+    write_ctrl(CTRL_ENABLE | CTRL_COLORS);
+    reg_check(A_STATUS);
+    reg_check(A_STRIPE);
+    reg_check(A_REBUILD_MAX);
+    $display("color_bypass: 16 combinations on whole lines, %0d pixels corrected, %0d underruns", corrected_pixels,
+             underruns);
+  endtask
+
+  // Replays: the same stimulus after a reset, with the write of BYPASS and
+  // with the write of the color bits, must change its first pixel in the same
+  // cycle
+  typedef struct {
+    string      name;
+    logic [4:0] from;
+    logic [4:0] to;
+    int         column;
+    int         reference;
+  } switch_trial_t;
+
+  switch_trial_t switch_trials[$];
+
+  function automatic void add_switch_trial(string name, logic [4:0] from, logic [4:0] to, int column,
+                                           int reference = -1);
+    switch_trial_t trial;
+    trial.name = name;
+    trial.from = from;
+    trial.to = to;
+    trial.column = column;
+    trial.reference = reference;
+    if (reference >= 0 && switch_trials[reference].column != column)
+      fail($sformatf("bench: %s is compared with a trial at another column", name));
+    switch_trials.push_back(trial);
+  endfunction
+
+  // A frame of two lines of the saturating stripe 0, with the write planned
+  // to land at a column of line 1 after the given landing
+  task automatic switch_trial(int index, longint landing, output longint first_new, output longint edge_cycle,
+                              output longint start, output longint reset_cycle, output int distinct);
+    switch_trial_t trial;
+    real           edge_time;
+    int            frame;
+    trial = switch_trials[index];
+    frame = 100 + index;
+    reset_all(100.0);
+    reset_cycle = cycle;
+    reg_check(A_CTRL);
+    configure(switch_set);
+    write_ctrl(trial.from);
+    send_record(0, switch_body);
+    wait_rebuilt(0);
+
+    edge_time = ahb_rise_after(pix_rise_time(later(line_tail, cycle) + 1500));
+    edge_cycle = pix_cycle_at(edge_time);
+    start = edge_cycle + landing - trial.column;
+    void'(push_idle(int'(start - fixed_period - later(line_tail, drive_next_accept))));
+    void'(push_frame_line(frame, 0, 1'b1, PATTERN_SWITCH));
+    if (push_frame_line(frame, 1, 1'b0, PATTERN_SWITCH) != start)
+      fail("bench: line 1 of a replay does not start at its planned cycle");
+    ctrl_write_at(edge_time, trial.to);
+    wait_lines_done();
+    first_new = switch_cycle(trial.name, distinct);
+    switch_end();
+    reg_check(A_CTRL);
+    reg_check(A_STATUS);
+    reg_check(A_STRIPE);
+  endtask
+
+  task automatic test_color_bypass();
+    longint first_new;
+    longint edge_cycle;
+    longint start;
+    longint reset_cycle;
+    int     distinct;
+    longint landing;
+    int     reference;
+    int     column [$];
+    longint edge_offset [$];
+    longint start_offset [$];
+    int     compared;
+    int     differing;
+    bit     visible;
+    string  reference_text;
+    watchdog_ns = 5.0e5 * pix_period;
+    switch_set = make_band_set(64, 400, 900);
+    switch_body = record_index("saturate");
+    ctrl_upper = 27'(random32());
+
+    color_bypass_lines();
+
+    // Mid-group writes. The first trial learns the landing, the cycles from
+    // the write's address phase to the first pixel with the new bits, and
+    // the others are planned with it.
+    add_switch_trial("BYPASS set, landing", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 333);
+    add_switch_trial("BYPASS set", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 333);
+    add_switch_trial("BYPASS cleared", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE, 333);
+    add_switch_trial("BYPASS_R set", CTRL_ENABLE, CTRL_ENABLE | CTRL_RED, 333, 1);
+    add_switch_trial("BYPASS_G set", CTRL_ENABLE, CTRL_ENABLE | CTRL_GREEN, 333, 1);
+    add_switch_trial("BYPASS_B set", CTRL_ENABLE, CTRL_ENABLE | CTRL_BLUE, 333, 1);
+    add_switch_trial("all three set", CTRL_ENABLE, CTRL_ENABLE | CTRL_COLORS, 333, 1);
+    add_switch_trial("BYPASS_R cleared", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE, 333, 2);
+    add_switch_trial("BYPASS_G cleared", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE, 333, 2);
+    add_switch_trial("BYPASS_B cleared", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE, 333, 2);
+    add_switch_trial("all three cleared", CTRL_ENABLE | CTRL_COLORS, CTRL_ENABLE, 333, 2);
+
+    // with BYPASS: cleared while a color bit stays, and set over one
+    add_switch_trial("BYPASS cleared, BYPASS_R kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_RED, CTRL_ENABLE | CTRL_RED, 333, 2);
+    add_switch_trial("BYPASS cleared, BYPASS_G kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, CTRL_ENABLE | CTRL_GREEN, 333, 2);
+    add_switch_trial("BYPASS cleared, BYPASS_B kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_BLUE, CTRL_ENABLE | CTRL_BLUE, 333, 2);
+    add_switch_trial("BYPASS set over BYPASS_R", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE | CTRL_BYPASS | CTRL_RED, 333, 1);
+    add_switch_trial("BYPASS set over BYPASS_G", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, 333, 1);
+    add_switch_trial("BYPASS set over BYPASS_B", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE | CTRL_BYPASS | CTRL_BLUE, 333, 1);
+
+    // One write that moves the bypass between colors changes both in one
+    // cycle, and one that hands it between BYPASS and the three bits changes
+    // no pixel at all.
+    add_switch_trial("BYPASS_R to BYPASS_G", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE | CTRL_GREEN, 333, 1);
+    add_switch_trial("BYPASS_G to BYPASS_B and BYPASS_R", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE | CTRL_BLUE | CTRL_RED, 333, 1);
+    add_switch_trial("BYPASS to all three", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE | CTRL_COLORS, 333);
+    add_switch_trial("all three to BYPASS", CTRL_ENABLE | CTRL_COLORS, CTRL_ENABLE | CTRL_BYPASS, 333);
+    add_switch_trial("BYPASS_G under BYPASS", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, 333);
+
+    // around the start of group 45 (column 360)
+    add_switch_trial("BYPASS set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 360);
+    add_switch_trial("BYPASS_R set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_RED, 360, 22);
+    add_switch_trial("all three set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_COLORS, 360, 22);
+    add_switch_trial("BYPASS cleared at a group start", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE, 360);
+    add_switch_trial("BYPASS_B cleared at a group start", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE, 360, 25);
+    add_switch_trial("BYPASS set on a group's last pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 359);
+    add_switch_trial("BYPASS_G set on a group's last pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_GREEN, 359, 27);
+    add_switch_trial("BYPASS set on a group's second pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 361);
+    add_switch_trial("BYPASS_B set on a group's second pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BLUE, 361, 29);
+
+    fixed_period = 842;
+    landing = 8;  // first guess, replaced by what the first trial measures
+    compared = 0;
+    differing = 0;
+    foreach (switch_trials[i]) begin
+      switch_trial(i, landing, first_new, edge_cycle, start, reset_cycle, distinct);
+      column.push_back((first_new == NEVER) ? -1 : int'(first_new - start));
+      edge_offset.push_back(edge_cycle - reset_cycle);
+      start_offset.push_back(start - reset_cycle);
+      if (i == 0 && first_new != NEVER)
+        landing = first_new - edge_cycle;
+
+      // the reference must see a change exactly where the bits differ
+      visible = bypassed_colors(switch_trials[i].from[1], switch_trials[i].from[4:2]) !=
+                bypassed_colors(switch_trials[i].to[1], switch_trials[i].to[4:2]);
+      if (visible != (distinct > 0))
+        fail($sformatf("bench: %s: %0d pixels in flight tell the old bits from the new", switch_trials[i].name,
+                       distinct));
+
+      reference = switch_trials[i].reference;
+      reference_text = "";
+      if (reference >= 0) begin
+        reference_text = $sformatf(", %s at column %0d", switch_trials[reference].name, column[reference]);
+        if (edge_offset[i] != edge_offset[reference] || start_offset[i] != start_offset[reference])
+          fail($sformatf("bench: %s does not replay the cycles of %s", switch_trials[i].name,
+                         switch_trials[reference].name));
+        compared++;
+        if (column[i] != column[reference]) begin
+          differing++;
+          fail($sformatf("%s: the first changed pixel is at column %0d, with BYPASS (%s) at column %0d",
+                         switch_trials[i].name, column[i], switch_trials[reference].name, column[reference]));
+        end
+      end
+      if (visible && i > 0 && column[i] != switch_trials[i].column)
+        fail($sformatf("%s: the first changed pixel is at column %0d, planned %0d with a landing of %0d clocks",
+                       switch_trials[i].name, column[i], switch_trials[i].column, landing));
+      $display("color_bypass: %s (%s to %s): %0d pixels in flight differ between the two, first changed pixel at column %0d%s",
+               switch_trials[i].name, ctrl_text(switch_trials[i].from), ctrl_text(switch_trials[i].to), distinct,
+               column[i], reference_text);
+    end
+    $display("FIGURE color_bypass_landing %0d", landing);
+    $display("FIGURE color_bypass_compared %0d", compared);
+    $display("FIGURE color_bypass_differing %0d", differing);
   endtask

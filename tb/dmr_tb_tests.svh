@@ -5,6 +5,9 @@
   int     ctrl_writes = 0;
   bit     pollers_stop = 1'b0;
 
+  // Pollers and feeders that a test forks and that may still be running
+  int     helpers_running = 0;
+
   always @(posedge pix_clk)
     coef_ready_sure_low <= !reg_enable && !ctrl_busy && cycle > ctrl_done + 4 && pix_rst_n === 1'b1;
 
@@ -222,7 +225,7 @@
       chain_run();
 
       // CTRL rewritten with its value, then STRIPE and STATUS at once
-      control = {30'(random32()), reg_bypass, reg_enable};
+      control = {27'(random32()), reg_color_bypass, reg_bypass, reg_enable};
       chain_write(A_STATUS, 32'h7);
       chain_write(A_CTRL, control);
       chain_read(A_STRIPE);
@@ -235,12 +238,12 @@
 
     // ENABLE cleared and set again, a table word written while it is 0 and refused while it is 1
     address = A_QTABLE + 12'(4 * random_range(0, 23));
-    chain_write(A_CTRL, {30'(random32()), 2'b00});
+    chain_write(A_CTRL, {27'(random32()), 5'b00000});
     chain_read(A_STRIPE);
     chain_read(A_STATUS);
     chain_write(address, fresh_value(address));
     chain_read(address);
-    chain_write(A_CTRL, {30'(random32()), 2'b01});
+    chain_write(A_CTRL, {27'(random32()), 5'b00001});
     chain_read(A_STRIPE);
     chain_write(address, ~reg_qtable[(address - A_QTABLE) / 4]);
     chain_read(address);
@@ -253,6 +256,7 @@
     logic [11:0] addresses[6] = '{A_STATUS, A_STRIPE, A_REBUILD_MAX, A_UPDATE, A_CTRL, A_LEVEL1};
     logic [11:0] swap;
     int          pick;
+    helpers_running++;
     while (!pollers_stop) begin
       wait_cycles(interval + random_range(0, interval / 4));
       if (pollers_stop)
@@ -267,6 +271,7 @@
         chain_read(addresses[i]);
       chain_run();
     end
+    helpers_running--;
   endtask
 
   task automatic check_register_file();
@@ -298,7 +303,7 @@
   endtask
 
   task automatic set_ctrl(bit enable, bit bypass = 1'b0);
-    reg_write(A_CTRL, {30'(random32()), bypass, enable});
+    reg_write(A_CTRL, {27'(random32()), 3'b000, bypass, enable});
   endtask
 
   // Resets of both domains together; the AHB reset is released just after a rising edge
@@ -404,6 +409,7 @@
   endtask
 
   task automatic poll_registers(int interval);
+    helpers_running++;
     while (!pollers_stop) begin
       wait_cycles(interval + random_range(0, interval / 4));
       if (pollers_stop)
@@ -413,6 +419,7 @@
       reg_check(A_REBUILD_MAX);
       reg_check(A_UPDATE);
     end
+    helpers_running--;
   endtask
 
   // Take outcome of a stripe: 1 taken, 0 underrun, 2 still open
@@ -428,7 +435,8 @@
     return (settled[-value] == 1) ? 1 : 0;
   endfunction
 
-  task automatic end_run();
+  // Pixels still in flight, then the counts and the latency of the test that ends
+  task automatic test_summary();
     int limit;
     limit = 0;
     while (expected_q.size() > 0 && limit < 100) begin
@@ -449,7 +457,15 @@
       $display("FIGURE pixel_latency %0d", latency);
     if (latency >= 0 && latency != SPEC_LATENCY)
       fail($sformatf("pixel latency %0d differs from the specification's %0d", latency, SPEC_LATENCY));
-    $display("test %s: %0d errors, %0.0f ns simulated", test_name, errors, $realtime);
+    $display("test %s: %0d errors, %0.0f ns simulated", test_name, errors - earlier_errors, $realtime - test_start);
+  endtask
+
+  int tests_in_run = 1;
+
+  task automatic end_run();
+    test_summary();
+    if (tests_in_run > 1)
+      $display("tests %s: %0d errors", test_list, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -472,6 +488,252 @@
       "reset_traffic": test_reset_traffic();
       "late_record":   test_late_record();
       "late_sync":     test_late_sync();
+      "color_bypass":  test_color_bypass();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "deadline", "update", "levels", "records", "traffic", "sync", "reset_sweep", "reset_traffic",
+      "late_record", "late_sync", "color_bypass":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // The names of a +test list, empty ones included so that they fail
+  typedef string string_queue_t[$];
+
+  function automatic string_queue_t split_tests(string list);
+    string_queue_t names;
+    int            first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    return names;
+  endfunction
+
+  // Tests of one run
+
+  // Every variable of the bench back to its value at time 0. The vectors, the
+  // run options, the cycle count and the errors stay.
+  function automatic void bench_restart();
+    // reference model
+    expected_q.delete();
+    ambiguities = 0;
+    for (int i = 0; i < AMBIGUITIES_MAX; i++) begin
+      settled[i] = 0;
+      ambiguity_text[i] = "";
+    end
+    for (int flag = 0; flag < 3; flag++) begin
+      flag_events[flag].delete();
+      flag_seen_set[flag] = 0;
+    end
+    flag_seen_clear = 0;
+    jobs.delete();
+    job_next = 0;
+    decoder_low = 0;
+    decoder_high = 0;
+    decoder_wake = 0;
+    for (int h = 0; h < 2; h++) begin
+      half_state[h] = HALF_FREE;
+      half_job[h] = 0;
+      half_free_low[h] = 0;
+      half_free_high[h] = 0;
+      half_ambiguity[h] = 0;
+      half_take[h] = 0;
+    end
+    position_known = 1'b0;
+    position_line = 0;
+    position_column = 0;
+    frame_count = 0;
+    current_valid = 1'b0;
+    current_stripe = 0;
+    holding = 0;
+    holding_ambiguity = 0;
+    staged_valid = 1'b0;
+    staged_line = 0;
+    staged_group = 0;
+    staged_issue = 0;
+    staged_job = 0;
+    staged_ambiguity = 0;
+    group_ok = 1'b0;
+    group_issue = 0;
+    group_job = 0;
+    group_ambiguity = 0;
+    last_pixel_accept = -100;
+    takes = 0;
+    underruns = 0;
+    take_result.delete();
+    stripe_stats = 1'b0;
+    take_log_stripe.delete();
+    take_log_frame.delete();
+    take_log_result.delete();
+    take_log_cycle.delete();
+    stripe_pixels.delete();
+    stripe_corrected.delete();
+    stripe_changed.delete();
+    stripe_wrong.delete();
+    stripe_raw.delete();
+    watch_frame = -1;
+    watch_pixels = 0;
+    watch_corrected = 0;
+    watch_changed = 0;
+    corrected_pixels = 0;
+    reg_enable = 1'b0;
+    reg_bypass = 1'b0;
+    reg_color_bypass = '0;
+    staged_set = '0;
+    active_set = '0;
+    previous_set = '0;
+    armed_set = '0;
+    set_ambiguity = 0;
+    update_state = 0;
+    update_low = 0;
+    update_high = 0;
+    update_early = 1'b0;
+    for (int i = 0; i < 24; i++)
+      reg_qtable[i] = 'x;
+    enable_epoch = 0;
+    epoch_first_job = 0;
+    rebuild_clear_low = 0;
+    rebuild_clear_high = 0;
+    history_unknown = 1'b0;
+    switch_active = 1'b0;
+    switch_first = 0;
+    switch_last = NEVER;
+    switch_control = '0;
+    switch_old = '0;
+    switch_new = '0;
+    switch_accept.delete();
+    switch_choice.delete();
+
+    // ports
+    pix_reset_fall = -1.0e9;
+    pix_reset_rise = -1.0e9;
+    ahb_reset_fall = -1.0e9;
+    ahb_reset_rise = -1.0e9;
+    line_q.delete();
+    line_active = 1'b0;
+    line_pixel = 0;
+    line_cycle = 0;
+    line_tail = 0;
+    pixel_blackout_until = 0;
+    directed_values.delete();
+    monitor_on = 1'b0;
+    latency = -1;
+    pixels_in = 0;
+    pixels_out = 0;
+    switch_set = '0;
+    switch_body = 0;
+    coef_q.delete();
+    coef_active = 1'b0;
+    coef_index = 0;
+    coef_flush = 1'b0;
+    coef_last_accept = 0;
+    coef_first_accept = 0;
+    coef_records_done = 0;
+    coef_stalls = 0;
+    ctrl_busy = 1'b0;
+    ahb_q.delete();
+    ahb_results.delete();
+    ahb_next_id = 1;
+    ahb_idle_select = 1'b0;
+    for (int i = 0; i < 8; i++)
+      ahb_okay_waits[i] = 0;
+    ahb_back_to_back = 0;
+
+    // sequences and runs
+    ctrl_done = 0;
+    ctrl_writes = 0;
+    pollers_stop = 1'b0;
+    reg_q.delete();
+    reg_issued = 0;
+    reg_finished = 0;
+    reg_values.delete();
+    chain_steps.delete();
+    fixed_period = 0;
+    planned.delete();
+    planned_end.delete();
+    cut_watch = 1'b0;
+    cut_seen = 0;
+    cut_accept.delete();
+    cut_choice.delete();
+    first_cycle_hits = 0;
+    first_cycle_trials = 0;
+    for (int kind = 0; kind < 4; kind++)
+      first_cycle_kind[kind] = 0;
+    feeder_stop = 1'b0;
+    feeder_done = 1'b0;
+    ctrl_upper = '0;
+    switch_trials.delete();
+  endfunction
+
+  // The records whose words the SRAMs may still hold for the next test: the
+  // last two streamed and one streamed in part, and for each half the last
+  // finished rebuild with every one that may have written after it
+  function automatic void keep_carried();
+    job_t job;
+    carried_from = test_name;
+    carried_records.delete();
+    for (int i = later(0, jobs.size() - 2); i < jobs.size(); i++)
+      carried_records.push_back(jobs[i].body);
+    if (coef_active && coef_index > 0)
+      carried_records.push_back(coef_now.body);
+    carried_records_open = 2;
+    for (int h = 0; h < 2; h++) begin
+      carried_half[h].delete();
+      carried_half_open[h] = 1'b1;
+    end
+    foreach (jobs[i]) begin
+      job = jobs[i];
+      if (!job.good || !job.started || job.dropped)
+        continue;
+      if (!job.aborted && !job.finish_open && job.ready_high < cycle)
+        carried_half[job.stripe % 2].delete();
+      carried_half[job.stripe % 2].push_back(job.body);
+    end
+  endfunction
+
+  // The first clock edge after which both clocks repeat their phase at time 0
+  function automatic real clocks_aligned_after(real from);
+    real period;
+    real ratio;
+    period = -1.0;
+    for (int count = 1; count <= 100000 && period < 0.0; count++) begin
+      ratio = real'(count) * pix_period / 20.0;
+      if (ratio - $floor(ratio + 0.5) < 1.0e-6 && $floor(ratio + 0.5) - ratio < 1.0e-6)
+        period = real'(count) * pix_period;
+    end
+    if (period < 0.0) begin
+      fail($sformatf("bench: a %0.3f ns pixel clock never meets the AHB clock's phase again, so tests cannot share a run",
+                     pix_period));
+      return from;
+    end
+    return period * $ceil(from / period + 1.0e-9);
+  endfunction
+
+  // Ends a test that another follows. The test's pollers and feeders stop,
+  // its accesses and lines finish and are checked, and its counts are
+  // printed. Both resets are then asserted, the bench is brought back to time
+  // 0, and the next test starts just after a falling pixel-clock edge at
+  // which both clocks are in the phase of time 0, so that its stimulus,
+  // random numbers included, comes in the same cycles as when it runs alone.
+  task automatic next_test();
+    pollers_stop = 1'b1;
+    feeder_stop = 1'b1;
+    while (helpers_running > 0 || reg_finished < reg_issued || reg_q.size() > 0 || ahb_q.size() > 0)
+      wait_cycles(16);
+    wait_lines_done();
+    test_summary();
+    keep_carried();
+    pix_reset_assert();
+    ahb_reset_assert();
+    bench_restart();
+    wait_until(clocks_aligned_after($realtime + pix_period) + 0.001);
   endtask

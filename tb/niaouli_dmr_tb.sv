@@ -110,7 +110,8 @@ module niaouli_dmr_tb;
     .scan_out      (scan_out)
   );
 
-  // Run options
+  // Run options (+test takes one name or a list separated by commas)
+  string  test_list = "workload";
   string  test_name = "workload";
   int     seed = 1;
   real    pix_period = 10.0;
@@ -138,15 +139,16 @@ module niaouli_dmr_tb;
     return percent > 0 && int'(random32() % 100) < percent;
   endfunction
 
-  // Failures
+  // Failures, counted over the run and printed up to 40 in each test
   int     errors = 0;
+  int     earlier_errors = 0;
   int     errors_max = 200;
   int     notes = 0;
   bit     stop_requested = 1'b0;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors - earlier_errors <= 40)
       $display("ERROR at %0.2f ns, cycle %0d: %s", $realtime, cycle, message);
     if (errors >= errors_max)
       stop_requested = 1'b1;
@@ -156,7 +158,21 @@ module niaouli_dmr_tb;
     $display("note at cycle %0d: %s", cycle, message);
   endfunction
 
+  // Each test sets its own watchdog, counted from its start
   real watchdog_ns = 20_000_000.0;
+  real test_start = 0.0;
+
+  function automatic void start_test(string name);
+    test_name = name;
+    test_start = $realtime;
+    earlier_errors = errors;
+    watchdog_ns = 20_000_000.0;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    foreach (name[i])
+      random_state = random_state ^ (longint'(name[i]) << (8 * (i % 7)));
+    void'(random32());
+    $display("test %s, seed %0d, pixel clock %0.3f ns, AHB clock phase %0.2f ns", name, seed, pix_period, ahb_phase);
+  endfunction
 
   `include "dmr_tb_arithmetic.svh"
   `include "dmr_tb_model.svh"
@@ -184,7 +200,7 @@ module niaouli_dmr_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - test_start > watchdog_ns) begin
         fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
         $display("state: %0d AHB requests queued, register access %0d of %0d, %0d lines queued, record %s, HREADYOUT %b",
                  ahb_q.size(), reg_finished, reg_issued, line_q.size(), coef_active ? "in flight" : "idle", ahb_hreadyout);
@@ -201,21 +217,36 @@ module niaouli_dmr_tb;
 
   // Main
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string tests[$];
+    bit    known;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("errors_max=%d", errors_max))
       errors_max = 200;
-    random_state = random_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
-    foreach (test_name[i])
-      random_state = random_state ^ (longint'(test_name[i]) << (8 * (i % 7)));
-    void'(random32());
-    $display("test %s, seed %0d, pixel clock %0.3f ns, AHB clock phase %0.2f ns", test_name, seed, pix_period, ahb_phase);
+    tests = split_tests(test_list);
+    tests_in_run = tests.size();
+    start_test(tests[0]);
 
     load_vectors();
     check_pixel_cases();
-    run_test();
+    known = 1'b1;
+    foreach (tests[i])
+      if (!known_test(tests[i])) begin
+        fail($sformatf("unknown test %s", tests[i]));
+        known = 1'b0;
+      end
+    if (!known)
+      test_name = test_list;
+    else
+      foreach (tests[i]) begin
+        if (i > 0) begin
+          next_test();
+          start_test(tests[i]);
+        end
+        run_test();
+      end
     end_run();
   end
 
