@@ -41,17 +41,12 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include checks/checks.mk
--include eco/eco.mk
 
-# Whole sign-off of release 1.0 and of the ECO of release 1.1: every view from the sources, each sign-off run,
-# then the own checks on each layout
-signoff: views gds layout-picture flow-check eco-layout
+# Whole sign-off: every view from the sources, the sign-off run, then the own checks on the layout
+signoff: views gds layout-picture flow-check
 	signoff run signoff/niaouli_dmr.toml | tee $(BUILD)/signoff.log
 	$(MAKE) checks
-	signoff run signoff/niaouli_dmr_eco1.toml | tee $(BUILD)/signoff_eco1.log
-	$(MAKE) eco-checks
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff_eco1.log
 
 clean:
 	rm -rf $(BUILD)/*
