@@ -74,13 +74,3 @@ tools-present:
 	@for command in signoff verilator openroad $(SYNTH) $(EQCHECK) $(SIM) laypnr; do \
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
-
-# Synthesis of the release 1.1 sources, which eco/eco.mk patches into build/eco1/src
-ECO_SYNTH_DIR := $(BUILD)/eco1/synth
-
-eco_synth_STAMPED = tools/synth.tcl tools/unit_cells.py eco/eco1.patch $(SYNTH_SOURCES) $(SYNTH_SDC)
-$(ECO_SYNTH_DIR)/niaouli_dmr.v: $(STAMP_DIR)/eco_synth.sha $(BUILD)/eco1/src/applied
-	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_THREADS) $$(ls $(BUILD)/eco1/src/rtl/*.sv | sort) \
-	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	$(PYTHON) tools/unit_cells.py $@ $(ECO_SYNTH_DIR)/units.txt $(CELL_LIB) $(SRAM_LIBS) || { rm -f $@; exit 1; }
