@@ -670,6 +670,153 @@ are read again once the tree is built, so that the port budgets count from
 the mean arrival of the tree. Hold is then repaired with 0.1 ns of extra
 margin into the SRAM inputs.
 
+Power
+-----
+
+Power is the sign-off power figure of the routed block: the typical corner,
+the functional mode, extracted parasitics, and the activity of the whole
+sustained-workload run (``+test=workload``, 1,126,414 ``pix_clk`` cycles) on
+the final netlist. Release 1.1, folded into the sources and laid out again,
+draws 56.69 mW (run P0 in ``runs/power-1.2.rst``). The goal of release 1.2 is
+at most 51.0 mW.
+
+Where it goes
+~~~~~~~~~~~~~
+
+The instances of run P0 grouped by unit and kind (mW). Synthesis names each
+logic cell after the module that it was flattened into, so the lanes' logic
+counts under the pixel path's control.
+
+==================== ========== ===== ===== ===== ===== ===== ==========
+unit                 flip-flops gates tree  SRAMs logic total flip-flops
+==================== ========== ===== ===== ===== ===== ===== ==========
+coefficient loader   1.07       0.00  --    1.94  0.04  3.06  356
+token decoder        2.37       0.00  --    --    0.21  2.58  608
+dequantizer          1.12       0.01  --    --    0.19  1.31  258
+row transform        3.40       0.01  --    --    0.75  4.17  809
+transpose buffer     2.16       0.02  --    --    0.06  2.24  1,283
+column transform     1.96       0.01  --    --    3.70  5.66  380
+tile writer          0.44       0.01  --    --    0.02  0.46  104
+tile buffer          2.50       0.00  --    14.40 0.02  16.93 648
+prefetch and staging 4.37       0.00  --    --    0.00  4.37  1,265
+pixel lanes          3.37       0.00  --    --    0.01  3.37  684
+pixel path control   0.71       0.00  --    --    0.81  1.52  131
+half control         0.29       0.00  --    --    0.01  0.29  74
+register file        0.48       0.04  --    --    0.00  0.51  878
+AHB slave            0.23       0.00  --    --    0.00  0.23  123
+top level            0.01       --    --    --    2.07  2.08  4
+clock tree           --         --    7.89  --    --    7.89  --
+total                24.47      0.09  7.89  16.35 7.89  56.69 7,605
+==================== ========== ===== ===== ===== ===== ===== ==========
+
+The SRAMs' Liberty charges energy only per access, about 92 pJ per read and
+111 pJ per write of the 1024x64 at typical and nothing while deselected. The
+tile SRAMs see nine reads per group of eight pixels and one write per clock of
+a rebuild, so their 16.35 mW is close to the floor that the function sets, and
+we leave them as they are.
+
+The flip-flops are the largest share. A scan flip-flop that is clocked every
+cycle draws about 3.4 uW at 100 MHz even while its value holds (the 576
+current-group staging flip-flops draw 1.98 mW and change in 2 % of their
+cycles). The transpose buffer, whose gates open in 10 % of the cycles, draws
+1.2 uW a flip-flop, so about 2.5 uW of each follows its clock pin and stops
+with a gate. The tree adds about 1.0 uW for each sink that it clocks every
+cycle, and a gate at the head of its group stops the buffers below it too.
+The release 1.1 layout gates only the quantization tables, the coefficient
+capture, the transform passes and the transpose buffer (42 gates).
+
+Load duty
+~~~~~~~~~
+
+The share of ``pix_clk`` cycles in which each group takes a new value, over
+the same workload on the RTL (``make power-duty``). The staging words load
+once per group of eight pixels while pixels are shown, and a pixel enters the
+lanes in 73.2 % of the workload's cycles.
+
+=========================================== ====== ==========
+register group                              bits   load duty
+=========================================== ====== ==========
+next-group staging, each band and color     64     0.048 to 0.079
+current-group staging, each band and color  64     0.048 to 0.079
+tile capture registers, each SRAM           64     0.096 to 0.133
+tile write data, each band                  64     0.041 to 0.169
+token decoder queue, each entry             80     0.120 to 0.230
+lane settings (levels, reciprocals)         62     0
+staged band settings                        62     0
+pixel lane stages 2 to 7, each lane         184    0.98 to 1.00
+=========================================== ====== ==========
+
+The lane stages change in almost every cycle because they keep computing on
+the blanking data, which the output port register then masks.
+
+Changes
+~~~~~~~
+
+Each group below gets a ``dmr_clock_gate`` whose enable is the group's own
+load condition, so that its flip-flops are clocked only when they load, and
+its enable mux goes. The expected saving counts 2.5 uW for the flip-flop and
+1.0 uW for the tree per sink and idle share, less 2.3 uW for each new gate.
+
+=============================== ===== ============================== ====== ======
+group                           gates enable                         duty   saving
+=============================== ===== ============================== ====== ======
+next-group staging              9     the word's read returns        0.091  1.8 mW
+current-group staging           9     a group starts at stage 2      0.091  1.8 mW
+tile capture registers          6     the SRAM took a read           0.137  1.2 mW
+token decoder queue             5     the entry shifts or takes a    0.126  1.2 mW
+                                      fetched word
+lane settings, staged settings  4     settings load, settings write  0      0.9 mW
+tile write data                 3     a write to the band            0.275  0.5 mW
+pixel lane stages 2 to 7        18    the stage before holds a pixel 0.732  0.7 mW
+total                           54                                          8.0 mW
+=============================== ===== ============================== ====== ======
+
+A decoder queue entry at or above the queue's occupancy is never read, so it
+now takes a fetched word only when one arrives, where it took the fetch bus in
+every cycle before. The expected figure for release 1.2 is about 48.7 mW.
+Nothing else in the function changes, and the pixel latency stays 8.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``pix_clk`` then has 96 gates, each driving one register group. The tree is
+built through them: each gate is a sink of the ungated tree and drives a tree
+of its own below it. The port registers (stage 1 and stage 8 of the pixel path,
+the coefficient stream's input and ready registers) and the SRAM clock pins
+stay on ungated leaves, so the port budgets count from the same mean arrival
+as before. Each gate's test enable is ``scan_en``, so the shift mode clocks
+every flip-flop, and the gates' enable setup and hold are timed as clock
+gating checks in both modes.
+
+Gate duty
+~~~~~~~~~
+
+Every gate is open in at most the share of its clock's cycles that the table
+gives, over the workload. ``make check-gate-duty`` measures each gate on the
+RTL and fails where one is open more often, so an enable that is held open,
+which the testbench cannot see where it changes only power, fails there. The
+limits lie just above the duties measured on the release 1.2 RTL.
+
+============================================================================ =======
+clock gates                                                                  at most
+============================================================================ =======
+``u_correction.u_pixel_path.u_prefetch.g_band[*].g_color[*].u_next_gate``    0.10
+``u_correction.u_pixel_path.u_prefetch.g_band[*].g_color[*].u_current_gate`` 0.10
+``u_correction.u_tile_buffer.g_half[*].g_band[*].u_capture_gate``            0.15
+``u_correction.u_tile_buffer.g_band_data[*].u_data_gate``                    0.30
+``u_correction.u_pixel_path.g_lane[*].u_lane.g_stage[*].u_stage_gate``       0.75
+``u_correction.u_pixel_path.g_lane[*].u_lane.u_settings_gate``               0.01
+``u_registers.u_staged_gate``                                                0.01
+``u_registers.g_qtable[*].u_gate``                                           0.01
+``u_rebuild.u_decoder.g_queue[*].u_entry_gate``                              0.15
+``u_rebuild.u_loader.g_slot[*].u_capture_gate``                              0.08
+``u_rebuild.u_dequantizer.*``                                                0.85
+``u_rebuild.u_row_transform.*``                                              0.85
+``u_rebuild.u_transpose.g_bank[*].g_row[*].u_row_gate``                      0.12
+``u_rebuild.u_column_transform.*``                                           0.85
+``u_rebuild.u_writer.u_write_gate``                                          0.85
+============================================================================ =======
+
 DFT
 ---
 
