@@ -10,7 +10,9 @@ U2. The rule that replaced it (Passed stripes in the specification) was given
 with the requirements and the specification to a reviewer who had no part in
 it, which gave V1 to V7 before its RTL was written. The specification and
 interface change of release 1.1, the per-color bypass, went the same way to
-another reviewer, which gave W1 to W7 before its RTL patch was written. Each
+another reviewer, which gave W1 to W7 before its RTL patch was written. The
+Power section of release 1.2 and its clock plan went with the requirements to
+one more reviewer, which gave X1 to X4 before the RTL changed. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 script that covers it. No requirement was eased.
 
@@ -249,3 +251,49 @@ script that covers it. No requirement was eased.
        front of each changed input with under 0.1 ns of hold, and the ECO has
        its own sign-off configuration.
      - ECO sign-off (slack, electrical, frozen, goals)
+   * - X1
+     - The tile capture enable was worded as "the SRAM took a read" without
+       its cycle. Read as the macro's select in the same cycle, the capture
+       register loads the previous read's data, and every bench run fails
+       from line 0, column 8.
+     - medium
+     - The Power section states the cycle: the capture register of SRAM h.b
+       loads in the cycle after its select with a read. The select with a
+       read is registered once beside each macro (six flip-flops with reset).
+     - every bench run (the wrong reading fails all twelve)
+   * - X2
+     - 27 of the 54 new enables (tile capture, tile write data, lane stages)
+       change only power. With all 27 held open the locked bench passes all
+       twelve runs, sign-off mutants on them may survive, and the duty check
+       that sees them ran outside the landing check with a limit of 0 that the
+       workload's settings writes break.
+     - medium
+     - ``make check-gate-duty`` runs in the landing check and in ``make
+       checks``, its limits allow the workload's settings writes, and a copy
+       with one gate of each power-only kind held open must fail it.
+       ``runs/mutants.rst`` lists these enables as expected bench survivors.
+     - ``make check-gate-duty``
+   * - X3
+     - The savings arithmetic was off: the rows added to 8.1 mW, not 8.0, the
+       lane row counted 552 flip-flops where the layout keeps 498, and the
+       per-flip-flop saving came from the transpose buffer, whose wide data
+       toggles when it loads. The quantization-table flip-flops behind gates
+       that never open draw 0.02 uW, so a gate saves nearly all of a held
+       flip-flop's 3.4 to 4.3 uW. The base run was not in the checkout.
+     - minor
+     - The Changes table takes each group's flip-flop power from run P0,
+       which ``runs/power-1.2.rst`` records, and expects 10.1 mW of saving
+       (about 46.5 mW).
+     - sign-off power check (``runs/power-1.2.rst``)
+   * - X4
+     - The lane settings gates take their enable from ``pix_in_valid`` and
+       ``pix_in_sof`` through the UPDATE condition, so a port path ends at a
+       clock gate, against the statement that every port goes straight to a
+       register and that the port budgets are unchanged. It meets with about
+       2.3 ns of slack.
+     - minor
+     - Timing budgets names the path, which keeps the 4.0 ns input budget and
+       is timed as a clock gating check. Registering the enable is not
+       possible, because the frame-start pixel's stage 2 uses the new
+       settings.
+     - sign-off slack (gating checks, func and shift)

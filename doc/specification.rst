@@ -603,8 +603,15 @@ port group                budget    left inside the block at 10 ns (20 ns)
 Port budgets count from the mean clock arrival at the registers, so every
 port goes straight to or from a register: the input port register of the
 pixel path, the output port register, and registers beside the coefficient
-and AHB pins. Each crossing between the clocks is bounded to 10 ns and has no
-hold check. ``pix_rst_n`` is bounded to 10 ns into its two synchronizers.
+and AHB pins. One exception is older than the clock gates and is kept:
+``pix_in_valid`` and ``pix_in_sof`` also reach the lanes' settings through the
+UPDATE condition in the same cycle, because the frame-start pixel's stage 2
+compares with the new settings. That path now ends at the enable of the three
+lane settings gates, whose clock pins lie 0.5 to 0.9 ns ahead of the
+registers' mean arrival, and it has the same 4.0 ns input budget. Its slack
+is part of the sign-off slack check, since the gates' enables are timed as
+clock gating checks. Each crossing between the clocks is bounded to 10 ns and
+has no hold check. ``pix_rst_n`` is bounded to 10 ns into its two synchronizers.
 
 Floorplan
 ---------
@@ -716,14 +723,15 @@ a rebuild, so their 16.35 mW is close to the floor that the function sets, and
 we leave them as they are.
 
 The flip-flops are the largest share. A scan flip-flop that is clocked every
-cycle draws about 3.4 uW at 100 MHz even while its value holds (the 576
+cycle draws 3.4 to 4.3 uW at 100 MHz even while its value holds (the 576
 current-group staging flip-flops draw 1.98 mW and change in 2 % of their
-cycles). The transpose buffer, whose gates open in 10 % of the cycles, draws
-1.2 uW a flip-flop, so about 2.5 uW of each follows its clock pin and stops
-with a gate. The tree adds about 1.0 uW for each sink that it clocks every
-cycle, and a gate at the head of its group stops the buffers below it too.
-The release 1.1 layout gates only the quantization tables, the coefficient
-capture, the transform passes and the transpose buffer (42 gates).
+cycles). Behind a gate that stays shut it draws almost nothing: the 768
+quantization-table flip-flops, whose gates never open in the workload, draw
+0.02 uW each. The tree adds about 0.8 uW for each sink that it clocks every
+cycle (the leaf buffers of run P0), and a gate at the head of its group stops
+the buffers below it too. The release 1.1 layout gates only the quantization
+tables, the coefficient capture, the transform passes and the transpose buffer
+(42 gates).
 
 Load duty
 ~~~~~~~~~
@@ -754,27 +762,37 @@ Changes
 
 Each group below gets a ``dmr_clock_gate`` whose enable is the group's own
 load condition, so that its flip-flops are clocked only when they load, and
-its enable mux goes. The expected saving counts 2.5 uW for the flip-flop and
-1.0 uW for the tree per sink and idle share, less 2.3 uW for each new gate.
+its enable mux goes. The expected saving of a group is its flip-flops' power
+in run P0 plus 0.8 uW of tree for each of them, times the share of cycles in
+which the gate stays shut, less 2.3 uW for each new gate.
 
-=============================== ===== ============================== ====== ======
-group                           gates enable                         duty   saving
-=============================== ===== ============================== ====== ======
-next-group staging              9     the word's read returns        0.091  1.8 mW
-current-group staging           9     a group starts at stage 2      0.091  1.8 mW
-tile capture registers          6     the SRAM took a read           0.137  1.2 mW
-token decoder queue             5     the entry shifts or takes a    0.126  1.2 mW
-                                      fetched word
-lane settings, staged settings  4     settings load, settings write  0      0.9 mW
-tile write data                 3     a write to the band            0.275  0.5 mW
-pixel lane stages 2 to 7        18    the stage before holds a pixel 0.732  0.7 mW
-total                           54                                          8.0 mW
-=============================== ===== ============================== ====== ======
+======================== ===== ========== ============================ ===== =======
+group                    gates flip-flops enable                       duty  saving
+======================== ===== ========== ============================ ===== =======
+next-group staging       9     576        the word's read data is in   0.091 2.2 mW
+                                          its capture register
+current-group staging    9     576        a group starts at stage 2    0.091 2.2 mW
+tile capture registers   6     384        the cycle after the SRAM's   0.137 1.5 mW
+                                          select with a read
+token decoder queue      5     400        the entry shifts, or a       0.127 1.6 mW
+                                          fetched word arrives for it
+lane and staged settings 4     248        settings load, settings      0.000 1.2 mW
+                                          write
+tile write data          3     192        a write to the band          0.276 0.6 mW
+pixel lane stages 2 to 7 18    498        the stage before holds a     0.732 0.8 mW
+                                          pixel
+total                    54    2,874                                         10.1 mW
+======================== ===== ========== ============================ ===== =======
 
-A decoder queue entry at or above the queue's occupancy is never read, so it
-now takes a fetched word only when one arrives, where it took the fetch bus in
-every cycle before. The expected figure for release 1.2 is about 48.7 mW.
-Nothing else in the function changes, and the pixel latency stays 8.
+The tile capture register of SRAM h.b loads at the end of the cycle after the
+one in which the macro's select and read are applied, because the macro takes
+the address at that cycle's end and its data reaches the register one cycle
+later. Its enable is therefore the select with a read, registered once beside
+the macro (six new flip-flops with reset). A decoder queue entry at or above
+the queue's occupancy is never read, so it now takes a fetched word only when
+one arrives, where it took the fetch bus in every cycle before. The expected
+figure for release 1.2 is about 46.5 mW. Nothing else in the function changes,
+and the pixel latency stays 8.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -786,16 +804,23 @@ the coefficient stream's input and ready registers) and the SRAM clock pins
 stay on ungated leaves, so the port budgets count from the same mean arrival
 as before. Each gate's test enable is ``scan_en``, so the shift mode clocks
 every flip-flop, and the gates' enable setup and hold are timed as clock
-gating checks in both modes.
+gating checks in both modes. The lane settings gates take their enable from
+``pix_in_valid`` and ``pix_in_sof`` through the UPDATE condition, because the
+frame-start pixel's stage 2 already uses the new settings. Timing budgets gives
+that path.
 
 Gate duty
 ~~~~~~~~~
 
 Every gate is open in at most the share of its clock's cycles that the table
 gives, over the workload. ``make check-gate-duty`` measures each gate on the
-RTL and fails where one is open more often, so an enable that is held open,
-which the testbench cannot see where it changes only power, fails there. The
-limits lie just above the duties measured on the release 1.2 RTL.
+RTL and fails where one is open more often. Holding open a capture, write-data
+or lane-stage gate changes only power, since the registers behind it are read
+only in the cycle after their load, so the testbench cannot see it and the
+check must. It runs in the landing check and in ``make checks``, and a copy
+with one gate of each of these three kinds held open must fail it. The limits
+lie 2 to 10 % above the duties measured on the release 1.2 RTL, so an enable
+that opens in a few extra cycles passes.
 
 ============================================================================ =======
 clock gates                                                                  at most
