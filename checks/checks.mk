@@ -1,4 +1,4 @@
-# Project checks beside sign-off: scan shift, reset X, TopMetal2, fanout and clones
+# Project checks beside sign-off: scan shift, reset X, TopMetal2, fanout and clones, clock-gate duty
 # Each prints PASS and FAIL lines, keeps its logs in build/checks/NAME/ and fails on any FAIL. Each also runs once on a
 # broken input, which it must refuse.
 
@@ -12,7 +12,7 @@ CHECK_MODELS := $(CHECK_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 CHECK_SIM     = taskset -c $(CHECK_CPUS) $(call SIM_RUN,$(1),$(2),1)
 CHECK_VERDICT = grep -E '^(PASS|FAIL|FATAL)' $(1)
 
-CHECKS := check-scan check-reset-x check-top-metal2 check-fanout
+CHECKS := check-scan check-reset-x check-top-metal2 check-fanout check-gate-duty
 
 .PHONY: checks $(CHECKS)
 
@@ -113,3 +113,50 @@ check-fanout: $(FLOW_DIR)/final.odb checks/fanout_check.tcl checks/clone_report.
 	  > $(FANOUT_DIR)/clone_report_gap.log 2>&1 && grep -q 'lacks a slack' $(FANOUT_DIR)/clone_report_gap.log \
 	  || { echo "FAIL clone_report_gap: a report with one slack missing was not refused"; exit 1; }
 	@echo "PASS clone_report_gap: a report with one slack missing fails"
+
+# Load and clock-gate duty over the workload on the RTL, and each gate's duty against the specification.
+# Holding open a tile capture, tile write-data or lane stage gate changes only power, so the copy with one gate
+# of each kind held open passes the bench and must fail here on all three.
+DUTY_DIR     := $(CHECKS_DIR)/gate_duty
+DUTY_THREADS ?= 8
+
+# $(1): file list, $(2): run name
+define duty_run
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dmr_power_duty \
+  -f $(1) checks/power_duty.sv -j $(DUTY_THREADS) --Mdir $(DUTY_DIR)/$(2) -o duty > $(DUTY_DIR)/$(2).build.log 2>&1 \
+  || { tail -20 $(DUTY_DIR)/$(2).build.log; exit 1; }; \
+$(DUTY_DIR)/$(2)/duty +test=workload +seed=1 +period_ns=10 > $(DUTY_DIR)/$(2).log 2>&1
+endef
+
+.PHONY: power-duty
+power-duty: $(BENCH_DIR)/files.f checks/power_duty.sv checks/power_table.py
+	@rm -rf $(DUTY_DIR)/rtl $(DUTY_DIR)/rtl.log && mkdir -p $(DUTY_DIR)
+	@$(call duty_run,$(BENCH_DIR)/files.f,rtl)
+	@grep -q '^BENCH PASS' $(DUTY_DIR)/rtl.log || { tail -5 $(DUTY_DIR)/rtl.log; exit 1; }
+	@$(PYTHON) checks/power_table.py --duty $(DUTY_DIR)/rtl.log > $(DUTY_DIR)/tables.rst
+	@echo "duty tables in $(DUTY_DIR)/tables.rst"
+
+HELD_OPEN := $(DUTY_DIR)/held_open_rtl
+HELD_OPEN_FAILS := 'u_correction.u_tile_buffer.g_half[0].g_band[0].u_capture_gate' \
+  'u_correction.u_tile_buffer.g_band_data[0].u_data_gate' 'u_correction.u_pixel_path.g_lane[0].u_lane.g_stage[2].u_stage_gate'
+
+check-gate-duty: power-duty checks/gate_duty.py doc/specification.rst
+	@$(PYTHON) checks/gate_duty.py $(DUTY_DIR)/rtl.log doc/specification.rst
+	@rm -rf $(DUTY_DIR)/held_open* && mkdir -p $(HELD_OPEN)
+	@sed '/u_\(capture\|data\)_gate (/,/enable/{s/\.enable *(.*),/.enable      (1'"'"'b1),/}' rtl/dmr_tile_buffer.sv \
+	  > $(HELD_OPEN)/dmr_tile_buffer.sv
+	@sed '/u_stage_gate (/,/enable/{s/\.enable *(.*),/.enable      (1'"'"'b1),/}' rtl/dmr_pixel_lane.sv \
+	  > $(HELD_OPEN)/dmr_pixel_lane.sv
+	@[ $$(cat $(HELD_OPEN)/*.sv | grep -c "enable      (1'b1)") -eq 3 ] \
+	  || { echo "FAIL gate_duty_held_open: the three gates to hold open were not found"; exit 1; }
+	@sed -e "s|^rtl/dmr_tile_buffer.sv$$|$(HELD_OPEN)/dmr_tile_buffer.sv|" \
+	  -e "s|^rtl/dmr_pixel_lane.sv$$|$(HELD_OPEN)/dmr_pixel_lane.sv|" $(BENCH_DIR)/files.f > $(DUTY_DIR)/held_open.f
+	@$(call duty_run,$(DUTY_DIR)/held_open.f,held_open)
+	@! $(PYTHON) checks/gate_duty.py $(DUTY_DIR)/held_open.log doc/specification.rst > $(DUTY_DIR)/held_open.txt 2>&1 \
+	  && ( for gate in $(HELD_OPEN_FAILS); do \
+	         grep -qF "FAIL gate_duty: $$gate is open in 1.000" $(DUTY_DIR)/held_open.txt || exit 1; done ) \
+	  || { echo "FAIL gate_duty_held_open: the copy with three gates held open was not refused"; \
+	       cat $(DUTY_DIR)/held_open.txt; exit 1; }
+	@grep -q '^BENCH PASS' $(DUTY_DIR)/held_open.log \
+	  || { echo "FAIL gate_duty_held_open: the copy with gates held open failed the bench"; exit 1; }
+	@echo "PASS gate_duty_held_open: capture, write-data and lane stage gates held open pass the bench and fail here"

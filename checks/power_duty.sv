@@ -52,7 +52,7 @@ module dmr_power_duty;
       .value({`DMR_PIXEL.g_lane[LANE].u_lane.level0, `DMR_PIXEL.g_lane[LANE].u_lane.level1, \
               `DMR_PIXEL.g_lane[LANE].u_lane.level2, `DMR_PIXEL.g_lane[LANE].u_lane.recip0, \
               `DMR_PIXEL.g_lane[LANE].u_lane.recip1})); \
-    dmr_change_count #(.Width(42), .Name(`"lane_stage2[LANE]`")) u_stage2_``LANE ( \
+    dmr_change_count #(.Width(38), .Name(`"lane_stage2[LANE]`")) u_stage2_``LANE ( \
       .clk(bench.dut.pix_clk), \
       .value({`DMR_PIXEL.g_lane[LANE].u_lane.s2_code, `DMR_PIXEL.g_lane[LANE].u_lane.s2_distance, \
               `DMR_PIXEL.g_lane[LANE].u_lane.s2_reciprocal, `DMR_PIXEL.g_lane[LANE].u_lane.s2_value})); \

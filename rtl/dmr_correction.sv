@@ -84,6 +84,7 @@ module dmr_correction (
   dmr_tile_buffer u_tile_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_half    (write_half),
     .write_band    (write_band),
@@ -98,6 +99,7 @@ module dmr_correction (
   dmr_pixel_path u_pixel_path (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .pix_in_data      (pix_in_data),
     .pix_in_valid     (pix_in_valid),
     .pix_in_sol       (pix_in_sol),

@@ -3,10 +3,14 @@
 // with the interval's reciprocal, and interpolates the two staged offsets. It
 // keeps its own copy of the active band levels and reciprocals, which load with
 // the frame-start pixel. Stage 2 already picks the reciprocal, so the
-// multiplier in stage 3 starts straight from flip-flops.
+// multiplier in stage 3 starts straight from flip-flops. Each stage is clocked
+// only when the stage before it holds a pixel, and the settings only when
+// they load.
 module dmr_pixel_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [6:1]  stage_valid,
 
   input  logic        settings_load,
   input  logic [9:0]  staged_level0,
@@ -39,20 +43,40 @@ module dmr_pixel_lane (
   logic [15:0] recip0;
   logic [15:0] recip1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       settings_clock;
+  logic [7:2] stage_clock;
+
+  dmr_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       level0 <= '0;
       level1 <= '0;
       level2 <= '0;
       recip0 <= '0;
       recip1 <= '0;
-    end else if (settings_load) begin
+    end else begin
       level0 <= staged_level0;
       level1 <= staged_level1;
       level2 <= staged_level2;
       recip0 <= staged_recip0;
       recip1 <= staged_recip1;
     end
+  end
+
+  // Stage clocks
+  for (genvar stage = 2; stage <= 7; stage++) begin : g_stage
+    dmr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock[stage])
+    );
   end
 
   // Stage 2: band compare, distance and reciprocal
@@ -82,7 +106,7 @@ module dmr_pixel_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[2]) begin
     s2_code <= band_code;
     s2_distance <= distance;
     s2_reciprocal <= reciprocal;
@@ -98,7 +122,7 @@ module dmr_pixel_lane (
   logic [9:0]  s3_value;
   logic [2:0]  s3_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[3]) begin
     s3_code <= s2_code;
     s3_product_high <= s2_distance * s2_reciprocal[15:8];
     s3_product_low <= s2_distance * s2_reciprocal[7:0] + 19'd128;
@@ -151,7 +175,7 @@ module dmr_pixel_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     s4_low <= offset_low;
     s4_difference <= 9'(offset_high) - 9'(offset_low);
     s4_fraction <= fraction;
@@ -165,7 +189,7 @@ module dmr_pixel_lane (
 
   assign fraction_signed = {10'd0, s4_fraction};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[5]) begin
     s5_product <= (18'(s4_low) <<< 8) + 18'(s4_difference) * fraction_signed;
     s5_value <= s4_value;
   end
@@ -177,7 +201,7 @@ module dmr_pixel_lane (
 
   assign rounded = s5_product + 18'sd512;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[6]) begin
     s6_delta <= clear_delta ? 7'sd0 : rounded[16:10];
     s6_value <= s5_value;
   end
@@ -189,7 +213,7 @@ module dmr_pixel_lane (
   assign value_signed = {2'b00, s6_value};
   assign sum = value_signed + 12'(s6_delta);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[7]) begin
     if (sum < 0) begin
       result <= '0;
     end else if (sum > 12'sd1023) begin

@@ -6,6 +6,7 @@
 module dmr_pixel_path (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [29:0]           pix_in_data,
   input  logic                  pix_in_valid,
@@ -133,6 +134,7 @@ module dmr_pixel_path (
   dmr_prefetch u_prefetch (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .enable         (enable),
     .pixel_valid    (s2_valid),
     .pixel_enable   (s2_enable),
@@ -190,6 +192,8 @@ module dmr_pixel_path (
     dmr_pixel_lane u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .stage_valid   ({marker_valid[6:3], s2_valid, s1_valid}),
       .settings_load (settings_load),
       .staged_level0 (staged_level0),
       .staged_level1 (staged_level1),

@@ -5,9 +5,11 @@
 // three band SRAMs in three cycles. The words land in the next-group staging
 // and move to the current-group staging when the target group's first pixel
 // passes stage 2, where their line and group are checked against the pixel.
+// Each staging word has its own clock gate, so it is clocked only when it loads.
 module dmr_prefetch (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  enable,
 
   // stage 2 pixel
@@ -196,16 +198,6 @@ module dmr_prefetch (
   logic [6:0]            next_tag_group;
   logic [10:0]           next_tag_line;
 
-  always_ff @(posedge clk) begin
-    for (int band = 0; band < 3; band++) begin
-      for (int color = 0; color < 3; color++) begin
-        if (flight_valid[2] && flight_color[2] == 2'(color)) begin
-          next_word[band][color] <= capture_data[flight_half[2]][band];
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
@@ -223,10 +215,33 @@ module dmr_prefetch (
     end
   end
 
-  // Current-group staging
-  always_ff @(posedge clk) begin
-    if (group_start) begin
-      current_word <= next_word;
+  // Staging words, one clock gate for each band and color
+  for (genvar band = 0; band < 3; band++) begin : g_band
+    for (genvar color = 0; color < 3; color++) begin : g_color
+      logic next_clock;
+      logic current_clock;
+
+      dmr_clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (flight_valid[2] && flight_color[2] == 2'(color)),
+        .test_enable (scan_en),
+        .gated_clk   (next_clock)
+      );
+
+      always_ff @(posedge next_clock) begin
+        next_word[band][color] <= capture_data[flight_half[2]][band];
+      end
+
+      dmr_clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (group_start),
+        .test_enable (scan_en),
+        .gated_clk   (current_clock)
+      );
+
+      always_ff @(posedge current_clock) begin
+        current_word[band][color] <= next_word[band][color];
+      end
     end
   end
 

@@ -91,6 +91,7 @@ module dmr_rebuild #(
   ) u_decoder (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .enable        (enable),
     .abort         (rebuild_abort),
     .record_passed (record_passed),

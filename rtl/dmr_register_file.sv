@@ -164,15 +164,24 @@ module dmr_register_file (
     end
   end
 
-  // staged band settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  // staged band settings, clocked only by their writes
+  logic staged_clock;
+
+  dmr_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (write_strobe & select_band),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clock)
+  );
+
+  always_ff @(posedge staged_clock or negedge rst_n) begin
     if (!rst_n) begin
       staged_level0 <= '0;
       staged_level1 <= '0;
       staged_level2 <= '0;
       staged_recip0 <= '0;
       staged_recip1 <= '0;
-    end else if (write_strobe) begin
+    end else begin
       if (select_level0) begin
         staged_level0 <= access_write_data[9:0];
       end

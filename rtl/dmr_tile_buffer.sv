@@ -2,10 +2,12 @@
 // Every macro has its own select, write and address registers, so its pins are
 // driven straight from flip-flops placed beside it. Read data goes into a
 // capture register with no logic in between, because the macro's clock-to-data
-// time leaves less than 2 ns of the cycle.
+// time leaves less than 2 ns of the cycle. The write data and capture registers
+// are clocked only in the cycles that load them.
 module dmr_tile_buffer (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  write_valid,
   input  logic                  write_half,
@@ -23,10 +25,17 @@ module dmr_tile_buffer (
   logic [2:0][63:0] band_data;
 
   for (genvar band = 0; band < 3; band++) begin : g_band_data
-    always_ff @(posedge clk) begin
-      if (write_valid && write_band == 2'(band)) begin
-        band_data[band] <= write_data;
-      end
+    logic data_clock;
+
+    dmr_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_band == 2'(band)),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      band_data[band] <= write_data;
     end
   end
 
@@ -36,8 +45,10 @@ module dmr_tile_buffer (
       logic        read_hit;
       logic        select_q;
       logic        write_q;
+      logic        read_done;
       logic [9:0]  address_q;
       logic [63:0] read_data;
+      logic        capture_clock;
 
       assign write_hit = write_valid && write_half == 1'(half) && write_band == 2'(band);
       assign read_hit = read_valid && read_half == 1'(half);
@@ -46,9 +57,11 @@ module dmr_tile_buffer (
         if (!rst_n) begin
           select_q <= 1'b0;
           write_q <= 1'b0;
+          read_done <= 1'b0;
         end else begin
           select_q <= write_hit || read_hit;
           write_q <= write_hit;
+          read_done <= select_q && !write_q;
         end
       end
 
@@ -65,7 +78,15 @@ module dmr_tile_buffer (
         .read_data  (read_data)
       );
 
-      always_ff @(posedge clk) begin
+      // Read data is valid in the cycle after the macro took the read
+      dmr_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clock)
+      );
+
+      always_ff @(posedge capture_clock) begin
         capture_data[half][band] <= read_data;
       end
 

@@ -7,11 +7,13 @@
 // head of the queue are matched against the current row, and the row is
 // released with its levels, or kept open for another clock when it examines
 // more than four tokens. Rows after an end-of-tile token are released empty.
+// A queue entry is clocked only when it shifts or takes an arriving word.
 module dmr_token_decoder #(
   parameter int ROW_CLOCKS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             abort,
   input  logic             record_passed,
@@ -168,16 +170,29 @@ module dmr_token_decoder #(
       occupancy <= occupancy - 3'(advance) + 3'(read_delay2);
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QueueDepth; i++) begin
-      if (advance) begin
-        if (3'(i + 1) < occupancy && i + 1 < QueueDepth)
-          queue[i] <= queue[(i + 1) % QueueDepth];
-        else if (3'(i + 1) == occupancy)
-          queue[i] <= incoming;
-      end else if (3'(i) == occupancy) begin
-        queue[i] <= incoming;
-      end
+  // An entry at or above the occupancy is never read, so an arriving word is
+  // written only when read_delay2 brings one.
+  for (genvar i = 0; i < QueueDepth; i++) begin : g_queue
+    logic shift;
+    logic arrive;
+    logic entry_clock;
+
+    if (i + 1 < QueueDepth) begin : g_shift
+      assign shift = advance && 3'(i + 1) < occupancy;
+    end else begin : g_last
+      assign shift = 1'b0;
+    end
+    assign arrive = read_delay2 && (advance ? 3'(i + 1) == occupancy : 3'(i) == occupancy);
+
+    dmr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (shift || arrive),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue[i] <= shift ? queue[(i + 1) % QueueDepth] : incoming;
     end
   end
 
