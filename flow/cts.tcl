@@ -32,6 +32,35 @@ if {[llength $sram_clocks] != $sram_count} {
   error "found [llength $sram_clocks] clock pins on $sram_count SRAMs"
 }
 
+# Clock gates at the head of their groups: each gate moves to the centre of the flip-flops that it clocks,
+# so that the tree below it starts among them, and is then legalized with everything else.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    error "clock gate [$inst getName] clocks nothing"
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($sum_x / $sinks - [$master getWidth] / 2.0)}] \
+    [expr {round($sum_y / $sinks - [$master getHeight] / 2.0)}]
+  incr gate_count
+}
+detailed_placement
+puts "clock gates placed among their flip-flops: $gate_count"
+
 # Trees of buffers alone, with leaf clusters within the fanout limit of 8 and skew bounded, so the builder
 # spends none on timing. Only the root level gets the double spacing rule: on the levels below, it took the
 # last Metal2 track beside the pin edge of tile SRAM 1.2 and left the global route one track short.
@@ -52,7 +81,7 @@ foreach port {pix_clk ahb_clk} {
 }
 
 # Ungated leaves of a tree: buffers on a path of buffers from the port whose own net reaches only
-# register clock pins. Each comes with the net that drives it.
+# flip-flop clock pins, so a buffer that feeds a clock gate is not one. Each comes with the net that drives it.
 proc ungated_leaves {port} {
   set leaves {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -69,7 +98,8 @@ proc ungated_leaves {port} {
       set output [[$inst findITerm X] getNet]
       set registers_only 1
       foreach load [$output getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isSequential]} {
+        set load_master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && (![$load_master isSequential] || [string match *lgcp* [$load_master getName]])} {
           set registers_only 0
         }
       }

@@ -105,6 +105,11 @@ proc scan_output_net {inst} {
   return $net
 }
 
+# Address, write data, read data and error flag held across the register access handshake
+proc scan_holding_register {inst} {
+  return [regexp {^(u_ahb\.access_(address|write)|u_registers\.access_(read_data|error))} [$inst getName]]
+}
+
 proc scan_location {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -269,12 +274,25 @@ proc scan_stitch {report} {
     set half [expr {[llength $members] / 2}]
     set west [lrange $members 0 [expr {$half - 1}]]
     set east [lrange $members $half end]
-    set order [concat [scan_serpentine $west $locations 1] [scan_serpentine $east $locations 0]]
-    set sum_x 0.0
-    foreach unit $order {
-      set sum_x [expr {$sum_x + [lindex [dict get $locations $unit] 0]}]
+    set order [join [concat [scan_serpentine $west $locations 1] [scan_serpentine $east $locations 0]]]
+
+    # Nor does a chain end on a holding register of a qualified crossing. Its path to the other clock is
+    # bounded by a max delay in every mode, which the scan output's budget against that clock then breaks.
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index > 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {![dict exists $follower $inst] && ![scan_holding_register $inst]} {
+        break
+      }
     }
-    lappend ordered_chains [list [expr {$sum_x / max(1, [llength $order])}] $domain [join $order]]
+    if {$index < $last} {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+    set sum_x 0.0
+    foreach inst $order {
+      set sum_x [expr {$sum_x + [lindex [scan_location $inst] 0]}]
+    }
+    lappend ordered_chains [list [expr {$sum_x / max(1, [llength $order])}] $domain $order]
   }
   set ordered_chains [lsort -real -index 0 $ordered_chains]
   if {[llength $ordered_chains] != $scan_chain_count} {
