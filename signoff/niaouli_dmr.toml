@@ -118,5 +118,5 @@ reason = "the pixel reset is released through a two-flop reset synchronizer in e
 
 # Registers that the clone stage copies after placement, as its report lists
 [[retimed]]
-registers = ["u_ahb.access_write_data", "u_correction.u_pixel_path.g_lane[*].u_lane.s2_distance", "u_correction.u_pixel_path.g_lane[*].u_lane.s2_reciprocal", "u_correction.u_pixel_path.marker_valid", "u_correction.u_pixel_path.s1_valid", "u_correction.u_pixel_path.u_prefetch.flight_half", "u_correction.u_pixel_path.u_prefetch.target_valid", "u_rebuild.u_decoder.offset", "u_rebuild.u_decoder.slot", "u_rebuild.u_decoder.step_first", "u_rebuild.u_decoder.step_valid", "u_rebuild.u_loader.data_slot", "u_rebuild.u_loader.word_count", "u_rebuild.u_transpose.column_line", "u_rebuild.u_transpose.column_swap", "u_registers.enable"]
+registers = ["u_ahb.access_write_data", "u_correction.u_pixel_path.g_lane[*].u_lane.s2_distance", "u_correction.u_pixel_path.g_lane[*].u_lane.s2_reciprocal", "u_correction.u_pixel_path.g_lane[*].u_lane.s3_index", "u_correction.u_pixel_path.marker_valid", "u_correction.u_pixel_path.s1_valid", "u_correction.u_pixel_path.u_prefetch.flight_half", "u_correction.u_pixel_path.u_prefetch.target_valid", "u_rebuild.u_decoder.offset", "u_rebuild.u_decoder.slot", "u_rebuild.u_decoder.step_first", "u_rebuild.u_decoder.step_valid", "u_rebuild.u_loader.data_slot", "u_rebuild.u_loader.word_count", "u_rebuild.u_transpose.column_line", "u_rebuild.u_transpose.column_swap", "u_registers.enable"]
 reason = "the clone stage copies each of these registers from placed timing so that none drives more than 24 sinks; every copy takes its source's inputs, and equiv proves the cloned netlist equal to the synthesized one"
