@@ -52,6 +52,24 @@ proc worst_path {direction port delay} {
   return [lindex [find_timing_paths $option $port -path_delay $delay -sort_by_slack] 0]
 }
 
+# An input bounded by set_max_delay reaches registers of both clocks, whose latencies differ by more than
+# their data delays do, so the endpoint with the least slack need not have the largest figure. The figure is
+# the largest (for max) or smallest (for min) over every endpoint, as the view keeps one arc for each clock.
+proc path_delay_figure {port delay} {
+  set figure ""
+  foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 10000 -endpoint_path_count 1] {
+    if {![$end is_path_delay] || [$end target_clk_path] eq "NULL"} {
+      continue
+    }
+    set start [[[$end path] start_path] arrival]
+    set value [expr {[$end data_arrival_time] - $start + [$end margin] - [[$end target_clk_path] arrival]}]
+    if {$figure eq "" || ($delay eq "max" ? $value > $figure : $value < $figure)} {
+      set figure $value
+    }
+  }
+  return $figure
+}
+
 # Time of the capturing edge. Every port is timed against rising edges at 0 of clocks with one period, its
 # own or, for a scan port in shift mode, both, so a setup check captures one period after launch and a hold
 # check at launch.
@@ -69,7 +87,7 @@ proc capture_edge {end delay} {
 #           hold   earliest arrival before the driving cell, after the capturing edge
 #   output  late and early arrival at the port, with its load, after the launching edge
 # An input bounded by set_max_delay -ignore_clock_latency gives its data delay and setup less the capturing
-# clock's latency, as the view's arcs do. Every clock's launching edge is at 0.
+# clock's latency, as the view's arcs do, over all its endpoints. Every clock's launching edge is at 0.
 proc write_port_figures {file} {
   set channel [open $file w]
   puts $channel [join {port direction late_kind late early_kind early} "\t"]
@@ -98,7 +116,7 @@ proc write_port_figures {file} {
         set figure $arrival
       } elseif {[$end is_path_delay]} {
         set kind path_delay
-        set figure [expr {$arrival - $start + [$end margin] - [[$end target_clk_path] arrival]}]
+        set figure [path_delay_figure $port $delay]
       } elseif {$delay eq "max"} {
         set kind [$end check_role]
         set figure [expr {[capture_edge $end max] - $start - [$end slack]}]
