@@ -188,27 +188,25 @@ load_layer_settings
 # Scan flip-flops go in before the grid is built
 set swapped [scan_swap]
 
-# Pins: pixels on the west and east edges at the read channel, the rest on the north edge beside the
-# coefficient SRAMs, the pixel clock and the coefficient stream to the west, AHB and test to the east
-set channel_y0 [expr {$core_y0 + $tile_height + 15}]
-set channel_y1 [expr {$half1_y - 15}]
-set north_west_x1 [expr {$coefficient_x - 20}]
-set north_east_x0 [expr {$coefficient_x + 2 * $coefficient_width + $coefficient_gap + 20}]
-set_io_pin_constraint -pin_names [get_ports pix_in_*] -region [format "left:%.2f-%.2f" $channel_y0 $channel_y1]
-set_io_pin_constraint -pin_names [get_ports pix_out_*] -region [format "right:%.2f-%.2f" $channel_y0 $channel_y1]
-set_io_pin_constraint -pin_names [get_ports {coef_* pix_clk pix_rst_n}] \
-  -region [format "top:%.2f-%.2f" [expr {$core_x0 + 20}] $north_west_x1]
-set_io_pin_constraint -pin_names [get_ports {ahb_* test_mode scan_en}] \
-  -region [format "top:%.2f-%.2f" $north_east_x0 [expr {$core_x1 - 20}]]
-
-# each chain's input and output pins side by side
-set scan_pins {}
-for {set index 0} {$index < $scan_chain_count} {incr index} {
-  lappend scan_pins "scan_in\[$index\]" "scan_out\[$index\]"
+# Pins at the positions that the chip was given with release 1.0: pixels on the west and east edges at the
+# read channel, the rest on the north edge beside the coefficient SRAMs, the pixel clock and the coefficient
+# stream to the west, AHB, test and the scan pairs to the east. The pin placer chose them for release 1.0 and
+# would order the north-east group differently for another netlist, so flow/pins.tsv holds them.
+set pin_table [open $flow_dir/pins.tsv]
+set placed_pins 0
+foreach line [split [read $pin_table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed_pins
 }
-set_io_pin_constraint -pin_names $scan_pins -region [format "top:%.2f-%.2f" $north_east_x0 [expr {$core_x1 - 20}]] \
-  -group -order
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -corner_avoidance 20
+close $pin_table
+set signal_ports [llength [get_ports *]]
+if {$placed_pins != $signal_ports} {
+  error "flow/pins.tsv places $placed_pins pins for $signal_ports ports"
+}
 
 source $flow_dir/pdn.tcl
 

@@ -11,7 +11,7 @@ DIE_SIZE ?= 3167.64 1583.82
 FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) DIE_SIZE="$(DIE_SIZE)"
 
 # Each stage restarts only when its own inputs change
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tsv
 PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC) flow/constraints/niaouli_dmr_common.sdc flow/setup.tcl \
                     flow/place.tcl flow/scan.tcl
 CLONE_INPUTS     := $(FLOW_DIR)/2_place.odb $(FLOW_SDC) flow/constraints/niaouli_dmr_common.sdc flow/setup.tcl \
@@ -67,7 +67,7 @@ flow-check: $(FLOW_DIR)/$(CHECK_STAGE).odb checks/floorplan_check.tcl
 	  || { grep -E '^(FAIL|Error)' $(FLOW_DIR)/reports/floorplan_check.txt; exit 1; }
 	grep -E '^[0-9]+ passed' $(FLOW_DIR)/reports/floorplan_check.txt
 	awk '/^DIEAREA/ { east = $$7 } /^ *- pix_in_valid \+ NET/ { moving = 1 } \
-	  moving && /PLACED/ { sub(/PLACED \( -?[0-9]+ /, "PLACED ( " east - 360 " "); moving = 0 } { print }' \
+	  moving && /(PLACED|FIXED) \(/ { sub(/(PLACED|FIXED) \( -?[0-9]+ /, "FIXED ( " east - 360 " "); moving = 0 } { print }' \
 	  $(FLOW_DIR)/$(CHECK_STAGE).def > $(FLOW_DIR)/wrong_edge.def
 	! CHECK_DEF=$(FLOW_DIR)/wrong_edge.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/reports/floorplan_check_wrong_edge.txt 2>&1
