@@ -9,10 +9,11 @@ north edge. It runs on two asynchronous clocks, ``pix_clk`` at 100 MHz and
 specified in the interface page, the behaviour in the specification.
 
 These notes give what the chip needs to place, supply, clock, time and test
-the block. Unless a row names another source, the figures come from the final
-layout, read by the fifth whole sign-off run (``runs/signoff-5.rst``), either
-from its report or from the hand-off views that ``make handoff`` collects
-from it. The release run read the same layout (``runs/release-1.0.rst``).
+the block. Unless a row names another source, the figures come from the
+layout of release 1.2, read by the whole sign-off run of a clean ``make
+signoff`` (``runs/release-1.2.rst``), either from its report or from the
+hand-off views that ``make handoff`` collects from it. The release run read
+the same layout.
 ``make handoff-notes`` prints the pin, supply, antenna and scan tables below
 from the hand-off LEF and the scan report, and the sign-off figures from a
 run's ``report.json``.
@@ -122,14 +123,15 @@ where one is wider than 5 um and they run side by side for over 50 um. The
 block's own straps give no relief from it.
 
 The block's static IR drop, with ideal supplies at every TopMetal1 pin shape,
-is 0.038% on VDD (0.46 mV) and 0.037% on VSS (0.45 mV). Of the 3% per rail
-that the specification allows, this leaves 2.96% (35.5 mV) to the chip's grid
-down to the TopMetal1 pins, because the two drops add.
+is 0.048% on VDD (0.57 mV) and 0.067% on VSS (0.80 mV), the VSS drop worst at
+the root buffer of the tile writer's gated clock tree. Of the 3% per rail that
+the specification allows, this leaves 2.93% (35.2 mV) to the chip's grid down
+to the TopMetal1 pins, because the two drops add.
 
 Power
 -----
 
-The block draws 56.9 mW at the typical corner (1.2 V, 25 C) in the functional
+The block draws 47.3 mW at the typical corner (1.2 V, 25 C) in the functional
 mode, with the activity of the testbench's sustained workload at 100 MHz and
 50 MHz. The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -137,10 +139,10 @@ power is left out.
 ================ =======
 part             power
 ================ =======
-internal         45.1 mW
-switching        11.8 mW
+internal         37.3 mW
+switching        10.0 mW
 leakage          0.017 mW
-of which clocks  8.1 mW
+of which clocks  6.5 mW
 of which SRAMs   16.3 mW
 ================ =======
 
@@ -158,14 +160,17 @@ clock edge at that time, and any difference comes out of the budget.
 ========= ====================== ============= ================ ============
 clock     mean arrival, slow     typical       fast             period
 ========= ====================== ============= ================ ============
-pix_clk   1.870 ns               1.190 ns      0.799 ns         10 ns (40 ns)
-ahb_clk   0.464 ns               0.296 ns      0.203 ns         20 ns (40 ns)
+pix_clk   1.960 ns               1.254 ns      0.850 ns         10 ns (40 ns)
+ahb_clk   0.456 ns               0.289 ns      0.197 ns         20 ns (40 ns)
 ========= ====================== ============= ================ ============
 
 The arrivals are the mean over the port registers, counted from the clock
-pin driven by ``sg13g2_buf_4``. The largest skew between registers is 170 ps,
-the largest distance of a port register from that mean is 76 ps, and the
-clock-pin slew is at most 100 ps at the typical corner. The Liberty views
+pin driven by ``sg13g2_buf_4``. The largest skew between registers is 381 ps,
+the largest distance of a port register from that mean is 261 ps (the pixel
+input register ``s1_data[16]``, late, at the slow corner), and the clock-pin
+slew is at most 103 ps at the typical corner. The ``pix_clk`` tree holds 96
+clock gates, each ahead of its own register group. The port registers and
+the SRAM clock pins sit on ungated leaves. The Liberty views
 give each clock pin its tree's delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -239,14 +244,14 @@ in scan shift and 0 in the functional mode, and every clock gate opens on
 ===== ======= ========== ============ =============
 chain clock   flip-flops input        output
 ===== ======= ========== ============ =============
-0     pix_clk 1,055      scan_in[0]   scan_out[0]
-1     pix_clk 1,055      scan_in[1]   scan_out[1]
-2     pix_clk 1,055      scan_in[2]   scan_out[2]
-3     pix_clk 1,055      scan_in[3]   scan_out[3]
-4     pix_clk 1,055      scan_in[4]   scan_out[4]
-5     pix_clk 1,055      scan_in[5]   scan_out[5]
+0     pix_clk 1,059      scan_in[0]   scan_out[0]
+1     pix_clk 1,058      scan_in[1]   scan_out[1]
+2     pix_clk 1,058      scan_in[2]   scan_out[2]
+3     pix_clk 1,059      scan_in[3]   scan_out[3]
+4     pix_clk 1,058      scan_in[4]   scan_out[4]
+5     pix_clk 1,058      scan_in[5]   scan_out[5]
 6     ahb_clk 93         scan_in[6]   scan_out[6]
-7     pix_clk 1,054      scan_in[7]   scan_out[7]
+7     pix_clk 1,058      scan_in[7]   scan_out[7]
 ===== ======= ========== ============ =============
 
 ``scan_chains.txt`` gives this table and then each chain's flip-flops, one a
@@ -279,14 +284,14 @@ pins) carry no figure.
 direction pins statements                         gate area um2  diffusion    largest
                                                                  area um2     ratio
 ========= ==== ================================== ============== ============ ==========
-input     131  gate, metal, ratios                0.18 to 0.73                17.4
-input     1    gate, metal, cut, ratios           1.45                        22.6
+input     130  gate, metal, ratios                0.18 to 0.73                17.8
+input     2    gate, metal, cut, ratios           0.73 to 1.45                49.6
 input     8    none
 output    76   diffusion, metal                                  0.68 to 0.71
 ========= ==== ================================== ============== ============ ==========
 
 Every read input drives one buffer on the row beside its pin, so the block
-adds little metal to the net: the largest ratio is 22.6, on ``ahb_clk``,
+adds little metal to the net: the largest ratio is 49.6, on ``pix_clk``,
 against the 200 that the technology LEF allows on the metal layers. The
 chip's router must meet the kit's antenna rule on every net into the block's
 inputs with these figures counted, which the OpenROAD antenna check does when
@@ -319,18 +324,19 @@ has.
 ====== ====== ===================== ============================
 mode   corner most optimistic       most pessimistic
 ====== ====== ===================== ============================
-func   slow   2.9 ps (ahb_hrdata)   33.7 ps (coef_valid hold)
-func   fast   1.5 ps (ahb_haddr)    12.8 ps (coef_valid hold)
-shift  slow   2.9 ps (ahb_hrdata)   33.7 ps (coef_valid hold)
-shift  fast   1.5 ps (ahb_haddr)    12.8 ps (coef_valid hold)
+func   slow   3.4 ps (pix_in_data)  35.2 ps (coef_valid hold)
+func   fast   1.8 ps (pix_in_data)  14.1 ps (coef_valid hold)
+shift  slow   3.4 ps (pix_in_data)  35.2 ps (coef_valid hold)
+shift  fast   1.8 ps (pix_in_data)  14.1 ps (coef_valid hold)
 ====== ====== ===================== ============================
 
-No view is optimistic by more than 3 ps on any port. Apart from
-``coef_valid`` the views are within 8.6 ps of the block (the hold time of
-``ahb_haddr[2]`` at the slow corner, pessimistic). The hold time of
-``coef_valid``, which reaches 38 registers, is pessimistic by 33.7 ps at the
-slow corner and 12.8 ps at the fast one, so the chip loses that much margin
-and no more. In the functional mode ``scan_out`` is only bounded without
+No view is optimistic by more than 3.4 ps on any port. Apart from
+``coef_valid`` the views are within 3.4 ps of the block. The hold time of
+``coef_valid``, which reaches 38 registers, is pessimistic by 35.2 ps at the
+slow corner and 14.1 ps at the fast one, so the chip loses that much margin
+and no more. ``pix_rst_n`` is bounded without clock latency and reaches
+synchronizers on both clocks, so each view keeps an arc for each clock, and
+the comparison takes the largest figure over its endpoints. In the functional mode ``scan_out`` is only bounded without
 clock latency, which a Liberty arc cannot express, so it is compared in scan
 shift alone.
 
@@ -345,7 +351,7 @@ capacitance range. Written from the flow platform's older copy, which gives
 one value, they were optimistic by up to 105 ps against the same block. A
 view may be optimistic by 5 ps and pessimistic by 40 ps, and a port net over
 0.1 pF may differ by 70 ps either way, or the target fails. It also fails
-when the fast view is compared with the slow block (373 figures differ).
+when the fast view is compared with the slow block (367 figures differ).
 
 Record source
 -------------
@@ -364,36 +370,33 @@ period. If frames keep restarting before the panel reaches a stripe that a
 half holds, clearing ENABLE recovers. The specification gives the rule
 (Passed stripes).
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is the same macro after a functional ECO that adds three CTRL
-bits, BYPASS_R, BYPASS_G and BYPASS_B (interface, Registers). Software
-written for release 1.0 must write 0 to CTRL[4:2]. Ports, pins, pin order,
-outline, supplies and the placement of every release cell are those of
-release 1.0: the ECO's sign-off configuration holds them in its frozen table,
-and the LEF gives the same pins. What the chip sees change:
+Release 1.1 added three CTRL bits, BYPASS_R, BYPASS_G and BYPASS_B
+(interface, Registers), as a functional ECO on the layout of release 1.0.
+Software written for release 1.0 must write 0 to CTRL[4:2]. Release 1.2
+carries the same function and ports, laid out again with 54 more clock gates
+for power. Pins, pin order, outline and supply straps are those of release
+1.0, and the LEF gives the same pins. What the chip sees change:
 
-=============================== ============================================
-item                            release 1.1
-=============================== ============================================
-scan chains 4, 5 and 7          1,056, 1,062 and 1,064 flip-flops; the others
-                                as above
-power (typical, func, workload) 56.96 mW
-clock arrivals, skew            ``pix_clk`` 1.871 / 0.800 ns (slow / fast),
-                                ``ahb_clk`` unchanged; skew 184 ps, port
-                                skew 78 ps
-static IR drop                  0.038%, as in release 1.0
-=============================== ============================================
+=============================== ======================= =======================
+item                            release 1.1             release 1.2
+=============================== ======================= =======================
+power (typical, func, workload) 56.96 mW                47.32 mW
+``pix_clk`` mean arrival        1.871 / 0.800 ns        1.960 / 1.254 / 0.850 ns
+(slow / typical / fast)         (slow / fast)
+register skew, port skew        184 ps, 78 ps           381 ps, 261 ps
+scan chains                     1,054 to 1,064 on       1,058 or 1,059 on
+                                ``pix_clk``, 93 on      ``pix_clk``, 93 on
+                                ``ahb_clk``             ``ahb_clk``
+static IR drop                  0.038%                  0.067% (VSS)
+views against the block         2.9 ps optimistic,      3.4 ps optimistic,
+                                33.7 ps pessimistic     35.2 ps pessimistic
+=============================== ======================= =======================
 
-``make eco-handoff`` collects the views of the ECO layout into
-``build/eco1/handoff/`` with a ``MANIFEST`` that names release 1.1 and the
-commit, reads each SDC at both corners and compares the views with the
-routed ECO block under the same bounds as release 1.0. No view is optimistic
-by more than 2.9 ps or pessimistic by more than 33.7 ps (``coef_valid`` hold
-at the slow corner), as in release 1.0. The
-figures come from the ECO's sign-off run (``runs/eco1.rst``) and the release
-run of 1.1 (``runs/release-1.1.rst``).
+The release 1.1 figures come from its release run (``runs/release-1.1.rst``),
+the release 1.2 figures from the run named at the top of these notes.
 
 Refreshing these notes
 ----------------------

@@ -654,7 +654,10 @@ an SRAM. The two coefficient SRAMs sit on the north edge with their pins
 facing south into the transform region, so the data flows from north to
 south. The halos are 10 um, 15 um on pin edges, and the gaps between the
 columns carry soft placement blockages so that the placer leaves them to the
-wires.
+wires. The pin placer chose the pin positions for release 1.0 within these
+edge regions. Later releases keep them: ``flow/pins.tsv`` holds every signal
+pin's layer and position, taken from release 1.1's final DEF by
+``flow/pin_table.py``, and the floorplan places the pins from it.
 
 The power grid uses Metal1 follow-pin rails and TopMetal1 straps, which are
 also the block's supply pins. Metal5 straps over each SRAM tie its Metal4
@@ -668,14 +671,17 @@ Clock trees
 Each clock has its own tree of buffers, rooted at a large buffer beside its
 pin on the north edge (``pix_clk`` in the north-west, ``ahb_clk`` in the
 north-east). Leaf clusters hold at most eight sinks, because IHP's Liberty
-limits every fanout to 8, clock nets included. The builder bounds skew at
-0.2 ns and slew at 0.15 ns and uses no inverters. The SRAM clock pins are
-taken off before the tree is built and hung afterwards on buffers driven from
-the register tree's leaf level, so that each SRAM sees the latency of the
-registers around it rather than an early branch of its own. The constraints
-are read again once the tree is built, so that the port budgets count from
-the mean arrival of the tree. Hold is then repaired with 0.1 ns of extra
-margin into the SRAM inputs.
+limits every fanout to 8, clock nets included. The builder bounds skew at 0.2
+ns and slew at 0.15 ns and uses no inverters. The SRAM clock pins are taken
+off before the tree is built and hung afterwards on buffers driven from the
+register tree's leaf level, so that each SRAM sees the latency of the
+registers around it rather than an early branch of its own. Only a buffer
+whose loads are all flip-flop clock pins counts as such a leaf, so that an
+SRAM never hangs one level above a clock gate. Before the tree is built, each
+clock gate is moved to the centre of the flip-flops that it clocks, so the
+tree below it starts among them. The constraints are read again once the tree
+is built, so that the port budgets count from the mean arrival of the tree.
+Hold is then repaired with 0.1 ns of extra margin into the SRAM inputs.
 
 Power
 -----
@@ -791,7 +797,8 @@ later. Its enable is therefore the select with a read, registered once beside
 the macro (six new flip-flops with reset). A decoder queue entry at or above
 the queue's occupancy is never read, so it now takes a fetched word only when
 one arrives, where it took the fetch bus in every cycle before. The expected
-figure for release 1.2 is about 46.5 mW. Nothing else in the function changes,
+figure for release 1.2 was about 46.5 mW, and its layout draws 47.32 mW
+(run P3 in ``runs/power-1.2.rst``). Nothing else in the function changes,
 and the pixel latency stays 8.
 
 Clock structure
@@ -847,15 +854,16 @@ DFT
 
 The design is full scan with eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``: seven on ``pix_clk`` and one of 93 on ``ahb_clk``. In
-release 1.0 the ``pix_clk`` chains hold 1,055 flip-flops, but chain 7 holds
-1,054. Release 1.1 adds its 18 flip-flops to chains 4, 5 and 7, which then hold
-1,056, 1,062 and 1,064. No chain crosses a clock domain, and none ends on a
-synchronizer's first stage. Flip-flops are swapped for scan flip-flops after
-the floorplan, and the chains are stitched by location after the first global
-placement. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
-``scan_en``. The shift mode holds ``scan_en`` and ``test_mode`` at 1, and the
-functional mode holds both at 0. The SRAM BIST ports are tied off, ``A_DLY`` is
-tied to 1, and the SRAMs are tested through the functional path.
+release 1.2 the ``pix_clk`` chains hold 1,058 or 1,059 flip-flops. No chain
+crosses a clock domain, and none ends on a synchronizer's first stage or on a
+holding register of the register-access handshake, whose bound towards the
+other clock would then also cover the ``scan_out`` port. Flip-flops are
+swapped for scan flip-flops after the floorplan, and the chains are stitched
+by location after the first global placement. Every clock gate is
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``. The shift mode holds
+``scan_en`` and ``test_mode`` at 1, and the functional mode holds both at 0.
+The SRAM BIST ports are tied off, ``A_DLY`` is tied to 1, and the SRAMs are
+tested through the functional path.
 
 Planned size
 ------------
@@ -902,57 +910,38 @@ could cost a frame of stripes (design review U1 and U2). The rule of Passed
 stripes replaced it, inside the frozen outline, and ``runs/underrun.rst``
 records the change with the figures before and after.
 
+Release 1.2 changes the RTL again, for the power goal of the Power section.
+Its 54 clock gates replace the enable multiplexers of the registers behind
+them, so synthesis gives 43,716 cells and 7,501 flip-flops against 45,813 and
+7,495 for release 1.1 with its patch folded in (the six new flip-flops hold
+the tile SRAMs' registered read selects). ``runs/power-1.2.rst`` records the
+change.
+
 Release 1.1
 -----------
 
-Release 1.0 is commit ``b8b75b1``. Release 1.1 adds the per-color bypass bits
-BYPASS_R, BYPASS_G and BYPASS_B to CTRL. Software written for release 1.0 must
-write 0 to CTRL[4:2] on 1.1, because those bits were ignored on 1.0 and now
-bypass a color. Nothing else that the ports show changes, apart from the scan
-chains below.
+Release 1.0 is commit ``b8b75b1``. Release 1.1 (commit ``288e0da``) added the
+per-color bypass bits BYPASS_R, BYPASS_G and BYPASS_B to CTRL. Software
+written for release 1.0 must write 0 to CTRL[4:2] on 1.1 and later, because
+those bits were ignored on 1.0 and now bypass a color. The color bits clear
+``delta`` at stage 6 rather than the offsets at stage 4, which gives the same
+zero offset for the same pixel as BYPASS. Nothing else that the ports show
+changed.
 
-Release 1.1 is made as a functional ECO on the routed database of release
-1.0: ``rtl/`` and the flow stay at release 1.0, so ``make`` still builds that
-database, and ``eco/`` holds the RTL, model and bench changes as a patch that
-the build applies to a copy of the sources. The color bits clear ``delta`` at
-stage 6 rather than the offsets at stage 4, so that the change touches only the
-short rounding path of each lane and leaves the interpolation path of release
-1.0 as it was routed.
+Release 1.1 was made as a functional ECO on the routed database of release
+1.0, with the RTL, model and bench changes held as a patch and the fan-in
+cones of its 18 new and 24 changed flip-flops copied into the layout
+(``runs/eco1.rst``). Commit ``288e0da`` still builds both, and its own
+configuration signed the ECO off against the locked limits and a frozen table
+of release 1.0's ports, pins, outline, placement and clock tree.
 
-The patch adds 18 flip-flops and gives 24 others a new next state:
+Release 1.2
+-----------
 
-================================================== ====== ======================
-flip-flops                                         bits   change
-================================================== ====== ======================
-``u_registers.bypass_color``                       3      new, CTRL[4:2], reset
-                                                          to 0
-``u_correction.u_pixel_path.color_bypass``         15     new, the color bits
-                                                          beside the pixel in
-                                                          stages 1 to 5, reset
-                                                          to 0
-``u_correction.u_pixel_path.g_lane[c].u_lane.``    21     0 while the lane's
-``s6_delta``                                              stage-5 color bit is
-                                                          set
-``u_registers.access_read_data[4:2]``              3      CTRL reads the new
-                                                          bits
-================================================== ====== ======================
-
-The ECO copies the fan-in cones of these flip-flops from the resynthesized
-patched RTL into the routed database, but only down to the nets whose values
-the release layout already carries, so only the difference is added. The
-release cells that only the changed flip-flops read are removed. The new cells
-go into free sites near their loads without moving a release cell, the new
-flip-flops hang on leaves of the ``pix_clk`` tree that have room for another
-sink and feed no clock gate, and each joins the scan chain behind its nearest release flip-flop, which
-makes chains 4, 5 and 7 one, seven and ten flip-flops longer. Only the nets
-whose pins changed are routed again. Setup and hold are closed in both modes at
-both corners, and the ECO has its own sign-off configuration,
-``signoff/niaouli_dmr_eco1.toml``, with the locked limits and a frozen table
-that holds the release's ports, pins, outline, placement and clock tree. Its
-goals are the plan's bounds on the frozen figures: at most 160 cells added
-(the cones, the flip-flops and room for hold and antenna cells), at most 60
-removed, none moved or resized, and at most 450 nets rerouted (the nets whose
-pins change and room for the router's neighbours).
-
-Pixel latency stays 8 for every pixel, and a stripe still rebuilds in 2,880
-clocks.
+Release 1.2 folds the patch of release 1.1 into ``rtl/``, ``model/`` and
+``tb/``, so that the sources build the per-color bypass directly, and lays the
+block out again in the frozen outline, pin order, floorplan, power grid and
+macro placement. It adds the clock gates of the Power section, which stop the
+clock of each register group in the cycles in which it holds. The function,
+the ports, the registers, the constraints and every target above are those of
+release 1.1, and the pixel latency stays 8.

@@ -26,6 +26,16 @@ ECO 1.1, first sign-off         sign-off     +1.197    0       +0.048  0        
 ECO 1.1, second sign-off        sign-off     +1.198    0       +0.049  0          0     0.917 mm2  ``eco1.rst``
 ``make signoff``, clean, 1.1    sign-off     +1.198    0       +0.049  0          0     0.917 mm2  ``release-1.1.rst``
 release 1.1 run                 sign-off     +1.198    0       +0.049  0          0     0.917 mm2  ``release-1.1.rst``
+release 1.1 folded (P0)         sign-off     +1.562    0       +0.060  0          --    --         ``power-1.2.rst``
+gated, first layout             global route -0.535    --      --      0          --    --         ``power-1.2.rst``
+gated, second layout            global route --        --      --      1          --    --         ``power-1.2.rst``
+gated, third layout (P1)        routing      +1.625    0       +0.075  0          0     --         ``power-1.2.rst``
+SRAM clock leaves mended        sign-off     +1.535    0       +0.043  0          --    --         ``power-1.2.rst``
+``make signoff``, clean, P2     sign-off     +1.629    0       +0.057  0          0     0.904 mm2  ``power-1.2.rst``
+layout with 1.1's pins (P3)     sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``power-1.2.rst``
+``make signoff``, clean, 1.2    sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``release-1.2.rst``
+release 1.2 run                 sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``release-1.2.rst``
+extra DRC rules, 1.2 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
@@ -33,5 +43,6 @@ repair. The layout rows come from the flow's own timing with the kit's
 extraction rules; the sign-off row from the sign-off command, which extracts
 afresh. ``layout.png`` is the routed layout of release 1.0, drawn by
 ``flow/layout_picture.tcl`` at 640 pixels from the final DEF,
-``layout-1.1.png`` the ECO layout of release 1.1, drawn by the same script, and
+``layout-1.1.png`` the ECO layout of release 1.1 and ``layout-1.2.png`` the
+layout of release 1.2, drawn by the same script, and
 ``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.

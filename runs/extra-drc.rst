@@ -28,6 +28,29 @@ equal. The release run read that rebuilt layout (``release-1.0.rst``).
 The same rules had also passed on the first layout of the passed-stripe RTL
 (``signoff-4.rst``), in 112 minutes, before the input buffers were moved.
 
+Release 1.2
+-----------
+
+The same copy of the configuration, with ``extra_rules = true`` and copies of
+the final GDS and DEF of the release 1.2 layout, ran again::
+
+  signoff run build/extra_drc12/niaouli_dmr.toml --only drc --out build/signoff_extra_drc12
+
+  PASS  drc          3 of 3 items passed, 5314 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist,
+          RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+It took 89 minutes, and the nine reports (front end, back end, wells and the
+six parts of the extra rules, 862 rule categories in all) hold no marker. The
+DEF and netlist that it read have the same SHA-256 as those of the clean
+``make signoff`` of release 1.2 (``80cdbfacf5896c7a...`` and
+``8ffe6bfa2f3ff8f1...``), and the two GDS files differ only in the time stamps
+of the library and cell headers (350 of 7,252,882 records), so the release
+run read the same layout (``release-1.2.rst``). An earlier layout of release
+1.2, whose pins the pin placer had reordered, had passed the same rules in 84
+minutes.
+
 Not run: the kit's density rules. The block carries no metal fill, so the
 density rules belong to the chip, after its own fill, over the block's area
 too.
