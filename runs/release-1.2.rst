@@ -79,6 +79,18 @@ endpoints since commit ``50c1226``: with the least-slack path alone,
 ``ahb_clk`` one in the view, and the hand-off of an earlier layout of this
 release failed on it by 1,284 ps.
 
+Landing check
+-------------
+
+``.ci/run`` on a clean clone of ``ba76088`` (the release record, whose code is
+that of ``c0faeb3``), with only ``PATH`` set and an empty ``HOME``, passed in
+6 minutes 39 seconds. Beside the sign-off command's lock, design, bench,
+coverage and mutants and the flow through placement, it now runs the
+clock-gate duty check and its held-open copy::
+
+  PASS gate_duty: 96 gates within the 15 limits of the specification
+  PASS gate_duty_held_open: capture, write-data and lane stage gates held open pass the bench and fail here
+
 Figures
 -------
 
