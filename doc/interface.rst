@@ -111,13 +111,17 @@ pixels                                          ``ahb_clk`` edge that ends the
                                                 its OKAY take the new ones.
                                                 Between them one pixel is the
                                                 first with the new bits, the
-                                                same for all four bits and for
-                                                any CTRL write with the same
-                                                port timing, also in the cycle
-                                                of a group start. ENABLE
-                                                follows Start, disable and
-                                                irregular timing in the
-                                                specification.
+                                                same for all four bits and
+                                                ENABLE, also in the cycle of a
+                                                group start. It is accepted at
+                                                the fourth ``pix_clk`` edge
+                                                after the request rises
+                                                (Access timing in the
+                                                specification). A cleared
+                                                ENABLE is seen low from that
+                                                pixel on, with the group rule
+                                                of Start, disable and
+                                                irregular timing.
 AHB write that clears a STATUS bit, and the     The event wins and the bit
 event that sets it in the same cycle            stays set.
 AHB write to REBUILD_MAX, and the end of a      The new measurement is kept.

@@ -195,6 +195,13 @@ Start, disable and irregular timing
   that color's subpixels is zero, exactly as under BYPASS, and the other two
   colors are corrected as before. A color is bypassed while BYPASS or its own
   bit is set. Nothing else changes.
+* One CTRL write changes ENABLE, BYPASS and the color bits for the same pixel.
+  The pixel domain sees all five bits at their new values from the same
+  cycle, the cycle of the first pixel accepted at p3 + ``Tp`` (Access timing).
+  A write that clears ENABLE and changes a bypass bit therefore corrects every
+  pixel before that cycle with the old bypass bits, apart from the group
+  rule below, and passes the rest uncorrected. A write that sets ENABLE
+  applies the new bypass bits to the stripes that are corrected after it.
 * Frame start in mid-frame, or a short line. The group that starts at the
   unexpected marker was not staged and passes uncorrected, SYNC_ERROR is set,
   and the prefetch order continues from the new position. After a frame start
@@ -499,10 +506,60 @@ raises the acknowledge. These holding registers take no reset, so a reset can
 stop a handshake but never change data under it. The slave starts a new
 request only after it has seen the previous acknowledge fall.
 
-An access takes five to seven ``ahb_clk`` cycles with ``HREADYOUT`` low, and
-ends with OKAY or with the two-cycle ERROR response. An access that the pixel
-side has completed but whose OKAY would start while the pixel domain is
-already in reset ends with ERROR instead.
+An access ends with OKAY or with the two-cycle ERROR response. An access that
+the pixel side has completed but whose OKAY would start while the pixel domain
+is already in reset ends with ERROR instead.
+
+Access timing
+~~~~~~~~~~~~~
+
+An access goes through these edges, where a synchronizer takes a change at the
+first edge of its clock after the change. ``Tp`` is the ``pix_clk`` period and
+``Ta`` the ``ahb_clk`` period.
+
+=============================== ==============================================
+edge                            what happens
+=============================== ==============================================
+``ahb_clk`` edge a0             address phase sampled, ``HREADYOUT`` falls
+``ahb_clk`` edge a1             request rises, one cycle after a0, or one
+                                cycle after the slave sees the acknowledge of
+                                the access before low, if that is later
+``pix_clk`` edges p1 and p2     first and second request synchronizer stage
+``pix_clk`` edge p3             the access is performed (a written register
+                                takes its value) and the acknowledge rises
+``ahb_clk`` edges after p3      first and second acknowledge synchronizer
+                                stage, then ``HREADYOUT`` rises with OKAY at
+                                the third
+=============================== ==============================================
+
+A pixel accepted at p3 or before sees the old value of a written register, so
+the first pixel that sees a new CTRL value is the one accepted at p3 + ``Tp``,
+the fourth ``pix_clk`` edge after a1. The acknowledge falls in the same way
+after the request falls with the OKAY, three ``pix_clk`` edges after it, and
+the slave sees it low two ``ahb_clk`` edges after that.
+
+With ``t`` the time from a1 to p1 (0 < ``t`` <= ``Tp``), p3 falls
+``2 Tp + t`` after a1, and the slave samples the acknowledge at the first
+``ahb_clk`` edge after p3, ``m = ceil((2 Tp + t) / Ta)`` cycles after a1
+where no two edges coincide. ``HREADYOUT`` is then low for
+``3 + m`` cycles when a1 follows a0 at once, and for up to ``m' + m + 3``
+cycles when a0 follows the OKAY of the access before at once, where ``m'``
+belongs to the falling acknowledge of that access. Both ``m`` and ``m'`` lie
+between ``floor(2 Tp / Ta) + 1`` and ``ceil(3 Tp / Ta)``, which gives these
+access lengths.
+
+=========== ======= ======= ============ ============= ==================
+``pix_clk`` ``Tp``  ``m``   alone        back to back  cycles with
+                                                       ``HREADYOUT`` low
+=========== ======= ======= ============ ============= ==================
+100 MHz     10 ns   2       5            7             5 to 7
+125 MHz     8 ns    1 or 2  4 or 5       5 to 7        4 to 7
+=========== ======= ======= ============ ============= ==================
+
+An access that does not follow the one before at once, but starts before the
+acknowledge of that one is seen low, takes a length in between. In silicon a
+change close to an edge can be taken one edge later, which is the same as a
+larger ``t`` and stays within these lengths.
 
 Accesses
 ~~~~~~~~

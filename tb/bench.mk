@@ -14,10 +14,12 @@ BENCH_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/niaouli_dmr_tb.sv
 BENCH_HEADERS := $(wildcard tb/*.svh)
 
 # Runs as TEST or TEST/SEED, where TEST may join several tests with + for one
-# simulation (+test=A,B); each gets +period_ns=10 last, as in sign-off
+# simulation (+test=A,B); each gets +period_ns=$(PERIOD_NS) last, as in sign-off
+# with the pixel clock of 10 ns
 BENCH_RUNS := workload deadline update levels records traffic sync reset_sweep reset_traffic/1 reset_traffic/2 late_record late_sync+color_bypass
 
 BENCH_THREADS ?= 4
+PERIOD_NS     ?= 10
 BENCH_BINARY  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-build bench-four-state
@@ -42,9 +44,9 @@ bench: $(BENCH_BINARY)
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%/*}; seed=$${run#*/}; [ "$$seed" = "$$run" ] && seed=1; \
-	  name=$$test-$$seed; log=$(BENCH_DIR)/$$name.log; tests=$$(echo $$test | tr + ,); \
+	  name=$$test-$$seed; log=$(BENCH_DIR)/$$name.p$(PERIOD_NS).log; tests=$$(echo $$test | tr + ,); \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) +test=$$tests +seed=$$seed +period_ns=10 > $$log 2>&1; rc=$$?; \
+	  $(BENCH_BINARY) +test=$$tests +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; rc=$$?; \
 	  end=$$(date +%s.%N); \
 	  seconds=$$(awk "BEGIN { print $$end - $$start }"); total=$$(awk "BEGIN { print $$total + $$seconds }"); \
 	  if $(BENCH_VERDICT); then \
@@ -53,7 +55,7 @@ bench: $(BENCH_BINARY)
 	    printf '%-26s FAIL %6.2f s  see %s\n' $$name $$seconds $$log; failed=1; \
 	  fi; \
 	done; \
-	printf 'all runs: %.2f s\n' $$total; \
+	printf 'all runs at %s ns: %.2f s\n' $(PERIOD_NS) $$total; \
 	exit $$failed
 
 bench-four-state: $(BENCH_DIR)/files.f
@@ -61,8 +63,8 @@ bench-four-state: $(BENCH_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%/*}; seed=$${run#*/}; [ "$$seed" = "$$run" ] && seed=1; \
-	  name=$$test-$$seed; log=$(BENCH_DIR)/$$name.four_state.log; tests=$$(echo $$test | tr + ,); \
-	  $(call SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$seed) +test=$$tests +seed=$$seed +period_ns=10 > $$log 2>&1; rc=$$?; \
+	  name=$$test-$$seed; log=$(BENCH_DIR)/$$name.p$(PERIOD_NS).four_state.log; tests=$$(echo $$test | tr + ,); \
+	  $(call SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$seed) +test=$$tests +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; rc=$$?; \
 	  if $(BENCH_VERDICT); then echo "$$name PASS"; else echo "$$name FAIL, see $$log"; failed=1; fi; \
 	done; \
 	exit $$failed
