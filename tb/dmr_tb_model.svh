@@ -226,6 +226,13 @@
   bit          history_unknown = 1'b0;
 
   function automatic void model_reset();
+    // the reset stops every rebuild that may not have finished
+    for (int i = 0; i < jobs.size(); i++)
+      if (jobs[i].started && !jobs[i].aborted && jobs[i].ready_high >= cycle) begin
+        jobs[i].aborted = 1'b1;
+        jobs[i].ready_low = NEVER;
+        jobs[i].ready_high = NEVER;
+      end
     flag_events[0].delete();
     flag_events[1].delete();
     flag_events[2].delete();
