@@ -609,22 +609,24 @@
   // A CTRL write that changes the bypass bits while pixels flow. A pixel
   // accepted after the write's address phase and up to its completion may take
   // the old or the new bits, so each such pixel gets an undecided outcome of
-  // its own, which its output settles.
+  // its own, which its output settles; the run then checks where they switched.
   bit          switch_active = 1'b0;
   longint      switch_first = 0;
   longint      switch_last = NEVER;
+  longint      switch_seen = NEVER;
   logic [4:0]  switch_control = '0;
   logic [2:0]  switch_old = '0;
   logic [2:0]  switch_new = '0;
   longint      switch_accept [$];
   int          switch_choice [$];
 
-  function automatic void switch_begin(logic [4:0] control, longint first);
+  function automatic void switch_begin(logic [4:0] control, longint first, longint seen);
     if (control[0] != reg_enable)
       fail("bench: a CTRL write in flight may not change ENABLE");
     switch_active = 1'b1;
     switch_first = first;
     switch_last = NEVER;
+    switch_seen = seen;
     switch_control = control;
     switch_old = bypassed_colors(reg_bypass, reg_color_bypass);
     switch_new = bypassed_colors(control[1], control[4:2]);

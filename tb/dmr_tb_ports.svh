@@ -382,10 +382,92 @@
     longint      done_cycle;
     real         address_time;
     real         done_time;
+    bit          timing_known;
+    real         request_time;
+    longint      seen_cycle;
+    int          length;
   } ahb_result_t;
 
+  // Clock edges. Pixel edge n rises at (n - 1/2) Tp and the AHB clock at
+  // ahb_phase + Ta/2 + k Ta.
+  localparam real AHB_PERIOD = 20.0;
+  localparam real TIME_NEVER = 1.0e18;
+
+  // Edges closer than this are one instant to the bench
+  localparam real EDGE_RESOLUTION = 0.0005;
+
+  function automatic real pix_rise_time(longint number);
+    return real'(number - 1) * pix_period + pix_period / 2.0;
+  endfunction
+
+  // The first pixel edge at or after a time
   function automatic longint pix_cycle_at(real when);
     return longint'($ceil((when - pix_period / 2.0) / pix_period)) + 1;
+  endfunction
+
+  // The first AHB edge at or after a time
+  function automatic real ahb_rise_after(real from);
+    return ahb_phase + AHB_PERIOD / 2.0 + AHB_PERIOD * $ceil((from - ahb_phase - AHB_PERIOD / 2.0) / AHB_PERIOD);
+  endfunction
+
+  // The first edge strictly after a time, where a synchronizer stage takes a change
+  function automatic longint pix_edge_after(real when);
+    return longint'($floor((when - pix_period / 2.0) / pix_period)) + 2;
+  endfunction
+
+  function automatic real ahb_edge_after(real when);
+    return ahb_phase + AHB_PERIOD / 2.0 + AHB_PERIOD * ($floor((when - ahb_phase - AHB_PERIOD / 2.0) / AHB_PERIOD) + 1.0);
+  endfunction
+
+  function automatic real later_time(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic bit edges_meet(real a, real b);
+    return a - b < EDGE_RESOLUTION && b - a < EDGE_RESOLUTION;
+  endfunction
+
+  // Access timing of the specification. A request edge is taken at pixel
+  // edges p1 and p2 and answered at p3, and the acknowledge is taken at the
+  // AHB edge returned here and at the one after it.
+  function automatic real acknowledge_taken(real request_edge);
+    longint first;
+    real    answer;
+    real    taken;
+    first = pix_edge_after(request_edge);
+    answer = pix_rise_time(first + 2);
+    taken = ahb_edge_after(answer);
+    if (edges_meet(pix_rise_time(first), request_edge) || edges_meet(pix_rise_time(first - 1), request_edge) ||
+        edges_meet(taken, answer) || edges_meet(taken - AHB_PERIOD, answer))
+      fail($sformatf("bench: a pixel edge meets an AHB edge near %0.3f ns, so the access timing is undecided", request_edge));
+    return taken;
+  endfunction
+
+  // The request rises one AHB cycle after the address phase, or one cycle
+  // after the acknowledge of the access before is seen low
+  function automatic real request_rise(real address_edge, real previous_fall);
+    if (previous_fall < 0.0)
+      return address_edge + AHB_PERIOD;
+    return later_time(address_edge + AHB_PERIOD, acknowledge_taken(previous_fall) + 2.0 * AHB_PERIOD);
+  endfunction
+
+  // The first pixel that sees a written value is accepted at p3 + Tp
+  function automatic longint first_seeing(real request_edge);
+    return pix_edge_after(request_edge) + 3;
+  endfunction
+
+  // HREADYOUT rises with OKAY two AHB edges after the acknowledge is taken
+  function automatic int access_length(real address_edge, real request_edge);
+    return int'($floor((acknowledge_taken(request_edge) + 2.0 * AHB_PERIOD - address_edge) / AHB_PERIOD + 0.5));
+  endfunction
+
+  // Bounds of the access length for any pixel period
+  function automatic int length_least();
+    return 4 + int'($floor(2.0 * pix_period / AHB_PERIOD));
+  endfunction
+
+  function automatic int length_most();
+    return 3 + 2 * int'($ceil(3.0 * pix_period / AHB_PERIOD));
   endfunction
 
   ahb_request_t ahb_q[$];
@@ -393,8 +475,38 @@
   int           ahb_next_id = 1;
   event         ahb_event;
   bit           ahb_idle_select = 1'b0;
-  int           ahb_okay_waits [8] = '{default: 0};
+  int           ahb_okay_waits [16] = '{default: 0};
   int           ahb_back_to_back = 0;
+
+  // The access timing gives each access its length from the first address
+  // phase after ahb_timing_from on. The specification does not say when the
+  // request of an access that ends with ERROR falls, nor how the handshake
+  // restarts after a reset, so both move that time on.
+  real          ahb_request_fall = -1.0;
+  real          ahb_timing_from = TIME_NEVER;
+  int           ahb_exact_lengths = 0;
+  int           ahb_open_lengths = 0;
+
+  // Every OKAY comes after a number of cycles with HREADYOUT low in the range
+  // that the access timing allows at this pixel period, and after exactly the
+  // number that it gives where the edges of the access before are known
+  function automatic void okay_length(ahb_request_t request, int waits, real done_time);
+    ahb_result_t result;
+    result = ahb_results[request.id];
+    if (waits < length_least() || waits > length_most())
+      fail($sformatf("access to %h (HWRITE %b) ended with OKAY after %0d cycles with HREADYOUT low, not %0d to %0d",
+                     request.address, request.write, waits, length_least(), length_most()));
+    ahb_okay_waits[(waits < 15) ? waits : 15]++;
+    if (result.timing_known) begin
+      ahb_exact_lengths++;
+      if (waits != result.length)
+        fail($sformatf("access to %h (HWRITE %b) with its address phase at %0.2f ns ended with OKAY after %0d cycles with HREADYOUT low, the access timing gives %0d",
+                       request.address, request.write, result.address_time, waits, result.length));
+    end else begin
+      ahb_open_lengths++;
+    end
+    ahb_request_fall = done_time - AHB_PERIOD;
+  endfunction
 
   // A late request waits while a data phase is stretched, so that its address
   // phase is driven only in the last cycle of that data phase
@@ -418,6 +530,10 @@
     result.done_cycle = 0;
     result.address_time = 0.0;
     result.done_time = 0.0;
+    result.timing_known = 1'b0;
+    result.request_time = 0.0;
+    result.seen_cycle = 0;
+    result.length = 0;
     ahb_results[request.id] = result;
     ahb_q.push_back(request);
     return request.id;
@@ -463,7 +579,7 @@
     waits = 0;
     forever begin
       @(negedge ahb_clk);
-      next_rise = $realtime + 10.0;
+      next_rise = $realtime + AHB_PERIOD / 2.0;
 
       // reset: the transfers in flight and queued are lost
       if (ahb_rst_n !== 1'b1) begin
@@ -509,13 +625,10 @@
             fail("ERROR response without its first cycle");
           if (response === 1'b0 && error_first)
             fail("two-cycle ERROR response ends with OKAY");
-
-          // The access length holds for the specification's pixel clock only
-          if (response === 1'b0 && pix_period == 10.0 && (waits < 5 || waits > 7))
-            fail($sformatf("access to %h (HWRITE %b) ended with OKAY after %0d cycles with HREADYOUT low, not 5 to 7",
-                           data_phase.address, data_phase.write, waits));
           if (response === 1'b0)
-            ahb_okay_waits[(waits < 7) ? waits : 7]++;
+            okay_length(data_phase, waits, next_rise);
+          else
+            ahb_timing_from = later_time(ahb_timing_from, acknowledge_taken(next_rise) + AHB_PERIOD);
           ahb_finish(data_phase, response === 1'b1, 1'b0, read_data, next_rise);
           ->ahb_event;
           data_valid = 1'b0;
@@ -561,6 +674,10 @@
             ahb_back_to_back++;
           result.address_cycle = pix_cycle_at(next_rise);
           result.address_time = next_rise;
+          result.timing_known = next_rise >= ahb_timing_from;
+          result.request_time = request_rise(next_rise, ahb_request_fall);
+          result.seen_cycle = first_seeing(result.request_time);
+          result.length = access_length(next_rise, result.request_time);
           ahb_results[address_phase.id] = result;
         end else begin
           ahb_finish(address_phase, 1'b0, 1'b0, '0, next_rise);
@@ -572,10 +689,18 @@
   end
 
 
-  // Resets
+  // Resets. Once both are released, an access whose request comes after
+  // the ERROR cycles that follow the pixel reset has the specification's
+  // timing again.
+  function automatic void timing_after_reset();
+    if (pix_rst_n === 1'b1 && ahb_rst_n === 1'b1)
+      ahb_timing_from = acknowledge_taken(ahb_rise_after($realtime) + 3.0 * AHB_PERIOD) + AHB_PERIOD;
+  endfunction
+
   function automatic void pix_reset_assert();
     pix_rst_n = 1'b0;
     pix_reset_fall = $realtime;
+    ahb_timing_from = TIME_NEVER;
     model_reset();
     coef_flush = 1'b1;
   endfunction
@@ -584,16 +709,19 @@
     pix_rst_n = 1'b1;
     pix_reset_rise = $realtime;
     pixel_blackout_until = cycle + 6;
+    timing_after_reset();
   endfunction
 
   function automatic void ahb_reset_assert();
     ahb_rst_n = 1'b0;
     ahb_reset_fall = $realtime;
+    ahb_timing_from = TIME_NEVER;
   endfunction
 
   function automatic void ahb_reset_release();
     ahb_rst_n = 1'b1;
     ahb_reset_rise = $realtime;
+    timing_after_reset();
   endfunction
 
   task automatic wait_until(real time_ns);

@@ -179,12 +179,13 @@
   endfunction
 
   // Stripe s - 1 (saturating offsets) is shown while stripe s rebuilds, and
-  // ENABLE is cleared by a write planned so that the pixel domain sees it low
-  // offset cycles after the rebuild's calibrated completion; landing is the
-  // learned delay from the write's address phase to that cycle
-  task automatic enable_cut_trial(int stripe, longint offset, longint exact_delay, inout longint landing,
-                                  output longint measured, output bit finished);
+  // ENABLE is cleared by a write whose access timing lets the pixel domain see
+  // it low offset cycles after the rebuild's calibrated completion
+  task automatic enable_cut_trial(int stripe, longint offset, longint exact_delay, output longint measured,
+                                  output bit finished);
+    longint      start;
     longint      low_cycle;
+    longint      planned;
     longint      ready;
     longint      cut_last;
     longint      shown_last;
@@ -196,12 +197,13 @@
     logic [31:0] rebuild;
     int          kept;
 
-    // The planned cycle of ENABLE low is at column 324 or 325 of line 4s - 3.
-    // It keeps clear of group starts, because a group that starts in the
-    // cycle before it passes uncorrected as a whole.
-    edge_time = ahb_rise_after(pix_rise_time(start_of(0, 4 * stripe - 3) + 324 - landing));
+    // The planned cycle of ENABLE low is at column 324 of line 4s - 3, or the
+    // nearest that a write reaches. It keeps clear of group starts, because a
+    // group that starts in the cycle before it passes uncorrected as a whole.
+    start = start_of(0, 4 * stripe - 3);
+    edge_time = write_edge_near("deadline: ENABLE low", start + 324, start, planned);
     edge_cycle = pix_cycle_at(edge_time);
-    ready = edge_cycle + landing - offset;
+    ready = planned - offset;
     cut_last = ready - exact_delay;
     shown_last = cut_last - 150 - exact_delay;
     send_record(stripe - 1, record_index("saturate"), shown_last, 0, TIMING_EXACT, exact_delay);
@@ -212,7 +214,7 @@
     reg_write(A_REBUILD_MAX, 32'h0);
 
     // the CTRL write among corrected pixels
-    wait_until(edge_time - 10.25);
+    wait_to_post(edge_time);
     cut_accept.delete();
     cut_choice.delete();
     cut_seen = edge_cycle - 1;
@@ -222,9 +224,7 @@
     ahb_wait(id, result);
     if (result.aborted || result.error)
       fail("the write that clears ENABLE did not get OKAY");
-    if (result.address_cycle != edge_cycle)
-      fail($sformatf("bench: the CTRL write's address phase came at cycle %0d, planned %0d", result.address_cycle,
-                     edge_cycle));
+    check_planned("deadline: the write that clears ENABLE", result, edge_time, planned);
     if (jobs[jobs.size() - 1].stripe != stripe || jobs[jobs.size() - 1].last_word != cut_last)
       fail($sformatf("bench: the last word of stripe %0d was not accepted at cycle %0d", stripe, cut_last));
     engine_disabled(result.address_cycle, result.done_cycle);
@@ -237,7 +237,9 @@
     cut_watch = 1'b0;
     wait_cycles(SPEC_LATENCY + 8);
     low_cycle = cut_cycle();
-    landing = low_cycle - edge_cycle;
+    if (low_cycle != planned)
+      fail($sformatf("deadline: the first uncorrected pixel is at column %0d of line %0d, the access timing gives ENABLE low at column %0d",
+                     low_cycle - start, 4 * stripe - 3, planned - start));
     measured = low_cycle - ready;
 
     // STRIPE keeps the last rebuild that finished while ENABLE was 1
@@ -262,42 +264,36 @@
              measured, stripe, finished ? "finished" : "not finished", value);
   endtask
 
-  // The AHB edge of a CTRL write's address phase after which the pixel domain
-  // sees ENABLE low in cycle low, or -1 if no edge gives that cycle
-  function automatic real enable_edge(longint low, longint landing);
-    real edge_time;
-    for (longint target = low - landing - 3; target <= low - landing; target++) begin
-      edge_time = ahb_rise_after(pix_rise_time(target));
-      if (pix_cycle_at(edge_time) + landing == low)
-        return edge_time;
-    end
-    return -1.0;
-  endfunction
-
   // ENABLE seen low at a chosen column of line 4s - 3 while stripe s - 1 is
-  // shown, planned with the landing that the sweep learned. A group whose
-  // first pixel comes in the cycle before ENABLE low passes uncorrected as a
-  // whole, so the first uncorrected pixel is that first pixel.
-  task automatic enable_group_trial(int stripe, int column, longint landing);
+  // shown. That line and the next seven start up to three idle clocks late,
+  // so that the cycle in which the access timing lets the pixel domain see
+  // ENABLE low falls on the column. A group whose first pixel comes in the
+  // cycle before passes uncorrected as a whole, so the first uncorrected pixel
+  // is that first pixel.
+  task automatic enable_group_trial(int stripe, int column);
+    longint      base;
     longint      start;
     real         edge_time;
     longint      edge_cycle;
+    longint      planned;
     longint      low_cycle;
     longint      expected;
     int          id;
     ahb_result_t result;
 
     send_record(stripe - 1, record_index("saturate"));
+    base = later(line_tail, drive_next_accept);
+    edge_time = write_edge_from(base + column, planned);
+    if (planned > base + column)
+      void'(push_idle(int'(planned - base - column)));
+    push_frame(0, 4 * stripe - 3, 7, 1'b0, PATTERN_IMAGE);
     start = start_of(0, 4 * stripe - 3);
-    edge_time = enable_edge(start + column, landing);
-    if (edge_time < 0.0) begin
-      fail($sformatf("bench: ENABLE low cannot be planned at column %0d of line %0d", column, 4 * stripe - 3));
-      return;
-    end
+    if (start + column != planned)
+      fail($sformatf("bench: line %0d does not start where ENABLE low falls on column %0d", 4 * stripe - 3, column));
     edge_cycle = pix_cycle_at(edge_time);
-    expected = (column % 8 == 1) ? start + column - 1 : start + column;
+    expected = (column % 8 == 1) ? planned - 1 : planned;
 
-    wait_until(edge_time - 10.25);
+    wait_to_post(edge_time);
     cut_accept.delete();
     cut_choice.delete();
     cut_seen = edge_cycle - 1;
@@ -307,9 +303,7 @@
     ahb_wait(id, result);
     if (result.aborted || result.error)
       fail("the write that clears ENABLE did not get OKAY");
-    if (result.address_cycle != edge_cycle)
-      fail($sformatf("bench: the CTRL write's address phase came at cycle %0d, planned %0d", result.address_cycle,
-                     edge_cycle));
+    check_planned("deadline: the write that clears ENABLE", result, edge_time, planned);
     engine_disabled(result.address_cycle, result.done_cycle);
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
@@ -342,14 +336,12 @@
     longint high;
     longint calibrated;
     int     lines;
-    longint landing;
     longint offset;
     longint measured;
     bit     finished;
     bit [7:0] covered;
     bit [7:0] finished_at;
     int     first_finished;
-    int     columns[4];
     string  fixed_name[15] = '{"typical_1", "typical_1", "typical_1", "typical_1", "typical_1", "typical_1",
                                "typical_1", "typical_1", "typical_1", "limit", "limit", "row5", "row5", "row9", "row9"};
     int     fixed_offset[15] = '{0, 1, 2, 4, 16, 64, 150, 299, -1, 0, -1, 0, 1, 1, 2};
@@ -404,27 +396,26 @@
     stripe += 4;
     fixed_period = 700;
     lines = 220;
-    push_frame(0, lines, 4 * stripe + 4 - lines, 1'b0, PATTERN_IMAGE);
-    lines = 4 * stripe + 4;
-    at_blanking(0, 4 * stripe - 15);
-    set_ctrl(1'b0);
-    at_blanking(0, 4 * stripe - 14);
-    set_ctrl(1'b1);
-    landing = 6;
     covered = '0;
     finished_at = '0;
     for (trial = 0; trial < 10 && covered != CUT_OFFSETS; trial++) begin
+      push_frame(0, lines, 4 * stripe + 4 - lines, 1'b0, PATTERN_IMAGE);
+      lines = 4 * stripe + 4;
+      if (trial == 0) begin
+        at_blanking(0, 4 * stripe - 15);
+        set_ctrl(1'b0);
+        at_blanking(0, 4 * stripe - 14);
+        set_ctrl(1'b1);
+      end
       offset = 6;
       while (covered[offset])
         offset--;
-      enable_cut_trial(stripe, offset, calibrated - 1, landing, measured, finished);
+      enable_cut_trial(stripe, offset, calibrated - 1, measured, finished);
       if (measured >= 1 && measured <= 6) begin
         covered[measured] = 1'b1;
         finished_at[measured] = finished;
       end
       stripe += 3;
-      push_frame(0, lines, 4 * stripe + 4 - lines, 1'b0, PATTERN_IMAGE);
-      lines = 4 * stripe + 4;
     end
     first_finished = 7;
     for (int i = 6; i >= 1; i--)
@@ -438,22 +429,12 @@
       $display("deadline: a rebuild finishes when ENABLE is seen low %0d or more clocks after its calibrated completion",
                first_finished);
 
-    // ENABLE seen low zero to three cycles after the first pixel of group 40.
-    // Lines of 700 clocks keep the parity of the column that the write can
-    // reach, so one idle clock after two trials gives the other two columns.
-    if (enable_edge(start_of(0, 4 * stripe - 3) + 321, landing) < 0.0)
-      columns = '{320, 322, 321, 323};
-    else
-      columns = '{321, 323, 320, 322};
-    for (trial = 0; trial < 4; trial++) begin
-      enable_group_trial(stripe, columns[trial], landing);
-      if (trial == 3)
-        break;
-      stripe += 3;
-      if (trial == 1)
-        void'(push_idle(1));
-      push_frame(0, lines, 4 * stripe + 4 - lines, 1'b0, PATTERN_IMAGE);
+    // ENABLE seen low zero to three cycles after the first pixel of group 40
+    for (int column = 320; column < 324; column++) begin
+      push_frame(0, lines, 4 * stripe - 3 - lines, 1'b0, PATTERN_IMAGE);
+      enable_group_trial(stripe, column);
       lines = 4 * stripe + 4;
+      stripe += 3;
     end
     wait_lines_done();
   endtask
@@ -486,6 +467,8 @@
     longint      sof_cycle;
     int          loaded;
     int          pending;
+    bit          took;
+    ahb_result_t written;
     watchdog_ns = 1.2e5 * pix_period;
     sets[0] = make_band_set(64, 256, 768);
     sets[1] = make_band_set(100, 400, 900);
@@ -512,7 +495,9 @@
     settle_update(frame);
     current = 1;
 
-    // the UPDATE write's address phase at every pixel-clock offset from the frame start
+    // The UPDATE write's address phase at every pixel-clock offset from the
+    // frame start. The frame start loads the new set if it comes in the
+    // cycle in which the access timing lets the pixel domain see UPDATE or later.
     loaded = 0;
     pending = 0;
     for (int offset = -6; offset <= 24; offset++) begin
@@ -526,14 +511,21 @@
       frame++;
       if (push_short_frame(frame, PATTERN_IMAGE) != sof_cycle)
         fail("bench: frame start not at its planned cycle");
-      wait_until(edge_time - 9.5);
+      wait_until(edge_time - AHB_PERIOD / 2.0 + 0.5);
       arm_update_early(edge_cycle - 1);
       reg_write(A_UPDATE, 32'h1);
+      written = reg_last_result;
       wait_cycle(start_of(frame, 1) + COLUMNS + 12);
       reg_check(A_UPDATE);
       if (set_ambiguity != 0 && settled[set_ambiguity] == 0)
         fail($sformatf("no pixel told which band set the frame at offset %0d used", offset));
-      if (update_state == 0 || (update_state == 2 && settled[set_ambiguity] == 1))
+      took = update_state == 0 || (update_state == 2 && settled[set_ambiguity] == 1);
+      if (!written.timing_known)
+        fail("bench: the access timing of an UPDATE write in the sweep is undecided");
+      else if (took != (sof_cycle >= written.seen_cycle))
+        fail($sformatf("update: the frame start in cycle %0d %s the new band set, but the pixel domain sees UPDATE first in cycle %0d",
+                       sof_cycle, took ? "took" : "did not take", written.seen_cycle));
+      if (took)
         loaded++;
       else
         pending++;
@@ -811,7 +803,7 @@
     rise = ahb_rise_after(first + 0.001);
     while (rise <= last + 0.001) begin
       count++;
-      rise += 20.0;
+      rise += AHB_PERIOD;
     end
     return count;
   endfunction
@@ -822,6 +814,12 @@
     if (address == A_RECIP0 || address == A_RECIP1)
       return 32'hFFFF;
     return 32'hFFFF_FFFF;
+  endfunction
+
+  // Pixel cycles from the address phase to two AHB cycles past the longest
+  // access, over which the pixel reset alone is swept
+  function automatic int reset_span();
+    return int'($ceil(real'(length_most() + 2) * AHB_PERIOD / pix_period));
   endfunction
 
   // kind: 1 AHB reset, 2 pixel reset, 3 both. A reset that includes the AHB
@@ -854,12 +852,12 @@
 
     // the transfer, its address phase at edge_time, then the reset
     edge_time = ahb_rise_after($realtime + 30.0);
-    wait_until(edge_time - 10.25);
+    wait_to_post(edge_time);
     id = ahb_post(write, address, new_value);
     if (kind & 1)
-      assert_time = edge_time - 10.5 + 20.0 * offset;
+      assert_time = edge_time - AHB_PERIOD / 2.0 - 0.5 + AHB_PERIOD * offset;
     else
-      assert_time = edge_time + 10.0 * offset + 0.3;
+      assert_time = edge_time + pix_period * offset + 0.3;
     wait_until(assert_time);
     if (kind & 1)
       ahb_reset_assert();
@@ -869,8 +867,8 @@
     // the first access after the release, presented for the first rising edge after it
     release_time = assert_time + length;
     if (kind & 1)
-      release_time = ahb_phase - 0.5 + 20.0 * $ceil((release_time - ahb_phase + 0.5 - 0.001) / 20.0);
-    post_time = ahb_rise_after(release_time + 0.001) - 10.25;
+      release_time = ahb_phase - 0.5 + AHB_PERIOD * $ceil((release_time - ahb_phase + 0.5 - 0.001) / AHB_PERIOD);
+    post_time = ahb_rise_after(release_time + 0.001) - AHB_PERIOD / 2.0 - 0.25;
     if (post_time < release_time) begin
       wait_until(post_time);
       first_id = ahb_post(1'b0, address, 32'h0);
@@ -896,7 +894,7 @@
       if (!result.aborted && result.error)
         fail("transfer before the AHB reset ended with ERROR");
     end else begin
-      must_error = result.address_time > assert_time || result.done_time - 20.0 > assert_time;
+      must_error = result.address_time > assert_time || result.done_time - AHB_PERIOD > assert_time;
       may_error = result.done_time > assert_time;
       if (result.aborted)
         fail("transfer aborted without an AHB reset");
@@ -1014,7 +1012,7 @@
     line = 1;
     for (int kind = 2; kind <= 3; kind++)
       for (int write = 1; write >= 0; write--)
-        for (int offset = -2; offset <= 18; offset++) begin
+        for (int offset = -2; offset <= reset_span(); offset++) begin
           if (kind == 3 && (write == 0 || offset < 0 || offset > 10))
             continue;
           next_blanking(1, line);
@@ -1107,7 +1105,7 @@
       // the reset: pixel alone, AHB alone, then both at their minimum length
       kind = (round == 0) ? 2 : (round == 1) ? 1 : 3;
       $display("reset_traffic: round %0d, reset kind %0d at cycle %0d", round, kind, cycle);
-      reset_trial(kind, random_range(0, 1), sweep_target(random_range(0, 5)), (kind & 1) ? random_range(0, 10) : random_range(-2, 18),
+      reset_trial(kind, random_range(0, 1), sweep_target(random_range(0, 5)), (kind & 1) ? random_range(0, 10) : random_range(-2, reset_span()),
                   (round < 2) ? 40.0 + 10.0 * random_range(0, 20) : 40.0);
       if (kind & 2) begin
         check_register_file();
@@ -1548,23 +1546,20 @@
   logic [26:0] ctrl_upper = '0;
 
   // A CTRL write with its address phase at the AHB edge edge_time, among
-  // accepted pixels
-  task automatic ctrl_write_at(real edge_time, logic [4:0] bits);
-    longint      edge_cycle;
+  // accepted pixels; seen is the first pixel that the access timing lets see it
+  task automatic ctrl_write_at(real edge_time, logic [4:0] bits, output longint seen);
     int          id;
     ahb_result_t result;
-    edge_cycle = pix_cycle_at(edge_time);
-    wait_until(edge_time - 10.25);
-    switch_begin(bits, edge_cycle);
+    wait_to_post(edge_time);
+    seen = seen_after(edge_time);
+    switch_begin(bits, pix_cycle_at(edge_time), seen);
     ctrl_busy = 1'b1;
     id = ahb_post(1'b1, A_CTRL, {ctrl_upper, bits});
     ahb_wait(id, result);
     if (result.aborted || result.error) begin
       fail($sformatf("the CTRL write of %s among pixels did not get OKAY", ctrl_text(bits)));
     end else begin
-      if (result.address_cycle != edge_cycle)
-        fail($sformatf("bench: the CTRL write's address phase came at cycle %0d, planned %0d", result.address_cycle,
-                       edge_cycle));
+      check_planned($sformatf("the CTRL write of %s", ctrl_text(bits)), result, edge_time, seen);
       apply_write(A_CTRL, {ctrl_upper, bits}, result.address_cycle, result.done_cycle);
     end
     ctrl_busy = 1'b0;
@@ -1618,6 +1613,7 @@
   task automatic color_bypass_lines();
     int          combination;
     int          distinct;
+    longint      seen;
     logic [4:0]  line_bits [23];
     logic [31:0] value;
     fixed_period = 1000;
@@ -1656,7 +1652,7 @@
       end
       write_ctrl(line_bits[line + 1]);
     end
-    ctrl_write_at(ahb_rise_after(pix_rise_time(start_of(0, 21) + 300)), CTRL_RED | CTRL_GREEN);
+    ctrl_write_at(ahb_rise_after(pix_rise_time(start_of(0, 21) + 300)), CTRL_RED | CTRL_GREEN, seen);
     wait_cycles(SPEC_LATENCY + 24);
     if (switch_cycle("bits written with ENABLE cleared", distinct) != NEVER || distinct != 0)
       fail("bench: pixels accepted with ENABLE cleared depend on the bypass bits");
@@ -1699,15 +1695,19 @@
     switch_trials.push_back(trial);
   endfunction
 
-  // A frame of two lines of the saturating stripe 0, with the write planned
-  // to land at a column of line 1 after the given landing
-  task automatic switch_trial(int index, longint landing, output longint first_new, output longint edge_cycle,
+  // A frame of two lines of the saturating stripe 0, placed so that the
+  // access timing lets the pixel domain see the write first at a column of line 1
+  task automatic switch_trial(int index, output longint first_new, output longint seen, output longint edge_cycle,
                               output longint start, output longint reset_cycle, output int distinct);
     switch_trial_t trial;
     real           edge_time;
+    longint        written;
     int            frame;
     trial = switch_trials[index];
     frame = 100 + index;
+
+    // each replay starts where both clocks are in the phase of time 0
+    wait_until(clocks_aligned_after($realtime) + 0.001);
     reset_all(100.0);
     reset_cycle = cycle;
     reg_check(A_CTRL);
@@ -1718,12 +1718,13 @@
 
     edge_time = ahb_rise_after(pix_rise_time(later(line_tail, cycle) + 1500));
     edge_cycle = pix_cycle_at(edge_time);
-    start = edge_cycle + landing - trial.column;
+    seen = seen_after(edge_time);
+    start = seen - trial.column;
     void'(push_idle(int'(start - fixed_period - later(line_tail, drive_next_accept))));
     void'(push_frame_line(frame, 0, 1'b1, PATTERN_SWITCH));
     if (push_frame_line(frame, 1, 1'b0, PATTERN_SWITCH) != start)
       fail("bench: line 1 of a replay does not start at its planned cycle");
-    ctrl_write_at(edge_time, trial.to);
+    ctrl_write_at(edge_time, trial.to, written);
     wait_lines_done();
     first_new = switch_cycle(trial.name, distinct);
     switch_end();
@@ -1734,11 +1735,12 @@
 
   task automatic test_color_bypass();
     longint first_new;
+    longint seen;
     longint edge_cycle;
     longint start;
     longint reset_cycle;
     int     distinct;
-    longint landing;
+    int     timed;
     int     reference;
     int     column [$];
     longint edge_offset [$];
@@ -1754,60 +1756,55 @@
 
     color_bypass_lines();
 
-    // Mid-group writes. The first trial learns the landing, the cycles from
-    // the write's address phase to the first pixel with the new bits, and
-    // the others are planned with it.
-    add_switch_trial("BYPASS set, landing", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 333);
+    // Mid-group writes. Each color bit alone and together is compared with BYPASS.
     add_switch_trial("BYPASS set", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 333);
     add_switch_trial("BYPASS cleared", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE, 333);
-    add_switch_trial("BYPASS_R set", CTRL_ENABLE, CTRL_ENABLE | CTRL_RED, 333, 1);
-    add_switch_trial("BYPASS_G set", CTRL_ENABLE, CTRL_ENABLE | CTRL_GREEN, 333, 1);
-    add_switch_trial("BYPASS_B set", CTRL_ENABLE, CTRL_ENABLE | CTRL_BLUE, 333, 1);
-    add_switch_trial("all three set", CTRL_ENABLE, CTRL_ENABLE | CTRL_COLORS, 333, 1);
-    add_switch_trial("BYPASS_R cleared", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE, 333, 2);
-    add_switch_trial("BYPASS_G cleared", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE, 333, 2);
-    add_switch_trial("BYPASS_B cleared", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE, 333, 2);
-    add_switch_trial("all three cleared", CTRL_ENABLE | CTRL_COLORS, CTRL_ENABLE, 333, 2);
+    add_switch_trial("BYPASS_R set", CTRL_ENABLE, CTRL_ENABLE | CTRL_RED, 333, 0);
+    add_switch_trial("BYPASS_G set", CTRL_ENABLE, CTRL_ENABLE | CTRL_GREEN, 333, 0);
+    add_switch_trial("BYPASS_B set", CTRL_ENABLE, CTRL_ENABLE | CTRL_BLUE, 333, 0);
+    add_switch_trial("all three set", CTRL_ENABLE, CTRL_ENABLE | CTRL_COLORS, 333, 0);
+    add_switch_trial("BYPASS_R cleared", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE, 333, 1);
+    add_switch_trial("BYPASS_G cleared", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE, 333, 1);
+    add_switch_trial("BYPASS_B cleared", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE, 333, 1);
+    add_switch_trial("all three cleared", CTRL_ENABLE | CTRL_COLORS, CTRL_ENABLE, 333, 1);
 
     // with BYPASS: cleared while a color bit stays, and set over one
-    add_switch_trial("BYPASS cleared, BYPASS_R kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_RED, CTRL_ENABLE | CTRL_RED, 333, 2);
-    add_switch_trial("BYPASS cleared, BYPASS_G kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, CTRL_ENABLE | CTRL_GREEN, 333, 2);
-    add_switch_trial("BYPASS cleared, BYPASS_B kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_BLUE, CTRL_ENABLE | CTRL_BLUE, 333, 2);
-    add_switch_trial("BYPASS set over BYPASS_R", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE | CTRL_BYPASS | CTRL_RED, 333, 1);
-    add_switch_trial("BYPASS set over BYPASS_G", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, 333, 1);
-    add_switch_trial("BYPASS set over BYPASS_B", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE | CTRL_BYPASS | CTRL_BLUE, 333, 1);
+    add_switch_trial("BYPASS cleared, BYPASS_R kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_RED, CTRL_ENABLE | CTRL_RED, 333, 1);
+    add_switch_trial("BYPASS cleared, BYPASS_G kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, CTRL_ENABLE | CTRL_GREEN, 333, 1);
+    add_switch_trial("BYPASS cleared, BYPASS_B kept", CTRL_ENABLE | CTRL_BYPASS | CTRL_BLUE, CTRL_ENABLE | CTRL_BLUE, 333, 1);
+    add_switch_trial("BYPASS set over BYPASS_R", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE | CTRL_BYPASS | CTRL_RED, 333, 0);
+    add_switch_trial("BYPASS set over BYPASS_G", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, 333, 0);
+    add_switch_trial("BYPASS set over BYPASS_B", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE | CTRL_BYPASS | CTRL_BLUE, 333, 0);
 
     // One write that moves the bypass between colors changes both in one
     // cycle, and one that hands it between BYPASS and the three bits changes
     // no pixel at all.
-    add_switch_trial("BYPASS_R to BYPASS_G", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE | CTRL_GREEN, 333, 1);
-    add_switch_trial("BYPASS_G to BYPASS_B and BYPASS_R", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE | CTRL_BLUE | CTRL_RED, 333, 1);
+    add_switch_trial("BYPASS_R to BYPASS_G", CTRL_ENABLE | CTRL_RED, CTRL_ENABLE | CTRL_GREEN, 333, 0);
+    add_switch_trial("BYPASS_G to BYPASS_B and BYPASS_R", CTRL_ENABLE | CTRL_GREEN, CTRL_ENABLE | CTRL_BLUE | CTRL_RED, 333, 0);
     add_switch_trial("BYPASS to all three", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE | CTRL_COLORS, 333);
     add_switch_trial("all three to BYPASS", CTRL_ENABLE | CTRL_COLORS, CTRL_ENABLE | CTRL_BYPASS, 333);
     add_switch_trial("BYPASS_G under BYPASS", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE | CTRL_BYPASS | CTRL_GREEN, 333);
 
     // around the start of group 45 (column 360)
     add_switch_trial("BYPASS set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 360);
-    add_switch_trial("BYPASS_R set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_RED, 360, 22);
-    add_switch_trial("all three set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_COLORS, 360, 22);
+    add_switch_trial("BYPASS_R set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_RED, 360, 21);
+    add_switch_trial("all three set at a group start", CTRL_ENABLE, CTRL_ENABLE | CTRL_COLORS, 360, 21);
     add_switch_trial("BYPASS cleared at a group start", CTRL_ENABLE | CTRL_BYPASS, CTRL_ENABLE, 360);
-    add_switch_trial("BYPASS_B cleared at a group start", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE, 360, 25);
+    add_switch_trial("BYPASS_B cleared at a group start", CTRL_ENABLE | CTRL_BLUE, CTRL_ENABLE, 360, 24);
     add_switch_trial("BYPASS set on a group's last pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 359);
-    add_switch_trial("BYPASS_G set on a group's last pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_GREEN, 359, 27);
+    add_switch_trial("BYPASS_G set on a group's last pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_GREEN, 359, 26);
     add_switch_trial("BYPASS set on a group's second pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 361);
-    add_switch_trial("BYPASS_B set on a group's second pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BLUE, 361, 29);
+    add_switch_trial("BYPASS_B set on a group's second pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BLUE, 361, 28);
 
     fixed_period = 842;
-    landing = 8;  // first guess, replaced by what the first trial measures
     compared = 0;
     differing = 0;
+    timed = 0;
     foreach (switch_trials[i]) begin
-      switch_trial(i, landing, first_new, edge_cycle, start, reset_cycle, distinct);
+      switch_trial(i, first_new, seen, edge_cycle, start, reset_cycle, distinct);
       column.push_back((first_new == NEVER) ? -1 : int'(first_new - start));
       edge_offset.push_back(edge_cycle - reset_cycle);
       start_offset.push_back(start - reset_cycle);
-      if (i == 0 && first_new != NEVER)
-        landing = first_new - edge_cycle;
 
       // the reference must see a change exactly where the bits differ
       visible = bypassed_colors(switch_trials[i].from[1], switch_trials[i].from[4:2]) !=
@@ -1830,14 +1827,17 @@
                          switch_trials[i].name, column[i], switch_trials[reference].name, column[reference]));
         end
       end
-      if (visible && i > 0 && column[i] != switch_trials[i].column)
-        fail($sformatf("%s: the first changed pixel is at column %0d, planned %0d with a landing of %0d clocks",
-                       switch_trials[i].name, column[i], switch_trials[i].column, landing));
+      if (visible) begin
+        timed++;
+        if (first_new != seen)
+          fail($sformatf("%s: the first changed pixel is at column %0d, the access timing gives column %0d",
+                         switch_trials[i].name, column[i], seen - start));
+      end
       $display("color_bypass: %s (%s to %s): %0d pixels in flight differ between the two, first changed pixel at column %0d%s",
                switch_trials[i].name, ctrl_text(switch_trials[i].from), ctrl_text(switch_trials[i].to), distinct,
                column[i], reference_text);
     end
-    $display("FIGURE color_bypass_landing %0d", landing);
+    $display("FIGURE color_bypass_timed %0d", timed);
     $display("FIGURE color_bypass_compared %0d", compared);
     $display("FIGURE color_bypass_differing %0d", differing);
   endtask

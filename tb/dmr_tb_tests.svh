@@ -37,6 +37,7 @@
   int           reg_issued = 0;
   int           reg_finished = 0;
   logic [31:0]  reg_values [int];
+  ahb_result_t  reg_last_result;
   event         reg_posted;
   event         reg_completed;
 
@@ -100,6 +101,7 @@
         check_read(request.address, result.data, result.address_cycle, result.done_cycle);
     end
     reg_values[request.id] = result.data;
+    reg_last_result = result;
     reg_finished = request.id;
     ->reg_completed;
   endtask
@@ -306,17 +308,63 @@
     reg_write(A_CTRL, {27'(random32()), 3'b000, bypass, enable});
   endtask
 
+  // Planned writes. The master drives an address phase at the AHB falling
+  // edge before the rising edge that samples it.
+  task automatic wait_to_post(real edge_time);
+    wait_until(edge_time - AHB_PERIOD / 2.0 - 0.25);
+  endtask
+
+  // The first pixel to see a write whose address phase comes at an AHB edge,
+  // with no access in between
+  function automatic longint seen_after(real edge_time);
+    return first_seeing(request_rise(edge_time, ahb_request_fall));
+  endfunction
+
+  // The first AHB edge whose write the pixel domain sees in cycle earliest or later
+  function automatic real write_edge_from(longint earliest, output longint seen);
+    real edge_time;
+    edge_time = ahb_rise_after(pix_rise_time(earliest - 4) - 3.0 * AHB_PERIOD);
+    seen = seen_after(edge_time);
+    while (seen < earliest) begin
+      edge_time += AHB_PERIOD;
+      seen = seen_after(edge_time);
+    end
+    return edge_time;
+  endfunction
+
+  // The AHB edge whose write the pixel domain sees first in cycle wanted, or
+  // in the nearest cycle that an edge gives (the earlier of two), which the
+  // log then names
+  function automatic real write_edge_near(string what, longint wanted, longint line_start, output longint seen);
+    real    after_time;
+    longint after_seen;
+    real    before_time;
+    longint before_seen;
+    after_time = write_edge_from(wanted, after_seen);
+    before_time = after_time - AHB_PERIOD;
+    before_seen = seen_after(before_time);
+    if (after_seen == wanted || after_seen - wanted < wanted - before_seen) begin
+      seen = after_seen;
+    end else begin
+      seen = before_seen;
+      after_time = before_time;
+    end
+    if (seen != wanted)
+      $display("%s: no write is seen first in cycle %0d (column %0d), moved to cycle %0d (column %0d)", what, wanted,
+               wanted - line_start, seen, seen - line_start);
+    return after_time;
+  endfunction
+
+  // A planned write must come at its edge and with the timing that the plan took
+  function automatic void check_planned(string what, ahb_result_t result, real edge_time, longint seen);
+    if (!edges_meet(result.address_time, edge_time))
+      fail($sformatf("bench: %s: the address phase came at %0.2f ns, planned %0.2f ns", what, result.address_time,
+                     edge_time));
+    else if (!result.timing_known || result.seen_cycle != seen)
+      fail($sformatf("bench: %s: the write's access timing is not the planned one", what));
+  endfunction
+
   // Resets of both domains together; the AHB reset is released just after a rising edge
-  // The AHB clock rises at ahb_phase + 10 ns and every 20 ns after
-  function automatic real ahb_rise_after(real from);
-    return ahb_phase + 10.0 + 20.0 * $ceil((from - ahb_phase - 10.0) / 20.0);
-  endfunction
-
-  function automatic real pix_rise_time(longint number);
-    return real'(number - 1) * pix_period + pix_period / 2.0;
-  endfunction
-
-
   task automatic reset_all(real length);
     pix_reset_assert();
     ahb_reset_assert();
@@ -435,6 +483,26 @@
     return (settled[-value] == 1) ? 1 : 0;
   endfunction
 
+  // Access lengths seen, 4 to 7 cycles always and any other that came
+  function automatic void print_lengths();
+    string text;
+    text = "";
+    foreach (ahb_okay_waits[waits])
+      if ((waits >= 4 && waits <= 7) || ahb_okay_waits[waits] > 0) begin
+        if (text != "")
+          text = {text, ", "};
+        text = {text, $sformatf("%0d", ahb_okay_waits[waits])};
+        if (waits == 15)
+          text = {text, " after 15 or more"};
+        else
+          text = {text, $sformatf(" after %0d", waits)};
+      end
+    $display("AHB accesses with OKAY by cycles of HREADYOUT low, %0d to %0d allowed: %s; back to back %0d",
+             length_least(), length_most(), text, ahb_back_to_back);
+    $display("AHB access lengths as the access timing gives them: %0d checked, %0d left to the range after an ERROR or a reset",
+             ahb_exact_lengths, ahb_open_lengths);
+  endfunction
+
   // Pixels still in flight, then the counts and the latency of the test that ends
   task automatic test_summary();
     int limit;
@@ -447,8 +515,7 @@
       fail($sformatf("%0d accepted pixels never came out", expected_q.size()));
     $display("pixels in %0d, out %0d, corrected %0d, takes %0d, underruns %0d, records %0d, stream stalls %0d",
              pixels_in, pixels_out, corrected_pixels, takes, underruns, coef_records_done, coef_stalls);
-    $display("AHB accesses with OKAY after 5, 6, 7 cycles of HREADYOUT low: %0d, %0d, %0d; back to back %0d",
-             ahb_okay_waits[5], ahb_okay_waits[6], ahb_okay_waits[7], ahb_back_to_back);
+    print_lengths();
     $display("STATUS bits seen set when required: UNDERRUN %0d, MALFORMED %0d, SYNC_ERROR %0d; clear when required %0d",
              flag_seen_set[0], flag_seen_set[1], flag_seen_set[2], flag_seen_clear);
     if (latency < 0)
@@ -607,6 +674,7 @@
     switch_active = 1'b0;
     switch_first = 0;
     switch_last = NEVER;
+    switch_seen = NEVER;
     switch_control = '0;
     switch_old = '0;
     switch_new = '0;
@@ -644,9 +712,13 @@
     ahb_results.delete();
     ahb_next_id = 1;
     ahb_idle_select = 1'b0;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 16; i++)
       ahb_okay_waits[i] = 0;
     ahb_back_to_back = 0;
+    ahb_request_fall = -1.0;
+    ahb_timing_from = TIME_NEVER;
+    ahb_exact_lengths = 0;
+    ahb_open_lengths = 0;
 
     // sequences and runs
     ctrl_done = 0;
@@ -706,7 +778,7 @@
     real ratio;
     period = -1.0;
     for (int count = 1; count <= 100000 && period < 0.0; count++) begin
-      ratio = real'(count) * pix_period / 20.0;
+      ratio = real'(count) * pix_period / AHB_PERIOD;
       if (ratio - $floor(ratio + 0.5) < 1.0e-6 && $floor(ratio + 0.5) - ratio < 1.0e-6)
         period = real'(count) * pix_period;
     end
