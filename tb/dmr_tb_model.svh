@@ -606,10 +606,13 @@
     return bypass ? 3'b111 : color_bypass;
   endfunction
 
-  // A CTRL write that changes the bypass bits while pixels flow. A pixel
-  // accepted after the write's address phase and up to its completion may take
-  // the old or the new bits, so each such pixel gets an undecided outcome of
-  // its own, which its output settles; the run then checks where they switched.
+  // A CTRL write that changes the bypass bits or ENABLE while pixels flow. A
+  // pixel accepted after the write's address phase and up to its completion
+  // may take the old or the new bits, so each such pixel gets an undecided
+  // outcome of its own, which its output settles; the run then checks where
+  // they switched. A write that sets ENABLE changes no pixel at once, so the
+  // reference sets it in the cycle that the access timing gives, from which
+  // group starts make take events.
   bit          switch_active = 1'b0;
   longint      switch_first = 0;
   longint      switch_last = NEVER;
@@ -617,12 +620,12 @@
   logic [4:0]  switch_control = '0;
   logic [2:0]  switch_old = '0;
   logic [2:0]  switch_new = '0;
+  bit          switch_disable = 1'b0;
+  bit          switch_enable = 1'b0;
   longint      switch_accept [$];
   int          switch_choice [$];
 
   function automatic void switch_begin(logic [4:0] control, longint first, longint seen);
-    if (control[0] != reg_enable)
-      fail("bench: a CTRL write in flight may not change ENABLE");
     switch_active = 1'b1;
     switch_first = first;
     switch_last = NEVER;
@@ -630,9 +633,17 @@
     switch_control = control;
     switch_old = bypassed_colors(reg_bypass, reg_color_bypass);
     switch_new = bypassed_colors(control[1], control[4:2]);
+    switch_disable = reg_enable && !control[0];
+    switch_enable = !reg_enable && control[0];
     switch_accept.delete();
     switch_choice.delete();
   endfunction
+
+  // Corrected pixels that the bypass bits held before a CTRL write would have
+  // given differently, counted while a run watches
+  bit          bits_watch = 1'b0;
+  logic [2:0]  bits_watch_old = '0;
+  int          bits_watch_shown = 0;
 
   function automatic void switch_end();
     if (switch_active && switch_last == NEVER)
@@ -654,6 +665,10 @@
     logic [29:0]     alternative;
     band_set_t       set_used;
     marker_error = 1'b0;
+    if (switch_active && switch_enable && !reg_enable && accept >= switch_seen) begin
+      reg_enable = 1'b1;
+      engine_enabled();
+    end
     if (sof) begin
       if (position_known && !(position_line == LINES - 1 && position_column == COLUMNS - 1))
         marker_error = 1'b1;
@@ -732,11 +747,11 @@
       entry.ambiguity = group_ambiguity;
     end
 
-    // the same pixel with the bits of the CTRL write in flight
+    // the same pixel with the bits of the CTRL write in flight, uncorrected if it clears ENABLE
     if (in_switch) begin
       choice = -1;
       alternative = data;
-      if (issue == 1 && switch_new != 3'b111)
+      if (issue == 1 && !switch_disable && switch_new != 3'b111)
         alternative = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, switch_new);
       if ((issue == 2 && (bypassed != 3'b111 || switch_new != 3'b111)) || entry.ambiguity != 0) begin
         fail("bench: a pixel accepted while a CTRL write lands meets another undecided outcome");
@@ -747,6 +762,13 @@
       end
       switch_accept.push_back(accept);
       switch_choice.push_back(choice);
+    end
+    if (bits_watch && issue == 1 && !in_switch) begin
+      alternative = data;
+      if (bits_watch_old != 3'b111)
+        alternative = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, bits_watch_old);
+      if (alternative != entry.expect_a)
+        bits_watch_shown++;
     end
     if (entry.corrected)
       corrected_pixels++;

@@ -52,23 +52,27 @@
     return (phase < period) ? phase : 2 * period - phase;
   endfunction
 
-  // Band set and record of the stripe that PATTERN_SWITCH lines are corrected with
+  // Band set and records of the stripes that PATTERN_SWITCH lines are
+  // corrected with, switch_body where a stripe has none of its own
   band_set_t switch_set = '0;
   int        switch_body = 0;
+  int        switch_bodies [int];
 
   // A value that the correction changes, so that a bypass bit shows in this
   // subpixel. The first candidate is a ramp, and the others use one band alone.
   function automatic int switch_value(int color, int line, int column);
     int candidates[4];
     int result;
+    int body;
+    body = switch_bodies.exists(line / 4) ? switch_bodies[line / 4] : switch_body;
     candidates[0] = (7 * column + 131 * line + 341 * color) % 1024;
     candidates[1] = int'(switch_set.l0) / 2;
     candidates[2] = int'(switch_set.l1);
     candidates[3] = (int'(switch_set.l2) + 1024) / 2;
     foreach (candidates[i]) begin
-      result = correct_subpixel(candidates[i], switch_set, tile_offset(switch_body, 0, color, line, column),
-                                tile_offset(switch_body, 1, color, line, column),
-                                tile_offset(switch_body, 2, color, line, column));
+      result = correct_subpixel(candidates[i], switch_set, tile_offset(body, 0, color, line, column),
+                                tile_offset(body, 1, color, line, column),
+                                tile_offset(body, 2, color, line, column));
       if (result != candidates[i])
         return candidates[i];
     end

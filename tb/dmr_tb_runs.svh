@@ -1566,6 +1566,15 @@
     ctrl_done = cycle;
   endtask
 
+  // The first pixel that must show the write in flight: the one that the
+  // access timing gives, or, where the write clears ENABLE, the first pixel
+  // of a group that starts in the cycle before it
+  function automatic longint switch_expected(longint seen, longint line_start);
+    if (switch_disable && seen - 1 >= line_start && seen - 1 - line_start < COLUMNS && (seen - 1 - line_start) % 8 == 0)
+      return seen - 1;
+    return seen;
+  endfunction
+
   // The first pixel that took the new bits of the write in flight. Every
   // pixel before it must have taken the old bits and every one after it the
   // new, and the two sides must meet in adjacent cycles. NEVER when no pixel
@@ -1733,6 +1742,123 @@
     reg_check(A_STRIPE);
   endtask
 
+  // Writes among the pixels of a running frame on 90 Hz lines, beyond
+  // stripe 0, each planned so that the access timing lets the pixel domain
+  // see it first at a chosen column. Its line starts up to three idle clocks
+  // late to put that column there.
+  task automatic frame_write_trial(int line, int column, logic [4:0] to, inout int lines);
+    string      name;
+    logic [4:0] from;
+    longint     base;
+    longint     start;
+    longint     seen;
+    longint     written;
+    longint     first_new;
+    longint     expected;
+    real        edge_time;
+    int         distinct;
+    bit         visible;
+    from = {reg_color_bypass, reg_bypass, reg_enable};
+    name = $sformatf("color_bypass: %s to %s at column %0d of line %0d", ctrl_text(from), ctrl_text(to), column, line);
+    push_frame(0, lines, line - lines, 1'b0, PATTERN_SWITCH);
+    base = later(line_tail, drive_next_accept);
+    edge_time = write_edge_from(base + column, seen);
+    if (seen > base + column)
+      void'(push_idle(int'(seen - base - column)));
+    start = push_frame_line(0, line, 1'b0, PATTERN_SWITCH);
+    lines = line + 1;
+    if (start + column != seen)
+      fail($sformatf("bench: line %0d does not start where the write is seen first at column %0d", line, column));
+
+    wait_to_post(edge_time);
+    if (from[0] && !to[0] && (coef_active || coef_q.size() > 0))
+      fail("bench: a record is still being streamed when ENABLE is cleared");
+    ctrl_write_at(edge_time, to, written);
+    wait_cycles(SPEC_LATENCY + 24);
+    first_new = switch_cycle(name, distinct);
+    expected = switch_expected(seen, start);
+    switch_end();
+
+    // the reference must see a change exactly where the old bits show
+    if (!from[0])
+      visible = 1'b0;
+    else if (!to[0])
+      visible = bypassed_colors(from[1], from[4:2]) != 3'b111;
+    else
+      visible = bypassed_colors(from[1], from[4:2]) != bypassed_colors(to[1], to[4:2]);
+    if (visible != (distinct > 0))
+      fail($sformatf("bench: %s: %0d pixels in flight tell the old bits from the new", name, distinct));
+    else if (visible && first_new != expected)
+      fail($sformatf("%s: the first pixel with the new bits is at column %0d, the access timing gives column %0d", name,
+                     (first_new == NEVER) ? -1 : int'(first_new - start), expected - start));
+    $display("%s: %0d pixels in flight differ between the two, first with the new bits at column %0d", name, distinct,
+             (first_new == NEVER) ? -1 : int'(first_new - start));
+  endtask
+
+  // After a write that sets ENABLE with new bypass bits, the stripes that are
+  // corrected again must show the new bits
+  function automatic void watch_bits(logic [2:0] old_bits);
+    bits_watch = 1'b1;
+    bits_watch_old = old_bits;
+    bits_watch_shown = 0;
+  endfunction
+
+  function automatic void check_bits_shown(string what);
+    bits_watch = 1'b0;
+    $display("color_bypass: %0d corrected pixels after %s differ from the bits before it", bits_watch_shown, what);
+    if (bits_watch_shown == 0)
+      fail($sformatf("bench: no corrected pixel after %s tells its bypass bits from the old ones", what));
+  endfunction
+
+  task automatic color_bypass_frame();
+    int lines;
+    fixed_period = 842;
+    reset_all(100.0);
+    configure(switch_set);
+    write_ctrl(CTRL_ENABLE);
+    for (int stripe = 0; stripe < 13; stripe++)
+      switch_bodies[stripe] = record_index((stripe % 3 == 1) ? "saturate" : $sformatf("typical_%0d", 1 + stripe % 4));
+    for (int stripe = 0; stripe < 5; stripe++)
+      send_record(stripe, switch_bodies[stripe]);
+    wait_rebuilt(1);
+    push_frame(0, 0, 1, 1'b1, PATTERN_SWITCH);
+    lines = 1;
+
+    // BYPASS and the color bits set and cleared, at group starts, last and second pixels and inside groups
+    frame_write_trial(5, 360, CTRL_ENABLE | CTRL_BYPASS, lines);
+    frame_write_trial(6, 367, CTRL_ENABLE, lines);
+    frame_write_trial(9, 361, CTRL_ENABLE | CTRL_GREEN, lines);
+    frame_write_trial(10, 200, CTRL_ENABLE | CTRL_RED, lines);
+    frame_write_trial(13, 333, CTRL_ENABLE | CTRL_COLORS, lines);
+    frame_write_trial(14, 488, CTRL_ENABLE | CTRL_BLUE, lines);
+
+    // ENABLE cleared with the color bits changed, then set with others in
+    // mid-line; stripes 5 to 7 have no record
+    frame_write_trial(17, 333, CTRL_RED | CTRL_GREEN, lines);
+    frame_write_trial(21, 100, CTRL_ENABLE | CTRL_BLUE, lines);
+    send_record(8, switch_bodies[8]);
+    watch_bits(3'b011);
+
+    // ENABLE cleared and BYPASS set on a group's second pixel, so that the
+    // whole group passes uncorrected; then ENABLE set with BYPASS cleared
+    frame_write_trial(33, 321, CTRL_BYPASS | CTRL_GREEN, lines);
+    check_bits_shown("ENABLE set with BYPASS_B");
+    frame_write_trial(37, 360, CTRL_ENABLE | CTRL_RED, lines);
+    send_record(11, switch_bodies[11]);
+    send_record(12, switch_bodies[12]);
+    watch_bits(3'b111);
+
+    // BYPASS set over BYPASS_R at a group start, then both cleared
+    frame_write_trial(45, 200, CTRL_ENABLE | CTRL_BYPASS | CTRL_RED, lines);
+    check_bits_shown("ENABLE set with BYPASS_R");
+    frame_write_trial(49, 367, CTRL_ENABLE, lines);
+    push_frame(0, lines, 52 - lines, 1'b0, PATTERN_SWITCH);
+    wait_lines_done();
+    reg_check(A_CTRL);
+    reg_check(A_STATUS);
+    reg_check(A_STRIPE);
+  endtask
+
   task automatic test_color_bypass();
     longint first_new;
     longint seen;
@@ -1840,4 +1966,6 @@
     $display("FIGURE color_bypass_timed %0d", timed);
     $display("FIGURE color_bypass_compared %0d", compared);
     $display("FIGURE color_bypass_differing %0d", differing);
+
+    color_bypass_frame();
   endtask

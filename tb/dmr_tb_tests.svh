@@ -678,8 +678,13 @@
     switch_control = '0;
     switch_old = '0;
     switch_new = '0;
+    switch_disable = 1'b0;
+    switch_enable = 1'b0;
     switch_accept.delete();
     switch_choice.delete();
+    bits_watch = 1'b0;
+    bits_watch_old = '0;
+    bits_watch_shown = 0;
 
     // ports
     pix_reset_fall = -1.0e9;
@@ -699,6 +704,7 @@
     pixels_out = 0;
     switch_set = '0;
     switch_body = 0;
+    switch_bodies.delete();
     coef_q.delete();
     coef_active = 1'b0;
     coef_index = 0;
