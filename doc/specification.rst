@@ -557,7 +557,16 @@ access lengths.
 =========== ======= ======= ============ ============= ==================
 
 An access that does not follow the one before at once, but starts before the
-acknowledge of that one is seen low, takes a length in between. In silicon a
+acknowledge of that one is seen low, takes a length in between.
+
+An access that the register file refuses (an unmapped address or a forbidden
+write) goes through the same edges. Its two-cycle ERROR response starts at the
+edge at which an OKAY would rise, and its request falls at that edge, as after
+an OKAY. An access of the wrong size or alignment raises no request, and its
+ERROR response starts at a0. The length of the first access after a reset of
+either domain is not fixed by these edges, because the handshake may still be
+settling from an access that the reset cut short, but it lies in the range
+above. In silicon a
 change close to an edge can be taken one edge later, which is the same as a
 larger ``t`` and stays within these lengths.
 
@@ -579,7 +588,8 @@ Band settings and UPDATE
 The band levels and reciprocals are written into staging registers. Writing 1
 to UPDATE arms a load of the whole set into the active registers at the next
 frame start, that is, for the first pixel accepted with ``pix_in_sof`` after the
-write has been performed in the pixel domain. UPDATE reads 1 until that load
+write has been performed in the pixel domain (at p3 + ``Tp`` or later, Access
+timing). UPDATE reads 1 until that load
 has happened. While UPDATE is 1, a write to a level or reciprocal gets an
 ERROR response and changes nothing, so a frame never mixes two settings.
 
