@@ -20,6 +20,10 @@ BENCH_RUNS := workload deadline update levels records traffic sync reset_sweep r
 
 BENCH_THREADS ?= 4
 PERIOD_NS     ?= 10
+
+# -O2 on the evaluation code runs the bench about a fifth faster than
+# Verilator's default of -Os, for a build that takes about twice as long
+BENCH_OPTIMIZE ?= -O2
 BENCH_BINARY  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-build bench-four-state
@@ -30,9 +34,10 @@ $(BENCH_DIR)/files.f: $(BENCH_SOURCES) tb/bench.mk
 	   for f in $(BENCH_MODELS) $(BENCH_SOURCES); do echo $$f; done; } > $@
 
 $(BENCH_BINARY): $(BENCH_DIR)/files.f $(BENCH_SOURCES) $(BENCH_HEADERS)
+	rm -rf $(dir $@)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f -j $(BENCH_THREADS) \
-	  --Mdir $(dir $@) -o $(notdir $@) > $(BENCH_DIR)/build.log 2>&1 \
+	  --Mdir $(dir $@) -o $(notdir $@) -MAKEFLAGS "OPT_FAST=$(BENCH_OPTIMIZE)" > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_BINARY)

@@ -483,13 +483,13 @@
   int           ahb_back_to_back = 0;
 
   // The access timing gives each access its length from the first address
-  // phase after ahb_timing_from on. The specification does not say when the
-  // request of an access that ends with ERROR falls, nor how the handshake
-  // restarts after a reset, so both move that time on.
+  // phase after ahb_timing_from on. The specification does not fix how the
+  // handshake restarts after a reset, so a reset moves that time on.
   real          ahb_request_fall = -1.0;
   real          ahb_timing_from = TIME_NEVER;
   int           ahb_exact_lengths = 0;
   int           ahb_open_lengths = 0;
+  int           ahb_exact_errors = 0;
 
   // Every OKAY comes after a number of cycles with HREADYOUT low in the range
   // that the access timing allows at this pixel period, and after exactly the
@@ -510,6 +510,31 @@
       ahb_open_lengths++;
     end
     ahb_request_fall = done_time - AHB_PERIOD;
+  endfunction
+
+  // A refused access starts its ERROR response where an OKAY would rise, and
+  // its request falls there. One of the wrong size or alignment raises no
+  // request and starts its ERROR response at its address phase.
+  function automatic void error_start(ahb_request_t request, int waits, real start_time);
+    ahb_result_t result;
+    bit          handshake;
+    result = ahb_results[request.id];
+    handshake = request.size == 3'd2 && request.address[1:0] == 2'd0;
+
+    // a pixel reset since the address phase abandons the request
+    if (!result.timing_known || pix_reset_fall >= result.address_time - AHB_PERIOD) begin
+      ahb_timing_from = later_time(ahb_timing_from, acknowledge_taken(start_time + AHB_PERIOD) + AHB_PERIOD);
+      return;
+    end
+    ahb_exact_errors++;
+    if (!handshake && waits != 0)
+      fail($sformatf("access to %h of size %0d started its ERROR response after %0d cycles with HREADYOUT low, not at its address phase",
+                     request.address, request.size, waits));
+    if (handshake && waits != result.length)
+      fail($sformatf("refused access to %h (HWRITE %b) with its address phase at %0.2f ns started its ERROR response after %0d cycles with HREADYOUT low, the access timing gives %0d",
+                     request.address, request.write, result.address_time, waits, result.length));
+    if (handshake)
+      ahb_request_fall = start_time;
   endfunction
 
   // A late request waits while a data phase is stretched, so that its address
@@ -623,6 +648,8 @@
         if (response === 1'b1 && ready === 1'b0) begin
           if (error_first)
             fail("ERROR response longer than two cycles");
+          else
+            error_start(data_phase, waits, next_rise - AHB_PERIOD);
           error_first = 1'b1;
         end else if (ready === 1'b1) begin
           if (response === 1'b1 && !error_first)
@@ -631,8 +658,6 @@
             fail("two-cycle ERROR response ends with OKAY");
           if (response === 1'b0)
             okay_length(data_phase, waits, next_rise);
-          else
-            ahb_timing_from = later_time(ahb_timing_from, acknowledge_taken(next_rise) + AHB_PERIOD);
           ahb_finish(data_phase, response === 1'b1, 1'b0, read_data, next_rise);
           ->ahb_event;
           data_valid = 1'b0;

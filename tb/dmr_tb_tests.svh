@@ -499,8 +499,8 @@
       end
     $display("AHB accesses with OKAY by cycles of HREADYOUT low, %0d to %0d allowed: %s; back to back %0d",
              length_least(), length_most(), text, ahb_back_to_back);
-    $display("AHB access lengths as the access timing gives them: %0d checked, %0d left to the range after an ERROR or a reset",
-             ahb_exact_lengths, ahb_open_lengths);
+    $display("AHB access lengths as the access timing gives them: %0d OKAY and %0d ERROR checked, %0d OKAY left to the range after a reset",
+             ahb_exact_lengths, ahb_exact_errors, ahb_open_lengths);
   endfunction
 
   // Pixels still in flight, then the counts and the latency of the test that ends
@@ -725,6 +725,7 @@
     ahb_timing_from = TIME_NEVER;
     ahb_exact_lengths = 0;
     ahb_open_lengths = 0;
+    ahb_exact_errors = 0;
 
     // sequences and runs
     ctrl_done = 0;
