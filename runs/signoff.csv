@@ -1,7 +1,7 @@
 name,figure,value
 niaouli_dmr,bench_color_bypass_compared,21
 niaouli_dmr,bench_color_bypass_differing,0
-niaouli_dmr,bench_color_bypass_landing,5
+niaouli_dmr,bench_color_bypass_timed,27
 niaouli_dmr,bench_late_record_shown_after,3
 niaouli_dmr,bench_late_record_underruns,1
 niaouli_dmr,bench_mid_frame_shown_after,3
