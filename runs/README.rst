@@ -36,6 +36,7 @@ layout with 1.1's pins (P3)     sign-off     +1.368    0       +0.045  0        
 ``make signoff``, clean, 1.2    sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``release-1.2.rst``
 release 1.2 run                 sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``release-1.2.rst``
 extra DRC rules, 1.2 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
+1.2 with the two-clock bench    sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``bench-two-clocks.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
