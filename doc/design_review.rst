@@ -212,7 +212,8 @@ script that covers it. No requirement was eased.
        the new ones, and one switch pixel between them is the same for all
        four bits and for any CTRL write with the same port timing.
      - bench run ``color_bypass`` (each bit against BYPASS in a replay of the
-       same stimulus)
+       same stimulus, and twelve writes in stripes 1 to 12 of one frame, each
+       held to the pixel that the specification's Access timing gives)
    * - W4
      - The new interface row left ENABLE out. A write of ENABLE 0 with
        BYPASS_G 1 whose switch pixel starts a group would, by the row, correct
@@ -220,8 +221,10 @@ script that covers it. No requirement was eased.
        uncorrected.
      - minor
      - The row names the bypass bits only and refers ENABLE to Start, disable
-       and irregular timing.
-     - bench run ``color_bypass`` (bits with ENABLE cleared)
+       and irregular timing. The row now also says that ENABLE switches for
+       the same pixel as the bits, with the group rule.
+     - bench run ``color_bypass`` (bits with ENABLE cleared, and ENABLE
+       cleared and set together with the bits among pixels)
    * - W5
      - The text put BYPASS's clearing at stage 3, where the pipeline table has
        the byte and band select at stage 4.
