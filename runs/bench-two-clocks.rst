@@ -121,6 +121,15 @@ The first column's sign-off figures come from the release 1.2 run
 (``release-1.2.rst``), and its ``make bench`` times from six runs of the new
 bench built with Verilator's default ``-Os`` on an idle machine.
 
+Landing check
+-------------
+
+``.ci/run`` on clean clones with only ``PATH`` set and an empty ``HOME``
+passed in 11 minutes 24 seconds (``cf27227``), 9 minutes 28 seconds
+(``2e6e430``) and, with the 8 ns bench moved last, 11 minutes 45 seconds
+(``fd034f9``). Its 8 ns bench took 45.5 s for all runs while the duty check
+and the flow shared the machine, and 30.7 s once it ran last.
+
 Not met or not checked
 ----------------------
 
