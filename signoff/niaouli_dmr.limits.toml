@@ -9,13 +9,15 @@ ir_drop_pct = 3.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
+# Crossing bounds at most one pixel period
 [timing]
-max_delay_ns = 10.0
+max_delay_ns = 8.0
 
+# Speed grade of release 2.0: 125 MHz, for 120 Hz panels
 [[timing.clock]]
 name = "pix_clk"
 modes = ["func"]
-period_ns = 10.0
+period_ns = 8.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
@@ -92,8 +94,9 @@ max = 0
 figure = "die_area_um2"
 max = 5017000
 
-# Power recovery: at least 10% below the 56.96 mW of release 1.1, over the whole
-# sustained workload at the typical corner in the functional mode
+# Power over the whole sustained workload at the typical corner in the functional
+# mode, at 125 MHz: release 1.2's 51.0 mW at 100 MHz scaled by the clock, the
+# same energy per pixel
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
@@ -101,4 +104,4 @@ workload = "test=workload"
 
 [[goal]]
 figure = "power_mw"
-max = 51.0
+max = 63.7
