@@ -3,8 +3,10 @@ Niaouli-DMR specification
 
 Niaouli-DMR is the Demura correction engine of an automotive OLED display
 driver. It corrects per-subpixel luminance mura on a 640 x 1,280 panel at up
-to 90 Hz. The block is one flat hard macro, ``niaouli_dmr``, on IHP SG13G2,
-with two clocks, eight SRAMs and 45,651 standard cells at RTL freeze.
+to 120 Hz. The block is one flat hard macro, ``niaouli_dmr``, on IHP SG13G2,
+with two clocks, eight SRAMs and 45,651 standard cells at RTL freeze. Release
+2.0 runs the pixel clock at 125 MHz and also serves 100 MHz products (Speed
+grade).
 
 The chip's flash loader streams compressed correction data for each stripe of
 four lines. We decode the record, rebuild the stripe's offsets with an 8x4
@@ -35,7 +37,9 @@ has 80 tiles across. A group is the eight pixels of one line that belong to
 one tile, and group ``g`` of a line holds columns ``8g`` to ``8g+7``.
 
 At 90 Hz with 1,320 total lines, a line period is 100 MHz / (90 x 1,320) =
-841.75 pixel clocks, and four lines are 3,367 clocks.
+841.75 pixel clocks, and four lines are 3,367 clocks. At 120 Hz and 125 MHz a
+line is 125 MHz / (120 x 1,320) = 789.1 clocks, and four lines are 3,157
+clocks.
 
 Stripe sequencing
 -----------------
@@ -109,8 +113,8 @@ In normal operation the take event of stripe ``s+1`` is the prefetch issued at
 the first pixel of group 79 of line ``4s+3``, and the release of stripe ``s``
 came eight pixels earlier. The rebuild window of a stripe thus runs from the
 release of the stripe two places earlier to its own take event: four line
-periods, 3,367 clocks at 90 Hz, against 2,880 clocks of writes plus the
-transform's fill.
+periods, 3,367 clocks at 90 Hz and 3,157 at 120 Hz with 125 MHz, against
+2,880 clocks of writes plus the transform's fill (2,895 clocks in all).
 
 A group is corrected only if its nine words were staged for that exact group
 (line and group) and its stripe is SHOWN. Otherwise it passes uncorrected at
@@ -485,10 +489,10 @@ bypassed, disabled, underrun). ``pix_out_valid``, ``pix_out_sol`` and
 ``sof`` forced low where ``valid`` was low. ``pix_out_data`` is 0 in a cycle
 with ``pix_out_valid`` low.
 
-SRAM read data goes straight into a register beside the macro with no logic
-between. The 1024x64's clock-to-data time is 7.35 ns at the slow corner, which
-leaves about 1.8 ns of the 10 ns period after 0.3 ns of uncertainty and 5% of
-derate.
+At 125 MHz the latency is 64 ns, and 80 ns at 100 MHz. SRAM read data goes
+straight into a register beside the macro with no logic between, and each
+tile SRAM is clocked ahead of these capture registers, because its read takes
+nearly the whole 8 ns period (Timing budgets).
 
 Register access
 ---------------
@@ -496,8 +500,8 @@ Register access
 Clocks and crossing
 ~~~~~~~~~~~~~~~~~~~
 
-``pix_clk`` runs at 100 MHz and ``ahb_clk`` at 50 MHz, asynchronous to each
-other in every mode. All configuration registers live in the pixel domain. The
+``pix_clk`` runs at 125 MHz (or 100 MHz, Speed grade) and ``ahb_clk`` at 50
+MHz, asynchronous to each other in every mode. All configuration registers live in the pixel domain. The
 AHB slave holds an access in ``ahb_clk`` registers (address, direction, write
 data) and passes it to the pixel domain over a four-phase request and
 acknowledge handshake with two-flop synchronizers. The pixel side performs the
@@ -639,46 +643,91 @@ one. The minimum lengths come from the synchronizers that must see the reset:
 
 Both resets may be asserted together or in any order.
 
+Speed grade
+-----------
+
+Release 2.0 signs off with ``pix_clk`` at 125 MHz (8 ns), for 640 x 1,280
+panels at 120 Hz. A stripe's rebuild of 2,895 clocks then fits in its window
+of 3,157 clocks, and the panel rate that a clock serves is
+``f / (2,895 x 330)``, so 120 Hz needs at least 114.6 MHz. The block runs
+unchanged at any ``pix_clk`` from 100 to 125 MHz, and a 100 MHz product keeps
+the 90 Hz of release 1.2. Function, ports, registers, pins, outline and the
+pixel latency of 8 clocks are those of release 1.2. ``ahb_clk`` stays at
+50 MHz and the shift mode at 25 MHz.
+
+========================== ============= =============
+item                       release 1.2   release 2.0
+========================== ============= =============
+``pix_clk``                100 MHz       125 MHz
+panel rate                 90 Hz         120 Hz
+stripe window              3,367 clocks  3,157 clocks
+pixel latency              8 clocks      8 clocks
+crossing bounds            10 ns         8 ns
+power goal (typical)       51.0 mW       63.7 mW
+========================== ============= =============
+
+The port budgets stay in nanoseconds, because they are the delays of the
+neighbouring blocks and not shares of our period. The power goal is release
+1.2's scaled by the clock, so the energy per pixel is the same.
+
 Timing budgets
 --------------
 
 Every path is judged at the slow corner (1.08 V, 125 C) with 5% derates on
 cells and nets, early and late, and hold also at the fast corner. A register
-to register path on ``pix_clk`` has 10 ns less 0.3 ns of setup uncertainty,
-so about 8.7 ns of logic and wire remain once the clock-to-output and setup
-times of a scan flip-flop (about 0.45 and 0.15 ns) are taken off. The
-transform's stages are cut so that each takes at most about 6.5 ns in
-synthesis, which leaves room for the wires and the repair of placement.
+to register path on ``pix_clk`` has 8 ns less 0.3 ns of setup uncertainty,
+so about 6.9 ns of logic and wire remain once the clock-to-output and setup
+times of a scan flip-flop (about 0.45 and 0.3 ns) are taken off. The
+transform's stages take at most about 6.5 ns in synthesis, which leaves
+little room for the wires, so synthesis and placement are timed at 8 ns.
 
-The tile SRAM read is the tightest path by design. The 1024x64's
-clock-to-data time of 7.35 ns at the slow corner grows to 7.72 ns with the
-derate, against 9.7 ns less the capture register's setup, so the read data
-goes straight into a capture register beside the macro with no logic in
-between. The read address and select come from registers copied for each
-SRAM.
+The tile SRAM read is the tightest path. The 1024x64's clock-to-data time
+is 7.29 to 7.43 ns at the slow corner and 7.65 to 7.80 ns with the derate,
+and the capture register needs about 0.3 ns of setup, against 7.7 ns of the
+period after uncertainty. Release 1.2's layout, timed at 8 ns, misses on all
+384 capture registers by up to 0.63 ns. Each tile SRAM is therefore clocked
+about 0.85 ns ahead of its capture registers (Clock trees). The lead comes out
+of the SRAM's inputs, whose address, data and select paths had over 5 ns of
+setup slack at 8 ns, and it eases hold into the SRAM. The SRAM's
+clock-to-data time of 2.67 ns at the fast corner keeps hold at the capture
+registers for any lead below about 2.5 ns. The read data still goes straight
+into a capture register beside the macro, and the read address and select
+come from registers copied for each SRAM. The coefficient SRAMs (512x64,
+6.42 ns) keep the registers' clock and leave about 0.5 ns.
 
-========================= ========= =====================================
-port group                budget    left inside the block at 10 ns (20 ns)
-========================= ========= =====================================
-``pix_in_*``              4.0 ns    5.7 ns to the input port register
-``pix_out_*``             4.5 ns    5.2 ns from the output port register
-``coef_*``                5.5 ns    4.2 ns in and out
+Two other ways were weighed. A two-cycle read with a multicycle path would
+need the prefetch to space its three reads of each SRAM in a group by two
+clocks and an assertion that no access follows a read before its data is
+taken. Twelve 512x64 macros in place of the six 1024x64 would read in
+6.42 ns but add about 217,500 um2 of macro area in the frozen outline (near
+60% utilization) and about 400 pins to the read channel. Both change the
+design where a clock lead changes only the tree.
+
+========================= ========= ============================================
+port group                budget    left inside the block at 8 ns (20 ns)
+========================= ========= ============================================
+``pix_in_*``              4.0 ns    3.7 ns to the input port register
+``pix_out_*``             4.5 ns    3.2 ns from the output port register
+``coef_*``                5.5 ns    2.2 ns in and out
 ``ahb_h*``, ``ahb_rst_n`` 10 ns     9.4 ns of the 20 ns period
 ``scan_*`` (shift)        10 ns     29.7 ns of the 40 ns period
-========================= ========= =====================================
+========================= ========= ============================================
 
 Port budgets count from the mean clock arrival at the registers, so every
 port goes straight to or from a register: the input port register of the
 pixel path, the output port register, and registers beside the coefficient
-and AHB pins. One exception is older than the clock gates and is kept:
-``pix_in_valid`` and ``pix_in_sof`` also reach the lanes' settings through the
-UPDATE condition in the same cycle, because the frame-start pixel's stage 2
-compares with the new settings. That path now ends at the enable of the three
-lane settings gates, whose clock pins lie 0.5 to 0.9 ns ahead of the
-registers' mean arrival, and it has the same 4.0 ns input budget. Its slack
-is part of the sign-off slack check, since the gates' enables are timed as
-clock gating checks. Each crossing between the clocks is bounded to 10 ns and
-has no hold check. ``pix_rst_n`` is bounded to 10 ns into its two synchronizers.
+and AHB pins. The coefficient stream keeps only 2.2 ns, so ``coef_ready``
+leaves from a register and gate beside its pin, and ``coef_valid`` and
+``coef_last`` reach the loader's ready register last through its logic. One
+exception is older than the clock gates and is kept: ``pix_in_valid`` and
+``pix_in_sof`` also reach the lanes' settings through the UPDATE condition in
+the same cycle, because the frame-start pixel's stage 2 compares with the new
+settings. That path ends at the enable of the three lane settings gates, and
+it has the same 4.0 ns input budget. Its slack is part of the sign-off slack
+check, since the gates' enables are timed as clock gating checks. Each
+crossing between the clocks is bounded to one functional pixel period, 8 ns,
+in both modes and has no hold check. ``pix_rst_n`` is bounded to 8 ns into
+its two synchronizers.
 
 Floorplan
 ---------
@@ -740,11 +789,15 @@ pin on the north edge (``pix_clk`` in the north-west, ``ahb_clk`` in the
 north-east). Leaf clusters hold at most eight sinks, because IHP's Liberty
 limits every fanout to 8, clock nets included. The builder bounds skew at 0.2
 ns and slew at 0.15 ns and uses no inverters. The SRAM clock pins are taken
-off before the tree is built and hung afterwards on buffers driven from the
-register tree's leaf level, so that each SRAM sees the latency of the
-registers around it rather than an early branch of its own. Only a buffer
-whose loads are all flip-flop clock pins counts as such a leaf, so that an
-SRAM never hangs one level above a clock gate. Before the tree is built, each
+off before the tree is built and hung afterwards on buffers of their own, so
+that the builder gives them no early branch that nobody chose. Each tile SRAM
+is hung on the tree net whose arrival, with the new buffer and its wire,
+comes nearest to 0.85 ns ahead of the mean arrival at its 64 capture
+registers, and the flow stops if a placed lead falls outside 0.6 to 1.2 ns.
+The two coefficient SRAMs are driven from the register tree's leaf level, so
+that each sees the latency of the registers around it. Only a buffer whose
+loads are all flip-flop clock pins counts as such a leaf, so that an SRAM
+never hangs one level above a clock gate. Before the tree is built, each
 clock gate is moved to the centre of the flip-flops that it clocks, so the
 tree below it starts among them. The constraints are read again once the tree
 is built, so that the port budgets count from the mean arrival of the tree.
@@ -758,7 +811,11 @@ the functional mode, extracted parasitics, and the activity of the whole
 sustained-workload run (``+test=workload``, 1,126,414 ``pix_clk`` cycles) on
 the final netlist. Release 1.1, folded into the sources and laid out again,
 draws 56.69 mW (run P0 in ``runs/power-1.2.rst``). The goal of release 1.2 is
-at most 51.0 mW.
+at most 51.0 mW at 100 MHz. Release 2.0 runs the same workload at 125 MHz,
+and its goal of 63.7 mW is release 1.2's goal scaled by the clock. Release
+1.2's 47.32 mW scales to 59.2 mW, so the clock lead, the repair of the faster
+paths and any change to the tree must fit in about 4.5 mW. The tables below
+are those of release 1.2 at 100 MHz.
 
 Where it goes
 ~~~~~~~~~~~~~
@@ -1012,3 +1069,13 @@ macro placement. It adds the clock gates of the Power section, which stop the
 clock of each register group in the cycles in which it holds. The function,
 the ports, the registers, the constraints and every target above are those of
 release 1.1, and the pixel latency stays 8.
+
+Release 2.0
+-----------
+
+Release 2.0 lays release 1.2's sources out again for the 125 MHz speed grade
+in the frozen outline, pin order, floorplan, power grid and macro placement.
+The tile SRAMs are clocked ahead of their capture registers (Timing budgets,
+Clock trees), and the crossing bounds follow the pixel period to 8 ns. The
+function, the ports, the registers and the pixel latency of 8 clocks are those
+of release 1.2, and the block still serves 100 MHz products.
