@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "pix_clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     },
     {
       "port": "ahb_clk",

@@ -59,30 +59,33 @@ set_input_delay {*}$ahb_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 10.0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_output_delay {*}$ahb_outside -min 0.0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
+# Crossings and unclocked inputs are bounded to one functional pixel period in both modes.
+set crossing_bound 8.0
+
 # pixel reset
 # pix_rst_n has no clock. It reaches the two reset synchronizers, and in test mode every flip-flop of the pixel
 # domain, so its delay is bounded and its removal is left to the synchronizers.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports pix_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
 
 # AHB to pixel domain
 # The request enters a two-flop synchronizer, so its path is bounded to one pixel period and has no hold check.
 set request_sync [get_pins {u_registers.u_request_sync.stage1*/D}]
-set_max_delay 10.0 -ignore_clock_latency -to $request_sync
+set_max_delay $crossing_bound -ignore_clock_latency -to $request_sync
 set_false_path -hold -to $request_sync
 # Address, direction and write data are held while the request is high, and the pixel side reads them two
 # synchronizer stages after the request, so a path of one pixel period is safe and hold does not apply.
 set ahb_holding [get_cells {u_ahb.access_address* u_ahb.access_write*}]
-set_max_delay 10.0 -ignore_clock_latency -from $ahb_holding -to [get_clocks pix_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $ahb_holding -to [get_clocks pix_clk]
 set_false_path -hold -from $ahb_holding -to [get_clocks pix_clk]
 
 # pixel to AHB domain
-# The acknowledge enters a two-flop synchronizer, so its path is bounded to 10 ns and has no hold check.
+# The acknowledge enters a two-flop synchronizer, so its path is bounded to one pixel period and has no hold check.
 set acknowledge_sync [get_pins {u_ahb.u_acknowledge_sync.stage1*/D}]
-set_max_delay 10.0 -ignore_clock_latency -to $acknowledge_sync
+set_max_delay $crossing_bound -ignore_clock_latency -to $acknowledge_sync
 set_false_path -hold -to $acknowledge_sync
 # Read data and the error flag are held until the next access, and the slave reads them two synchronizer stages
-# after the acknowledge, so a path of 10 ns is safe and hold does not apply.
+# after the acknowledge, so a path of one pixel period is safe and hold does not apply.
 set pix_holding [get_cells {u_registers.access_read_data* u_registers.access_error*}]
-set_max_delay 10.0 -ignore_clock_latency -from $pix_holding -to [get_clocks ahb_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $pix_holding -to [get_clocks ahb_clk]
 set_false_path -hold -from $pix_holding -to [get_clocks ahb_clk]
