@@ -267,7 +267,7 @@ while {1} {
 
   # Buffer trees for the smaller nets, and legal positions for the copies
   global_connect
-  repair_design
+  repair_limits
   detailed_placement
 }
 

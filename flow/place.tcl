@@ -110,7 +110,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Slew, capacitance and fanout, which also builds the scan enable and reset trees
-repair_design
+repair_limits
 global_connect
 
 detailed_placement

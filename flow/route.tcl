@@ -40,8 +40,9 @@ report_stage groute
 
 # Repair on the global routes, then a fresh route of the whole design, which takes seconds here and leaves
 # no overflow where the incremental one can
-repair_design
+repair_limits {func 0 shift 1}
 repair_timing -setup -setup_margin 0.05
+repair_limits {func 0 shift 1}
 set_path_margin -hold -to $srams 0.1
 repair_timing -hold -hold_margin 0.03
 unset_path_exceptions -hold -to $srams

@@ -31,6 +31,53 @@ proc load_layer_settings {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 }
 
+# Slew, capacitance and fanout limits with the test controls free. Case analysis holds scan_en and test_mode
+# in both modes, so the timer gives their nets no slew, and a repair that trusts it leaves the clock gates'
+# SCE pins on cells that it has sized down. MODES pairs each mode with the value that its constraints hold;
+# without it the stage has the default mode of the functional constraints.
+proc repair_limits {{modes {}}} {
+  set controls [get_ports {scan_en test_mode}]
+  if {[llength $modes] == 0} {
+    unset_case_analysis $controls
+    repair_design
+    set_case_analysis 0 $controls
+    return
+  }
+  foreach {mode value} $modes {
+    set_mode $mode
+    unset_case_analysis $controls
+  }
+  set_mode func
+  repair_design
+  foreach {mode value} $modes {
+    set_mode $mode
+    set_case_analysis $value $controls
+  }
+  set_mode func
+}
+
+# Mean late arrival at the clock pins of the registers that an SRAM's read data reaches
+proc capture_arrival {sram} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set clock_pin [sta::db_to_sta_pin [[$load getInst] findITerm CLK]]
+        set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "read data of [$sram getName] reaches no register"
+  }
+  return [expr {$sum / $count}]
+}
+
 proc save_stage {name} {
   global results
   write_db $results/$name.odb
