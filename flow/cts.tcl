@@ -118,10 +118,158 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Each SRAM clock pin gets a buffer of the leaf's size, driven by the net above the nearest ungated leaf
-# that has room for one more load, so it sees the registers' latency.
-set sram_table {}
+# Tree nets of a clock that a new load may join: outputs of buffers on a path of buffers from the port, with
+# room under the fanout limit. A net behind a clock gate is not one. Each comes with its driving buffer.
+proc tree_taps {port} {
+  set taps {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {[llength [$output getITerms]] <= 8} {
+        lappend taps [list $inst $output]
+      }
+      lappend pending $output
+    }
+  }
+  return $taps
+}
+
+# Tile SRAM clock lead
+# The 1024x64's clock-to-data time, 7.65 to 7.80 ns at the slow corner with the late derate, leaves the
+# capture registers no room at 8 ns when both are clocked together. The six tile SRAMs are therefore clocked
+# ahead of their capture registers by a branch of their own: a trunk buffer in the middle of the read channel
+# and a buffer beside each SRAM clock pin, driven from the tree net whose arrival plus the branch comes
+# nearest to that lead. The SRAM inputs have over 5 ns of setup slack to give, and the SRAM's clock-to-data
+# time of 2.67 ns at the fast corner keeps hold at the capture registers for any lead below about 2.5 ns.
+# The aim leaves room for routing, which has moved the SRAM clocks about 0.1 ns later than placement
+# estimates.
+set tile_lead 0.95
+set tile_lead_range {0.6 1.25}
+set branch_delay 0.4
+set branch_wire_delay 0.0002
+
+reload_constraints
+estimate_parasitics -placement
+set tile_pins {}
+set other_srams {}
 foreach entry $sram_clocks {
+  set iterm [lindex $entry 0]
+  if {[string match *1024x64* [[[$iterm getInst] getMaster] getName]]} {
+    lappend tile_pins $iterm
+  } else {
+    lappend other_srams $entry
+  }
+}
+
+# Aim for the SRAM clock pins, and the middle of the channel where the trunk stands
+set aim 0.0
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $tile_pins {
+  set aim [expr {$aim + [capture_arrival [$iterm getInst]] - $tile_lead}]
+  lassign [center [$iterm getBBox]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $tile_pins]
+set aim [expr {$aim / $count}]
+set trunk_x [expr {$sum_x / $count}]
+set trunk_y [expr {$sum_y / $count}]
+
+# Candidate taps with their arrival and place, taken before the branch joins the tree
+set taps {}
+foreach tap [tree_taps pix_clk] {
+  lassign $tap driver tap_net
+  lassign [center [$driver getBBox]] x y
+  lappend taps [list $driver $tap_net [get_property [sta::db_to_sta_pin [$driver findITerm X]] arrival_max_rise] $x $y]
+}
+set channel [open $reports/cts_clock_taps.txt w]
+foreach tap [lsort -real -index 2 $taps] {
+  lassign $tap driver tap_net arrival x y
+  puts $channel [format "%-40s %6.3f ns  loads %d  at %7.1f %7.1f" [$driver getName] $arrival \
+    [expr {[llength [$tap_net getITerms]] - 1}] $x $y]
+}
+close $channel
+
+# Tap with room whose arrival, a fixed delay and the wire to the trunk come nearest to the aim
+proc nearest_tap {taps aim fixed_delay} {
+  global branch_wire_delay trunk_x trunk_y
+  set best {}
+  set best_cost 1e12
+  foreach tap $taps {
+    lassign $tap driver tap_net arrival x y
+    if {[llength [$tap_net getITerms]] > 8} {
+      continue
+    }
+    set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+    set cost [expr {abs($arrival + $fixed_delay + $branch_wire_delay * $distance - $aim)}]
+    if {$cost < $best_cost} {
+      set best [concat $tap $distance]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net of pix_clk has room for the tile SRAM branch"
+  }
+  return $best
+}
+
+# Branch on the first choice of tap
+set tap [nearest_tap $taps $aim $branch_delay]
+foreach iterm $tile_pins {
+  $iterm connect [lindex $tap 1]
+}
+set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $tile_pins {sta::db_to_sta_pin $iterm}] \
+  -location [list $trunk_x $trunk_y] -buffer_name sram_clock_trunk -net_name sram_clock_trunk]
+set leaves {}
+foreach iterm $tile_pins {
+  # each buffer stands 20 um off the pin edge, outside the halo's cut rows
+  lassign [center [$iterm getBBox]] pin_x pin_y
+  lassign [center [[$iterm getInst] getBBox]] macro_x macro_y
+  set offset [expr {$pin_y < $macro_y ? -20.0 : 20.0}]
+  lappend leaves [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::db_to_sta_pin $iterm]] \
+    -location [list $pin_x [expr {$pin_y + $offset}]] -buffer_name sram_clock -net_name sram_clock]
+}
+
+# Tap chosen again from the delay that the branch showed, where its mean arrival missed the aim by over 0.08 ns
+estimate_parasitics -placement
+proc branch_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set arrival [branch_arrival $tile_pins]
+if {abs($arrival - $aim) > 0.08} {
+  set fixed [expr {$arrival - [lindex $tap 2] - $branch_wire_delay * [lindex $tap 5]}]
+  set input [[sta::sta_to_db_inst $trunk] findITerm A]
+  $input disconnect
+  set tap [nearest_tap $taps $aim $fixed]
+  $input connect [lindex $tap 1]
+}
+set_dont_touch $trunk
+foreach leaf $leaves {
+  set_dont_touch $leaf
+}
+set sram_table {}
+foreach iterm $tile_pins {
+  lappend sram_table [list [$iterm getInst] "[[lindex $tap 0] getName] at [format %.3f [lindex $tap 2]] ns" [lindex $tap 5]]
+}
+
+# Each coefficient SRAM clock pin gets a buffer of the leaf's size, driven by the net above the nearest
+# ungated leaf that has room for one more load, so it sees the registers' latency. Its read path has over
+# 0.5 ns to spare at 8 ns.
+foreach entry $other_srams {
   lassign $entry iterm net
   set port [[lindex [$net getBTerms] 0] getName]
   lassign [center [$iterm getBBox]] pin_x pin_y
@@ -145,14 +293,35 @@ foreach entry $sram_clocks {
   lassign $best leaf parent
   $iterm connect $parent
 
-  # the buffer stands 20 um off the pin edge, outside the halo's cut rows
   lassign [center [[$iterm getInst] getBBox]] macro_x macro_y
   set offset [expr {$pin_y < $macro_y ? -20.0 : 20.0}]
-  set name [[$iterm getInst] getName]
   set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [list [sta::db_to_sta_pin $iterm]] \
     -location [list $pin_x [expr {$pin_y + $offset}]] -buffer_name sram_clock -net_name sram_clock]
   set_dont_touch $buffer
-  lappend sram_table [format "%-70s %-20s %8.1f um" $name [$leaf getName] $best_distance]
+  lappend sram_table [list [$iterm getInst] [$leaf getName] $best_distance]
+}
+
+# Lead of each SRAM's clock over its capture registers, as placed, which the tile SRAMs must keep
+estimate_parasitics -placement
+set lead_faults 0
+set sram_lines {}
+foreach row $sram_table {
+  lassign $row sram driver distance
+  set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
+  set lead [expr {[capture_arrival $sram] - $arrival}]
+  set line [format "%-64s %-40s %7.1f um  clock %.3f ns  lead %+.3f ns" [$sram getName] $driver $distance $arrival $lead]
+  if {[string match *1024x64* [[$sram getMaster] getName]]
+      && ($lead < [lindex $tile_lead_range 0] || $lead > [lindex $tile_lead_range 1])} {
+    append line "  outside $tile_lead_range"
+    incr lead_faults
+  }
+  lappend sram_lines $line
+}
+set channel [open $reports/cts_sram_clocks.txt w]
+puts $channel [join $sram_lines \n]
+close $channel
+if {$lead_faults > 0} {
+  error "$lead_faults tile SRAM clock leads outside $tile_lead_range ns, see $reports/cts_sram_clocks.txt"
 }
 
 estimate_parasitics -placement
@@ -160,9 +329,9 @@ reload_constraints
 
 # Limits, then setup, then hold with margin. The SRAM inputs keep 0.1 ns beyond the rest, which hold into
 # IHP's SRAMs has needed to pass at sign-off.
-repair_design
+repair_limits {func 0 shift 1}
 repair_timing -setup -setup_margin 0.1
-repair_design
+repair_limits {func 0 shift 1}
 set srams [lmap entry $sram_clocks {sta::db_to_sta_inst [[lindex $entry 0] getInst]}]
 set_path_margin -hold -to $srams 0.1
 repair_timing -hold -hold_margin 0.03
@@ -174,9 +343,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Reports
-set channel [open $reports/cts_sram_clocks.txt w]
-puts $channel [join $sram_table \n]
-close $channel
 report_cts -out_file $reports/cts_tree.txt
 report_stage cts
 report_design_area > $reports/cts_area.txt

@@ -34,6 +34,17 @@ foreach mode $modes {
 
 write_abstract_lef $results/final.lef
 
+# Lead of each SRAM's clock over its capture registers on the extracted routes
+set channel [open $reports/final_sram_clocks.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+    puts $channel [format "%-64s clock %.3f ns  lead %+.3f ns" [$inst getName] $arrival \
+      [expr {[capture_arrival $inst] - $arrival}]]
+  }
+}
+close $channel
+
 set channel [open $reports/final_summary.txt w]
 puts $channel "router violations $violations"
 puts $channel "antenna violations $antennas"
