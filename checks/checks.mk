@@ -120,12 +120,15 @@ check-fanout: $(FLOW_DIR)/final.odb checks/fanout_check.tcl checks/clone_report.
 DUTY_DIR     := $(CHECKS_DIR)/gate_duty
 DUTY_THREADS ?= 8
 
+# The workload at the speed grade's pixel clock, as the sign-off command runs it for power
+DUTY_PERIOD_NS ?= 8
+
 # $(1): file list, $(2): run name
 define duty_run
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module dmr_power_duty \
   -f $(1) checks/power_duty.sv -j $(DUTY_THREADS) --Mdir $(DUTY_DIR)/$(2) -o duty > $(DUTY_DIR)/$(2).build.log 2>&1 \
   || { tail -20 $(DUTY_DIR)/$(2).build.log; exit 1; }; \
-$(DUTY_DIR)/$(2)/duty +test=workload +seed=1 +period_ns=10 > $(DUTY_DIR)/$(2).log 2>&1
+$(DUTY_DIR)/$(2)/duty +test=workload +seed=1 +period_ns=$(DUTY_PERIOD_NS) > $(DUTY_DIR)/$(2).log 2>&1
 endef
 
 .PHONY: power-duty
