@@ -59,8 +59,11 @@ set_input_delay {*}$ahb_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 10.0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_output_delay {*}$ahb_outside -min 0.0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
-# Crossings and unclocked inputs are bounded to one functional pixel period in both modes.
+# Crossings and unclocked inputs are bounded to one functional pixel period in both modes. The request and
+# the acknowledge get half of it each, because the access lengths of the specification hold only while their
+# two delays add up to less than 10 ns at a 100 MHz pixel clock.
 set crossing_bound 8.0
+set handshake_bound 4.0
 
 # pixel reset
 # pix_rst_n has no clock. It reaches the two reset synchronizers, and in test mode every flip-flop of the pixel
@@ -69,9 +72,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
 
 # AHB to pixel domain
-# The request enters a two-flop synchronizer, so its path is bounded to one pixel period and has no hold check.
+# The request enters a two-flop synchronizer, so its path is only bounded and has no hold check.
 set request_sync [get_pins {u_registers.u_request_sync.stage1*/D}]
-set_max_delay $crossing_bound -ignore_clock_latency -to $request_sync
+set_max_delay $handshake_bound -ignore_clock_latency -to $request_sync
 set_false_path -hold -to $request_sync
 # Address, direction and write data are held while the request is high, and the pixel side reads them two
 # synchronizer stages after the request, so a path of one pixel period is safe and hold does not apply.
@@ -80,9 +83,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $ahb_holding -to [get_
 set_false_path -hold -from $ahb_holding -to [get_clocks pix_clk]
 
 # pixel to AHB domain
-# The acknowledge enters a two-flop synchronizer, so its path is bounded to one pixel period and has no hold check.
+# The acknowledge enters a two-flop synchronizer, so its path is only bounded and has no hold check.
 set acknowledge_sync [get_pins {u_ahb.u_acknowledge_sync.stage1*/D}]
-set_max_delay $crossing_bound -ignore_clock_latency -to $acknowledge_sync
+set_max_delay $handshake_bound -ignore_clock_latency -to $acknowledge_sync
 set_false_path -hold -to $acknowledge_sync
 # Read data and the error flag are held until the next access, and the slave reads them two synchronizer stages
 # after the acknowledge, so a path of one pixel period is safe and hold does not apply.
