@@ -12,7 +12,10 @@ it, which gave V1 to V7 before its RTL was written. The specification and
 interface change of release 1.1, the per-color bypass, went the same way to
 another reviewer, which gave W1 to W7 before its RTL patch was written. The
 Power section of release 1.2 and its clock plan went with the requirements to
-one more reviewer, which gave X1 to X4 before the RTL changed. Each
+one more reviewer, which gave X1 to X4 before the RTL changed. The Speed
+grade section of release 2.0 and the sections that it changed (timing
+budgets, SRAM read timing, clock trees, power) went with the requirements to
+another reviewer, which gave Y1 to Y5 before the layout was redone. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 script that covers it. No requirement was eased.
 
@@ -300,3 +303,50 @@ script that covers it. No requirement was eased.
        possible, because the frame-start pixel's stage 2 uses the new
        settings.
      - sign-off slack (gating checks, func and shift)
+   * - Y1
+     - The sustained workload keeps lines of 841 and 842 clocks, so at 8 ns
+       it drives a 112.5 Hz panel with stripe windows of 3,367 clocks, not the
+       3,157 of 120 Hz. A change that added 300 clocks of fill would pass
+       every run and underrun every stripe at 120 Hz.
+     - serious
+     - Speed grade says which line timing the workload has and rests the
+       120 Hz rate on clock counts that do not depend on it. The bench is
+       locked at its two-clock version, so a workload with lines of 789 and
+       790 clocks is not added and stays listed as not run.
+     - ``rebuild_cycles`` of 2,880 and the deadline runs, at 8 and 10 ns
+   * - Y2
+     - The power goal is measured on the same 112.5 Hz line timing. At
+       120 Hz each clock carries 6.7% more pixels, reads and writes, about
+       2 mW more from release 1.2's SRAM and logic power, so the 4.5 mW of
+       room holds only for the workload's line timing.
+     - serious
+     - Power states the line timing of the figure and gives the 120 Hz
+       difference as an estimate.
+     - sign-off power check (``runs/speed-2.0.rst``)
+   * - Y3
+     - The longest logic at 8 ns is the token decoder's loop from the head
+       offset to ``allocated`` (-0.29 ns in release 1.2's layout), which the
+       plan did not name. It must close in one clock, since a stage there
+       breaks the one-row-per-clock rebuild.
+     - minor
+     - Timing budgets names the loop. Synthesis at 8 ns closed it, with
+       +0.93 ns on ``allocated`` in the first layout, so no RTL change was
+       made.
+     - sign-off slack (``runs/speed-2.0.rst``)
+   * - Y4
+     - After an underrun the next record starts four clocks after the take
+       event, so at 114.6 MHz it has 2,891 clocks for a 2,895-clock rebuild
+       and underruns too. Passed stripes still gave the 90 Hz spare of over
+       450 clocks.
+     - minor
+     - Speed grade gives 114.8 MHz for a late record to cost only its own
+       stripe, and Passed stripes gives 258 clocks of spare at 120 Hz.
+     - ``late_record`` run (a late record costs its own stripe)
+   * - Y5
+     - The access lengths hold only while the request and acknowledge paths
+       add up to less than ``2 Ta - 3 Tp``, 10 ns at 100 MHz. Bounds of 8 ns
+       each allow 6 and 5 ns, which give an access of 6 cycles where the table
+       says 5.
+     - minor
+     - Both handshake paths are bounded to 4 ns in every mode.
+     - sign-off slack and exceptions (max delay of the synchronizer inputs)

@@ -163,8 +163,9 @@ behind it arrive in time. The take event of an underrun stripe ``t`` sets
 ``c = t``, so a rebuild of ``t`` that is still running stops, and its half is
 FREE, four clock edges after the pixel of that take event is accepted. The
 writer then starts the next record, whose own take event is four line periods
-after the take event of ``t`` (3,367 clocks at 90 Hz), so a next record that
-is complete in time still has over 450 clocks to spare. A record that arrives
+after the take event of ``t`` (3,367 clocks at 90 Hz and 3,157 at 120 Hz with
+125 MHz), so a next record that is complete in time still has over 450 clocks
+to spare at 90 Hz and 258 at 120 Hz. A record that arrives
 after its stripe was passed is dropped when it reaches the decoder, and the
 records behind it go on as soon as they are complete. The half of an
 underrun stripe is FREE from that same take event whatever the lines after it
@@ -649,7 +650,10 @@ Speed grade
 Release 2.0 signs off with ``pix_clk`` at 125 MHz (8 ns), for 640 x 1,280
 panels at 120 Hz. A stripe's rebuild of 2,895 clocks then fits in its window
 of 3,157 clocks, and the panel rate that a clock serves is
-``f / (2,895 x 330)``, so 120 Hz needs at least 114.6 MHz. The block runs
+``f / (2,895 x 330)``, so 120 Hz needs at least 114.6 MHz in steady state.
+After an underrun the next record starts four clocks after the take event
+(Passed stripes), so that a late record costs only its own stripe at 120 Hz
+the clock must be at least ``(2,895 + 4) x 330 x 120 Hz``, 114.8 MHz. The block runs
 unchanged at any ``pix_clk`` from 100 to 125 MHz, and a 100 MHz product keeps
 the 90 Hz of release 1.2. Function, ports, registers, pins, outline and the
 pixel latency of 8 clocks are those of release 1.2. ``ahb_clk`` stays at
@@ -668,7 +672,16 @@ power goal (typical)       51.0 mW       63.7 mW
 
 The port budgets stay in nanoseconds, because they are the delays of the
 neighbouring blocks and not shares of our period. The power goal is release
-1.2's scaled by the clock, so the energy per pixel is the same.
+1.2's scaled by the clock, so the energy per pixel is the same on the same
+line timing.
+
+The sustained workload keeps its lines of 841 and 842 pixel clocks at any
+period, so at 8 ns it drives a 112.5 Hz panel and every stripe window in it is
+3,367 clocks. The 120 Hz rate rests on clock counts that do not depend on the
+line length: every legal stripe is written in exactly 2,880 consecutive
+cycles (``rebuild_cycles``), 2,895 clocks from the record's start, and the
+deadline runs complete records from 300 clocks before to one clock after the
+take event. A workload with lines of 789 and 790 clocks is not run.
 
 Timing budgets
 --------------
@@ -680,6 +693,13 @@ so about 6.9 ns of logic and wire remain once the clock-to-output and setup
 times of a scan flip-flop (about 0.45 and 0.3 ns) are taken off. The
 transform's stages take at most about 6.5 ns in synthesis, which leaves
 little room for the wires, so synthesis and placement are timed at 8 ns.
+
+The token decoder closes one loop in every clock, from the head offset
+through the row outcome to the queue and fetch counters (``allocated``,
+``occupancy``, the queue entries' gates), because a legal stripe releases one
+row each clock and a stage there would break the 2,880-clock rebuild. Release
+1.2's layout, synthesized for 10 ns, misses on it by 0.29 ns at 8 ns, and
+synthesis at 8 ns closes it.
 
 The tile SRAM read is the tightest path. The 1024x64's clock-to-data time
 is 7.29 to 7.43 ns at the slow corner and 7.65 to 7.80 ns with the derate,
@@ -727,7 +747,10 @@ it has the same 4.0 ns input budget. Its slack is part of the sign-off slack
 check, since the gates' enables are timed as clock gating checks. Each
 crossing between the clocks is bounded to one functional pixel period, 8 ns,
 in both modes and has no hold check. ``pix_rst_n`` is bounded to 8 ns into
-its two synchronizers.
+its two synchronizers. The request and the acknowledge are bounded more
+tightly, to 4 ns each, because the access lengths of Access timing hold only
+while their two delays add up to less than ``2 Ta - 3 Tp``, 10 ns at 100 MHz
+and 16 ns at 125 MHz.
 
 Floorplan
 ---------
@@ -792,8 +815,8 @@ ns and slew at 0.15 ns and uses no inverters. The SRAM clock pins are taken
 off before the tree is built and hung afterwards on buffers of their own, so
 that the builder gives them no early branch that nobody chose. Each tile SRAM
 is hung on the tree net whose arrival, with the new buffer and its wire,
-comes nearest to 0.85 ns ahead of the mean arrival at its 64 capture
-registers, and the flow stops if a placed lead falls outside 0.6 to 1.2 ns.
+comes nearest to 0.95 ns ahead of the mean arrival at its 64 capture
+registers, and the flow stops if a placed lead falls outside 0.6 to 1.25 ns.
 The two coefficient SRAMs are driven from the register tree's leaf level, so
 that each sees the latency of the registers around it. Only a buffer whose
 loads are all flip-flop clock pins counts as such a leaf, so that an SRAM
@@ -812,9 +835,13 @@ sustained-workload run (``+test=workload``, 1,126,414 ``pix_clk`` cycles) on
 the final netlist. Release 1.1, folded into the sources and laid out again,
 draws 56.69 mW (run P0 in ``runs/power-1.2.rst``). The goal of release 1.2 is
 at most 51.0 mW at 100 MHz. Release 2.0 runs the same workload at 125 MHz,
-and its goal of 63.7 mW is release 1.2's goal scaled by the clock. Release
-1.2's 47.32 mW scales to 59.2 mW, so the clock lead, the repair of the faster
-paths and any change to the tree must fit in about 4.5 mW. The tables below
+a 112.5 Hz panel on its lines of 841.75 clocks, and its goal of 63.7 mW is
+release 1.2's goal scaled by the clock. Release 1.2's 47.32 mW scales to
+59.2 mW, so the clock lead, the repair of the faster paths and any change to
+the tree must fit in about 4.5 mW. A 120 Hz panel brings 6.7% more pixels,
+reads and writes in each clock, which release 1.2's SRAM and logic power
+(16.35 and 7.59 mW) puts at about 2 mW more. That figure is an estimate,
+not a measurement. The tables below
 are those of release 1.2 at 100 MHz.
 
 Where it goes
