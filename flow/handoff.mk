@@ -6,7 +6,7 @@ HANDOFF_WORK    := $(BUILD)/handoff_check
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_THREADS ?= 4
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 2.0
 STA             ?= sta
 
 # Hand-off file and the build file that it is taken from
