@@ -705,8 +705,10 @@ The tile SRAM read is the tightest path. The 1024x64's clock-to-data time
 is 7.29 to 7.43 ns at the slow corner and 7.65 to 7.80 ns with the derate,
 and the capture register needs about 0.3 ns of setup, against 7.7 ns of the
 period after uncertainty. Release 1.2's layout, timed at 8 ns, misses on all
-384 capture registers by up to 0.63 ns. Each tile SRAM is therefore clocked
-about 0.85 ns ahead of its capture registers (Clock trees). The lead comes out
+384 capture registers by up to 0.63 ns, and with the derates on the
+diverging clock paths the read needs a lead of 0.37 to 0.47 ns. Each tile
+SRAM is therefore clocked about 1 ns ahead of its capture registers (Clock
+trees), 1.03 to 1.12 ns in the final layout of release 2.0. The lead comes out
 of the SRAM's inputs, whose address, data and select paths had over 5 ns of
 setup slack at 8 ns, and it eases hold into the SRAM. The SRAM's
 clock-to-data time of 2.67 ns at the fast corner keeps hold at the capture
@@ -813,10 +815,15 @@ north-east). Leaf clusters hold at most eight sinks, because IHP's Liberty
 limits every fanout to 8, clock nets included. The builder bounds skew at 0.2
 ns and slew at 0.15 ns and uses no inverters. The SRAM clock pins are taken
 off before the tree is built and hung afterwards on buffers of their own, so
-that the builder gives them no early branch that nobody chose. Each tile SRAM
-is hung on the tree net whose arrival, with the new buffer and its wire,
-comes nearest to 0.95 ns ahead of the mean arrival at its 64 capture
-registers, and the flow stops if a placed lead falls outside 0.6 to 1.25 ns.
+that the builder gives them no early branch that nobody chose. The six tile
+SRAMs get a branch of their own: a large buffer in the middle of the read
+channel and a buffer beside each SRAM clock pin. The branch hangs on the tree
+net whose arrival, with the branch and its wire, comes nearest to 0.95 ns
+ahead of the mean arrival at the SRAMs' capture registers, and the flow
+stops if a placed lead falls outside 0.6 to 1.25 ns. The aim leaves room
+for routing, which moved the SRAM clocks by about 0.1 ns. In release 2.0 the
+branch starts at the tree's first buffer after the root, because the tree
+nets beside the SRAMs arrive less than 0.8 ns before the capture registers.
 The two coefficient SRAMs are driven from the register tree's leaf level, so
 that each sees the latency of the registers around it. Only a buffer whose
 loads are all flip-flop clock pins counts as such a leaf, so that an SRAM

@@ -14,20 +14,20 @@ niaouli_dmr,bench_ready_zero_underruns,2
 niaouli_dmr,bench_rebuild_cycles,2880
 niaouli_dmr,bench_short_line_shown_after,4
 niaouli_dmr,bench_short_line_underruns,1
-niaouli_dmr,cell_area_um2,902849
+niaouli_dmr,cell_area_um2,883729
 niaouli_dmr,core_area_um2,4.91347e+06
 niaouli_dmr,die_area_um2,5.01697e+06
-niaouli_dmr,excepted_endpoints,6868
+niaouli_dmr,excepted_endpoints,6858
 niaouli_dmr,exceptions,16
-niaouli_dmr,hold_slack_ns,0.045216
-niaouli_dmr,max_delays_ns,10
-niaouli_dmr,period_ns,10
+niaouli_dmr,hold_slack_ns,0.048114
+niaouli_dmr,max_delays_ns,12
+niaouli_dmr,period_ns,8
 niaouli_dmr,pixel_latency_spread,0
-niaouli_dmr,power_mw,47.3173
-niaouli_dmr,setup_slack_ns,1.3685
-niaouli_dmr,synth_cells,43716
-niaouli_dmr,timed_endpoints,35132
-niaouli_dmr,wire_length_um,2.97065e+06
+niaouli_dmr,power_mw,59.5974
+niaouli_dmr,setup_slack_ns,0.378428
+niaouli_dmr,synth_cells,41979
+niaouli_dmr,timed_endpoints,35126
+niaouli_dmr,wire_length_um,3.0453e+06
 niaouli_dmr_eco1,bench_color_bypass_compared,21
 niaouli_dmr_eco1,bench_color_bypass_differing,0
 niaouli_dmr_eco1,bench_color_bypass_landing,5
