@@ -4,14 +4,15 @@ Niaouli-DMR integration notes
 ``niaouli_dmr`` is one flat hard macro on IHP SG13G2. It takes pixels on the
 west edge, gives the corrected pixels on the east edge, and takes the
 coefficient stream, the AHB-Lite bus, the clocks, resets and scan ports on the
-north edge. It runs on two asynchronous clocks, ``pix_clk`` at 100 MHz and
-``ahb_clk`` at 50 MHz, and holds eight SRAMs. The ports and registers are
+north edge. It runs on two asynchronous clocks, ``pix_clk`` at 125 MHz (or
+any clock down to 100 MHz) and ``ahb_clk`` at 50 MHz, and holds eight
+SRAMs. The ports and registers are
 specified in the interface page, the behaviour in the specification.
 
 These notes give what the chip needs to place, supply, clock, time and test
 the block. Unless a row names another source, the figures come from the
-layout of release 1.2, read by the whole sign-off run of a clean ``make
-signoff`` (``runs/release-1.2.rst``), either from its report or from the
+layout of release 2.0, read by the whole sign-off run of a clean ``make
+signoff`` (``runs/release-2.0.rst``), either from its report or from the
 hand-off views that ``make handoff`` collects from it. The release run read
 the same layout.
 ``make handoff-notes`` prints the pin, supply, antenna and scan tables below
@@ -123,27 +124,30 @@ where one is wider than 5 um and they run side by side for over 50 um. The
 block's own straps give no relief from it.
 
 The block's static IR drop, with ideal supplies at every TopMetal1 pin shape,
-is 0.048% on VDD (0.57 mV) and 0.067% on VSS (0.80 mV), the VSS drop worst at
+is 0.049% on VDD (0.59 mV) and 0.072% on VSS (0.86 mV), the VSS drop worst at
 the root buffer of the tile writer's gated clock tree. Of the 3% per rail that
-the specification allows, this leaves 2.93% (35.2 mV) to the chip's grid down
+the specification allows, this leaves 2.93% (35.1 mV) to the chip's grid down
 to the TopMetal1 pins, because the two drops add.
 
 Power
 -----
 
-The block draws 47.3 mW at the typical corner (1.2 V, 25 C) in the functional
-mode, with the activity of the testbench's sustained workload at 100 MHz and
-50 MHz. The activity comes from a simulation without cell delays, so glitch
-power is left out.
+The block draws 59.6 mW at the typical corner (1.2 V, 25 C) in the functional
+mode, with the activity of the testbench's sustained workload at 125 MHz and
+50 MHz. The workload's lines are 841.75 pixel clocks, a 112.5 Hz panel at
+125 MHz; a 120 Hz panel carries 6.7% more pixels in each clock, which the
+specification estimates at about 2 mW more. At 100 MHz the same workload drew
+47.3 mW on release 1.2. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 ================ =======
 part             power
 ================ =======
-internal         37.3 mW
-switching        10.0 mW
-leakage          0.017 mW
-of which clocks  6.5 mW
-of which SRAMs   16.3 mW
+internal         46.6 mW
+switching        13.0 mW
+leakage          0.016 mW
+of which clocks  8.8 mW
+of which SRAMs   20.4 mW
 ================ =======
 
 Clocks
@@ -160,17 +164,20 @@ clock edge at that time, and any difference comes out of the budget.
 ========= ====================== ============= ================ ============
 clock     mean arrival, slow     typical       fast             period
 ========= ====================== ============= ================ ============
-pix_clk   1.960 ns               1.254 ns      0.850 ns         10 ns (40 ns)
-ahb_clk   0.456 ns               0.289 ns      0.197 ns         20 ns (40 ns)
+pix_clk   2.212 ns               1.474 ns      1.050 ns         8 ns (40 ns)
+ahb_clk   0.483 ns               0.309 ns      0.213 ns         20 ns (40 ns)
 ========= ====================== ============= ================ ============
 
 The arrivals are the mean over the port registers, counted from the clock
-pin driven by ``sg13g2_buf_4``. The largest skew between registers is 381 ps,
-the largest distance of a port register from that mean is 261 ps (the pixel
-input register ``s1_data[16]``, late, at the slow corner), and the clock-pin
-slew is at most 103 ps at the typical corner. The ``pix_clk`` tree holds 96
+pin driven by ``sg13g2_buf_4``. The largest skew between registers is 232 ps,
+the largest distance of a port register from that mean is 77 ps (the pixel
+input register ``s1_data[9]``, early, at the slow corner), and the clock-pin
+slew is at most 122 ps at the typical corner. The ``pix_clk`` tree holds 96
 clock gates, each ahead of its own register group. The port registers and
-the SRAM clock pins sit on ungated leaves. The Liberty views
+the coefficient SRAM clock pins sit on ungated leaves. The six tile SRAMs are
+clocked about 1.1 ns ahead of the registers by a branch of their own, on
+purpose, because their read needs it at 8 ns. That skew is inside the block
+and the ports do not see it. The Liberty views
 give each clock pin its tree's delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
@@ -196,7 +203,7 @@ reset            min length what it does alone
 
 ``pix_rst_n`` is asserted asynchronously and released through a two-flop
 reset synchronizer in each clock domain, so it needs no timing at the chip;
-inside the block it is bounded to 10 ns from the pin to the synchronizers.
+inside the block it is bounded to 8 ns from the pin to the synchronizers.
 ``ahb_rst_n`` may be asserted at any time but must be released synchronously
 to ``ahb_clk``, as HRESETn is, because it resets the AHB front end directly. It
 is timed like the AHB inputs, with recovery and removal against ``ahb_clk``.
@@ -230,7 +237,7 @@ ports                               clock      direction functional  scan shift
 
 The setup uncertainty is 0.3 ns on ``pix_clk`` and 0.6 ns on ``ahb_clk``, the
 hold uncertainty 0.05 ns, with 5% derates early and late on cells and nets.
-In the functional mode the scan ports are only bounded to 10 ns inside the
+In the functional mode the scan ports are only bounded to 8 ns inside the
 block, and in scan shift they are budgeted against both clocks because a
 chain keeps to one clock that the port does not tell.
 
@@ -284,14 +291,14 @@ pins) carry no figure.
 direction pins statements                         gate area um2  diffusion    largest
                                                                  area um2     ratio
 ========= ==== ================================== ============== ============ ==========
-input     130  gate, metal, ratios                0.18 to 0.73                17.8
-input     2    gate, metal, cut, ratios           0.73 to 1.45                49.6
+input     130  gate, metal, ratios                0.18 to 0.90                55.2
+input     2    gate, metal, cut, ratios           0.73 to 1.45                46.3
 input     8    none
-output    76   diffusion, metal                                  0.68 to 0.71
+output    76   diffusion, metal                                  0.68 to 2.83
 ========= ==== ================================== ============== ============ ==========
 
 Every read input drives one buffer on the row beside its pin, so the block
-adds little metal to the net: the largest ratio is 49.6, on ``pix_clk``,
+adds little metal to the net: the largest ratio is 55.2, on ``ahb_rst_n``,
 against the 200 that the technology LEF allows on the metal layers. The
 chip's router must meet the kit's antenna rule on every net into the block's
 inputs with these figures counted, which the OpenROAD antenna check does when
@@ -359,7 +366,8 @@ Record source
 The block assumes that the chip's record source streams the records in ring
 order, stripe after stripe, each complete before its stripe's rebuild
 window closes (four line periods before the stripe is shown, 3,367 clocks at
-90 Hz, of which the rebuild takes 2,895). A record that is late costs its
+90 Hz and 100 MHz, 3,157 at 120 Hz and 125 MHz, of which the rebuild takes
+2,895). A record that is late costs its
 own stripe, which passes uncorrected with UNDERRUN set, and nothing more if
 the records behind it are in time. A record for a stripe that the panel has
 already passed is dropped as fast as the loader takes its words, one a
@@ -377,26 +385,29 @@ Release 1.1 added three CTRL bits, BYPASS_R, BYPASS_G and BYPASS_B
 (interface, Registers), as a functional ECO on the layout of release 1.0.
 Software written for release 1.0 must write 0 to CTRL[4:2]. Release 1.2
 carries the same function and ports, laid out again with 54 more clock gates
-for power. Pins, pin order, outline and supply straps are those of release
-1.0, and the LEF gives the same pins. What the chip sees change:
+for power. Release 2.0 lays the same sources out again for a 125 MHz
+``pix_clk``. Pins, pin order, outline and supply straps are those of release
+1.0, and the LEF gives the same pins. The port budgets stay in nanoseconds,
+so at 8 ns the chip's side of each pixel and coefficient port keeps the same
+delay as before. What the chip sees change:
 
 =============================== ======================= =======================
-item                            release 1.1             release 1.2
+item                            release 1.2             release 2.0
 =============================== ======================= =======================
-power (typical, func, workload) 56.96 mW                47.32 mW
-``pix_clk`` mean arrival        1.871 / 0.800 ns        1.960 / 1.254 / 0.850 ns
-(slow / typical / fast)         (slow / fast)
-register skew, port skew        184 ps, 78 ps           381 ps, 261 ps
-scan chains                     1,054 to 1,064 on       1,058 or 1,059 on
-                                ``pix_clk``, 93 on      ``pix_clk``, 93 on
-                                ``ahb_clk``             ``ahb_clk``
-static IR drop                  0.038%                  0.067% (VSS)
-views against the block         2.9 ps optimistic,      3.4 ps optimistic,
-                                33.7 ps pessimistic     35.2 ps pessimistic
+``pix_clk``                     100 MHz                 125 MHz
+power (typical, func, workload) 47.32 mW                59.60 mW
+``pix_clk`` mean arrival        1.960 / 1.254 / 0.850   2.212 / 1.474 / 1.050
+(slow / typical / fast)         ns                      ns
+register skew, port skew        381 ps, 261 ps          232 ps, 77 ps
+crossing bounds inside          10 ns                   8 ns, 4 ns on the
+                                                        request and acknowledge
+static IR drop                  0.067% (VSS)            0.072% (VSS)
+views against the block         3.4 ps optimistic,      see Port timing of the
+                                35.2 ps pessimistic     views
 =============================== ======================= =======================
 
-The release 1.1 figures come from its release run (``runs/release-1.1.rst``),
-the release 1.2 figures from the run named at the top of these notes.
+The release 1.2 figures come from its release run (``runs/release-1.2.rst``),
+the release 2.0 figures from the run named at the top of these notes.
 
 Refreshing these notes
 ----------------------

@@ -10,7 +10,7 @@ Ports
 ======================= ==== ===== ========= ===== ============================
 port                    dir  width clock     edge  function
 ======================= ==== ===== ========= ===== ============================
-pix_clk                 in   1               north pixel clock, 100 MHz
+pix_clk                 in   1               north pixel clock, 125 MHz
 pix_rst_n               in   1     async     north pixel domain reset, low
 ahb_clk                 in   1               north AHB clock, 50 MHz
 ahb_rst_n               in   1     ahb_clk   north AHB reset, low, released

@@ -37,6 +37,11 @@ layout with 1.1's pins (P3)     sign-off     +1.368    0       +0.045  0        
 release 1.2 run                 sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``release-1.2.rst``
 extra DRC rules, 1.2 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
 1.2 with the two-clock bench    sign-off     +1.368    0       +0.045  0          0     0.903 mm2  ``bench-two-clocks.rst``
+1.2's layout timed at 8 ns      sign-off     -0.632    -148.6  +0.045  --         --    0.903 mm2  ``speed-2.0.rst``
+2.0, one tap per tile SRAM      clock tree   --        --      --      --         --    --         ``speed-2.0.rst``
+2.0, SRAM branch, first layout  sign-off     +0.353    0       +0.075  0          --    --         ``speed-2.0.rst``
+2.0, limits with test free      sign-off     +0.335    0       +0.057  0          0     0.885 mm2  ``speed-2.0.rst``
+2.0, 4 ns handshake bounds      sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``speed-2.0.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
@@ -44,6 +49,7 @@ repair. The layout rows come from the flow's own timing with the kit's
 extraction rules; the sign-off row from the sign-off command, which extracts
 afresh. ``layout.png`` is the routed layout of release 1.0, drawn by
 ``flow/layout_picture.tcl`` at 640 pixels from the final DEF,
-``layout-1.1.png`` the ECO layout of release 1.1 and ``layout-1.2.png`` the
-layout of release 1.2, drawn by the same script, and
+``layout-1.1.png`` the ECO layout of release 1.1, ``layout-1.2.png`` the
+layout of release 1.2 and ``layout-2.0.png`` that of release 2.0, drawn by
+the same script, and
 ``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.
