@@ -80,10 +80,10 @@ foreach port {pix_clk ahb_clk} {
   }
 }
 
-# Ungated leaves of a tree: buffers on a path of buffers from the port whose own net reaches only
-# flip-flop clock pins, so a buffer that feeds a clock gate is not one. Each comes with the net that drives it.
-proc ungated_leaves {port} {
-  set leaves {}
+# Buffers of a tree: those on a path of buffers from the port, each with the net that drives it and its own.
+# A net behind a clock gate is not walked.
+proc tree_buffers {port} {
+  set buffers {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net]
@@ -96,18 +96,28 @@ proc ungated_leaves {port} {
         continue
       }
       set output [[$inst findITerm X] getNet]
-      set registers_only 1
-      foreach load [$output getITerms] {
-        set load_master [[$load getInst] getMaster]
-        if {[$load isInputSignal] && (![$load_master isSequential] || [string match *lgcp* [$load_master getName]])} {
-          set registers_only 0
-        }
+      lappend buffers [list $inst $net $output]
+      lappend pending $output
+    }
+  }
+  return $buffers
+}
+
+# Ungated leaves of a tree: buffers whose own net reaches only flip-flop clock pins, so a buffer that feeds a
+# clock gate is not one. Each comes with the net that drives it.
+proc ungated_leaves {port} {
+  set leaves {}
+  foreach buffer [tree_buffers $port] {
+    lassign $buffer inst input output
+    set registers_only 1
+    foreach load [$output getITerms] {
+      set load_master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && (![$load_master isSequential] || [string match *lgcp* [$load_master getName]])} {
+        set registers_only 0
       }
-      if {$registers_only} {
-        lappend leaves [list $inst $net]
-      } else {
-        lappend pending $output
-      }
+    }
+    if {$registers_only} {
+      lappend leaves [list $inst $input]
     }
   }
   return $leaves
@@ -118,26 +128,14 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Tree nets of a clock that a new load may join: outputs of buffers on a path of buffers from the port, with
-# room under the fanout limit. A net behind a clock gate is not one. Each comes with its driving buffer.
+# Tree nets of a clock that a new load may join: buffer outputs with room under the fanout limit. Each comes
+# with its driving buffer.
 proc tree_taps {port} {
   set taps {}
-  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm X] getNet]
-      if {[llength [$output getITerms]] <= 8} {
-        lappend taps [list $inst $output]
-      }
-      lappend pending $output
+  foreach buffer [tree_buffers $port] {
+    lassign $buffer inst input output
+    if {[llength [$output getITerms]] <= 8} {
+      lappend taps [list $inst $output]
     }
   }
   return $taps
