@@ -328,19 +328,19 @@ early clock-to-output times, all against the clock edge at the block's pin.
 A difference is optimistic where the view promises more margin than the block
 has.
 
-====== ====== ===================== ============================
-mode   corner most optimistic       most pessimistic
-====== ====== ===================== ============================
-func   slow   3.4 ps (pix_in_data)  35.2 ps (coef_valid hold)
-func   fast   1.8 ps (pix_in_data)  14.1 ps (coef_valid hold)
-shift  slow   3.4 ps (pix_in_data)  35.2 ps (coef_valid hold)
-shift  fast   1.8 ps (pix_in_data)  14.1 ps (coef_valid hold)
-====== ====== ===================== ============================
+====== ====== ======================= ============================
+mode   corner most optimistic         most pessimistic
+====== ====== ======================= ============================
+func   slow   3.0 ps (ahb_hwdata[6])  18.7 ps (coef_valid hold)
+func   fast   1.6 ps (ahb_haddr[2])   14.7 ps (coef_valid hold)
+shift  slow   3.0 ps (ahb_hwdata[7])  18.7 ps (coef_valid hold)
+shift  fast   1.6 ps (ahb_haddr[2])   14.7 ps (coef_valid hold)
+====== ====== ======================= ============================
 
-No view is optimistic by more than 3.4 ps on any port. Apart from
-``coef_valid`` the views are within 3.4 ps of the block. The hold time of
-``coef_valid``, which reaches 38 registers, is pessimistic by 35.2 ps at the
-slow corner and 14.1 ps at the fast one, so the chip loses that much margin
+No view is optimistic by more than 3.0 ps on any port. The largest
+differences are on the hold times: ``ahb_hwdata`` is pessimistic by up to
+13.8 ps, and ``coef_valid`` by 18.7 ps at the
+slow corner and 14.7 ps at the fast one, so the chip loses that much margin
 and no more. ``pix_rst_n`` is bounded without clock latency and reaches
 synchronizers on both clocks, so each view keeps an arc for each clock, and
 the comparison takes the largest figure over its endpoints. In the functional mode ``scan_out`` is only bounded without
@@ -358,7 +358,7 @@ capacitance range. Written from the flow platform's older copy, which gives
 one value, they were optimistic by up to 105 ps against the same block. A
 view may be optimistic by 5 ps and pessimistic by 40 ps, and a port net over
 0.1 pF may differ by 70 ps either way, or the target fails. It also fails
-when the fast view is compared with the slow block (367 figures differ).
+when the fast view is compared with the slow block (368 figures differ).
 
 Record source
 -------------
@@ -402,8 +402,8 @@ register skew, port skew        381 ps, 261 ps          232 ps, 77 ps
 crossing bounds inside          10 ns                   8 ns, 4 ns on the
                                                         request and acknowledge
 static IR drop                  0.067% (VSS)            0.072% (VSS)
-views against the block         3.4 ps optimistic,      see Port timing of the
-                                35.2 ps pessimistic     views
+views against the block         3.4 ps optimistic,      3.0 ps optimistic,
+                                35.2 ps pessimistic     18.7 ps pessimistic
 =============================== ======================= =======================
 
 The release 1.2 figures come from its release run (``runs/release-1.2.rst``),

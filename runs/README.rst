@@ -42,6 +42,9 @@ extra DRC rules, 1.2 layout     DRC          --        --      --      --       
 2.0, SRAM branch, first layout  sign-off     +0.353    0       +0.075  0          --    --         ``speed-2.0.rst``
 2.0, limits with test free      sign-off     +0.335    0       +0.057  0          0     0.885 mm2  ``speed-2.0.rst``
 2.0, 4 ns handshake bounds      sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``speed-2.0.rst``
+``make signoff``, clean, 2.0    sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``release-2.0.rst``
+release 2.0 run                 sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``release-2.0.rst``
+extra DRC rules, 2.0 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any

@@ -51,6 +51,26 @@ run read the same layout (``release-1.2.rst``). An earlier layout of release
 1.2, whose pins the pin placer had reordered, had passed the same rules in 84
 minutes.
 
+Release 2.0
+-----------
+
+The same copy of the configuration, with ``extra_rules = true`` and copies of
+the final GDS and DEF of the release 2.0 layout, ran again::
+
+  signoff run build/extra_drc20/niaouli_dmr.toml --only drc --out build/signoff_extra_drc20
+
+  PASS  drc          3 of 3 items passed, 4803 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist,
+          RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+It took 80 minutes, and the nine reports (front end, back end, wells and the
+six parts of the extra rules, 862 rule categories in all) hold no marker. The
+DEF and netlist that it read have the same SHA-256 as those of the clean
+``make signoff`` of release 2.0 (``a0ab4f679d2857b1...`` and
+``448d4cdfcae95991...``), so the release run read the same layout
+(``release-2.0.rst``).
+
 Not run: the kit's density rules. The block carries no metal fill, so the
 density rules belong to the chip, after its own fill, over the block's area
 too.
