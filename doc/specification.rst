@@ -705,8 +705,10 @@ The tile SRAM read is the tightest path. The 1024x64's clock-to-data time
 is 7.29 to 7.43 ns at the slow corner and 7.65 to 7.80 ns with the derate,
 and the capture register needs about 0.3 ns of setup, against 7.7 ns of the
 period after uncertainty. Release 1.2's layout, timed at 8 ns, misses on all
-384 capture registers by up to 0.63 ns, and with the derates on the
-diverging clock paths the read needs a lead of 0.37 to 0.47 ns. Each tile
+384 capture registers by up to 0.63 ns. The final layout's slack shows that
+each read needs its SRAM clocked 0.44 to 0.48 ns ahead of the mean arrival at
+its capture registers, the derates on the diverging clock paths included.
+Each tile
 SRAM is therefore clocked about 1 ns ahead of its capture registers (Clock
 trees), 1.03 to 1.12 ns in the final layout of release 2.0. The lead comes out
 of the SRAM's inputs, whose address, data and select paths had over 5 ns of
@@ -722,8 +724,8 @@ need the prefetch to space its three reads of each SRAM in a group by two
 clocks and an assertion that no access follows a read before its data is
 taken. Twelve 512x64 macros in place of the six 1024x64 would read in
 6.42 ns but add about 217,500 um2 of macro area in the frozen outline (near
-60% utilization) and about 400 pins to the read channel. Both change the
-design where a clock lead changes only the tree.
+60% utilization) and the pins of six more macros to the read channel. Both
+change the design where a clock lead changes only the tree.
 
 ========================= ========= ============================================
 port group                budget    left inside the block at 8 ns (20 ns)

@@ -83,8 +83,9 @@ Reading the paths:
   one that no placement can mend.
 * Token decoder. The loop from the head offset through the row outcome to
   ``allocated`` must close in one clock. The netlist was synthesized for
-  10 ns, whose synthesis already put it 1.43 ns short of a 10 ns clock by
-  its own estimate.
+  10 ns, and that synthesis named this loop (``offset`` to a queue entry's
+  clock gate) as its latest path, met with 0.05 ns to spare by its own
+  estimate of the layout.
 * Coefficient stream. The 5.5 ns input and output budgets leave 2.2 ns.
   ``coef_valid`` passes the accept logic into ``ready``, ``accept_slot`` and
   ``claimed``, and ``coef_ready`` is the AND of ``ready`` and a copy of
@@ -107,9 +108,10 @@ Choice for the tile SRAM reads
 ========================== ===================================================
 option                     figures
 ========================== ===================================================
-(a) tile SRAMs clocked     The read needs a lead of 0.37 to 0.47 ns over the
+(a) tile SRAMs clocked     The read needs a lead of about 0.5 ns over the
 early, as useful skew      capture registers, derates on the diverging clock
-                           paths included. The SRAM inputs (address, data,
+                           paths included (0.44 to 0.48 ns by the final
+                           layout's slack). The SRAM inputs (address, data,
                            enables) have at least 5.33 ns of setup slack at
                            slow, and hold at the SRAM inputs and at the
                            capture registers only grows (0.14 ns into the
@@ -125,9 +127,10 @@ multicycle path            every other clock and the capture takes the data
                            their mutant and coverage figures must be earned
                            again.
 (c) twelve 512x64 macros   6.42 ns reads, about 217,500 um2 more macro area
-                           in the frozen outline (60.3% utilization), six
-                           more clock pins, new tile addressing and about 400
-                           more pins in the read channel.
+                           in the frozen outline (about 61% utilization with
+                           this release's placed cells), six more clock pins,
+                           new tile addressing and the pins of six more
+                           macros in the read channel.
 ========================== ===================================================
 
 Option (a) was chosen: it is the only one that leaves the RTL, the floorplan
