@@ -824,8 +824,9 @@ net whose arrival, with the branch and its wire, comes nearest to 0.95 ns
 ahead of the mean arrival at the SRAMs' capture registers, and the flow
 stops if a placed lead falls outside 0.6 to 1.25 ns. The aim leaves room
 for routing, which moved the SRAM clocks by about 0.1 ns. In release 2.0 the
-branch starts at the tree's first buffer after the root, because the tree
-nets beside the SRAMs arrive less than 0.8 ns before the capture registers.
+branch starts at the tree's first buffer after the root, because an SRAM
+hung with its own buffer on a tree net beside it reached a placed lead of
+only 0.55 to 0.87 ns.
 The two coefficient SRAMs are driven from the register tree's leaf level, so
 that each sees the latency of the registers around it. Only a buffer whose
 loads are all flip-flop clock pins counts as such a leaf, so that an SRAM
