@@ -59,9 +59,9 @@ set_input_delay {*}$ahb_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 10.0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_output_delay {*}$ahb_outside -min 0.0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
-# Crossings and unclocked inputs are bounded to one functional pixel period in both modes. The request and
-# the acknowledge get half of it each, because the access lengths of the specification hold only while their
-# two delays add up to less than 10 ns at a 100 MHz pixel clock.
+# Crossings and unclocked inputs are bounded to the 8 ns pixel period of the 125 MHz grade in both modes and
+# at either grade. The request and the acknowledge get half of it each, because the access lengths of the
+# specification hold only while their two delays add up to less than 10 ns at a 100 MHz pixel clock.
 set crossing_bound 8.0
 set handshake_bound 4.0
 

@@ -1,6 +1,11 @@
 # Functional mode
 
+# The layout is built and signed off at 8 ns for the 125 MHz grade. The 100 MHz grade's sign-off and
+# hand-off read this file with PIX_PERIOD set to 10, which changes nothing else.
 set pix_period 8.0
+if {[info exists ::env(PIX_PERIOD)]} {
+  set pix_period $::env(PIX_PERIOD)
+}
 set ahb_period 20.0
 
 # Scan is off and the reset synchronizers are in the path.
