@@ -4,7 +4,7 @@
 PYTHON ?= python3
 BUILD  := build
 
-.PHONY: all model bench clean ci-flow early signoff
+.PHONY: all model bench clean ci-flow designs early signoff
 
 all: bench
 
@@ -42,11 +42,22 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 
-# Whole sign-off: every view from the sources, the sign-off run, then the own checks on the layout
+# Whole sign-off: every view from the sources, the sign-off run of each speed grade on the one layout, then
+# the own checks on the layout. Every part runs before the verdicts are read.
+SIGNOFF_GRADES := niaouli_dmr niaouli_dmr_100mhz
+
 signoff: views gds layout-picture flow-check
-	signoff run signoff/niaouli_dmr.toml | tee $(BUILD)/signoff.log
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml | tee $(BUILD)/signoff_$$grade.log; \
+	done
 	$(MAKE) checks
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log
+	for grade in $(SIGNOFF_GRADES); do \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$grade.log || { echo "FAIL signoff: $$grade"; exit 1; }; \
+	done
+
+# Design file of the 100 MHz grade, from design.json
+designs:
+	$(PYTHON) designs/grade.py --period-ns 10 --out designs/niaouli_dmr_100mhz.json
 
 clean:
 	rm -rf $(BUILD)/*
