@@ -49,7 +49,11 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(args.top).copy_tree(top)
-    output.write(args.output)
+
+    # No write time in the library and cell records, so that the same DEF gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    output.write(args.output, save)
 
     print(f"wrote {args.output}: {output.cells()} cells, top {args.top}")
 
