@@ -4,9 +4,11 @@
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_check
 HANDOFF_MODES   := func shift
+# Constraint sets: each mode at 125 MHz, and each mode at 100 MHz with the same views
+HANDOFF_SDCS    := func shift func_100mhz shift_100mhz
 HANDOFF_CORNERS := slow fast
 HANDOFF_THREADS ?= 4
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 2.1
 STA             ?= sta
 
 # Hand-off file and the build file that it is taken from
@@ -26,14 +28,14 @@ HANDOFF_FILES := niaouli_dmr.gds:$(FLOW_DIR)/final.gds \
 # the hand-off SDC leaves the name out, so that it reads at either corner.
 handoff:
 	@missing=""; \
-	for pair in $(HANDOFF_FILES) $(foreach mode,$(HANDOFF_MODES),x:$(FLOW_DIR)/final_$(mode).sdc); do \
+	for pair in $(HANDOFF_FILES) $(foreach set,$(HANDOFF_SDCS),x:$(FLOW_DIR)/final_$(set).sdc); do \
 	  test -s $${pair#*:} || missing="$$missing $${pair#*:}"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "FAIL handoff: missing$$missing (make finish views)"; exit 1; fi
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for pair in $(HANDOFF_FILES); do cp $${pair#*:} $(HANDOFF_DIR)/$${pair%%:*}; done
-	@for mode in $(HANDOFF_MODES); do \
-	  sed -e 's/ -library [^ ]*//' -e '/^# libraries:/d' $(FLOW_DIR)/final_$$mode.sdc > $(HANDOFF_DIR)/niaouli_dmr_$$mode.sdc; \
+	@for set in $(HANDOFF_SDCS); do \
+	  sed -e 's/ -library [^ ]*//' -e '/^# libraries:/d' $(FLOW_DIR)/final_$$set.sdc > $(HANDOFF_DIR)/niaouli_dmr_$$set.sdc; \
 	done
 	@{ echo "niaouli_dmr release $(HANDOFF_RELEASE) hand-off"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
@@ -44,20 +46,40 @@ handoff:
 	@mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
 
-# Each mode's hand-off SDC read at each corner with the hand-off netlist, its SPEF and the kit's Liberty, and
+# Each hand-off SDC read at each corner with the hand-off netlist, its SPEF and the kit's Liberty, and
 # nothing else. Any SDC error or warning fails the session. A copy with a line that names a missing port
-# must fail too.
+# must fail too. The 100 MHz SDC of a mode may differ from the 125 MHz one only in the pixel clock's period,
+# and a copy with another change must be refused.
 HANDOFF_READ = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_SDC=$(2) HANDOFF_FIGURES=$(3) \
   $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_read.tcl
 
+# $(1) and $(2) must differ only in the create_clock line of pix_clk, and there only in its period
+HANDOFF_GRADE_DIFF = diff $(1) $(2) | grep '^[<>]' | sed -E 's/-period [0-9.]+ //' \
+  | awk '/^[<>] create_clock -name pix_clk \[get_ports \{pix_clk\}\]$$/ { clock[substr($$0, 1, 1)]++; next } \
+         { other++; print "differs: " $$0 } \
+         END { verdict = (other == 0 && clock["<"] <= 1 && clock[">"] == clock["<"]) ? "PASS" : "FAIL"; \
+               print verdict " sdc_grade: " second " against " first ", " (clock["<"] + 0) " period line(s), " \
+                 (other + 0) " other line(s)"; exit verdict != "PASS" }' first=$$(basename $(1)) second=$$(basename $(2))
+
 handoff-check: handoff
 	@rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
-	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  $(call HANDOFF_READ,$$corner,$(HANDOFF_DIR)/niaouli_dmr_$$mode.sdc,$(HANDOFF_WORK)/block_$${mode}_$$corner.tsv) \
-	    > $(HANDOFF_WORK)/read_$${mode}_$$corner.log 2>&1; \
-	  grep -E '^(PASS|FAIL|Error)' $(HANDOFF_WORK)/read_$${mode}_$$corner.log; \
-	  grep -q '^PASS sdc:' $(HANDOFF_WORK)/read_$${mode}_$$corner.log || exit 1; \
+	@for set in $(HANDOFF_SDCS); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call HANDOFF_READ,$$corner,$(HANDOFF_DIR)/niaouli_dmr_$$set.sdc,$(HANDOFF_WORK)/block_$${set}_$$corner.tsv) \
+	    > $(HANDOFF_WORK)/read_$${set}_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL|Error)' $(HANDOFF_WORK)/read_$${set}_$$corner.log; \
+	  grep -q '^PASS sdc:' $(HANDOFF_WORK)/read_$${set}_$$corner.log || exit 1; \
 	done; done
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call HANDOFF_GRADE_DIFF,$(HANDOFF_DIR)/niaouli_dmr_$$mode.sdc,$(HANDOFF_DIR)/niaouli_dmr_$${mode}_100mhz.sdc) || exit 1; \
+	done
+	@sed 's/^set_input_delay 4.0000 /set_input_delay 3.5000 /' $(HANDOFF_DIR)/niaouli_dmr_func_100mhz.sdc \
+	  > $(HANDOFF_WORK)/grade_changed.sdc
+	@! cmp -s $(HANDOFF_DIR)/niaouli_dmr_func_100mhz.sdc $(HANDOFF_WORK)/grade_changed.sdc \
+	  || { echo "FAIL sdc_grade_changed: no input budget of 4.0 ns found to change"; exit 1; }
+	@! $(call HANDOFF_GRADE_DIFF,$(HANDOFF_DIR)/niaouli_dmr_func.sdc,$(HANDOFF_WORK)/grade_changed.sdc) \
+	  > $(HANDOFF_WORK)/grade_changed.log 2>&1 \
+	  || { echo "FAIL sdc_grade_changed: the 100 MHz copy with a changed input budget was not refused"; exit 1; }
+	@echo "PASS sdc_grade_changed: the 100 MHz copy with a changed input budget fails"
 	@{ cat $(HANDOFF_DIR)/niaouli_dmr_func.sdc; \
 	  echo 'set_input_delay 1.0 -clock [get_clocks {pix_clk}] -max [get_ports {pix_in_strobe}]'; } \
 	  > $(HANDOFF_WORK)/bad_line.sdc
@@ -81,17 +103,17 @@ HANDOFF_COMPARE = $(PYTHON) flow/handoff_compare.py --handoff $(HANDOFF_DIR) --o
 
 # The fast view against the slow block must fail.
 handoff-compare: handoff-check
-	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  view=$(HANDOFF_DIR)/niaouli_dmr_$$corner.lib; \
+	@for set in $(HANDOFF_SDCS); do for corner in $(HANDOFF_CORNERS); do \
+	  mode=$${set%%_*}; view=$(HANDOFF_DIR)/niaouli_dmr_$$corner.lib; \
 	  [ $$mode = func ] || view=$(HANDOFF_DIR)/niaouli_dmr_$${mode}_$$corner.lib; \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/niaouli_dmr_$$mode.sdc HANDOFF_WRAPPER=$(HANDOFF_WORK)/view_$${mode}_$$corner.v \
-	    HANDOFF_FIGURES=$(HANDOFF_WORK)/view_$${mode}_$$corner.tsv \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/niaouli_dmr_$$set.sdc HANDOFF_WRAPPER=$(HANDOFF_WORK)/view_$${set}_$$corner.v \
+	    HANDOFF_FIGURES=$(HANDOFF_WORK)/view_$${set}_$$corner.tsv \
 	    $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_view.tcl \
-	    > $(HANDOFF_WORK)/view_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_WORK)/view_$${mode}_$$corner.log; exit 1; }; \
+	    > $(HANDOFF_WORK)/view_$${set}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/view_$${set}_$$corner.log; exit 1; }; \
 	done; done
-	$(HANDOFF_COMPARE) --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	$(HANDOFF_COMPARE) --work $(HANDOFF_WORK) --modes $(HANDOFF_SDCS) --corners $(HANDOFF_CORNERS) \
 	  | tee $(HANDOFF_WORK)/compare.txt
 	@mkdir -p $(HANDOFF_WORK)/swapped
 	@cp $(HANDOFF_WORK)/block_func_slow.tsv $(HANDOFF_WORK)/swapped/

@@ -113,7 +113,9 @@ def main():
         for corner in arguments.corners:
             block = read_figures(arguments.work / f"block_{mode}_{corner}.tsv")
             view = read_figures(arguments.work / f"view_{mode}_{corner}.tsv")
-            prefix = "niaouli_dmr" if mode == "func" else f"niaouli_dmr_{mode}"
+            # one view of each mode serves both grades, whose constraints differ only in the pixel period
+            view_mode = mode.split("_")[0]
+            prefix = "niaouli_dmr" if view_mode == "func" else f"niaouli_dmr_{view_mode}"
             capacitances = pin_capacitances(arguments.handoff / f"{prefix}_{corner}.lib")
             long_nets = {port for port, value in capacitances.items() if value > arguments.long_net_pf}
             rows, found = compare(block, view, long_nets, limits)
@@ -135,9 +137,9 @@ def main():
                     largest = max(group, key=lambda row: abs(row[6]))
                     summary.append((mode, corner, label, len(group), largest))
 
-    print(f"{'mode':<6} {'corner':<6} {'view':<14} {'figures':>7}  largest difference")
+    print(f"{'mode':<12} {'corner':<6} {'view':<14} {'figures':>7}  largest difference")
     for mode, corner, label, count, row in summary:
-        print(f"{mode:<6} {corner:<6} {label:<14} {count:>7}  {row[6]:+.1f} ps, {row[0]} {row[1]}")
+        print(f"{mode:<12} {corner:<6} {label:<14} {count:>7}  {row[6]:+.1f} ps, {row[0]} {row[1]}")
     for fault in faults:
         print(f"FAIL compare: {fault}")
     if faults:

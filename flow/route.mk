@@ -53,6 +53,15 @@ $(LIBERTY_VIEWS): $(FLOW_DIR)/%.lib: $(FLOW_DIR)/final.odb flow/timing_view.tcl 
 	  $(PNR) flow/timing_view.tcl > $(FLOW_DIR)/logs/timing_view_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(FLOW_DIR)/logs/timing_view_$*.log; exit 1; }
 
+# Each mode's SDC of the 100 MHz grade, read from the same constraints with the pixel clock at 10 ns
+GRADE_SDCS := $(FLOW_DIR)/final_func_100mhz.sdc $(FLOW_DIR)/final_shift_100mhz.sdc
+
+sdc: $(GRADE_SDCS)
+
+$(GRADE_SDCS) &: $(FLOW_DIR)/final.odb flow/grade_sdc.tcl $(ROUTE_SETTINGS)
+	$(FLOW_ENV) GRADE=100mhz GRADE_PERIOD=10.0 $(PNR) flow/grade_sdc.tcl > $(FLOW_DIR)/logs/grade_sdc_100mhz.log 2>&1 \
+	  || { rm -f $(GRADE_SDCS); tail -20 $(FLOW_DIR)/logs/grade_sdc_100mhz.log; exit 1; }
+
 # GDS from the DEF with the kit's layer map and the cells' layouts from the kit
 GDS_PYTHON    ?= $(PYTHON_EXE)
 ROUTE_KIT     := $(PDK_ROOT)/ihp-sg13g2
