@@ -14,8 +14,8 @@ BENCH_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/niaouli_dmr_tb.sv
 BENCH_HEADERS := $(wildcard tb/*.svh)
 
 # Runs as TEST or TEST/SEED, where TEST may join several tests with + for one
-# simulation (+test=A,B); each gets +period_ns=$(PERIOD_NS) last, as in sign-off
-# with the pixel clock of 10 ns
+# simulation (+test=A,B); each gets +period_ns=$(PERIOD_NS) last, as sign-off
+# appends the period of design.json's first clock
 BENCH_RUNS := workload deadline update levels records traffic sync reset_sweep reset_traffic/1 reset_traffic/2 late_record late_sync+color_bypass
 
 BENCH_THREADS ?= 4

@@ -422,7 +422,7 @@
         job.ready_high = job.ready_low;
       end else begin
         job.ready_low = job.start_low + job.rows;
-        job.ready_high = job.start_high + REBUILD_LIMIT + job.bubbles;
+        job.ready_high = job.start_high + rebuild_limit + job.bubbles;
       end
       if (carried_half_open[half]) begin
         carried_half_open[half] = 1'b0;

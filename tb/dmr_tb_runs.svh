@@ -30,6 +30,10 @@
     reset_all(100.0);
     first_set = make_band_set(48, 320, 832);
     second_set = make_band_set(64, 448, 960);
+    $display("workload: %0d Hz panel, lines of %0d, %0d, %0d and %0d clocks in each stripe", panel_hz,
+             panel_line_clocks(0), panel_line_clocks(1), panel_line_clocks(2), panel_line_clocks(3));
+    $display("FIGURE panel_hz %0d", panel_hz);
+    $display("FIGURE stripe_window %0d", stripe_window);
     configure(first_set);
     set_ctrl(1'b1);
 
@@ -38,10 +42,10 @@
       send_record(serial % STRIPES, workload_body(serial));
     wait_rebuilt(1);
 
-    // one 90 Hz frame and the first two stripes of the next
+    // one frame of panel lines and the first two stripes of the next
     watch_frame = 2;
     push_frame(0, 0, LINES, 1'b1, PATTERN_IMAGE);
-    for (int line = LINES; line < 1320; line++)
+    for (int line = LINES; line < FRAME_LINES; line++)
       void'(push_idle(period_of(line)));
     push_frame(1, 0, 8, 1'b1, PATTERN_IMAGE);
     fork
@@ -357,13 +361,13 @@
     // two malformed records, whose bubbles move the deadline
     stripe = 2;
     low = ROWS;
-    high = REBUILD_LIMIT;
+    high = rebuild_limit;
     calibrated = 0;
     next_fixed = 0;
     for (trial = 0; trial < 40; trial++) begin
       if (trial == 0 || high - low > 1) begin
         body = record_index("typical_1");
-        lead = (trial == 0) ? REBUILD_LIMIT : (low + high) / 2;
+        lead = (trial == 0) ? rebuild_limit : (low + high) / 2;
         timing = TIMING_OPEN;
       end else begin
         if (calibrated == 0) begin
@@ -721,7 +725,7 @@
 
     // line starts before the first frame start are ignored
     for (int i = 0; i < 3; i++) begin
-      line = make_line(COLUMNS, 842, 1'b1, 1'b0, 9, i, PATTERN_IMAGE);
+      line = make_line(COLUMNS, period_of(i), 1'b1, 1'b0, 9, i, PATTERN_IMAGE);
       line.marker_percent = 10;
       void'(push_line(line));
     end
@@ -1134,7 +1138,7 @@
       fail("no corrected pixel in the traffic run");
   endtask
 
-  // Late records at 90 Hz
+  // Late records
 
   // The take event of a stripe on full lines: the prefetch at group 79 of the
   // line before it
@@ -1279,7 +1283,7 @@
   endtask
 
   // A record about 1,000 clocks late, and one that comes after its stripe's
-  // release event, on one frame of 90 Hz lines
+  // release event, on one frame of panel lines
   task automatic test_late_record();
     int          frame;
     int          late;
@@ -1451,7 +1455,7 @@
     for (int y = 1264; y < LINES - 1; y++)
       void'(push_frame_line(1, y, 1'b0, PATTERN_IMAGE));
     void'(push_frame_line(1, LINES - 1, 1'b0, PATTERN_IMAGE, 0, 0, 300));
-    for (int line = LINES; line < 1320; line++)
+    for (int line = LINES; line < FRAME_LINES; line++)
       void'(push_idle(period_of(line)));
     push_frame(2, 0, 16, 1'b1, PATTERN_IMAGE);
 
@@ -1729,7 +1733,7 @@
     edge_cycle = pix_cycle_at(edge_time);
     seen = seen_after(edge_time);
     start = seen - trial.column;
-    void'(push_idle(int'(start - fixed_period - later(line_tail, drive_next_accept))));
+    void'(push_idle(int'(start - period_of(0) - later(line_tail, drive_next_accept))));
     void'(push_frame_line(frame, 0, 1'b1, PATTERN_SWITCH));
     if (push_frame_line(frame, 1, 1'b0, PATTERN_SWITCH) != start)
       fail("bench: line 1 of a replay does not start at its planned cycle");
@@ -1742,7 +1746,7 @@
     reg_check(A_STRIPE);
   endtask
 
-  // Writes among the pixels of a running frame on 90 Hz lines, beyond
+  // Writes among the pixels of a running frame on panel lines, beyond
   // stripe 0, each planned so that the access timing lets the pixel domain
   // see it first at a chosen column. Its line starts up to three idle clocks
   // late to put that column there.
@@ -1812,7 +1816,9 @@
 
   task automatic color_bypass_frame();
     int lines;
-    fixed_period = 842;
+
+    // panel lines again after those of 1,000 clocks
+    fixed_period = 0;
     reset_all(100.0);
     configure(switch_set);
     write_ctrl(CTRL_ENABLE);
@@ -1922,7 +1928,8 @@
     add_switch_trial("BYPASS set on a group's second pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BYPASS, 361);
     add_switch_trial("BYPASS_B set on a group's second pixel", CTRL_ENABLE, CTRL_ENABLE | CTRL_BLUE, 361, 28);
 
-    fixed_period = 842;
+    // the replays on panel lines
+    fixed_period = 0;
     compared = 0;
     differing = 0;
     timed = 0;

@@ -384,7 +384,7 @@
   function automatic int period_of(int line);
     if (fixed_period > 0)
       return fixed_period;
-    return (line % 4 == 0) ? 841 : 842;
+    return panel_line_clocks(line);
   endfunction
 
   function automatic longint push_frame_line(int frame, int line, bit sof, int pattern, int gap_percent = 0,

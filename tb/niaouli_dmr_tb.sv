@@ -11,11 +11,6 @@ module niaouli_dmr_tb;
   localparam int ROWS = 2880;
   localparam int SPEC_LATENCY = 8;
 
-  // A legal record must be rebuilt within this many clocks of the moment it
-  // can start (record complete, half free, decoder idle). The 90 Hz window is
-  // 3,367 clocks, so an engine that needs more fails the workload anyway.
-  localparam longint REBUILD_LIMIT = 3300;
-
   // Upper bounds for events whose exact cycle the specification leaves open
   localparam longint DISCARD_LIMIT = 1100;
   localparam longint FLAG_DELAY = 10;
@@ -117,6 +112,25 @@ module niaouli_dmr_tb;
   real    pix_period = 10.0;
   real    ahb_phase = 1.13;
 
+  // Panel line timing, from the pixel clock. A clock f serves a panel rate r
+  // when f >= (2,895 + 4) x 330 x r, so that a late record costs only its own
+  // stripe, and the runs drive the fastest rate that it serves unless
+  // +panel_hz=N names another.
+  localparam int FRAME_LINES = 1320;
+  localparam int REBUILD_CLOCKS = 2895;
+  localparam int RESTART_CLOCKS = 4;
+  localparam int PANEL_RATES [3] = '{120, 90, 60};
+
+  int     panel_hz = 0;
+  int     stripe_window = 0;
+  bit     line_timing_known = 1'b0;
+
+  // A legal record must be rebuilt within rebuild_limit clocks of the moment
+  // it can start (record complete, half free, decoder idle). It is the stripe
+  // window less 67 clocks (3,300 at 90 Hz), so a workload record that starts
+  // as its half is freed is due 67 clocks before its take event.
+  longint rebuild_limit = 0;
+
   // Pixel clock cycles, counted at rising edges
   longint cycle = 0;
   always @(posedge pix_clk) cycle <= cycle + 1;
@@ -171,7 +185,43 @@ module niaouli_dmr_tb;
     foreach (name[i])
       random_state = random_state ^ (longint'(name[i]) << (8 * (i % 7)));
     void'(random32());
-    $display("test %s, seed %0d, pixel clock %0.3f ns, AHB clock phase %0.2f ns", name, seed, pix_period, ahb_phase);
+    $display("test %s, seed %0d, pixel clock %0.3f ns, panel %0d Hz (stripe window %0d clocks), AHB clock phase %0.2f ns",
+             name, seed, pix_period, panel_hz, stripe_window, ahb_phase);
+  endfunction
+
+  function automatic bit rate_served(int rate);
+    return 1.0e9 / pix_period >= real'(REBUILD_CLOCKS + RESTART_CLOCKS) * real'(FRAME_LINES / 4) * real'(rate);
+  endfunction
+
+  function automatic void choose_line_timing();
+    int fastest;
+    fastest = 0;
+    foreach (PANEL_RATES[i])
+      if (fastest == 0 && rate_served(PANEL_RATES[i]))
+        fastest = PANEL_RATES[i];
+    if (fastest == 0) begin
+      fail($sformatf("bench: a %0.3f ns pixel clock serves no panel rate", pix_period));
+      fastest = PANEL_RATES[2];
+    end
+    if (!$value$plusargs("panel_hz=%d", panel_hz)) begin
+      panel_hz = fastest;
+    end else if (panel_hz <= 0 || !rate_served(panel_hz)) begin
+      fail($sformatf("bench: +panel_hz=%0d is not served by a %0.3f ns pixel clock", panel_hz, pix_period));
+      panel_hz = (panel_hz <= 0) ? fastest : panel_hz;
+    end
+    stripe_window = int'($floor(4.0e9 / pix_period / (real'(panel_hz) * real'(FRAME_LINES)) + 0.5));
+    rebuild_limit = stripe_window - 67;
+
+    // Just above the slowest clock of a rate, the window is too short for the bound
+    if (rebuild_limit < REBUILD_CLOCKS + RELEASE_DELAY)
+      fail($sformatf("bench: the %0d Hz stripe window of %0d clocks bounds a rebuild to %0d clocks, under the %0d that one may take; +panel_hz can name a slower panel",
+                     panel_hz, stripe_window, rebuild_limit, REBUILD_CLOCKS + RELEASE_DELAY));
+    line_timing_known = 1'b1;
+  endfunction
+
+  // Line l of a stripe has W div 4 clocks, one more for the last W mod 4 lines
+  function automatic int panel_line_clocks(int line);
+    return stripe_window / 4 + ((line % 4 >= 4 - stripe_window % 4) ? 1 : 0);
   endfunction
 
   `include "dmr_tb_arithmetic.svh"
@@ -183,6 +233,7 @@ module niaouli_dmr_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", pix_period))
       pix_period = 10.0;
+    choose_line_timing();
     forever #(pix_period / 2.0) pix_clk = ~pix_clk;
   end
 
@@ -219,6 +270,7 @@ module niaouli_dmr_tb;
   initial begin
     string tests[$];
     bit    known;
+    wait (line_timing_known);
     if (!$value$plusargs("test=%s", test_list))
       test_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
