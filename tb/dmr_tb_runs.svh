@@ -22,6 +22,95 @@
     return record_index($sformatf("typical_%0d", 1 + stripe % 4));
   endfunction
 
+  // Stripe margins from the STRIPE reads. A rebuild finished after the
+  // pixel-domain cycle of the last read that did not show it and no later than
+  // that of the first read that did, so the margin counted from the latter to
+  // the take event is short by less than the spacing of the two reads.
+  function automatic void stripe_margins();
+    int     samples;
+    int     next;
+    int     found;
+    int     stripe;
+    int     measured;
+    int     unmeasured;
+    longint margin;
+    longint spacing;
+    longint least;
+    longint least_spacing;
+    longint least_above;
+    longint widest;
+    int     least_stripe;
+    longint least_take;
+    longint least_read;
+    samples = stripe_sample_cycle.size();
+    next = 1;
+    measured = 0;
+    unmeasured = 0;
+    least = NEVER;
+    least_spacing = 0;
+    least_above = NEVER;
+    widest = 0;
+    least_stripe = -1;
+    least_take = 0;
+    least_read = 0;
+    if (stripe_samples_untimed > 0)
+      fail($sformatf("stripe margins: %0d STRIPE reads have no known access timing", stripe_samples_untimed));
+
+    // each take event against the next change of STRIPE to its stripe
+    foreach (take_log_stripe[k]) begin
+      stripe = take_log_stripe[k];
+      if (take_log_result[k] != 1) begin
+        unmeasured++;
+        continue;
+      end
+      found = -1;
+      for (int i = next; i < samples; i++)
+        if (stripe_sample_value[i] == stripe_word(1'b1, stripe) && stripe_sample_value[i - 1] != stripe_sample_value[i]) begin
+          found = i;
+          break;
+        end
+      if (found < 0) begin
+        fail($sformatf("stripe margins: no STRIPE read showed that the rebuild of stripe %0d, taken at cycle %0d, finished",
+                       stripe, take_log_cycle[k]));
+        unmeasured++;
+        continue;
+      end
+      next = found + 1;
+      margin = take_log_cycle[k] - stripe_sample_cycle[found];
+      spacing = stripe_sample_cycle[found] - stripe_sample_cycle[found - 1];
+      if (margin <= 0) begin
+        fail($sformatf("stripe margins: STRIPE showed the rebuild of stripe %0d first at cycle %0d, not before its take event at cycle %0d",
+                       stripe, stripe_sample_cycle[found], take_log_cycle[k]));
+        unmeasured++;
+        continue;
+      end
+      measured++;
+      if (spacing > widest)
+        widest = spacing;
+      if (margin + spacing < least_above)
+        least_above = margin + spacing;
+      if (margin < least) begin
+        least = margin;
+        least_spacing = spacing;
+        least_stripe = stripe;
+        least_take = take_log_cycle[k];
+        least_read = stripe_sample_cycle[found];
+      end
+    end
+    if (measured == 0 || unmeasured > 0) begin
+      $display("workload: %0d of %0d take events have no measured margin, so stripe_margin_min is not given", unmeasured,
+               measured + unmeasured);
+      fail("stripe margins: not every take event has a measured margin");
+      return;
+    end
+    $display("workload: %0d taken stripes measured from %0d STRIPE reads, at most %0d clocks between the reads around a finished rebuild",
+             measured, samples, widest);
+    $display("workload: smallest margin %0d clocks, stripe %0d, first shown finished by the read at cycle %0d (%0d clocks after the read before it), take event at cycle %0d",
+             least, least_stripe, least_read, least_spacing, least_take);
+    $display("workload: the smallest margin of any stripe lies from %0d to %0d clocks", least, least_above - 1);
+    $display("FIGURE stripe_margin_min %0d", least);
+  endfunction
+
   task automatic test_workload();
     band_set_t   first_set;
     band_set_t   second_set;
@@ -36,6 +125,12 @@
     $display("FIGURE stripe_window %0d", stripe_window);
     configure(first_set);
     set_ctrl(1'b1);
+
+    // STRIPE read without a pause from before the first rebuild, for the margins
+    stripe_sampling = 1'b1;
+    fork
+      poll_stripe();
+    join_none
 
     // a record for every stripe, streamed as fast as the engine takes them
     for (int serial = 0; serial < STRIPES + 4; serial++)
@@ -78,6 +173,8 @@
       fail($sformatf("%0d stripes underran in the workload", underruns));
     if (coef_stalls == 0)
       fail("the record stream never waited for a free coefficient SRAM");
+    stripe_sampling = 1'b0;
+    stripe_margins();
   endtask
 
   // Rebuild deadline around the take event

@@ -73,6 +73,24 @@
     reg_access(REG_READ, address, 32'h0, 3'd2, value);
   endtask
 
+  // STRIPE reads while a run measures stripe margins, each with the cycle in
+  // which the pixel domain performed it (p3 of the access timing)
+  bit          stripe_sampling = 1'b0;
+  longint      stripe_sample_cycle [$];
+  logic [31:0] stripe_sample_value [$];
+  int          stripe_samples_untimed = 0;
+
+  function automatic void stripe_sample(ahb_result_t result);
+    if (!result.timing_known) begin
+      stripe_samples_untimed++;
+      return;
+    end
+    if (stripe_sample_cycle.size() > 0 && result.seen_cycle - 1 <= stripe_sample_cycle[$])
+      fail("bench: STRIPE reads performed out of order");
+    stripe_sample_cycle.push_back(result.seen_cycle - 1);
+    stripe_sample_value.push_back(result.data);
+  endfunction
+
   // The expected response of a write is taken as its address phase is driven
   function automatic int reg_write_expect(reg_request_t request);
     if (request.operation != REG_WRITE)
@@ -99,6 +117,8 @@
         fail($sformatf("read of %h: %s", request.address, result.aborted ? "aborted" : "ERROR response"));
       else
         check_read(request.address, result.data, result.address_cycle, result.done_cycle);
+      if (stripe_sampling && request.address == A_STRIPE && !result.aborted && !result.error)
+        stripe_sample(result);
     end
     reg_values[request.id] = result.data;
     reg_last_result = result;
@@ -271,6 +291,17 @@
       end
       foreach (addresses[i])
         chain_read(addresses[i]);
+      chain_run();
+    end
+    helpers_running--;
+  endtask
+
+  // STRIPE alone, 16 reads back to back at a time
+  task automatic poll_stripe();
+    helpers_running++;
+    while (!pollers_stop) begin
+      for (int i = 0; i < 16; i++)
+        chain_read(A_STRIPE);
       chain_run();
     end
     helpers_running--;
@@ -736,6 +767,10 @@
     reg_finished = 0;
     reg_values.delete();
     chain_steps.delete();
+    stripe_sampling = 1'b0;
+    stripe_sample_cycle.delete();
+    stripe_sample_value.delete();
+    stripe_samples_untimed = 0;
     fixed_period = 0;
     planned.delete();
     planned_end.delete();
