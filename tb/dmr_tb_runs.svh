@@ -1385,7 +1385,14 @@
     int          frame;
     int          late;
     int          passed_record;
+    int          next_body;
     longint      take;
+    longint      start;
+    longint      sram_free;
+    longint      loaded;
+    longint      slack;
+    longint      open_clocks;
+    bit          next_underruns;
     logic [31:0] value;
     case_stripe_t stripes[$];
     watchdog_ns = 1.2e5 * pix_period;
@@ -1441,8 +1448,8 @@
     at_blanking(0, 28);
     set_ctrl(1'b1);
 
-    // Stripe 10 comes after its release event. The records of 11 and 12 go
-    // ahead of it, so that the stream itself delays no other stripe.
+    // Stripe 10 comes after its release event, behind the records of 11 and
+    // 12, and 13 to 15 follow it
     send_record(9, record_index("typical_2"));
     send_record(11, record_index("typical_4"));
     send_record(12, record_index("typical_1"));
@@ -1455,16 +1462,60 @@
     reg_write(A_STATUS, 32'h7);
     at_blanking(0, 40);
     expect_underrun("passed_record", 1'b1, "stripe 10 had no record at its take event");
-    for (int line = 47; line < 60; line += 4) begin
-      at_blanking(0, line);
-      reg_read(A_STRIPE, value);
-      if (int'(value[8:0]) == 10)
-        fail($sformatf("passed_record: STRIPE reads 10 after line %0d, so the record of a passed stripe was rebuilt", line));
-    end
-    expect_underrun("passed_record", 1'b0, "no stripe after 10 may underrun");
+
+    // The specification's rule for the record behind a passed one. The
+    // records of 11 and 12 rebuild back to back from the release of stripe 9.
+    // The dropped record of 10 keeps its coefficient SRAM until the decoder is
+    // done with 12, so the record of 13 loads only then, one word a clock, and
+    // its rebuild of 2,895 clocks must still end before its take event.
+    at_blanking(0, 47);
+    passed_record = record_of(10);
+    next_body = record_index($sformatf("typical_%0d", 1 + 13 % 4));
+    start = later(jobs[record_of(11)].last_word, take_cycle(0, 10) - 8) + 1;
+    start = later(jobs[record_of(12)].last_word + 1, start + REBUILD_CLOCKS);
+    sram_free = later(jobs[passed_record].last_word + 1, start + record_rows[jobs[record_of(12)].body]);
+    loaded = sram_free + record_words[next_body];
+    slack = take_cycle(0, 13) - (loaded + REBUILD_CLOCKS);
+    next_underruns = slack <= 0;
+    $display("passed_record: the decoder %0s stripe 12 when the record of 10 completes at cycle %0d",
+             (sram_free > jobs[passed_record].last_word + 1) ? "is still rebuilding" : "is done with",
+             jobs[passed_record].last_word);
+    $display("passed_record: the record of 13 (%0d words) loads from cycle %0d to %0d, its rebuild ends %0d clocks %0s its take event at cycle %0d, so stripe 13 %0s",
+             record_words[next_body], sram_free, loaded, (slack < 0) ? -slack : slack, (slack < 0) ? "after" : "before",
+             take_cycle(0, 13), next_underruns ? "underruns" : "is shown");
+
+    // Each step above is taken at its earliest cycle. The half seen free, the
+    // two decoder starts and the drop may add up to 26 clocks, so a smaller
+    // slack leaves the outcome open.
+    open_clocks = RELEASE_DELAY + 2 * RESTART_CLOCKS + DROP_DELAY;
+    if (slack > 0 && slack <= open_clocks)
+      fail($sformatf("bench: stripe 13's slack of %0d clocks is within the %0d that the rule leaves open", slack,
+                     open_clocks));
+
+    // STRIPE and REBUILD_MAX around the take of 13
+    expect_stripe("passed_record", 12, "stripe 12 was rebuilt before its take event and 13 cannot be yet");
+    reg_write(A_REBUILD_MAX, 32'h0);
+    at_blanking(0, 48);
+    expect_underrun("passed_record", 1'b0, "stripes 11 and 12 were shown");
+    at_blanking(0, 51);
+    if (next_underruns)
+      expect_stripe("passed_record", 12, "the rebuild of stripe 13 was stopped at its take event");
+    else
+      expect_stripe("passed_record", 13, "stripe 13 was rebuilt before its take event");
+    reg_read(A_REBUILD_MAX, value);
+    if (value != (next_underruns ? 0 : record_rows[next_body]))
+      fail($sformatf("passed_record: REBUILD_MAX reads %0d, expected %0d after %0s rebuild of stripe 13", value,
+                     next_underruns ? 0 : record_rows[next_body], next_underruns ? "the stopped" : "the"));
+    at_blanking(0, 52);
+    expect_underrun("passed_record", next_underruns,
+                    next_underruns ? "the record of stripe 13 loaded too late" : "stripe 13 was shown");
+    at_blanking(0, 55);
+    expect_stripe("passed_record", 14, "stripe 14 was rebuilt before its take event");
+    at_blanking(0, 59);
+    expect_stripe("passed_record", 15, "stripe 15 was rebuilt before its take event");
+    expect_underrun("passed_record", 1'b0, "no stripe after 13 may underrun");
     wait_lines_done();
 
-    passed_record = record_of(10);
     $display("passed_record: last word of stripe 10 at %0d clocks after its release event",
              jobs[passed_record].last_word - (take_cycle(0, 11) - 8));
     if (jobs[passed_record].last_word <= take_cycle(0, 11) - 8)
@@ -1475,7 +1526,8 @@
     stripes.push_back(case_stripe(frame, 9, 1'b1, 2560));
     stripes.push_back(case_stripe(frame, 10, 1'b0, 0));
     for (int stripe = 11; stripe < 15; stripe++)
-      stripes.push_back(case_stripe(frame, stripe, 1'b1, 2560));
+      stripes.push_back(case_stripe(frame, stripe, !(stripe == 13 && next_underruns),
+                                    (stripe == 13 && next_underruns) ? 0 : 2560));
     check_case("passed_record", stripes);
   endtask
 
