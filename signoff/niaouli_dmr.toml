@@ -10,3 +10,9 @@ vars = { PIX_PERIOD = "8.0" }
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/niaouli_dmr_shift.sdc"]
+
+# A rebuild that starts 300 clocks late still writes in 2,880 cycles and still fits the 3,367-clock windows
+# of 90 Hz lines, but not the 3,157 of the 120 Hz lines that the workload runs at 8 ns
+[[fault]]
+patch = "tests/cases/faults/late_rebuild.patch"
+fails = "bench:test=workload"
