@@ -36,10 +36,22 @@ covers eight pixels of one stripe (eight columns by four lines), so a stripe
 has 80 tiles across. A group is the eight pixels of one line that belong to
 one tile, and group ``g`` of a line holds columns ``8g`` to ``8g+7``.
 
-At 90 Hz with 1,320 total lines, a line period is 100 MHz / (90 x 1,320) =
-841.75 pixel clocks, and four lines are 3,367 clocks. At 120 Hz and 125 MHz a
-line is 125 MHz / (120 x 1,320) = 789.1 clocks, and four lines are 3,157
-clocks.
+A frame has 1,320 total lines, so a panel at rate ``r`` driven by a pixel
+clock ``f`` has ``f / (r x 1,320)`` clocks per line. Lines are whole clocks,
+so the four lines of a stripe take ``W = round(4f / (r x 1,320))`` clocks
+between them, and the last ``W mod 4`` of the four are one clock longer than
+the others. ``W`` is the stripe window of the sequencing below.
+
+======== ========= ====== ===================== ============
+grade    ``f``     ``r``  lines of a stripe     ``W``
+======== ========= ====== ===================== ============
+100 MHz  100 MHz   90 Hz  841, 842, 842, 842    3,367 clocks
+125 MHz  125 MHz   120 Hz 789, 789, 789, 790    3,157 clocks
+======== ========= ====== ===================== ============
+
+Rounding puts the 125 MHz frame at 330 x 3,157 clocks, 119.98 Hz. The
+sustained workload drives these lines at the fastest panel rate that its
+pixel clock serves (Speed grade).
 
 Stripe sequencing
 -----------------
@@ -170,6 +182,18 @@ after its stripe was passed is dropped when it reaches the decoder, and the
 records behind it go on as soon as they are complete. The half of an
 underrun stripe is FREE from that same take event whatever the lines after it
 look like, so a short last line or a frame start in mid-frame holds no half.
+
+A record that arrives after its stripe was passed keeps its coefficient SRAM
+until the decoder reaches it and drops it. A record that the stream sends
+behind it can only load once that SRAM is free, so when the decoder is still
+rebuilding the stripe before, the stripe of that next record underruns if its
+load and its rebuild of 2,895 clocks no longer fit before its take event. The
+bench's ``late_record`` run sends the records of stripes 11 and 12 ahead of a
+record of stripe 10 that comes after its release event. At 90 Hz only stripe
+10 passes uncorrected, while at 120 Hz stripe 13 underruns as well, because
+its record loads behind the dropped one while stripe 12 is still being
+rebuilt. A source that has missed a stripe therefore does best to skip that
+record.
 
 The rules assume the record source of the interface: records in ring order,
 each complete before its stripe's rebuild window closes. A source that falls
@@ -675,13 +699,17 @@ neighbouring blocks and not shares of our period. The power goal is release
 1.2's scaled by the clock, so the energy per pixel is the same on the same
 line timing.
 
-The sustained workload keeps its lines of 841 and 842 pixel clocks at any
-period, so at 8 ns it drives a 112.5 Hz panel and every stripe window in it is
-3,367 clocks. The 120 Hz rate rests on clock counts that do not depend on the
-line length: every legal stripe is written in exactly 2,880 consecutive
-cycles (``rebuild_cycles``), 2,895 clocks from the record's start, and the
-deadline runs complete records from 300 clocks before to one clock after the
-take event. A workload with lines of 789 and 790 clocks is not run.
+The grades' panels run at 120 and 90 Hz, and 60 Hz below them. A clock
+``f`` serves a rate ``r`` when a late record still costs only its own stripe,
+that is when ``f >= (2,895 + 4) x 330 x r``, so 120 Hz needs 114.8 MHz and
+90 Hz 86.1 MHz. The sustained workload drives the lines of the fastest rate
+that its pixel clock serves (Panel and stripes), 120 Hz at 8 ns and 90 Hz at
+10 ns, and every run that uses panel lines takes them from the same rule. A
+legal rebuild must finish within the stripe window less 67 clocks (3,090 at
+120 Hz and 3,300 at 90 Hz) of the moment that it can start. Each grade's
+sign-off configuration runs the bench at its own period, so the rebuild
+cycles, the constant latency, the stripe deadline and the smallest stripe
+margin are checked under both line timings.
 
 Timing budgets
 --------------
@@ -841,18 +869,22 @@ Power
 
 Power is the sign-off power figure of the routed block: the typical corner,
 the functional mode, extracted parasitics, and the activity of the whole
-sustained-workload run (``+test=workload``, 1,126,414 ``pix_clk`` cycles) on
-the final netlist. Release 1.1, folded into the sources and laid out again,
-draws 56.69 mW (run P0 in ``runs/power-1.2.rst``). The goal of release 1.2 is
-at most 51.0 mW at 100 MHz. Release 2.0 runs the same workload at 125 MHz,
-a 112.5 Hz panel on its lines of 841.75 clocks, and its goal of 63.7 mW is
-release 1.2's goal scaled by the clock. Release 1.2's 47.32 mW scales to
-59.2 mW, so the clock lead, the repair of the faster paths and any change to
-the tree must fit in about 4.5 mW. A 120 Hz panel brings 6.7% more pixels,
-reads and writes in each clock, which release 1.2's SRAM and logic power
-(16.35 and 7.59 mW) puts at about 2 mW more. That figure is an estimate,
-not a measurement. The tables below
-are those of release 1.2 at 100 MHz.
+sustained-workload run (``+test=workload``) on the final netlist, at each
+grade's clock and panel lines. Release 1.1, folded into the sources and laid
+out again, draws 56.69 mW (run P0 in ``runs/power-1.2.rst``). The goal is at
+most 51.0 mW at 100 MHz, release 1.2's, and at most 63.7 mW at 125 MHz,
+which is that goal scaled by the clock.
+
+The 125 MHz figure is measured on 120 Hz lines, which carry 6.7% more pixels,
+reads and writes in each clock than the 90 Hz lines. Release 2.1 draws
+62.84 mW there and 47.93 mW at 100 MHz on 90 Hz lines. On the 112.5 Hz lines
+that release 2.0's workload drove at 125 MHz the same layout drew 59.60 mW,
+so the 120 Hz lines cost 3.24 mW, of which the SRAMs take 1.23, the
+flip-flops 1.10, the logic 0.59 and the tree with its gates 0.33
+(``runs/release-2.1.rst``). The workload
+also reads STRIPE over AHB without pause to measure the stripe margins, which
+puts the register file and the AHB slave at 0.65 mW against 0.55 mW. The
+tables below are those of release 1.2 at 100 MHz.
 
 Where it goes
 ~~~~~~~~~~~~~
@@ -987,8 +1019,13 @@ or lane-stage gate changes only power, since the registers behind it are read
 only in the cycle after their load, so the testbench cannot see it and the
 check must. It runs in the landing check and in ``make checks``, and a copy
 with one gate of each of these three kinds held open must fail it. The limits
-lie 2 to 10 % above the duties measured on the release 1.2 RTL, so an enable
-that opens in a few extra cycles passes.
+lie 2 to 10 % above the duties measured on the workload at 8 ns, whose 120 Hz
+lines keep the pixel path and the rebuild busier than the 90 Hz lines at
+10 ns, so an enable that opens in a few extra cycles passes. Release 2.1 moved
+the lane stages from 0.75 to 0.80 and the rebuild's gates from 0.85 to 0.90,
+because the 120 Hz workload opens them in 0.780 and 0.881 of their cycles
+(640 pixels in a line of 789 or 790 clocks, and 2,880 rebuild clocks in every
+stripe window of 3,157).
 
 ============================================================================ =======
 clock gates                                                                  at most
@@ -997,17 +1034,17 @@ clock gates                                                                  at 
 ``u_correction.u_pixel_path.u_prefetch.g_band[*].g_color[*].u_current_gate`` 0.10
 ``u_correction.u_tile_buffer.g_half[*].g_band[*].u_capture_gate``            0.15
 ``u_correction.u_tile_buffer.g_band_data[*].u_data_gate``                    0.30
-``u_correction.u_pixel_path.g_lane[*].u_lane.g_stage[*].u_stage_gate``       0.75
+``u_correction.u_pixel_path.g_lane[*].u_lane.g_stage[*].u_stage_gate``       0.80
 ``u_correction.u_pixel_path.g_lane[*].u_lane.u_settings_gate``               0.01
 ``u_registers.u_staged_gate``                                                0.01
 ``u_registers.g_qtable[*].u_gate``                                           0.01
 ``u_rebuild.u_decoder.g_queue[*].u_entry_gate``                              0.15
 ``u_rebuild.u_loader.g_slot[*].u_capture_gate``                              0.08
-``u_rebuild.u_dequantizer.*``                                                0.85
-``u_rebuild.u_row_transform.*``                                              0.85
+``u_rebuild.u_dequantizer.*``                                                0.90
+``u_rebuild.u_row_transform.*``                                              0.90
 ``u_rebuild.u_transpose.g_bank[*].g_row[*].u_row_gate``                      0.12
-``u_rebuild.u_column_transform.*``                                           0.85
-``u_rebuild.u_writer.u_write_gate``                                          0.85
+``u_rebuild.u_column_transform.*``                                           0.90
+``u_rebuild.u_writer.u_write_gate``                                          0.90
 ============================================================================ =======
 
 DFT
@@ -1116,3 +1153,12 @@ The tile SRAMs are clocked ahead of their capture registers (Timing budgets,
 Clock trees), and the crossing bounds follow the pixel period to 8 ns. The
 function, the ports, the registers and the pixel latency of 8 clocks are those
 of release 1.2, and the block still serves 100 MHz products.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the RTL and the layout of release 2.0 and signs the same
+GDS off at 100 MHz as well, with the constraints of the 125 MHz grade read at
+a pixel period of 10 ns. Its testbench drives each grade's panel lines (Panel
+and stripes, Speed grade), and the limits of Gate duty follow the 120 Hz
+workload.
