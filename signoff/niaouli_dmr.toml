@@ -15,4 +15,4 @@ sdc = ["flow/constraints/niaouli_dmr_shift.sdc"]
 # of 90 Hz lines, but not the 3,157 of the 120 Hz lines that the workload runs at 8 ns
 [[fault]]
 patch = "tests/cases/faults/late_rebuild.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
