@@ -452,7 +452,8 @@ class CommittedCases(unittest.TestCase):
         with tempfile.TemporaryDirectory() as folder:
             gen_cases.generate(folder)
             names = sorted(os.listdir(folder))
-            committed = sorted(name for name in os.listdir(CASES) if name != "README.rst")
+            # the fault patches beside the cases are written by hand
+            committed = sorted(name for name in os.listdir(CASES) if name not in ("README.rst", "faults"))
             self.assertEqual(names, committed)
             _, mismatch, errors = filecmp.cmpfiles(folder, CASES, names, shallow=False)
             self.assertEqual(mismatch + errors, [])
