@@ -309,20 +309,25 @@ script that covers it. No requirement was eased.
        3,157 of 120 Hz. A change that added 300 clocks of fill would pass
        every run and underrun every stripe at 120 Hz.
      - serious
-     - Speed grade says which line timing the workload has and rests the
-       120 Hz rate on clock counts that do not depend on it. The bench is
-       locked at its two-clock version, so a workload with lines of 789 and
-       790 clocks is not added and stays listed as not run.
-     - ``rebuild_cycles`` of 2,880 and the deadline runs, at 8 and 10 ns
+     - From release 2.1 the bench drives the lines of the fastest panel rate
+       that its pixel clock serves (Panel and stripes, Speed grade), 789 and
+       790 clocks at 8 ns, and the workload measures each stripe's margin
+       before its take event. A copy whose rebuilds start 300 clocks late
+       passes the old bench at 8 ns and fails the new one, and the 125 MHz
+       sign-off plants it as a fault in every run.
+     - workload at 8 ns (smallest stripe margin 219 clocks) and the fault
+       check of the 125 MHz sign-off (``runs/release-2.1.rst``)
    * - Y2
      - The power goal is measured on the same 112.5 Hz line timing. At
        120 Hz each clock carries 6.7% more pixels, reads and writes, about
        2 mW more from release 1.2's SRAM and logic power, so the 4.5 mW of
        room holds only for the workload's line timing.
      - serious
-     - Power states the line timing of the figure and gives the 120 Hz
-       difference as an estimate.
-     - sign-off power check (``runs/speed-2.0.rst``)
+     - From release 2.1 power is measured on each grade's panel lines:
+       62.84 mW at 125 MHz on 120 Hz lines (goal 63.7 mW), 3.24 mW more than
+       on the 112.5 Hz lines, and 47.93 mW at 100 MHz on 90 Hz lines (goal
+       51.0 mW).
+     - sign-off power check of both grades (``runs/release-2.1.rst``)
    * - Y3
      - The longest logic at 8 ns is the token decoder's loop from the head
        offset to ``allocated`` (-0.29 ns in release 1.2's layout), which the
@@ -340,8 +345,12 @@ script that covers it. No requirement was eased.
        450 clocks.
      - minor
      - Speed grade gives 114.8 MHz for a late record to cost only its own
-       stripe, and Passed stripes gives 258 clocks of spare at 120 Hz.
-     - ``late_record`` run (a late record costs its own stripe)
+       stripe, and Passed stripes gives 258 clocks of spare at 120 Hz. The
+       120 Hz lines of release 2.1 showed one more case: a record that comes
+       after its stripe was passed keeps a coefficient SRAM until the decoder
+       drops it, and with the records behind it sent ahead the next stripe
+       underruns too at 120 Hz, as Passed stripes now states.
+     - ``late_record`` run at 8 and 10 ns
    * - Y5
      - The access lengths hold only while the request and acknowledge paths
        add up to less than ``2 Ta - 3 Tp``, 10 ns at 100 MHz. Bounds of 8 ns

@@ -11,9 +11,10 @@ specified in the interface page, the behaviour in the specification.
 
 These notes give what the chip needs to place, supply, clock, time and test
 the block. Unless a row names another source, the figures come from the
-layout of release 2.0, read by the whole sign-off run of a clean ``make
-signoff`` (``runs/release-2.0.rst``), either from its report or from the
-hand-off views that ``make handoff`` collects from it. The release run read
+layout of release 2.1, which is that of release 2.0, read by the whole
+sign-off runs of both grades in a clean ``make signoff``
+(``runs/release-2.1.rst``), either from their reports or from the hand-off
+views that ``make handoff`` collects from the layout. The release runs read
 the same layout.
 ``make handoff-notes`` prints the pin, supply, antenna and scan tables below
 from the hand-off LEF and the scan report, and the sign-off figures from a
@@ -26,28 +27,39 @@ Hand-off views
 ``build/handoff/`` and writes ``MANIFEST`` with the SHA-256 of each file, the
 commit and whether the work tree was clean. It stops if any view is missing.
 
-=============================== ================================================
-file                            contents
-=============================== ================================================
-``niaouli_dmr.gds``             layout, SRAMs and cells included
-``niaouli_dmr.lef``             abstract: outline, pins, obstructions, antenna
-                                figures of the pins
-``niaouli_dmr_slow.lib``,       functional Liberty views at 1.08 V, 125 C and
-``niaouli_dmr_fast.lib``        1.32 V, -40 C
-``niaouli_dmr_shift_slow.lib``, scan shift Liberty views at the same corners
+================================== ================================================
+file                               contents
+================================== ================================================
+``niaouli_dmr.gds``                layout, SRAMs and cells included
+``niaouli_dmr.lef``                abstract: outline, pins, obstructions, antenna
+                                   figures of the pins
+``niaouli_dmr_slow.lib``,          functional Liberty views at 1.08 V, 125 C and
+``niaouli_dmr_fast.lib``           1.32 V, -40 C
+``niaouli_dmr_shift_slow.lib``,    scan shift Liberty views at the same corners
 ``niaouli_dmr_shift_fast.lib``
-``niaouli_dmr.v``               final netlist, fill cells left out
-``niaouli_dmr.spef``            extracted parasitics of the final layout
-``niaouli_dmr_func.sdc``,       constraints of each mode as the timer wrote them
-``niaouli_dmr_shift.sdc``       on the routed block
-``clone_report.txt``            registers cloned after placement, with each
-                                clone's slack before and after
-``scan_chains.txt``             scan chains and their order
-=============================== ================================================
+``niaouli_dmr.v``                  final netlist, fill cells left out
+``niaouli_dmr.spef``               extracted parasitics of the final layout
+``niaouli_dmr_func.sdc``,          constraints of each mode at 125 MHz as the timer
+``niaouli_dmr_shift.sdc``          wrote them on the routed block
+``niaouli_dmr_func_100mhz.sdc``,   the same at 100 MHz: only the ``pix_clk`` period
+``niaouli_dmr_shift_100mhz.sdc``   differs, and the shift SDC is the same file
+``clone_report.txt``               registers cloned after placement, with each
+                                   clone's slack before and after
+``scan_chains.txt``                scan chains and their order
+================================== ================================================
 
 The SDC files need nothing but the netlist, the SPEF and the kit's cell and
 SRAM Liberty. ``make handoff-check`` reads each of them in that way at both
-corners and fails on any SDC error or warning.
+corners and fails on any SDC error or warning, and fails unless each
+100 MHz SDC differs from its 125 MHz one only in the ``pix_clk`` period.
+
+One GDS, LEF, netlist, SPEF and set of Liberty views serve both grades. A
+Liberty view holds the block's arcs (setup, hold and clock-to-output at the
+ports, each register path's minimum period), none of which depends on the
+clock period, so a 100 MHz chip reads the same views with the 100 MHz SDC.
+The crossing bounds and port budgets are the same in both SDCs, 8 ns and the
+specification's nanoseconds, so the 100 MHz grade keeps the tighter bounds
+of the 125 MHz one.
 
 Outline and pins
 ----------------
@@ -123,32 +135,31 @@ over the block must keep the kit's TM2.bR rule: 5 um between TopMetal2 lines
 where one is wider than 5 um and they run side by side for over 50 um. The
 block's own straps give no relief from it.
 
-The block's static IR drop, with ideal supplies at every TopMetal1 pin shape,
-is 0.049% on VDD (0.59 mV) and 0.072% on VSS (0.86 mV), the VSS drop worst at
-the root buffer of the tile writer's gated clock tree. Of the 3% per rail that
-the specification allows, this leaves 2.93% (35.1 mV) to the chip's grid down
-to the TopMetal1 pins, because the two drops add.
+The block's static IR drop at 125 MHz on the workload's 120 Hz lines, with
+ideal supplies at every TopMetal1 pin shape, is 0.051% on VDD (0.61 mV) and
+0.076% on VSS (0.92 mV), the VSS drop worst at the root buffer of the tile
+writer's gated clock tree (0.057% at 100 MHz). Of the 3% per rail that the
+specification allows, this leaves 2.92% (35.1 mV) to the chip's grid down to
+the TopMetal1 pins, because the two drops add.
 
 Power
 -----
 
-The block draws 59.6 mW at the typical corner (1.2 V, 25 C) in the functional
-mode, with the activity of the testbench's sustained workload at 125 MHz and
-50 MHz. The workload's lines are 841.75 pixel clocks, a 112.5 Hz panel at
-125 MHz; a 120 Hz panel carries 6.7% more pixels in each clock, which the
-specification estimates at about 2 mW more. At 100 MHz the same workload drew
-47.3 mW on release 1.2. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+The block draws 62.8 mW at the typical corner (1.2 V, 25 C) in the functional
+mode at 125 MHz, with the activity of the testbench's sustained workload on
+120 Hz panel lines (789 and 790 pixel clocks) and ``ahb_clk`` at 50 MHz. At
+100 MHz on 90 Hz lines (841 and 842 clocks) it draws 47.9 mW. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
-================ =======
-part             power
-================ =======
-internal         46.6 mW
-switching        13.0 mW
-leakage          0.016 mW
-of which clocks  8.8 mW
-of which SRAMs   20.4 mW
-================ =======
+================ ================= =================
+part             125 MHz, 120 Hz   100 MHz, 90 Hz
+================ ================= =================
+internal         49.2 mW           37.5 mW
+switching        13.7 mW           10.4 mW
+leakage          0.016 mW          0.016 mW
+of which clocks  9.1 mW            7.1 mW
+of which SRAMs   21.7 mW           16.3 mW
+================ ================= =================
 
 Clocks
 ------
@@ -337,7 +348,9 @@ shift  slow   3.0 ps (ahb_hwdata[7])  18.7 ps (coef_valid hold)
 shift  fast   1.6 ps (ahb_haddr[2])   14.7 ps (coef_valid hold)
 ====== ====== ======================= ============================
 
-No view is optimistic by more than 3.0 ps on any port. The largest
+The 100 MHz SDCs give the same differences on every port, since only the
+period differs and every compared figure is taken against the clock edge at
+the block's pin. No view is optimistic by more than 3.0 ps on any port. The largest
 differences are on the hold times: ``ahb_hwdata`` is pessimistic by up to
 13.8 ps, and ``coef_valid`` by 18.7 ps at the
 slow corner and 14.7 ps at the fast one, so the chip loses that much margin
@@ -389,25 +402,32 @@ for power. Release 2.0 lays the same sources out again for a 125 MHz
 ``pix_clk``. Pins, pin order, outline and supply straps are those of release
 1.0, and the LEF gives the same pins. The port budgets stay in nanoseconds,
 so at 8 ns the chip's side of each pixel and coefficient port keeps the same
-delay as before. What the chip sees change:
+delay as before. Release 2.1 keeps the layout of release 2.0 and signs it
+off at 100 MHz as well, so a 100 MHz chip takes the same views with the
+100 MHz SDC, and measures each grade's power on its own panel lines. What the
+chip sees change:
 
-=============================== ======================= =======================
-item                            release 1.2             release 2.0
-=============================== ======================= =======================
-``pix_clk``                     100 MHz                 125 MHz
-power (typical, func, workload) 47.32 mW                59.60 mW
-``pix_clk`` mean arrival        1.960 / 1.254 / 0.850   2.212 / 1.474 / 1.050
-(slow / typical / fast)         ns                      ns
-register skew, port skew        381 ps, 261 ps          232 ps, 77 ps
-crossing bounds inside          10 ns                   8 ns, 4 ns on the
-                                                        request and acknowledge
-static IR drop                  0.067% (VSS)            0.072% (VSS)
-views against the block         3.4 ps optimistic,      3.0 ps optimistic,
-                                35.2 ps pessimistic     18.7 ps pessimistic
-=============================== ======================= =======================
+=============================== ================ ================ ================ ================
+item                            release 1.2      release 2.0      release 2.1,     release 2.1,
+                                                                  125 MHz          100 MHz
+=============================== ================ ================ ================ ================
+``pix_clk``                     100 MHz          125 MHz          125 MHz          100 MHz
+panel lines of the workload     90 Hz            112.5 Hz         120 Hz           90 Hz
+power (typical, func, workload) 47.32 mW         59.60 mW         62.84 mW         47.93 mW
+``pix_clk`` mean arrival        1.960 / 1.254 /  2.212 / 1.474 /  the same as      the same as
+(slow / typical / fast)         0.850 ns         1.050 ns         2.0              2.0
+register skew, port skew        381 ps, 261 ps   232 ps, 77 ps    the same as 2.0  the same as 2.0
+crossing bounds inside          10 ns            8 ns, 4 ns on    the same as 2.0  the same as 2.0
+                                                 the request and
+                                                 acknowledge
+static IR drop                  0.067% (VSS)     0.072% (VSS)     0.076% (VSS)     0.057%
+views against the block,        3.4 / 35.2 ps    3.0 / 18.7 ps    the same as 2.0  the same as 2.0
+optimistic / pessimistic
+=============================== ================ ================ ================ ================
 
 The release 1.2 figures come from its release run (``runs/release-1.2.rst``),
-the release 2.0 figures from the run named at the top of these notes.
+those of release 2.0 from ``runs/release-2.0.rst`` and those of release 2.1
+from the runs named at the top of these notes.
 
 Refreshing these notes
 ----------------------
