@@ -45,6 +45,13 @@ extra DRC rules, 1.2 layout     DRC          --        --      --      --       
 ``make signoff``, clean, 2.0    sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``release-2.0.rst``
 release 2.0 run                 sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``release-2.0.rst``
 extra DRC rules, 2.0 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
+2.0 layout at 10 ns, 100 MHz    sign-off     +1.308    0       +0.048  0          0     0.884 mm2  ``release-2.1.rst``
+``make signoff``, clean, 2.1,   sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``release-2.1.rst``
+125 MHz
+``make signoff``, clean, 2.1,   sign-off     +1.308    0       +0.048  0          0     0.884 mm2  ``release-2.1.rst``
+100 MHz
+release 2.1 run, 125 MHz        sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``release-2.1.rst``
+release 2.1 run, 100 MHz        sign-off     +1.308    0       +0.048  0          0     0.884 mm2  ``release-2.1.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
@@ -53,6 +60,6 @@ extraction rules; the sign-off row from the sign-off command, which extracts
 afresh. ``layout.png`` is the routed layout of release 1.0, drawn by
 ``flow/layout_picture.tcl`` at 640 pixels from the final DEF,
 ``layout-1.1.png`` the ECO layout of release 1.1, ``layout-1.2.png`` the
-layout of release 1.2 and ``layout-2.0.png`` that of release 2.0, drawn by
-the same script, and
+layout of release 1.2 and ``layout-2.0.png`` that of releases 2.0 and 2.1,
+drawn by the same script, and
 ``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.
