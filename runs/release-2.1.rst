@@ -333,7 +333,9 @@ bench`` at 10 ns::
           note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
   SIGNOFF PARTIAL niaouli_dmr_100mhz (not signed off): 2 passed; not run: lock, ...
 
-The first landing check, on ``ae1b147``, failed after 30 seconds in the
+The same check on ``5a9a44e``, ``305c9d4`` with these records, passed in 13
+minutes 31 seconds with nothing else running. The first landing check, on
+``ae1b147``, failed after 30 seconds in the
 model's self-test (``test_cases_are_current``), which listed
 ``tests/cases/faults`` as a case file that the generator does not write.
 
