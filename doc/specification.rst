@@ -1063,6 +1063,108 @@ by location after the first global placement. Every clock gate is
 The SRAM BIST ports are tied off, ``A_DLY`` is tied to 1, and the SRAMs are
 tested through the functional path.
 
+Spare cells
+-----------
+
+The layout carries 40 groups of spare cells in its base layers, so that a fix
+found in chip-level verification or on first silicon changes only the metal
+and via masks. The spares serve no function until such an ECO connects them.
+They are not part of the planned size, and the cell counts of the function
+are reported without them.
+
+A group holds what one fix of each kind that we expect takes, plus a buffer
+for a longer new wire:
+
+=========================================================== =====================================
+fix                                                         cells
+=========================================================== =====================================
+register bit: flip-flop, load multiplexer on an existing    1 flip-flop, 1 mux2, 3 nand2, 1 nor2,
+write enable, AND-OR into one read data bit, and a decode   1 inverter
+term for a new address
+changed term in a compare or select of a lane or of the     1 xor2, 1 mux2, 1 nor2, 1 inverter
+token decoder
+extra gating term in the rebuild's control, registered      1 flip-flop, 1 nand2, 1 inverter
+where timing needs it
+longer wire to the fix                                      1 buf_2
+=========================================================== =====================================
+
+This gives 15 spare gates a group: two ``sg13g2_dfrbp_1``, two
+``sg13g2_mux2_1``, four ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_xor2_1``, three ``sg13g2_inv_1`` and one ``sg13g2_buf_2``. Their 30
+inputs are tied, and because IHP's Liberty limits every fanout to 8, a group
+needs four tie cells:
+
+=================== ====================================================== =======
+tie cell            inputs                                                 loads
+=================== ====================================================== =======
+``tielo_0``         both flip-flops' D, CLK and RESET_B, the buffer        7
+``tielo_1``         both multiplexers, the XOR                             8
+``tiehi_0``         the four NANDs                                         8
+``tielo_2``         the NORs, the inverters                                7
+=================== ====================================================== =======
+
+The NAND inputs are tied high so that every group offers an ECO both
+constants (a NAND used as an inverter keeps one input high). A group is thus
+19 cells and 254.0 um2 on two abutting rows, 35 um wide.
+
+The spare flip-flops have an asynchronous reset like the block's registers.
+With D, CLK and RESET_B low they hold 0 in reset and see no clock edge. An ECO
+connects CLK to a leaf net of the ``pix_clk`` or ``ahb_clk`` tree near the
+group and RESET_B to that domain's synchronized reset. They are off the clock
+trees, so they cost no clock power. 80 idle clock pins on the tree would have
+added load and tree buffers to every release for no function. They are plain
+flip-flops, not scan flip-flops, and stay off the scan chains, because a spare
+on a chain would hold its tied state in shift and break the chain, and because
+the chains then keep their lengths and order. A flip-flop that an ECO brings
+into use is not scanned, and that ECO lists it.
+
+Placement
+~~~~~~~~~
+
+Every flip-flop of the block lies within 250 um of a group's centre, in a
+straight line, so that an ECO's new wires stay short next to the 8 ns period.
+The floorplan leaves six regions for standard cells, and each is covered by
+its own grid of groups. A rectangle of height h gets ceil(h / 250 um) rows of
+groups, and as many columns as keep the half diagonal of each grid cell
+within 250 um. Groups sit at the centres of the grid cells:
+
+=============== ============================ ============ ============ ==================================================
+region          rectangle                    grid         half         units by data flow
+                                                          diagonal
+=============== ============================ ============ ============ ==================================================
+``channel``     read channel, 3,147 x 181 um 1 x 7        242 um       pixel lanes, capture and staging
+``band``        transform region,            3 x 7        241 um       west: column transform and transpose; middle: row
+                3,147 x 516 um                                         transform, loader, token decoder, dequantizer;
+                                                                       east: register file, AHB slave, half control;
+                                                                       south row: tile writer
+``north_west``  beside coefficient SRAM 0,   1 x 2        217 um       north ends of the transpose and column transform
+                780 x 191 um
+``north_east``  beside coefficient SRAM 1,   1 x 2        217 um       AHB slave, register file
+                780 x 191 um
+``west``        beside tile column 0, two    2 x 1 each   145 um       pixel input ports, west end of the lanes
+                of 237 x 336 um
+``east``        beside tile column 2, two    2 x 1 each   145 um       pixel output ports, east end of the lanes
+                of 237 x 336 um
+=============== ============================ ============ ============ ==================================================
+
+That is 7 + 21 + 2 + 2 + 4 + 4 = 40 groups and 760 cells, 1.5% of release
+2.1's 50,393 cells. They take 10,161 um2, 0.21% of the core, and leak 0.12 uW
+at the typical corner (0.49 uW slow), against about 63 mW of workload power.
+
+Each group is named by its region and its place in the grid, counted from the
+south-west row by row (``band_0`` to ``band_20``, ``west_0`` to ``west_3``
+with the lower strip first). Every spare instance is named
+``spare_<group>_<kind>_<n>`` with the kinds ``flop``, ``mux``, ``nand``,
+``nor``, ``xor``, ``inv``, ``buf``, ``tielo`` and ``tiehi``, and the tie nets
+are ``spare_<group>_low_<n>`` and ``spare_<group>_high_<n>``. No functional
+cell starts with ``spare_``.
+
+The groups are inserted after the floorplan and before global placement, and
+fixed, so that placement, repair, sizing, buffering, cloning and fill leave
+them alone. Their tie nets and gates are marked as not to be touched, which
+is all that repair could change. The spare flip-flops keep that flag clear,
+because the clock tree builder stops on a flip-flop that may not be touched.
+
 Planned size
 ------------
 
