@@ -1,4 +1,4 @@
-# Layout flow through placement: floorplan, place and clone, each saved as a database and a DEF
+# Layout flow through placement: floorplan, spare cells, place and clone, each saved as a database and a DEF
 
 FLOW_DIR     := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/niaouli_dmr.v
@@ -12,14 +12,16 @@ FLOW_ENV = FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW
 
 # Each stage restarts only when its own inputs change
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tsv
-PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC) flow/constraints/niaouli_dmr_common.sdc flow/setup.tcl \
+SPARES_INPUTS    := $(FLOW_DIR)/1_floorplan.odb flow/setup.tcl flow/spares.tcl
+PLACE_INPUTS     := $(FLOW_DIR)/1_spares.odb $(FLOW_SDC) flow/constraints/niaouli_dmr_common.sdc flow/setup.tcl \
                     flow/place.tcl flow/scan.tcl
 CLONE_INPUTS     := $(FLOW_DIR)/2_place.odb $(FLOW_SDC) flow/constraints/niaouli_dmr_common.sdc flow/setup.tcl \
                     flow/clone.tcl
 
-.PHONY: floorplan place clone flow-picture
+.PHONY: floorplan spares place clone flow-picture
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
+spares: $(FLOW_DIR)/1_spares.odb
 place: $(FLOW_DIR)/2_place.odb
 clone: $(FLOW_DIR)/3_clone.odb
 
@@ -31,13 +33,18 @@ define flow_stage
 endef
 
 # Every stage writes its netlist beside its database
-$(addprefix $(FLOW_DIR)/,1_floorplan.v 2_place.v 3_clone.v): $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
+$(addprefix $(FLOW_DIR)/,1_floorplan.v 1_spares.v 2_place.v 3_clone.v): $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
 	@test -f $@
 
 floorplan_STAMPED = $(FLOORPLAN_INPUTS)
 $(STAMP_DIR)/floorplan.sha: | $(FLOORPLAN_INPUTS)
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(call flow_stage,floorplan,1_floorplan)
+
+spares_STAMPED = $(SPARES_INPUTS)
+$(STAMP_DIR)/spares.sha: | $(SPARES_INPUTS)
+$(FLOW_DIR)/1_spares.odb: $(STAMP_DIR)/spares.sha
+	$(call flow_stage,spares,1_spares)
 
 place_STAMPED = $(PLACE_INPUTS)
 $(STAMP_DIR)/place.sha: | $(PLACE_INPUTS)

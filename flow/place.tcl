@@ -4,7 +4,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
 
-read_db $results/1_floorplan.odb
+read_db $results/1_spares.odb
 load_layer_settings
 read_constraints
 

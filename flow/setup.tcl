@@ -112,8 +112,34 @@ proc read_constraints {} {
 # lists as unconstrained but that a set_max_delay bounds (a scan input fed from its port) has a finite slack and
 # passes.
 proc check_constraints {report} {
-  check_setup -verbose -no_clock -generated_clocks -loops > $report
+  check_setup -verbose -generated_clocks -loops > $report
   set faults [expr {[file size $report] > 0}]
+
+  # Spare flip-flops have their clock pin on a tie cell of their group until an ECO uses them
+  check_setup -verbose -no_clock > $report.clocks
+  set channel [open $report.clocks]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set output [open $report a]
+  set spare_clocks 0
+  foreach line $lines {
+    if {$line eq "" || [string match "Warning: There are * unclocked register/latch pins." $line]} {
+      continue
+    }
+    set name [string trim $line]
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[string match "spare_*/CLK" $name] && [llength $drivers] == 1
+        && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tielo"} {
+      incr spare_clocks
+      continue
+    }
+    puts $output "no clock at $name"
+    incr faults
+  }
+  close $output
+  file delete $report.clocks
+  puts "spare flip-flops with a tied clock pin: $spare_clocks"
 
   check_setup -verbose -unconstrained_endpoints > $report.endpoints
   set channel [open $report.endpoints]
