@@ -27,6 +27,7 @@ UNITS = [
     ("u_registers.", "register file"),
     ("u_ahb.", "AHB slave"),
     ("u_pix_reset", "reset synchronizers"),
+    ("spare_", "spare cells"),
 ]
 KINDS = ["flip-flops", "clock gates", "clock tree", "SRAMs", "logic"]
 

@@ -86,3 +86,13 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
 	  $(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
 	  || { rm -f $@; tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
+
+# Outline, pins, macros and power grid against an earlier release's finished layout, in LAYOUT_REFERENCE
+LAYOUT_REFERENCE ?=
+
+.PHONY: layout-compare
+layout-compare: $(FLOW_DIR)/final.odb flow/layout_compare.py
+	@test -n "$(LAYOUT_REFERENCE)" || { echo "FAIL layout-compare: LAYOUT_REFERENCE names no finished layout"; exit 1; }
+	$(PYTHON) flow/layout_compare.py --def $(FLOW_DIR)/final.def $(LAYOUT_REFERENCE)/final.def \
+	  --lef $(FLOW_DIR)/final.lef $(LAYOUT_REFERENCE)/final.lef > $(FLOW_DIR)/reports/layout_compare.txt; \
+	  status=$$?; cat $(FLOW_DIR)/reports/layout_compare.txt; exit $$status
