@@ -1,4 +1,4 @@
-# Placed layout and flow settings against the floorplan and scan targets
+# Layout and flow settings against the floorplan, scan and spare cell targets
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
@@ -6,6 +6,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   read_lef $platform/lef/$master.lef
 }
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -218,13 +219,29 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A wire is a point that follows a position on its layer, or a patch. A path of one point only lands a via,
+  # as on a Metal1 cell pin.
   set wire [$net getWire]
   if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set position 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+      set drawn 0
+      if {$opcode == $odb::dbWireDecoder_PATH} {
+        set position 0
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set drawn $position
+        set position 1
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        set drawn 1
+      } elseif {$opcode in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+        set position 1
+      }
+      if {$drawn && $layer ne "NULL" && [$layer getType] eq "ROUTING"
+          && [$layer getName] ni {Metal2 Metal3 Metal4 Metal5}} {
         incr signal_outside
       }
     }
@@ -281,21 +298,24 @@ proc clock_source {iterm} {
   return unclocked
 }
 
-# Loads of a net through buffers and inverters: scan inputs and output ports, with the count of inversions
+# Loads of a net through buffers, inverters and delay cells: scan inputs and output ports, with the count of
+# inversions
 proc scan_loads {net} {
-  global inverted_links
+  global inverted_links visited_nets
   set found {}
+  set visited_nets {}
   set pending [list $net 0]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net polarity]
+    lappend visited_nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $cell -> kind]} {
-        set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_[0-9]+$} $cell -> kind]} {
+        set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
         if {$output ne "NULL"} {
           lappend pending $output [expr {$kind eq "inv" ? !$polarity : $polarity}]
         }
@@ -322,6 +342,7 @@ foreach inst $cells {
 }
 
 set on_chain {}
+set chain_nets {}
 set inverted_links {}
 set inversions 0
 set chain_problems {}
@@ -337,6 +358,9 @@ for {set index 0} {$index < 8} {incr index} {
   set end ""
   while {1} {
     set loads [scan_loads $net]
+    foreach visited $visited_nets {
+      dict set chain_nets $visited 1
+    }
     set next ""
     set shadows {}
     foreach load $loads {
@@ -437,6 +461,362 @@ foreach inst $cells {
   }
 }
 verdict scan_enable [expr {$enables > 0 && $unbuffered == 0}] "$unbuffered of $enables scan enables on the port's own net"
+
+# Spare cell groups: kind, master, count and the tie net of its inputs
+set spare_plan {
+  flop  {sg13g2_dfrbp_1 2 low_0}
+  buf   {sg13g2_buf_2   1 low_0}
+  mux   {sg13g2_mux2_1  2 low_1}
+  xor   {sg13g2_xor2_1  1 low_1}
+  nand  {sg13g2_nand2_1 4 high_0}
+  nor   {sg13g2_nor2_1  2 low_2}
+  inv   {sg13g2_inv_1   3 low_2}
+  tielo {sg13g2_tielo   3 {}}
+  tiehi {sg13g2_tiehi   1 {}}
+}
+set region_groups {channel 7 band 21 north_west 2 north_east 2 west 4 east 4}
+
+set spare_cells {}
+set group_cells {}
+set misnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set pattern {^spare_(.+)_(flop|buf|mux|xor|nand|nor|inv|tielo|tiehi)_(0|[1-9][0-9]*)$}
+  if {![regexp $pattern $name -> group kind number]} {
+    lappend misnamed $name
+    continue
+  }
+  dict set spare_cells $name [list $group $kind $number]
+  dict lappend group_cells $group $inst
+}
+
+# Every pin of a spare is open or on a tie net of its own group
+foreach name [dict keys $spare_cells] {
+  set group [lindex [dict get $spare_cells $name] 0]
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![regexp {^spare_(.+)_(low|high)_[0-9]+$} [$net getName] -> net_group] || $net_group ne $group} {
+      lappend misnamed $name
+      break
+    }
+  }
+}
+verdict spare_names [expr {[llength $misnamed] == 0}] \
+  "[llength $misnamed] of [expr {[dict size $spare_cells] + [llength $misnamed]}] cells named spare_* are no\
+   spare cell [lrange $misnamed 0 3]"
+
+set expected_groups {}
+foreach {region count} $region_groups {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend expected_groups ${region}_$index
+  }
+}
+set found_groups [lsort -dictionary [dict keys $group_cells]]
+set missing_groups {}
+foreach group $expected_groups {
+  if {$group ni $found_groups} {
+    lappend missing_groups $group
+  }
+}
+set extra_groups {}
+foreach group $found_groups {
+  if {$group ni $expected_groups} {
+    lappend extra_groups $group
+  }
+}
+set detail "[llength $found_groups] groups of [llength $expected_groups] planned ($region_groups)"
+if {[llength $missing_groups] > 0} {
+  append detail ", [llength $missing_groups] missing [lrange $missing_groups 0 3]"
+}
+if {[llength $extra_groups] > 0} {
+  append detail ", [llength $extra_groups] unplanned [lrange $extra_groups 0 3]"
+}
+verdict spare_groups [expr {[llength $missing_groups] == 0 && [llength $extra_groups] == 0}] $detail
+
+set group_size 0
+dict for {kind entry} $spare_plan {
+  incr group_size [lindex $entry 1]
+}
+set mix_faults {}
+dict for {group insts} $group_cells {
+  set numbers {}
+  foreach inst $insts {
+    lassign [dict get $spare_cells [$inst getName]] - kind number
+    dict lappend numbers $kind $number
+    if {[[$inst getMaster] getName] ne [lindex [dict get $spare_plan $kind] 0]} {
+      lappend mix_faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+  }
+  dict for {kind entry} $spare_plan {
+    set planned {}
+    for {set number 0} {$number < [lindex $entry 1]} {incr number} {
+      lappend planned $number
+    }
+    set present [expr {[dict exists $numbers $kind] ? [lsort -integer [dict get $numbers $kind]] : {}}]
+    if {$present ne $planned} {
+      lappend mix_faults "$group has $kind [list $present]"
+    }
+  }
+}
+verdict spare_mix [expr {[llength $mix_faults] == 0 && [dict size $group_cells] > 0}] \
+  "[dict size $spare_cells] cells in [dict size $group_cells] groups of $group_size planned,\
+   [llength $mix_faults] faults [lrange $mix_faults 0 3]"
+
+# Regions from the SRAM boxes and the core rows
+set tile_boxes {}
+set coefficient_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  switch [[$inst getMaster] getName] {
+    RM_IHPSG13_1P_1024x64_c2_bm_bist {lappend tile_boxes $corners}
+    RM_IHPSG13_1P_512x64_c2_bm_bist {lappend coefficient_boxes $corners}
+  }
+}
+set regions {}
+if {[llength $tile_boxes] == 6 && [llength $coefficient_boxes] == 2} {
+  set tile_bottom [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 1}]]
+  set lower_tiles {}
+  set upper_tiles {}
+  foreach box $tile_boxes {
+    if {[lindex $box 1] == $tile_bottom} {
+      lappend lower_tiles $box
+    } else {
+      lappend upper_tiles $box
+    }
+  }
+  set lower_top [tcl::mathfunc::max {*}[lmap box $lower_tiles {lindex $box 3}]]
+  set upper_bottom [tcl::mathfunc::min {*}[lmap box $upper_tiles {lindex $box 1}]]
+  set upper_top [tcl::mathfunc::max {*}[lmap box $upper_tiles {lindex $box 3}]]
+  set tiles_west [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 0}]]
+  set tiles_east [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 2}]]
+  set coefficient_bottom [tcl::mathfunc::min {*}[lmap box $coefficient_boxes {lindex $box 1}]]
+  set coefficient_west [tcl::mathfunc::min {*}[lmap box $coefficient_boxes {lindex $box 0}]]
+  set coefficient_east [tcl::mathfunc::max {*}[lmap box $coefficient_boxes {lindex $box 2}]]
+  if {[llength $lower_tiles] == 3 && [llength $upper_tiles] == 3} {
+    set regions [list \
+      channel    [list [list $core_x0 $lower_top $core_x1 $upper_bottom]] \
+      band       [list [list $core_x0 $upper_top $core_x1 $coefficient_bottom]] \
+      north_west [list [list $core_x0 $coefficient_bottom $coefficient_west $core_y1]] \
+      north_east [list [list $coefficient_east $coefficient_bottom $core_x1 $core_y1]] \
+      west       [list [list $core_x0 $core_y0 $tiles_west $lower_top] \
+                       [list $core_x0 $upper_bottom $tiles_west $upper_top]] \
+      east       [list [list $tiles_east $core_y0 $core_x1 $lower_top] \
+                       [list $tiles_east $upper_bottom $core_x1 $upper_top]]]
+  }
+}
+foreach {region rectangles} $regions {
+  puts "region $region: [join [lmap rectangle $rectangles {format {(%.2f %.2f) to (%.2f %.2f)} {*}$rectangle}] {, }]"
+}
+
+set outside {}
+set group_centres {}
+dict for {group insts} $group_cells {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  set rectangles {}
+  if {[regexp {^(.+)_[0-9]+$} $group -> region] && [dict exists $regions $region]} {
+    set rectangles [dict get $regions $region]
+  }
+  set inside 1
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set cell [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set x0 [expr {min($x0, [lindex $cell 0])}]
+    set y0 [expr {min($y0, [lindex $cell 1])}]
+    set x1 [expr {max($x1, [lindex $cell 2])}]
+    set y1 [expr {max($y1, [lindex $cell 3])}]
+    set contained 0
+    foreach rectangle $rectangles {
+      lassign $rectangle left bottom right top
+      if {[lindex $cell 0] >= $left && [lindex $cell 1] >= $bottom
+          && [lindex $cell 2] <= $right && [lindex $cell 3] <= $top} {
+        set contained 1
+      }
+    }
+    set inside [expr {$inside && $contained}]
+  }
+  if {!$inside} {
+    lappend outside [format "%s at (%.2f %.2f)" $group $x0 $y0]
+  }
+  dict set group_centres $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+verdict spare_regions [expr {[dict size $regions] == 6 && [llength $outside] == 0 && [dict size $group_cells] > 0}] \
+  "[expr {[dict size $group_cells] - [llength $outside]}] of [dict size $group_cells] groups inside their\
+   region [lrange $outside 0 3]"
+
+# Distance of every flip-flop to the nearest group. all_registers takes the sequential cells from the
+# liberty models and leaves out the clock gates.
+set registers {}
+set flop_count 0
+set farthest 0.0
+set farthest_flop none
+set farthest_group none
+foreach register [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $register]
+  dict set registers $inst 1
+  if {[[$inst getMaster] isBlock] || [dict exists $spare_cells [$inst getName]]} {
+    continue
+  }
+  incr flop_count
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set nearest 1e12
+  set nearest_group none
+  dict for {group centre} $group_centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_group $group
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_flop [$inst getName]
+    set farthest_group $nearest_group
+  }
+}
+if {[dict size $group_centres] == 0} {
+  verdict spare_reach 0 "no spare group for the $flop_count flip-flops"
+} else {
+  verdict spare_reach [expr {$flop_count > 0 && $farthest <= 250.0}] \
+    [format "largest distance %.1f um of 250 over %d flip-flops, %s to group %s" $farthest $flop_count \
+      $farthest_flop $farthest_group]
+}
+
+# Ties: every input on its planned tie net, every tie load in its own group, no output connected. An output
+# alone on its net counts as open.
+set spare_inputs 0
+set tie_faults {}
+set outputs_connected {}
+dict for {name entry} $spare_cells {
+  lassign $entry group kind number
+  set inst [$block findInst $name]
+  if {$kind in {tielo tiehi}} {
+    set level [expr {$kind eq "tielo" ? "low" : "high"}]
+    set net [[$inst findITerm [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]] getNet]
+    if {$net eq "NULL" || [$net getName] ne "spare_${group}_${level}_$number"} {
+      lappend tie_faults "$name drives [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getName]
+      if {$load ne $name && !([$iterm isInputSignal] && [dict exists $spare_cells $load]
+          && [lindex [dict get $spare_cells $load] 0] eq $group)} {
+        lappend tie_faults "$load/[[$iterm getMTerm] getName] on [$net getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend tie_faults "port [$bterm getName] on [$net getName]"
+    }
+    continue
+  }
+  set tie_net "spare_${group}_[lindex [dict get $spare_plan $kind] 2]"
+  set tie_cell "spare_${group}_[string map {low_ tielo_ high_ tiehi_} [lindex [dict get $spare_plan $kind] 2]]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      incr spare_inputs
+      set drivers {}
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [[$other getInst] getName]
+          }
+        }
+      }
+      if {$net eq "NULL" || [$net getName] ne $tie_net || $drivers ne [list $tie_cell]} {
+        lappend tie_faults "$name/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend outputs_connected "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict spare_ties [expr {[llength $tie_faults] == 0 && $spare_inputs > 0}] \
+  "[llength $tie_faults] faults among $spare_inputs spare inputs and their tie nets [lrange $tie_faults 0 3]"
+verdict spare_outputs [expr {[llength $outputs_connected] == 0 && [dict size $spare_cells] > 0}] \
+  "[llength $outputs_connected] spare outputs connected [lrange $outputs_connected 0 3]"
+
+# Scan: no spare on a chain or with a scan pin
+set scan_faults {}
+dict for {name entry} $spare_cells {
+  set inst [$block findInst $name]
+  if {[dict exists $on_chain $name]} {
+    lappend scan_faults "$name on chain [dict get $on_chain $name]"
+  }
+  foreach pin {SCD SCE} {
+    if {[[$inst getMaster] findMTerm $pin] ne "NULL"} {
+      lappend scan_faults "$name has $pin"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [dict exists $chain_nets [$iterm getNet]]} {
+      lappend scan_faults "$name/[[$iterm getMTerm] getName] on a chain net"
+    }
+  }
+}
+verdict spare_scan [expr {[llength $scan_faults] == 0 && [dict size $on_chain] > 0 && [dict size $spare_cells] > 0}] \
+  "[llength $scan_faults] spare cells on a chain or with a scan pin [lrange $scan_faults 0 3]"
+
+# Spare clocks: on the group's tie net, never on a net reached from a clock port
+set clock_ports {}
+dict for {name source} $scan_flops {
+  set port [lindex $source 0]
+  if {$port ne "unclocked"} {
+    dict set clock_ports $port 1
+  }
+}
+set clock_nets {}
+set pending {}
+foreach port [dict keys $clock_ports] {
+  set net [[$block findBTerm $port] getNet]
+  dict set clock_nets $net 1
+  lappend pending $net
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $registers $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $clock_nets $next]} {
+        dict set clock_nets $next 1
+        lappend pending $next
+      }
+    }
+  }
+}
+set spare_clocks 0
+set clock_faults {}
+dict for {name entry} $spare_cells {
+  lassign $entry group kind
+  if {$kind ne "flop"} {
+    continue
+  }
+  incr spare_clocks
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getName] ne "spare_${group}_[lindex [dict get $spare_plan flop] 2]"
+      || [dict exists $clock_nets $net]} {
+    lappend clock_faults "$name/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+}
+verdict spare_clocks [expr {[llength $clock_faults] == 0 && $spare_clocks > 0 && [dict size $clock_ports] > 0}] \
+  "[expr {$spare_clocks - [llength $clock_faults]}] of $spare_clocks spare clock pins on their tie net\
+   and off the [dict size $clock_nets] nets from [lsort [dict keys $clock_ports]] [lrange $clock_faults 0 3]"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -63,9 +63,13 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_clone.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_clone.def PICTURE_FILE=$@ PICTURE_WIDTH=800 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-# Floorplan and scan check of the placed layout. A copy with pix_in_valid moved to the east edge must fail
-# it on the pin sides, which shows that the check can fail.
-CHECK_STAGE ?= 3_clone
+# Floorplan, scan and spare cell check of a layout stage, the finished layout unless CHECK_STAGE names another
+# (the landing check names the placed one). Three broken copies show that it can fail, and each must fail
+# on its own verdict: pix_in_valid moved to the east edge, one spare input taken off its tie net, and the
+# spare groups band_0 and channel_0 swapped, which puts both outside their regions. Two groups trade places
+# because the 250 um bound has no slack: with any one band group moved away, some flip-flop is over 250 um
+# from every group and the bound would fail as well.
+CHECK_STAGE ?= final
 
 .PHONY: flow-check
 flow-check: $(FLOW_DIR)/$(CHECK_STAGE).odb checks/floorplan_check.tcl
@@ -79,3 +83,21 @@ flow-check: $(FLOW_DIR)/$(CHECK_STAGE).odb checks/floorplan_check.tcl
 	! CHECK_DEF=$(FLOW_DIR)/wrong_edge.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/reports/floorplan_check_wrong_edge.txt 2>&1
 	grep -E '^FAIL pin_sides' $(FLOW_DIR)/reports/floorplan_check_wrong_edge.txt
+	sed '/^NETS/,/^END NETS/ s/ ( spare_band_0_nand_2 B )//' $(FLOW_DIR)/$(CHECK_STAGE).def \
+	  > $(FLOW_DIR)/open_spare_input.def
+	! CHECK_DEF=$(FLOW_DIR)/open_spare_input.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
+	  > $(FLOW_DIR)/reports/floorplan_check_open_spare_input.txt 2>&1
+	grep '^FAIL' $(FLOW_DIR)/reports/floorplan_check_open_spare_input.txt
+	test "$$(grep '^FAIL' $(FLOW_DIR)/reports/floorplan_check_open_spare_input.txt | cut -d: -f1)" = 'FAIL spare_ties'
+	awk 'match($$0, /(PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)/) { split(substr($$0, RSTART, RLENGTH), place, " ") } \
+	  NR == FNR && $$2 == "spare_band_0_tielo_0" { band_x = place[3]; band_y = place[4] } \
+	  NR == FNR && $$2 == "spare_channel_0_tielo_0" { channel_x = place[3]; channel_y = place[4] } \
+	  NR == FNR { next } \
+	  $$2 ~ /^spare_(band|channel)_0_/ && RSTART { sign = $$2 ~ /^spare_band_/ ? 1 : -1; \
+	    $$0 = substr($$0, 1, RSTART - 1) place[1] " ( " place[3] + sign * (channel_x - band_x) " " \
+	      place[4] + sign * (channel_y - band_y) " )" substr($$0, RSTART + RLENGTH) } \
+	  { print }' $(FLOW_DIR)/$(CHECK_STAGE).def $(FLOW_DIR)/$(CHECK_STAGE).def > $(FLOW_DIR)/swapped_groups.def
+	! CHECK_DEF=$(FLOW_DIR)/swapped_groups.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
+	  > $(FLOW_DIR)/reports/floorplan_check_swapped_groups.txt 2>&1
+	grep '^FAIL' $(FLOW_DIR)/reports/floorplan_check_swapped_groups.txt
+	test "$$(grep '^FAIL' $(FLOW_DIR)/reports/floorplan_check_swapped_groups.txt | cut -d: -f1)" = 'FAIL spare_regions'
