@@ -46,7 +46,7 @@ include tools/tools.mk
 # the own checks on the layout. Every part runs before the verdicts are read.
 SIGNOFF_GRADES := niaouli_dmr niaouli_dmr_100mhz
 
-signoff: views gds layout-picture flow-check
+signoff: views gds layout-picture spare-picture flow-check
 	for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml | tee $(BUILD)/signoff_$$grade.log; \
 	done

@@ -25,7 +25,8 @@ Hand-off views
 
 ``make handoff`` copies the views of the finished layout into
 ``build/handoff/`` and writes ``MANIFEST`` with the SHA-256 of each file, the
-commit and whether the work tree was clean. It stops if any view is missing.
+commit and whether the work tree was clean. It stops if any view is missing,
+and when the spare cell report fails (Spare cells, below).
 
 ================================== ================================================
 file                               contents
@@ -46,6 +47,8 @@ file                               contents
 ``clone_report.txt``               registers cloned after placement, with each
                                    clone's slack before and after
 ``scan_chains.txt``                scan chains and their order
+``spare_cells.txt``                spare cell groups with their places and nearby
+                                   units, and the tie cell of every spare input
 ================================== ================================================
 
 The SDC files need nothing but the netlist, the SPEF and the kit's cell and
@@ -326,6 +329,43 @@ decap cells and no metal fill. Metal fill and the density rules are the
 chip's, over the block's area too. The kit's density rules were not run on
 the block. Its extra DRC rules were run once on the final layout and found no
 marker (``runs/extra-drc.rst``).
+
+Spare cells
+-----------
+
+From release 2.2 on, the block carries 40 groups of 19 spare cells for
+metal-only ECOs, so that a fix found at chip level or on silicon changes only
+the metal and via masks. The specification (Spare cells) gives what a group
+holds, how its inputs are tied and how the groups are placed.
+``spare_cells.txt`` in the hand-off gives each group's centre and region and
+the units whose flip-flops lie within 250 um of it, by count, so it tells
+which groups are nearest to the logic that a fix changes. It also lists every
+spare cell with the tie cell that each of its inputs is on. ``make handoff``
+writes it from the final DEF and fails if a group does not hold 19 cells or
+a spare input is not on a tie cell. ``make spare-picture`` draws the layout
+with the groups marked.
+
+An ECO cuts each input of a spare cell that it uses from its tie net, and
+connects the inputs and the output with new wires. A spare flip-flop also
+gets its CLK from a nearby leaf net of the ``pix_clk`` or ``ahb_clk`` tree
+and its RESET_B from that domain's reset net, since both are tied low until
+then. Spare flip-flops are not on the scan chains, so one that an ECO brings
+into use is not scanned.
+
+The router draws signal and clock wires on Metal2 to Metal5 only, and reaches
+the cells' Metal1 pins through Via1. An ECO with spare cells therefore cuts
+and adds shapes on these layers alone:
+
+================= ==================
+layers            GDS layers
+================= ==================
+Metal2 to Metal5  10, 30, 50 and 67
+Via1 to Via4      19, 29, 49 and 66
+================= ==================
+
+The base layers (active, poly and contacts), Metal1 inside the cells with
+its follow-pin rails, the TopVia1 and TopMetal1 supply grid and the fill
+cells stay as they are.
 
 Port timing of the views
 ------------------------

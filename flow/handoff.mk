@@ -23,17 +23,23 @@ HANDOFF_FILES := niaouli_dmr.gds:$(FLOW_DIR)/final.gds \
 
 .PHONY: handoff handoff-check handoff-compare handoff-notes
 
+# Spare cell report of the final DEF
+SPARE_REPORT = $(PYTHON) flow/spare_report.py --lef $(ROUTE_LEF_DIR)/sg13g2_stdcell.lef \
+  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
 # The views are collected as the finished layout left them and never rebuilt here, so a missing one stops
-# the target. The finish stage writes each mode's SDC with the slow library's name on the driving cells;
-# the hand-off SDC leaves the name out, so that it reads at either corner.
+# the target. The spare cell report is the one view written here, from the final DEF, and a spare input that
+# is not on a tie cell stops the target too. The finish stage writes each mode's SDC with the slow library's
+# name on the driving cells; the hand-off SDC leaves the name out, so that it reads at either corner.
 handoff:
 	@missing=""; \
-	for pair in $(HANDOFF_FILES) $(foreach set,$(HANDOFF_SDCS),x:$(FLOW_DIR)/final_$(set).sdc); do \
+	for pair in $(HANDOFF_FILES) x:$(FLOW_DIR)/final.def $(foreach set,$(HANDOFF_SDCS),x:$(FLOW_DIR)/final_$(set).sdc); do \
 	  test -s $${pair#*:} || missing="$$missing $${pair#*:}"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "FAIL handoff: missing$$missing (make finish views)"; exit 1; fi
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for pair in $(HANDOFF_FILES); do cp $${pair#*:} $(HANDOFF_DIR)/$${pair%%:*}; done
+	$(SPARE_REPORT) --def $(FLOW_DIR)/final.def --output $(HANDOFF_DIR)/spare_cells.txt
 	@for set in $(HANDOFF_SDCS); do \
 	  sed -e 's/ -library [^ ]*//' -e '/^# libraries:/d' $(FLOW_DIR)/final_$$set.sdc > $(HANDOFF_DIR)/niaouli_dmr_$$set.sdc; \
 	done

@@ -87,6 +87,16 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
 	  $(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1 \
 	  || { rm -f $@; tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
 
+# Picture of the routed layout with the spare cell groups highlighted and named. Highlights and labels need
+# the GUI, which runs offscreen here and ends with the script, on an error too.
+.PHONY: spare-picture
+spare-picture: $(FLOW_DIR)/spares.png
+
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.odb flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_init -gui -exit flow/spare_picture.tcl > $(FLOW_DIR)/logs/spare_picture.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLOW_DIR)/logs/spare_picture.log; exit 1; }
+
 # Outline, pins, macros and power grid against an earlier release's finished layout, in LAYOUT_REFERENCE
 LAYOUT_REFERENCE ?=
 
