@@ -1264,3 +1264,12 @@ GDS off at 100 MHz as well, with the constraints of the 125 MHz grade read at
 a pixel period of 10 ns. Its testbench drives each grade's panel lines (Panel
 and stripes, Speed grade), and the limits of Gate duty follow the 120 Hz
 workload.
+
+Release 2.2
+-----------
+
+Release 2.2 lays release 2.1's RTL out again with the 40 spare cell groups of
+Spare cells, in the same outline, pins, macro places and power grid. The
+function, the ports, the registers, the constraints and every target above
+are those of release 2.1, and both speed grades are signed off on the new
+layout.
