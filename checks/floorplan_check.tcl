@@ -474,7 +474,7 @@ set spare_plan {
   tielo {sg13g2_tielo   3 {}}
   tiehi {sg13g2_tiehi   1 {}}
 }
-set region_groups {channel 7 band 21 north_west 2 north_east 2 west 4 east 4}
+set region_groups {channel 7 band 21 north_west 2 north_east 2 west 4 east 4 gap 8}
 
 set spare_cells {}
 set group_cells {}
@@ -609,6 +609,16 @@ if {[llength $tile_boxes] == 6 && [llength $coefficient_boxes] == 2} {
                        [list $core_x0 $upper_bottom $tiles_west $upper_top]] \
       east       [list [list $tiles_east $core_y0 $core_x1 $lower_top] \
                        [list $tiles_east $upper_bottom $core_x1 $upper_top]]]
+
+    # column gaps of each half, between neighbouring tile SRAMs
+    set gaps {}
+    foreach half [list $lower_tiles $upper_tiles] {
+      set half [lsort -real -index 0 $half]
+      foreach west [lrange $half 0 end-1] east [lrange $half 1 end] {
+        lappend gaps [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+      }
+    }
+    lappend regions gap $gaps
   }
 }
 foreach {region rectangles} $regions {
@@ -649,7 +659,7 @@ dict for {group insts} $group_cells {
   }
   dict set group_centres $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
-verdict spare_regions [expr {[dict size $regions] == 6 && [llength $outside] == 0 && [dict size $group_cells] > 0}] \
+verdict spare_regions [expr {[dict size $regions] == 7 && [llength $outside] == 0 && [dict size $group_cells] > 0}] \
   "[expr {[dict size $group_cells] - [llength $outside]}] of [dict size $group_cells] groups inside their\
    region [lrange $outside 0 3]"
 

@@ -850,7 +850,11 @@ SRAMs get a branch of their own: a large buffer in the middle of the read
 channel and a buffer beside each SRAM clock pin. The branch hangs on the tree
 net whose arrival, with the branch and its wire, comes nearest to 0.95 ns
 ahead of the mean arrival at the SRAMs' capture registers, and the flow
-stops if a placed lead falls outside 0.6 to 1.25 ns. The aim leaves room
+stops if a placed lead falls outside 0.6 to 1.25 ns. From release 2.2 the
+flow measures the placed branch on each candidate net instead of estimating
+its wire, because the estimate rated the root and the first level alike on
+the layout with spare cells, and the first level gave leads of 0.53 to
+0.77 ns. The aim leaves room
 for routing, which moved the SRAM clocks by about 0.1 ns. In release 2.0 the
 branch starts at the tree's first buffer after the root, because an SRAM
 hung with its own buffer on a tree net beside it reached a placed lead of
@@ -1066,7 +1070,7 @@ tested through the functional path.
 Spare cells
 -----------
 
-The layout carries 40 groups of spare cells in its base layers, so that a fix
+The layout carries 48 groups of spare cells in its base layers, so that a fix
 found in chip-level verification or on first silicon changes only the metal
 and via masks. The spares serve no function until such an ECO connects them.
 They are not part of the planned size, and the cell counts of the function
@@ -1123,8 +1127,9 @@ Placement
 
 Every flip-flop of the block lies within 250 um of a group's centre, in a
 straight line, so that an ECO's new wires stay short next to the 8 ns period.
-The floorplan leaves six regions for standard cells, and each is covered by
-its own grid of groups. A rectangle of height h gets ceil(h / 250 um) rows of
+The floorplan leaves seven regions for standard cells, and each is covered by
+its own grid of groups, the column gaps too, although their soft blockages
+keep most cells out. A rectangle of height h gets ceil(h / 250 um) rows of
 groups, and as many columns as keep the half diagonal of each grid cell
 within 250 um. Groups sit at the centres of the grid cells:
 
@@ -1145,15 +1150,19 @@ region          rectangle                    grid         half         units by 
                 of 237 x 336 um
 ``east``        beside tile column 2, two    2 x 1 each   145 um       pixel output ports, east end of the lanes
                 of 237 x 336 um
+``gap``         the four column gaps, each   2 x 1 each   116 um       tile writer's write bus and the configuration on
+                160 x 336 um                                           their way to the read channel
 =============== ============================ ============ ============ ==================================================
 
-That is 7 + 21 + 2 + 2 + 4 + 4 = 40 groups and 760 cells, 1.5% of release
-2.1's 50,393 cells. They take 10,161 um2, 0.21% of the core, and leak 0.12 uW
-at the typical corner (0.49 uW slow), against about 63 mW of workload power.
+That is 7 + 21 + 2 + 2 + 4 + 4 + 8 = 48 groups and 912 cells, 1.8% of
+release 2.1's 50,393 cells. They take 12,193 um2, 0.25% of the core, and
+leak 0.14 uW at the typical corner (0.58 uW slow), against about 63 mW of
+workload power.
 
 Each group is named by its region and its place in the grid, counted from the
 south-west row by row (``band_0`` to ``band_20``, ``west_0`` to ``west_3``
-with the lower strip first). Every spare instance is named
+with the lower strip first, ``gap_0`` to ``gap_7`` with the lower half's
+gaps first, west before east, and the south group of each gap first). Every spare instance is named
 ``spare_<group>_<kind>_<n>`` with the kinds ``flop``, ``mux``, ``nand``,
 ``nor``, ``xor``, ``inv``, ``buf``, ``tielo`` and ``tiehi``, and the tie nets
 are ``spare_<group>_low_<n>`` and ``spare_<group>_high_<n>``. No functional
@@ -1268,7 +1277,7 @@ workload.
 Release 2.2
 -----------
 
-Release 2.2 lays release 2.1's RTL out again with the 40 spare cell groups of
+Release 2.2 lays release 2.1's RTL out again with the 48 spare cell groups of
 Spare cells, in the same outline, pins, macro places and power grid. The
 function, the ports, the registers, the constraints and every target above
 are those of release 2.1, and both speed grades are signed off on the new

@@ -238,21 +238,58 @@ foreach iterm $tile_pins {
     -location [list $pin_x [expr {$pin_y + $offset}]] -buffer_name sram_clock -net_name sram_clock]
 }
 
-# Tap chosen again from the delay that the branch showed, where its mean arrival missed the aim by over 0.08 ns
-estimate_parasitics -placement
-proc branch_arrival {pins} {
-  set sum 0.0
+# Tap chosen again by measuring the branch on each tap that lies at least 0.3 ns, the two buffers of the
+# branch, below the aim, up to 16 of the best estimates. The estimate's wire delay alone has picked a tap
+# 0.3 ns late, on a placement where the tree's root and its next level came out equally good by it. The tap
+# kept is the one whose mean lead comes nearest to the aim with every lead inside the range.
+proc branch_leads {pins} {
+  set leads {}
   foreach iterm $pins {
-    set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+    lappend leads [expr {[capture_arrival [$iterm getInst]] - [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
   }
-  return [expr {$sum / [llength $pins]}]
+  return $leads
 }
-set arrival [branch_arrival $tile_pins]
-if {abs($arrival - $aim) > 0.08} {
-  set fixed [expr {$arrival - [lindex $tap 2] - $branch_wire_delay * [lindex $tap 5]}]
-  set input [[sta::sta_to_db_inst $trunk] findITerm A]
+set input [[sta::sta_to_db_inst $trunk] findITerm A]
+set measured {}
+foreach candidate $taps {
+  lassign $candidate driver tap_net arrival x y
+  if {$arrival > $aim - 0.3} {
+    continue
+  }
+  set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+  lappend measured [list [expr {abs($arrival + $branch_delay + $branch_wire_delay * $distance - $aim)}] $candidate $distance]
+}
+set best {}
+set best_cost 1e12
+set channel [open $reports/cts_branch_taps.txt w]
+foreach entry [lrange [lsort -real -index 0 $measured] 0 15] {
+  lassign $entry estimate candidate distance
+  set tap_net [lindex $candidate 1]
   $input disconnect
-  set tap [nearest_tap $taps $aim $fixed]
+  if {[llength [$tap_net getITerms]] > 8} {
+    $input connect [lindex $tap 1]
+    continue
+  }
+  $input connect $tap_net
+  estimate_parasitics -placement
+  set leads [branch_leads $tile_pins]
+  set mean [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+  set inside [expr {[tcl::mathfunc::min {*}$leads] >= [lindex $tile_lead_range 0]
+    && [tcl::mathfunc::max {*}$leads] <= [lindex $tile_lead_range 1]}]
+  set cost [expr {abs($mean - $tile_lead) + ($inside ? 0 : 10)}]
+  puts $channel [format "%-40s %6.3f ns  leads %.3f to %.3f ns, mean %.3f" [[lindex $candidate 0] getName] \
+    [lindex $candidate 2] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $mean]
+  if {$cost < $best_cost} {
+    set best [concat $candidate $distance]
+    set best_cost $cost
+  }
+  $input disconnect
+  $input connect [lindex $tap 1]
+}
+close $channel
+if {$best ne ""} {
+  set tap $best
+  $input disconnect
   $input connect [lindex $tap 1]
 }
 set_dont_touch $trunk

@@ -20,6 +20,7 @@ REGIONS = {
     "north_east": "east of the coefficient SRAMs",
     "west": "strip west of the tile columns",
     "east": "strip east of the tile columns",
+    "gap": "gap between two tile columns",
 }
 
 # A unit is a top-level instance, or an instance inside one of these two, which hold units only

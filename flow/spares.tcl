@@ -42,8 +42,8 @@ set group_rows {
 set spare_reach 250.0
 
 # Regions from the floorplan: the read channel between the tile SRAM halves, the transform region between the
-# tile SRAMs and the coefficient SRAMs, the corners beside the coefficient SRAMs, and the strips west and east
-# of the tile columns
+# tile SRAMs and the coefficient SRAMs, the corners beside the coefficient SRAMs, the strips west and east of
+# the tile columns, and the gaps between the columns
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
@@ -93,6 +93,17 @@ set coefficient_bottom [box_extreme $coefficient_boxes 1 min]
 set coefficient_west [box_extreme $coefficient_boxes 0 min]
 set coefficient_east [box_extreme $coefficient_boxes 2 max]
 
+# Column gaps between the tile SRAMs of each half, where the write bus and the configuration come down to the
+# read channel
+proc column_gaps {boxes} {
+  set gaps {}
+  set boxes [lsort -real -index 0 $boxes]
+  foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+    lappend gaps [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+  }
+  return $gaps
+}
+
 # Region name and its rectangles, each rectangle gridded on its own
 set regions [list \
   channel    [list [list $core_x0 $lower_top $core_x1 $upper_bottom]] \
@@ -100,7 +111,8 @@ set regions [list \
   north_west [list [list $core_x0 $coefficient_bottom $coefficient_west $core_y1]] \
   north_east [list [list $coefficient_east $coefficient_bottom $core_x1 $core_y1]] \
   west       [list [list $core_x0 $core_y0 $tiles_west $lower_top] [list $core_x0 $upper_bottom $tiles_west $upper_top]] \
-  east       [list [list $tiles_east $core_y0 $core_x1 $lower_top] [list $tiles_east $upper_bottom $core_x1 $upper_top]]]
+  east       [list [list $tiles_east $core_y0 $core_x1 $lower_top] [list $tiles_east $upper_bottom $core_x1 $upper_top]] \
+  gap        [concat [column_gaps $lower_tiles] [column_gaps $upper_tiles]]]
 
 # Grid of a rectangle: rows until each row is at most the reach high, then columns narrow enough that the
 # corner of each cell is within the reach of its centre
