@@ -1115,7 +1115,7 @@ The spare flip-flops have an asynchronous reset like the block's registers.
 With D, CLK and RESET_B low they hold 0 in reset and see no clock edge. An ECO
 connects CLK to a leaf net of the ``pix_clk`` or ``ahb_clk`` tree near the
 group and RESET_B to that domain's synchronized reset. They are off the clock
-trees, so they cost no clock power. 80 idle clock pins on the tree would have
+trees, so they cost no clock power. 96 idle clock pins on the tree would have
 added load and tree buffers to every release for no function. They are plain
 flip-flops, not scan flip-flops, and stay off the scan chains, because a spare
 on a chain would hold its tied state in shift and break the chain, and because
@@ -1155,9 +1155,9 @@ region          rectangle                    grid         half         units by 
 =============== ============================ ============ ============ ==================================================
 
 That is 7 + 21 + 2 + 2 + 4 + 4 + 8 = 48 groups and 912 cells, 1.8% of
-release 2.1's 50,393 cells. They take 12,193 um2, 0.25% of the core, and
-leak 0.14 uW at the typical corner (0.58 uW slow), against about 63 mW of
-workload power.
+release 2.1's 50,393 cells. They take 12,193 um2, which raises the
+utilization by 0.25 points of the core, and leak 0.14 uW at the typical
+corner (0.58 uW slow), against about 63 mW of workload power.
 
 Each group is named by its region and its place in the grid, counted from the
 south-west row by row (``band_0`` to ``band_20``, ``west_0`` to ``west_3``
