@@ -11,11 +11,9 @@ specified in the interface page, the behaviour in the specification.
 
 These notes give what the chip needs to place, supply, clock, time and test
 the block. Unless a row names another source, the figures come from the
-layout of release 2.1, which is that of release 2.0, read by the whole
-sign-off runs of both grades in a clean ``make signoff``
-(``runs/release-2.1.rst``), either from their reports or from the hand-off
-views that ``make handoff`` collects from the layout. The release runs read
-the same layout.
+layout of release 2.2, read by the whole sign-off runs of both grades
+(``runs/release-2.2.rst``), either from their reports or from the hand-off
+views that ``make handoff`` collects from the layout.
 ``make handoff-notes`` prints the pin, supply, antenna and scan tables below
 from the hand-off LEF and the scan report, and the sign-off figures from a
 run's ``report.json``.
@@ -139,28 +137,32 @@ where one is wider than 5 um and they run side by side for over 50 um. The
 block's own straps give no relief from it.
 
 The block's static IR drop at 125 MHz on the workload's 120 Hz lines, with
-ideal supplies at every TopMetal1 pin shape, is 0.051% on VDD (0.61 mV) and
-0.076% on VSS (0.92 mV), the VSS drop worst at the root buffer of the tile
-writer's gated clock tree (0.057% at 100 MHz). Of the 3% per rail that the
-specification allows, this leaves 2.92% (35.1 mV) to the chip's grid down to
-the TopMetal1 pins, because the two drops add.
+ideal supplies at every TopMetal1 pin shape, is 0.056% on VDD (0.666 mV)
+and 0.052% on VSS (0.620 mV). The VDD drop is worst at a buffer of a gated
+clock tree of the pixel path, in the strip east of the tile columns, and the
+VSS drop at a leaf buffer of the ``pix_clk`` tree in the read channel. At
+100 MHz the VDD drop is 0.043%. Of the 3% per rail that the specification
+allows, this leaves 2.94% (35.3 mV) to the chip's grid down to the TopMetal1
+pins, because the two drops add.
 
 Power
 -----
 
-The block draws 62.8 mW at the typical corner (1.2 V, 25 C) in the functional
+The block draws 62.4 mW at the typical corner (1.2 V, 25 C) in the functional
 mode at 125 MHz, with the activity of the testbench's sustained workload on
 120 Hz panel lines (789 and 790 pixel clocks) and ``ahb_clk`` at 50 MHz. At
-100 MHz on 90 Hz lines (841 and 842 clocks) it draws 47.9 mW. The activity
+100 MHz on 90 Hz lines (841 and 842 clocks) it draws 47.6 mW. The activity
 comes from a simulation without cell delays, so glitch power is left out.
+The spare cells draw no dynamic power, since none of their inputs moves, and
+leak 0.14 uW in all at the typical corner (0.58 uW at the slow corner).
 
 ================ ================= =================
 part             125 MHz, 120 Hz   100 MHz, 90 Hz
 ================ ================= =================
-internal         49.2 mW           37.5 mW
-switching        13.7 mW           10.4 mW
-leakage          0.016 mW          0.016 mW
-of which clocks  9.1 mW            7.1 mW
+internal         49.0 mW           37.4 mW
+switching        13.4 mW           10.2 mW
+leakage          0.017 mW          0.017 mW
+of which clocks  8.7 mW            6.7 mW
 of which SRAMs   21.7 mW           16.3 mW
 ================ ================= =================
 
@@ -169,7 +171,7 @@ Clocks
 
 ``pix_clk`` and ``ahb_clk`` are asynchronous to each other in every mode, and
 each crossing inside the block is synchronized. In scan shift both run at
-25 MHz (40 ns). Each clock has its own tree from a buffer beside its pin. The
+25 MHz (40 ns). Each clock has its own tree from a root buffer on the north side. The
 port budgets below count from the mean clock arrival at the registers beside
 the ports, which is the insertion delay that the chip must balance against:
 a chip register that launches into or captures from a port must see its
@@ -178,18 +180,18 @@ clock edge at that time, and any difference comes out of the budget.
 ========= ====================== ============= ================ ============
 clock     mean arrival, slow     typical       fast             period
 ========= ====================== ============= ================ ============
-pix_clk   2.212 ns               1.474 ns      1.050 ns         8 ns (40 ns)
-ahb_clk   0.483 ns               0.309 ns      0.213 ns         20 ns (40 ns)
+pix_clk   2.179 ns               1.438 ns      1.015 ns         8 ns (40 ns)
+ahb_clk   0.446 ns               0.286 ns      0.197 ns         20 ns (40 ns)
 ========= ====================== ============= ================ ============
 
 The arrivals are the mean over the port registers, counted from the clock
-pin driven by ``sg13g2_buf_4``. The largest skew between registers is 232 ps,
-the largest distance of a port register from that mean is 77 ps (the pixel
-input register ``s1_data[9]``, early, at the slow corner), and the clock-pin
+pin driven by ``sg13g2_buf_4``. The largest skew between registers is 223 ps,
+the largest distance of a port register from that mean is 68 ps (the pixel
+input register ``s1_data[22]``, early, at the slow corner), and the clock-pin
 slew is at most 122 ps at the typical corner. The ``pix_clk`` tree holds 96
 clock gates, each ahead of its own register group. The port registers and
 the coefficient SRAM clock pins sit on ungated leaves. The six tile SRAMs are
-clocked about 1.1 ns ahead of the registers by a branch of their own, on
+clocked 0.96 to 1.04 ns ahead of the registers by a branch of their own, on
 purpose, because their read needs it at 8 ns. That skew is inside the block
 and the ports do not see it. The Liberty views
 give each clock pin its tree's delay as ``min_clock_tree_path`` and
@@ -305,15 +307,19 @@ pins) carry no figure.
 direction pins statements                         gate area um2  diffusion    largest
                                                                  area um2     ratio
 ========= ==== ================================== ============== ============ ==========
-input     130  gate, metal, ratios                0.18 to 0.90                55.2
-input     2    gate, metal, cut, ratios           0.73 to 1.45                46.3
+input     129  gate, metal, ratios                0.18 to 0.73                18.3
+input     3    gate, metal, cut, ratios           0.54 to 1.45                62.9
 input     8    none
-output    76   diffusion, metal                                  0.68 to 2.83
+output    73   diffusion, metal                                  0.68 to 0.71
+output    3    diffusion, metal, cut                             0.71
 ========= ==== ================================== ============== ============ ==========
 
-Every read input drives one buffer on the row beside its pin, so the block
-adds little metal to the net: the largest ratio is 55.2, on ``ahb_rst_n``,
-against the 200 that the technology LEF allows on the metal layers. The
+Every read input except the two clocks and ``ahb_rst_n`` drives one buffer
+within 20 um of its pin, so the block adds little metal to those nets, and
+their largest ratio is 18.3. The wires of ``pix_clk`` and ``ahb_clk`` run
+225 and 82 um to their root buffers, and that of ``ahb_rst_n`` 186 um to
+six buffers. The largest ratio of all is 62.9, on ``pix_clk``, against the
+200 that the technology LEF allows on the metal layers. The
 chip's router must meet the kit's antenna rule on every net into the block's
 inputs with these figures counted, which the OpenROAD antenna check does when
 it reads the LEF. No input of the block carries its own diode, so a long chip
@@ -327,16 +333,17 @@ Fill and density
 The rows carry filler cells only (``sg13g2_fill_1`` to ``sg13g2_fill_8``), no
 decap cells and no metal fill. Metal fill and the density rules are the
 chip's, over the block's area too. The kit's density rules were not run on
-the block. Its extra DRC rules were run once on the final layout and found no
-marker (``runs/extra-drc.rst``).
+the block. Its extra DRC rules found no marker on the layouts of releases
+1.0, 1.2, 2.0 and 2.2 (``runs/extra-drc.rst``).
 
 Spare cells
 -----------
 
-From release 2.2 on, the block carries 40 groups of 19 spare cells for
-metal-only ECOs, so that a fix found at chip level or on silicon changes only
-the metal and via masks. The specification (Spare cells) gives what a group
-holds, how its inputs are tied and how the groups are placed.
+From release 2.2 on, the block carries 48 groups of 19 spare cells, 912
+cells in all, for metal-only ECOs, so that a fix found at chip level or on
+silicon changes only the metal and via masks. The specification (Spare
+cells) gives what a group holds, how its inputs are tied and how the groups
+are placed.
 ``spare_cells.txt`` in the hand-off gives each group's centre and region and
 the units whose flip-flops lie within 250 um of it, by count, so it tells
 which groups are nearest to the logic that a fix changes. It also lists every
@@ -379,39 +386,40 @@ early clock-to-output times, all against the clock edge at the block's pin.
 A difference is optimistic where the view promises more margin than the block
 has.
 
-====== ====== ======================= ============================
-mode   corner most optimistic         most pessimistic
-====== ====== ======================= ============================
-func   slow   3.0 ps (ahb_hwdata[6])  18.7 ps (coef_valid hold)
-func   fast   1.6 ps (ahb_haddr[2])   14.7 ps (coef_valid hold)
-shift  slow   3.0 ps (ahb_hwdata[7])  18.7 ps (coef_valid hold)
-shift  fast   1.6 ps (ahb_haddr[2])   14.7 ps (coef_valid hold)
-====== ====== ======================= ============================
+====== ====== =============================== ============================
+mode   corner most optimistic                 most pessimistic
+====== ====== =============================== ============================
+func   slow   3.5 ps (pix_in_data[11] setup)  35.2 ps (coef_valid hold)
+func   fast   2.2 ps (pix_in_data[27] setup)  14.5 ps (coef_valid hold)
+shift  slow   3.5 ps (pix_in_data[11] setup)  35.2 ps (coef_valid hold)
+shift  fast   2.2 ps (pix_in_data[27] setup)  14.5 ps (coef_valid hold)
+====== ====== =============================== ============================
 
 The 100 MHz SDCs give the same differences on every port, since only the
 period differs and every compared figure is taken against the clock edge at
-the block's pin. No view is optimistic by more than 3.0 ps on any port. The largest
-differences are on the hold times: ``ahb_hwdata`` is pessimistic by up to
-13.8 ps, and ``coef_valid`` by 18.7 ps at the
-slow corner and 14.7 ps at the fast one, so the chip loses that much margin
-and no more. ``pix_rst_n`` is bounded without clock latency and reaches
-synchronizers on both clocks, so each view keeps an arc for each clock, and
-the comparison takes the largest figure over its endpoints. In the functional mode ``scan_out`` is only bounded without
-clock latency, which a Liberty arc cannot express, so it is compared in scan
-shift alone.
+the block's pin. No view is optimistic by more than 3.5 ps on any port. The
+largest differences are on the hold times: ``coef_valid`` is pessimistic by
+35.2 ps at the slow corner and 14.5 ps at the fast one, and ``ahb_hwdata`` by
+up to 12.3 ps, so the chip loses that much margin and no more. ``pix_rst_n``
+is bounded without clock latency and reaches synchronizers on both clocks, so
+each view keeps an arc for each clock, and the comparison takes the largest
+figure over its endpoints. In the functional mode ``scan_out`` is only bounded
+without clock latency, which a Liberty arc cannot express, so it is compared
+in scan shift alone.
 
-Every input's buffer sits on the row beside its pin, so no port net is
-longer than a few micrometres inside the block and Liberty's lumped pin
-capacitance describes it well. On an earlier layout the pixel data inputs
-ran 1.6 mm to their first cell (up to 0.28 pF), and the views then differed
-by up to 72 ps on them (``runs/signoff-4.rst``).
+Every input except the two clocks and ``ahb_rst_n`` drives one buffer within
+20 um of its pin, so its net inside the block is short and Liberty's lumped
+pin capacitance describes it well. ``ahb_rst_n`` runs 186 um to six buffers
+and still differs by less than 1 ps. On an earlier layout the pixel data
+inputs ran 1.6 mm to their first cell (up to 0.28 pF), and the views then
+differed by up to 72 ps on them (``runs/signoff-4.rst``).
 
 The views are written from the kit's own cell Liberty, which gives each pin a
 capacitance range. Written from the flow platform's older copy, which gives
 one value, they were optimistic by up to 105 ps against the same block. A
 view may be optimistic by 5 ps and pessimistic by 40 ps, and a port net over
 0.1 pF may differ by 70 ps either way, or the target fails. It also fails
-when the fast view is compared with the slow block (368 figures differ).
+when the fast view is compared with the slow block (365 figures differ).
 
 Record source
 -------------
@@ -444,30 +452,35 @@ for power. Release 2.0 lays the same sources out again for a 125 MHz
 so at 8 ns the chip's side of each pixel and coefficient port keeps the same
 delay as before. Release 2.1 keeps the layout of release 2.0 and signs it
 off at 100 MHz as well, so a 100 MHz chip takes the same views with the
-100 MHz SDC, and measures each grade's power on its own panel lines. What the
-chip sees change:
+100 MHz SDC, and measures each grade's power on its own panel lines.
+Release 2.2 lays the sources of release 2.1 out again with 48 groups of
+spare cells (Spare cells, above), in the same outline, pins, SRAM places
+and power grid, and signs the new layout off at both grades. What the chip
+sees change:
 
-=============================== ================ ================ ================ ================
-item                            release 1.2      release 2.0      release 2.1,     release 2.1,
-                                                                  125 MHz          100 MHz
-=============================== ================ ================ ================ ================
-``pix_clk``                     100 MHz          125 MHz          125 MHz          100 MHz
-panel lines of the workload     90 Hz            112.5 Hz         120 Hz           90 Hz
-power (typical, func, workload) 47.32 mW         59.60 mW         62.84 mW         47.93 mW
-``pix_clk`` mean arrival        1.960 / 1.254 /  2.212 / 1.474 /  the same as      the same as
-(slow / typical / fast)         0.850 ns         1.050 ns         2.0              2.0
-register skew, port skew        381 ps, 261 ps   232 ps, 77 ps    the same as 2.0  the same as 2.0
-crossing bounds inside          10 ns            8 ns, 4 ns on    the same as 2.0  the same as 2.0
+=============================== ================ ================ ================ ================ ================ ================
+item                            release 1.2      release 2.0      release 2.1,     release 2.1,     release 2.2,     release 2.2,
+                                                                  125 MHz          100 MHz          125 MHz          100 MHz
+=============================== ================ ================ ================ ================ ================ ================
+``pix_clk``                     100 MHz          125 MHz          125 MHz          100 MHz          125 MHz          100 MHz
+panel lines of the workload     90 Hz            112.5 Hz         120 Hz           90 Hz            120 Hz           90 Hz
+power (typical, func, workload) 47.32 mW         59.60 mW         62.84 mW         47.93 mW         62.41 mW         47.59 mW
+``pix_clk`` mean arrival        1.960 / 1.254 /  2.212 / 1.474 /  the same as      the same as      2.179 / 1.438 /  the same as at
+(slow / typical / fast)         0.850 ns         1.050 ns         2.0              2.0              1.015 ns         125 MHz
+register skew, port skew        381 ps, 261 ps   232 ps, 77 ps    the same as 2.0  the same as 2.0  223 ps, 68 ps    the same as at
+                                                                                                                     125 MHz
+crossing bounds inside          10 ns            8 ns, 4 ns on    the same as 2.0  the same as 2.0  the same as 2.0  the same as 2.0
                                                  the request and
                                                  acknowledge
-static IR drop                  0.067% (VSS)     0.072% (VSS)     0.076% (VSS)     0.057%
-views against the block,        3.4 / 35.2 ps    3.0 / 18.7 ps    the same as 2.0  the same as 2.0
-optimistic / pessimistic
-=============================== ================ ================ ================ ================
+static IR drop                  0.067% (VSS)     0.072% (VSS)     0.076% (VSS)     0.057%           0.056% (VDD)     0.043% (VDD)
+views against the block,        3.4 / 35.2 ps    3.0 / 18.7 ps    the same as 2.0  the same as 2.0  3.5 / 35.2 ps    the same as at
+optimistic / pessimistic                                                                                             125 MHz
+=============================== ================ ================ ================ ================ ================ ================
 
 The release 1.2 figures come from its release run (``runs/release-1.2.rst``),
-those of release 2.0 from ``runs/release-2.0.rst`` and those of release 2.1
-from the runs named at the top of these notes.
+those of release 2.0 from ``runs/release-2.0.rst``, those of release 2.1
+from ``runs/release-2.1.rst`` and those of release 2.2 from the runs named
+at the top of these notes.
 
 Refreshing these notes
 ----------------------
