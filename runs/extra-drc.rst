@@ -71,6 +71,28 @@ DEF and netlist that it read have the same SHA-256 as those of the clean
 ``448d4cdfcae95991...``), so the release run read the same layout
 (``release-2.0.rst``).
 
+Release 2.2
+-----------
+
+The layout of release 2.2 carries 912 spare cells and a new placement and
+routing, so the rules ran again, with a copy of the configuration that
+differs from the 125 MHz one only in ``extra_rules = true`` and in reading
+copies of the final GDS and DEF::
+
+  signoff run build/extra_drc22/niaouli_dmr.toml --only drc --out build/signoff_extra_drc22
+
+  PASS  drc          3 of 3 items passed, 4863 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist,
+          RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+It took 81 minutes, and the nine reports (front end, back end, wells and the
+six parts of the extra rules, 862 rule categories in all) hold no marker. The
+GDS and DEF that it read have the same SHA-256 as those of the clean
+``make signoff`` of release 2.2 (``f90f86459f50f0f3...`` and
+``8b441185ec1f5dec...``), so the release runs read the same layout
+(``release-2.2.rst``).
+
 Not run: the kit's density rules. The block carries no metal fill, so the
 density rules belong to the chip, after its own fill, over the block's area
 too.
