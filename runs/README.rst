@@ -52,6 +52,21 @@ extra DRC rules, 2.0 layout     DRC          --        --      --      --       
 100 MHz
 release 2.1 run, 125 MHz        sign-off     +0.378    0       +0.048  0          0     0.884 mm2  ``release-2.1.rst``
 release 2.1 run, 100 MHz        sign-off     +1.308    0       +0.048  0          0     0.884 mm2  ``release-2.1.rst``
+spares, 40 groups, 125 MHz      sign-off     +0.303    0       +0.031  0          0     0.897 mm2  ``release-2.2.rst``
+spares, 40 groups, 100 MHz      sign-off     +1.469    0       +0.031  0          0     0.897 mm2  ``release-2.2.rst``
+spares, 48 groups, first tree   clock tree   --        --      --      --         --    --         ``release-2.2.rst``
+spares, 48 groups, 125 MHz      sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
+extra DRC rules, 2.2 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
+``make signoff``, ``0164df1``,  sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
+125 MHz
+``make signoff``, ``0164df1``,  sign-off     +1.794    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
+100 MHz, record failed
+``make signoff``, clean, 2.2,   sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
+125 MHz
+``make signoff``, clean, 2.2,   sign-off     +1.794    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
+100 MHz
+release 2.2 run, 125 MHz        sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
+release 2.2 run, 100 MHz        sign-off     +1.794    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
@@ -60,6 +75,8 @@ extraction rules; the sign-off row from the sign-off command, which extracts
 afresh. ``layout.png`` is the routed layout of release 1.0, drawn by
 ``flow/layout_picture.tcl`` at 640 pixels from the final DEF,
 ``layout-1.1.png`` the ECO layout of release 1.1, ``layout-1.2.png`` the
-layout of release 1.2 and ``layout-2.0.png`` that of releases 2.0 and 2.1,
-drawn by the same script, and
+layout of release 1.2, ``layout-2.0.png`` that of releases 2.0 and 2.1 and
+``layout-2.2.png`` that of release 2.2, drawn by the same script,
+``spares-2.2.png`` the layout of release 2.2 with its 48 spare cell groups
+marked, drawn by ``flow/spare_picture.tcl`` at 1,200 pixels, and
 ``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.
