@@ -372,7 +372,9 @@ empty ``HOME`` passed in 12 minutes 44 seconds, beside the release build's
 ``make signoff``. Its floorplan check of the placed layout held the spares
 to the plan (``PASS spare_reach: largest distance 238.9 um of 250 over 7501
 flip-flops``, utilization 55.8%), and the open-input and swapped-group
-copies failed on their own verdicts.
+copies failed on their own verdicts. It passed again on ``56f32dc``, which
+adds only documents and records, in 15 minutes 1 second with nothing else
+running.
 
 Not run or open
 ---------------
