@@ -57,7 +57,8 @@ ignore writes, and software writes them as 0.
 address   name         access fields
 ========= ============ ====== ================================================
 0x000     CTRL         RW     [0] ENABLE, [1] BYPASS, [2] BYPASS_R,
-                              [3] BYPASS_G, [4] BYPASS_B (release 1.1)
+                              [3] BYPASS_G, [4] BYPASS_B (release 1.1),
+                              [5] LOW_BYPASS (release 2.3)
 0x004     UPDATE       RW     [0] UPDATE: write 1 to arm the load of the band
                               settings at the next frame start; reads 1 until
                               the load; writing 0 has no effect
@@ -78,6 +79,13 @@ address   name         access fields
 0x120     QTABLE_G     RW     as QTABLE_R
 0x140     QTABLE_B     RW     as QTABLE_R
 ========= ============ ====== ================================================
+
+BYPASS passes every pixel uncorrected, and each color bit the subpixels of its
+color. LOW_BYPASS passes uncorrected each subpixel that lies below the first
+band level by the band compare of the pixel path, the last row of the
+Arithmetic table of the specification, and has no effect with ``L0 = 0``. On
+release 2.2 and earlier CTRL[5] is ignored and reads 0, so software written
+for those releases must write 0 to it on release 2.3. Bits 31 to 6 read 0.
 
 STATUS bits are set by events and cleared by writing 1. An event in the cycle
 of the clearing write wins. REBUILD_MAX saturates at 8,191. A rebuild
@@ -105,13 +113,14 @@ AHB write to CTRL's bypass bits, and accepted   Pixels accepted up to the
 pixels                                          ``ahb_clk`` edge that ends the
                                                 write's first data-phase cycle
                                                 take the old BYPASS, BYPASS_R,
-                                                BYPASS_G and BYPASS_B, and
-                                                pixels accepted after the edge
-                                                at which HREADYOUT rises for
-                                                its OKAY take the new ones.
+                                                BYPASS_G, BYPASS_B and
+                                                LOW_BYPASS, and pixels
+                                                accepted after the edge at
+                                                which HREADYOUT rises for its
+                                                OKAY take the new ones.
                                                 Between them one pixel is the
                                                 first with the new bits, the
-                                                same for all four bits and
+                                                same for all five bits and
                                                 ENABLE, also in the cycle of a
                                                 group start. It is accepted at
                                                 the fourth ``pix_clk`` edge

@@ -489,6 +489,25 @@ color in the byte and band select of stage 4, so ``P`` is 0 and ``delta`` is
 travels with the pixel through stages 1 to 5 and clears its own lane's
 ``delta`` at stage 6, which gives the same ``delta`` of 0 for the same pixel.
 
+LOW_BYPASS (CTRL[5], release 2.3) leaves a subpixel uncorrected when it takes
+the last row of the table above. The row is the band code that the lane forms
+at stage 2 from the active levels of the pixel's frame, so each subpixel is
+judged alone, and with the levels out of order a subpixel below ``L0`` that is
+at or above ``L1`` or ``L2`` takes another row and is corrected as before. With
+``L0 = 0`` no subpixel takes the last row and the bit changes nothing. For
+example, with ``L0 = 64`` and ``O0 = +127`` quarter codes a subpixel of code 0
+leaves at 32 with the bit at 0 and at 0 with the bit at 1, while a subpixel of
+code 64 is corrected either way.
+
+The bit is sampled with the pixel at stage 1, like BYPASS and the color bits,
+and travels with it to stage 3. In the cycle in which the pixel moves to stage
+4, each lane ANDs it with its band code of the last row, and that flag travels
+through stages 4 and 5 and clears the lane's ``delta`` at stage 6 together with
+the color bit. A write of LOW_BYPASS therefore takes effect from the same pixel
+as a write of the other CTRL bits, the one accepted at p3 + ``Tp`` (Access
+timing), in mid-frame too. A subpixel that BYPASS or its color bit bypasses
+has ``delta`` = 0 with the bit at 0 or 1.
+
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1282,3 +1301,105 @@ Spare cells, in the same outline, pins, macro places and power grid. The
 function, the ports, the registers, the constraints and every target above
 are those of release 2.1, and both speed grades are signed off on the new
 layout.
+
+Release 2.3
+-----------
+
+Release 2.3 adds LOW_BYPASS (CTRL[5], Arithmetic) as a metal-only ECO on the
+routed database of release 2.2. The base layers of release 2.2 are taken as
+built, so the ECO brings spare cells of release 2.2 into use and rewires
+existing nets, and adds, removes, moves or resizes no cell (fill, taps and
+tree buffers included). Only the layers of Spare cells in the integration
+notes change: Metal2 to Metal5 and Via1 to Via4. Release 2.2's RTL, scripts and
+database stay as they are, and its RTL, model and testbench changes are
+patches in ``eco/`` that the build applies to a copy. Everything else above,
+the pixel latency of 8 clocks in every mode included, is that of release 2.2.
+
+ECO plan
+~~~~~~~~
+
+The patch adds ten flip-flops. Each maps to one spare ``sg13g2_dfrbp_1``,
+clocked by ``pix_clk`` and reset by the pixel domain's synchronized reset:
+
+======================================== ====================================== ==============
+register of the patched RTL              next state                             count
+======================================== ====================================== ==============
+``u_registers.low_bypass``               ``access_write_data[5]`` on a CTRL     1
+                                         write, else held
+``u_pixel_path.low_bypass_stage[1]``     ``low_bypass``                         1
+``u_pixel_path.low_bypass_stage[2:3]``   the stage before                       2
+``g_lane[k].u_lane.s4_low_clear``        ``low_bypass_stage[3]`` and the lane's 3
+                                         ``s3_code`` of 0
+``g_lane[k].u_lane.s5_low_clear``        ``s4_low_clear``                       3
+======================================== ====================================== ==============
+
+The lane's ``s6_delta`` is cleared by ``clear_delta`` or ``s5_low_clear``, and
+CTRL reads ``low_bypass`` in bit 5. The gates map onto the spare kinds as
+follows, where a name ending in ``_n`` is the complement:
+
+============================== ============================================================ ==============
+function                       spare cells                                                  cells
+============================== ============================================================ ==============
+CTRL[5] load                   mux2 (A0 = ``low_bypass``, A1 = write data bit 5, S = CTRL   1 mux2
+                               write enable)
+CTRL[5] read                   nand2 (CTRL select, ``low_bypass``), nor2 (that, strobe_n),  1 nand2, 2
+                               nor2 (that, old next state of read data bit 5), inverter     nor2, 1 inv
+                               into the read data register's D
+band code 0 and LOW_BYPASS,    nor2 (``s3_code[1]``, ``s3_code[0]``), mux2 (A0 tied low, A1 3 nor2, 3 mux2
+each lane                      = that, S = ``low_bypass_stage[3]``) into ``s4_low_clear``
+delta clear, each lane         inverter (the color bit of stage 5), nand2 (that,            3 inv, 3 nand2
+                               ``s5_low_clear``'s Q_N), in place of the color bit at every
+                               load but the scan input
+============================== ============================================================ ==============
+
+In all, 10 flip-flops, 4 mux2, 4 nand2, 5 nor2 and 4 inverters. The ECO finds
+its join points in release 2.2's netlist by query:
+
+* by register name, the Q nets of ``color_bypass`` at stage 5 (bits 12 to 14,
+  one per color), of each lane's ``s3_code``, of ``u_ahb.access_write_data[5]``
+  and its clones, and the D net of ``u_registers.access_read_data[5]``
+* by function, the CTRL write enable (request seen, not yet acknowledged,
+  a write, word address 0), the CTRL select (word address 0) and the
+  complement of the strobe (request seen, not yet acknowledged). A random
+  simulation of the routed netlist gives the nets that carry each, with
+  address bits drawn mostly 0, and the equivalence check of the ECO's netlist
+  is the proof
+* a reset net of the pixel domain, driven from the reset synchronizer through
+  buffers, with a free load near each new flip-flop
+* a clock leaf of ``pix_clk`` near each new flip-flop, driven from the root
+  through buffers only, whose loads are all flip-flop clock pins, with the
+  fewest sinks among the near ones.
+
+A leaf behind a clock gate never loads a flip-flop when its gate is closed,
+and a leaf that also drives clock gates arrives early and leaves little hold
+margin, so neither is taken. Each new gate takes the nearest free spare of its
+kind to the pins that it joins, and the flip-flops of one pipeline take spares
+of one group where they can, so that they share a leaf. The spare groups near
+the logic are channel_5 and channel_6 and east_2 and east_3 for the lanes,
+whose ``s3_code`` and ``s6_delta`` flip-flops lie east of x = 2,300 um on both
+sides of the read channel, and band_12, band_19 and north_east_0 for the
+register file.
+
+At 8 ns with 300 ps of uncertainty, every new path has one to three spare
+gates and at most about 600 um of wire, against about 7.2 ns:
+
+================================================ ========================= =========
+path                                             logic                     estimate
+================================================ ========================= =========
+CTRL write enable to ``low_bypass``              mux2                      2.0 ns
+``low_bypass`` to read data bit 5                nand2, nor2, nor2, inv    1.8 ns
+``low_bypass`` to ``low_bypass_stage[1]``        wire                      1.0 ns
+``low_bypass_stage[3]`` to each lane's mux2 S    mux2, up to 600 um        1.5 ns
+``s3_code`` to ``s4_low_clear``                  nor2, mux2                1.2 ns
+``s5_low_clear`` to ``s6_delta``                 nand2 and the lane's      1.5 ns
+                                                 clear logic
+================================================ ========================= =========
+
+The estimates are arrival times at the slow corner with the clock's mean
+arrival taken out, to be compared with the routed figures. Hold is tightest on
+the flip-flop to flip-flop paths of the two pipelines, which have no logic, so
+their flip-flops share a leaf or a spare ``buf_2`` goes into the path. The
+spares cannot give a delay cell, a scan flip-flop or a clock gate: the new
+flip-flops are not scanned (the ECO's report lists them and the logic that
+only they feed), their clock runs in every cycle, and hold can be mended only
+with spare buffers and inverter pairs.
