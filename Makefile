@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 # Whole sign-off: every view from the sources, the sign-off run of each speed grade on the one layout, then
 # the own checks on the layout. Every part runs before the verdicts are read.

@@ -89,6 +89,27 @@ module reset_x_tb;
     end
   end
 
+  // Flip-flops of a netlist that must hold 0 from the end of reset on, listed by the run
+`ifdef RESET_X_FLOPS
+  `include "reset_x_flops.svh"
+`else
+  localparam int FLOP_COUNT = 0;
+
+  function automatic int flops_not_zero();
+    return 0;
+  endfunction
+`endif
+
+  int flop_faults = 0;
+  int flop_samples = 0;
+
+  always @(negedge pix_clk) begin
+    if (checking && pix_rst_n && FLOP_COUNT > 0) begin
+      flop_samples += FLOP_COUNT;
+      flop_faults += flops_not_zero();
+    end
+  end
+
   function automatic int report(string name, int faults, int samples, string what);
     $display("%s reset_x_%s: %0d of %0d samples %s", faults == 0 ? "PASS" : "FAIL", name, faults, samples, what);
     return faults != 0;
@@ -120,10 +141,13 @@ module reset_x_tb;
     failures += report("pix_out_data", data_faults, pixel_samples, "other than 0 while pix_out_valid is low");
     failures += report("ahb_hreadyout", unknown_hreadyout, ahb_samples, "unknown");
     failures += report("ahb_hresp", unknown_hresp, ahb_samples, "unknown");
+    if (FLOP_COUNT > 0) begin
+      failures += report("flops", flop_faults, flop_samples, "of the listed flip-flops other than 0 after reset");
+    end
     unknown = unknown_valid + unknown_sol + unknown_sof + unknown_ready + unknown_hreadyout + unknown_hresp;
     $display("FIGURE reset_x_unknown %0d", unknown);
     if (failures > 0) begin
-      $fatal(1, "FAIL reset_x: %0d of 7 outputs", failures);
+      $fatal(1, "FAIL reset_x: %0d of %0d outputs", failures, FLOP_COUNT > 0 ? 8 : 7);
     end
     $display("PASS reset_x: %0d pixel and %0d AHB samples", pixel_samples, ahb_samples);
     $finish;

@@ -15,7 +15,13 @@ Power section of release 1.2 and its clock plan went with the requirements to
 one more reviewer, which gave X1 to X4 before the RTL changed. The Speed
 grade section of release 2.0 and the sections that it changed (timing
 budgets, SRAM read timing, clock trees, power) went with the requirements to
-another reviewer, which gave Y1 to Y5 before the layout was redone. Each
+another reviewer, which gave Y1 to Y5 before the layout was redone. The plan of
+release 2.3's metal-only ECO (Release 2.3 and ECO plan in the specification)
+went with the specification alone to one more reviewer, which worked cases
+through it and gave Z6 to Z11. That review ran while a first trial of the ECO
+script was made, and its fixes went into the plan and the script before the
+ECO was signed off. Z1 to Z5 are the faults that a review of the task's text
+had shown before the plan was written, which the plan took in as rules. Each
 row gives the failing case, its severity, the fix, and the testbench run or
 script that covers it. No requirement was eased.
 
@@ -359,3 +365,108 @@ script that covers it. No requirement was eased.
      - minor
      - Both handshake paths are bounded to 4 ns in every mode.
      - sign-off slack and exceptions (max delay of the synchronizer inputs)
+   * - Z1
+     - The old runs write random data into CTRL bits 31 to 5 and expect bits
+       31 to 5 to read 0. On the ECO's netlist about half of those writes set
+       LOW_BYPASS, so subpixels below L0 leave uncorrected where the reference
+       corrects them, and CTRL reads 0x21 after a write of 0x01.
+     - serious
+     - The patch of the old runs writes 0 to bit 5 in every CTRL write, with
+       bits 31 to 6 still random, and the reference reads bit 5 back. That is
+       its only change to them, so they still check release 2.2's behaviour
+       with the bit at 0.
+     - the 12 bench runs of the patched bench under both ECO configurations
+   * - Z2
+     - The bench already has the twelve runs that the sign-off command takes at
+       most, so a run of its own for LOW_BYPASS fails the bench check at both
+       grades.
+     - serious
+     - The new cases go inside existing runs, which together stay near the
+       command's 40 s.
+     - the bench check of both ECO configurations (12 runs)
+   * - Z3
+     - Most pixel-domain flip-flops near the register file hang on leaves behind
+       clock gates that open only on a write of their own word. CTRL[5] on such
+       a leaf never loads, and a leaf that also drives clock gates arrives early
+       and leaves little hold margin.
+     - serious
+     - A new flip-flop takes a ``pix_clk`` leaf that the root drives through
+       buffers alone and whose loads are all flip-flop clock pins, with the
+       fewest sinks nearby. Skew, arrival and hold of the changed leaves are
+       given before and after.
+     - ``eco/connect.tcl`` (leaf query), sign-off clocks and slack of both ECO
+       configurations, ``runs/eco2.rst``
+   * - Z4
+     - The frozen check matches cells by name, so a spare flip-flop renamed to
+       its RTL register counts as one cell removed and one added, and the goals
+       of at most 0 fail. The floorplan check's group mix and the spare report
+       lose the cell too.
+     - serious
+     - Every spare keeps its name. The equivalence check matches renamed
+       registers, and the ECO's report maps each RTL register to its spare.
+     - frozen check and goals (0 added, removed, moved, resized), equiv,
+       ``eco_spares.tsv``
+   * - Z5
+     - With L0 = 600, L1 = 300, L2 = 900 and v = 599 the subpixel takes the
+       second row and is corrected, while a compare of v with L0 leaves it
+       uncorrected. A comparator on L0 after stage 2 would also judge the last
+       pixels of a frame against the next frame's L0 after UPDATE.
+     - moderate
+     - The bit acts on the lane's band code of the last row alone, as stage 2
+       computes it, carried in ``s3_code``.
+     - bench cases with L1 below L0 and with a new band setting at a frame
+       start
+   * - Z6
+     - IHP's Liberty limits every net to 8 loads, clock nets included, and the
+       plan took the nearby leaf with the fewest sinks without asking for room.
+       A leaf with 7 sinks that takes a pair of flags ends with 9, and the
+       ``s3_code``, write data, select and strobe nets had no rule either. A
+       metal-only ECO cannot add a buffer later.
+     - moderate
+     - Every join net and leaf must have room for its new loads before it is
+       taken, a leaf for both flip-flops of a pair. Of several copies the
+       nearest with room is taken, and the report gives each joined net's loads
+       after the change.
+     - ``eco/connect.tcl``, sign-off electrical (fanout) of both ECO
+       configurations
+   * - Z7
+     - From the register file's groups to any lane group is 0.9 to 1.4 mm, so
+       the plan's bound of about 600 um of wire could not hold, and its timing
+       table left out the hops between the three stages beside the pixel.
+     - minor
+     - The plan gives up to about 1 mm from a ``dfrbp_1`` and a row for those
+       hops. The routed lengths and the slack of each hop are reported.
+     - ``eco_paths.txt`` of the ECO's route step, sign-off slack and slew
+   * - Z8
+     - The new flip-flops are not scanned and clock in shift, so after a scan
+       load ``s5_low_clear`` is unknown to the pattern, and with it each lane's
+       ``s6_delta`` capture. The lanes' rounding logic could then be observed
+       only with a color bit set, which hides it too.
+     - minor
+     - A nor2 of ``low_bypass``'s Q_N and ``test_mode`` feeds the first stage
+       beside the pixel, so in test mode every flag is 0 from the fifth clock
+       on. The new flip-flops and the logic that only they feed are listed as
+       not covered by scan.
+     - scan shift check on the ECO's layout (``make eco-checks``), equiv with
+       ``test_mode`` = 0
+   * - Z9
+     - The interface said that LOW_BYPASS passes each subpixel below the first
+       level. With L0 = 100, L1 = 50, L2 = 200 and v = 70 that reading bypasses
+       a subpixel that the specification corrects.
+     - minor
+     - The interface says below all three active levels, the last row of the
+       Arithmetic table.
+     - ``doc/interface.rst``, bench case with L1 below L0
+   * - Z10
+     - The example of a code 0 leaving at 32 gave no L1 and L2. With their reset
+       values of 0 the subpixel takes the first row and the bit changes
+       nothing.
+     - minor
+     - The example gives the levels 64, 256 and 768.
+     - ``doc/specification.rst`` (Arithmetic)
+   * - Z11
+     - The plan said one to three gates on every new path while the read path
+       has four, and the bullet on one CTRL write still named five bits.
+     - minor
+     - Both sentences are corrected (six bits with LOW_BYPASS).
+     - ``doc/specification.rst``

@@ -81,9 +81,10 @@ address   name         access fields
 ========= ============ ====== ================================================
 
 BYPASS passes every pixel uncorrected, and each color bit the subpixels of its
-color. LOW_BYPASS passes uncorrected each subpixel that lies below the first
-band level by the band compare of the pixel path, the last row of the
-Arithmetic table of the specification, and has no effect with ``L0 = 0``. On
+color. LOW_BYPASS passes uncorrected each subpixel that lies below all three
+active band levels, the last row of the Arithmetic table of the
+specification, and has no effect with ``L0 = 0``. With the levels in order
+that is every subpixel below ``L0``. On
 release 2.2 and earlier CTRL[5] is ignored and reads 0, so software written
 for those releases must write 0 to it on release 2.3. Bits 31 to 6 read 0.
 

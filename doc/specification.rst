@@ -224,8 +224,8 @@ Start, disable and irregular timing
   that color's subpixels is zero, exactly as under BYPASS, and the other two
   colors are corrected as before. A color is bypassed while BYPASS or its own
   bit is set. Nothing else changes.
-* One CTRL write changes ENABLE, BYPASS and the color bits for the same pixel.
-  The pixel domain sees all five bits at their new values from the same
+* One CTRL write changes ENABLE, BYPASS, the color bits and LOW_BYPASS for the
+  same pixel. The pixel domain sees all six bits at their new values from the same
   cycle, the cycle of the first pixel accepted at p3 + ``Tp`` (Access timing).
   A write that clears ENABLE and changes a bypass bit therefore corrects every
   pixel before that cycle with the old bypass bits, apart from the group
@@ -495,9 +495,9 @@ at stage 2 from the active levels of the pixel's frame, so each subpixel is
 judged alone, and with the levels out of order a subpixel below ``L0`` that is
 at or above ``L1`` or ``L2`` takes another row and is corrected as before. With
 ``L0 = 0`` no subpixel takes the last row and the bit changes nothing. For
-example, with ``L0 = 64`` and ``O0 = +127`` quarter codes a subpixel of code 0
-leaves at 32 with the bit at 0 and at 0 with the bit at 1, while a subpixel of
-code 64 is corrected either way.
+example, with the levels 64, 256 and 768 and ``O0 = +127`` quarter codes, a
+subpixel of code 0 leaves at 32 with the bit at 0 and at 0 with the bit at 1,
+while a subpixel of code 64 is corrected either way.
 
 The bit is sampled with the pixel at stage 1, like BYPASS and the color bits,
 and travels with it to stage 3. In the cycle in which the pixel moves to stage
@@ -1352,7 +1352,12 @@ delta clear, each lane         inverter (the color bit of stage 5), nand2 (that,
                                load but the scan input
 ============================== ============================================================ ==============
 
-In all, 10 flip-flops, 4 mux2, 4 nand2, 5 nor2 and 4 inverters. The ECO finds
+The new flip-flops are not scanned, so after a scan load their values follow
+from logic that the test pattern does not set. A nor2 (``low_bypass``'s Q_N,
+``test_mode``) therefore feeds ``low_bypass_stage[1]``, which holds the flags
+of every lane at 0 five clocks into test mode, and the lanes' ``s6_delta``
+logic stays as observable in test as in release 2.2. In all, 10 flip-flops, 4
+mux2, 4 nand2, 6 nor2 and 4 inverters. The ECO finds
 its join points in release 2.2's netlist by query:
 
 * by register name, the Q nets of ``color_bypass`` at stage 5 (bits 12 to 14,
@@ -1368,7 +1373,15 @@ its join points in release 2.2's netlist by query:
   buffers, with a free load near each new flip-flop
 * a clock leaf of ``pix_clk`` near each new flip-flop, driven from the root
   through buffers only, whose loads are all flip-flop clock pins, with the
-  fewest sinks among the near ones.
+  fewest sinks among the near ones
+* ``test_mode`` and its buffered copies.
+
+IHP's Liberty limits every net to 8 loads, clock nets included, and a metal-only
+ECO cannot add a buffer later, so every join net and leaf must have room for
+its new loads before it is taken. Of several copies of a signal the ECO takes
+the nearest with room, and a leaf takes both flip-flops of a pair, so it needs
+two free loads. The ECO's report gives each joined net's loads after the
+change.
 
 A leaf behind a clock gate never loads a flip-flop when its gate is closed,
 and a leaf that also drives clock gates arrives early and leaves little hold
@@ -1380,15 +1393,18 @@ whose ``s3_code`` and ``s6_delta`` flip-flops lie east of x = 2,300 um on both
 sides of the read channel, and band_12, band_19 and north_east_0 for the
 register file.
 
-At 8 ns with 300 ps of uncertainty, every new path has one to three spare
-gates and at most about 600 um of wire, against about 7.2 ns:
+At 8 ns with 300 ps of uncertainty, every new path has up to four spare gates
+and, between the register file and the lanes, up to about 1 mm of wire from a
+``dfrbp_1``, against about 7.2 ns:
 
 ================================================ ========================= =========
 path                                             logic                     estimate
 ================================================ ========================= =========
 CTRL write enable to ``low_bypass``              mux2                      2.0 ns
 ``low_bypass`` to read data bit 5                nand2, nor2, nor2, inv    1.8 ns
-``low_bypass`` to ``low_bypass_stage[1]``        wire                      1.0 ns
+``low_bypass`` to ``low_bypass_stage[1]``        nor2                      1.0 ns
+``low_bypass_stage[1]`` to ``[2]`` and ``[2]``   wire, up to 1 mm          1.5 ns
+to ``[3]``
 ``low_bypass_stage[3]`` to each lane's mux2 S    mux2, up to 600 um        1.5 ns
 ``s3_code`` to ``s4_low_clear``                  nor2, mux2                1.2 ns
 ``s5_low_clear`` to ``s6_delta``                 nand2 and the lane's      1.5 ns

@@ -315,7 +315,8 @@ NAMED = {
 }
 WANTED = {
     "ctrl_write": lambda v, ctrl: v["request"] & ~v["acknowledge"] & v["write"] & ctrl,
-    "ctrl_strobe": lambda v, ctrl: v["request"] & ~v["acknowledge"] & ctrl,
+    "ctrl_select": lambda v, ctrl: ctrl,
+    "strobe": lambda v, ctrl: v["request"] & ~v["acknowledge"],
 }
 
 

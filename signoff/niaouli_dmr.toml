@@ -1,6 +1,11 @@
 include = ["signoff/niaouli_dmr.limits.toml", "signoff/niaouli_dmr_block.toml"]
 design = "design.json"
 
+[files]
+synth = "build/synth/niaouli_dmr.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
 # 125 MHz grade, the one that the layout is built for
 [[mode]]
 name = "func"

@@ -1,10 +1,5 @@
-# The block as built, shared by the configuration of each speed grade: its files, macros, power run,
+# The block as built, shared by the configuration of each speed grade and release: its macros, power run,
 # inserted scan ports, port budgets beyond the locked ones, crossings and cloned registers
-
-[files]
-synth = "build/synth/niaouli_dmr.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
