@@ -586,6 +586,39 @@ dict for {name loads} $moved {
 }
 close $channel
 
+# Not covered by scan: the new flip-flops, and the gates whose output reaches nothing but their D pins
+set flops [lmap entry [lsearch -all -inline -index 1 $plan flop] {lindex $entry 0}]
+set unscanned [lmap name $flops {dict get $assigned $name}]
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach entry $plan {
+    lassign $entry name kind
+    set inst [dict get $assigned $name]
+    if {$inst in $unscanned} {
+      continue
+    }
+    set output [$inst findITerm [expr {$kind eq "mux" ? "X" : "Y"}]]
+    set only_unscanned 1
+    foreach load [eco_loads [$output getNet]] {
+      if {[$load getInst] ni $unscanned || [[$load getMTerm] getName] in {CLK RESET_B}} {
+        set only_unscanned 0
+      }
+    }
+    if {$only_unscanned} {
+      lappend unscanned $inst
+      set grown 1
+    }
+  }
+}
+set channel [open $reports/eco_not_scanned.txt w]
+puts $channel "not covered by scan: the ECO's flip-flops and the gates whose outputs reach only them"
+foreach inst $unscanned {
+  set name [lindex [dict keys [dict filter $assigned value $inst]] 0]
+  puts $channel [format "%-26s %-16s %s" [$inst getName] [[$inst getMaster] getName] [dict get $roles $name]]
+}
+close $channel
+
 set channel [open $reports/eco_touched_nets.txt w]
 foreach name [lsort -unique $touched] {
   if {[$block findNet $name] ne "NULL"} {

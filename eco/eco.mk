@@ -14,8 +14,9 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 
 ECO_RELEASE_SOURCES := $(sort $(wildcard rtl/*.sv tb/* model/*.py model/*.mk tests/cases/*)) design.json
 ECO_LIBERTY := $(CELL_LIB) $(SRAM_LIBS)
+ECO_SPARE_MAP := $(ECO_FLOW)/reports/eco_spares.tsv
 
-.PHONY: eco-sources eco-locate eco-connect eco-route eco-layout eco-checks eco-handoff eco-picture
+.PHONY: eco-sources eco-locate eco-connect eco-route eco-layout eco-checks eco-handoff eco-picture eco-leaves
 
 # Patched sources, their own cases, and the design descriptions of both grades that name them
 eco-sources: $(ECO_SRC)/applied
@@ -81,6 +82,32 @@ ECO_RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) STAMP_DIR=$
 eco-layout: $(ECO_FLOW)/5_route.odb
 	$(ECO_RELEASE_MAKE) finish views gds layout-picture
 
+# The pix_clk leaves that the new flip-flops take, before and after the ECO
+ECO_LEAVES := $(ECO_FLOW)/reports/eco_leaves.txt
+eco-leaves: $(ECO_LEAVES)
+
+$(ECO_LEAVES): $(ECO_FLOW)/final.odb eco/leaves.tcl $(ROUTE_SETTINGS)
+	awk -F '\t' 'NR > 1 && $$2 ~ /dfrbp/ { split($$4, pins, " "); \
+	  for (n in pins) if (pins[n] ~ /^CLK=/) print substr(pins[n], 5) }' $(ECO_SPARE_MAP) | sort -u > $(ECO_FLOW)/reports/eco_leaf_nets.txt
+	for side in before after; do \
+	  if [ $$side = before ]; then layout=$(FLOW_DIR); else layout=$(ECO_FLOW); fi; \
+	  FLOW_RESULTS=$(ECO_DIR)/leaves_$$side FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
+	    LEAVES_DB=$$layout/final.odb LEAVES_SPEF=$$layout/final.spef LEAVES_NETS=$(ECO_FLOW)/reports/eco_leaf_nets.txt \
+	    LEAVES_REPORT=$(ECO_FLOW)/reports/eco_leaves_$$side.txt $(PNR) eco/leaves.tcl > $(ECO_DIR)/leaves_$$side.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/leaves_$$side.log; exit 1; }; \
+	done
+	{ echo "before the ECO (release 2.2)"; cat $(ECO_FLOW)/reports/eco_leaves_before.txt; echo; \
+	  echo "after the ECO (release 2.3)"; cat $(ECO_FLOW)/reports/eco_leaves_after.txt; } > $@
+	cat $@
+
+# Picture of the ECO's changes
+eco-picture: $(ECO_FLOW)/eco.png
+
+$(ECO_FLOW)/eco.png: $(ECO_FLOW)/final.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=900 \
+	  PICTURE_SPARE_MAP=$(ECO_SPARE_MAP) $(OPENROAD) -no_init -gui -exit flow/eco_picture.tcl \
+	  > $(ECO_FLOW)/logs/eco_picture.log 2>&1 || { rm -f $@; tail -20 $(ECO_FLOW)/logs/eco_picture.log; exit 1; }
+
 # The project's checks on the ECO's layout. The reset X check reads the patched RTL. Gate duty stays with
 # release 2.2's RTL in make checks, since the patch adds no clock gate and changes none.
 ECO_CHECKS := check-scan check-reset-x check-top-metal2 check-fanout
@@ -103,7 +130,6 @@ eco-checks: eco-layout
 # Reset of the ECO's netlist in four states: no control output unknown, and every spare flip-flop that the ECO
 # uses at 0 after reset. The copy with the first of them off the reset net must fail.
 ECO_RESET_DIR := $(ECO_DIR)/checks/reset
-ECO_SPARE_MAP := $(ECO_FLOW)/reports/eco_spares.tsv
 
 define eco_reset_run
 { echo "+nospecify"; echo "+define+FUNCTIONAL"; echo "+define+RESET_X_FLOPS"; echo "+incdir+$(ECO_RESET_DIR)"; \
