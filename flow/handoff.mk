@@ -21,16 +21,26 @@ HANDOFF_FILES := niaouli_dmr.gds:$(FLOW_DIR)/final.gds \
                  $(foreach corner,$(HANDOFF_CORNERS),niaouli_dmr_$(corner).lib:$(FLOW_DIR)/niaouli_dmr_$(corner).lib \
                    niaouli_dmr_shift_$(corner).lib:$(FLOW_DIR)/niaouli_dmr_shift_$(corner).lib)
 
-.PHONY: handoff handoff-check handoff-compare handoff-notes
+.PHONY: handoff handoff-check handoff-compare handoff-notes mask-changes spare-report-check
 
-# Spare cell report of the final DEF
+# Spare cell report of the final DEF, with the spare map of an ECO that brought spares into use
 SPARE_REPORT = $(PYTHON) flow/spare_report.py --lef $(ROUTE_LEF_DIR)/sg13g2_stdcell.lef \
   --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_SPARE_MAP ?= $(wildcard $(FLOW_DIR)/reports/eco_spares.tsv)
+
+# Mask change list against the GDS of an earlier release, in MASK_REFERENCE_GDS. An ECO with spare cells may
+# change the drawn shapes (datatype 0) of Metal2 to Metal5 and Via1 to Via4. The pin shapes (2) and labels
+# (25) of these layers are the block's ports and stay as they are, like every other layer and datatype.
+MASK_REFERENCE_GDS ?=
+MASK_LAYERS        := 10/0 30/0 50/0 67/0 19/0 29/0 49/0 66/0
+MASK_CHANGES        = $(GDS_PYTHON) flow/mask_changes.py --allowed $(MASK_LAYERS) \
+  --names $(ROUTE_KIT)/libs.tech/klayout/tech/sg13g2.lyp
 
 # The views are collected as the finished layout left them and never rebuilt here, so a missing one stops
-# the target. The spare cell report is the one view written here, from the final DEF, and a spare input that
-# is not on a tie cell stops the target too. The finish stage writes each mode's SDC with the slow library's
-# name on the driving cells; the hand-off SDC leaves the name out, so that it reads at either corner.
+# the target. The spare cell report and the mask change list are written here, and an unused spare input
+# that is not on a tie cell or a change on a layer that may not change stops the target too. The finish
+# stage writes each mode's SDC with the slow library's name on the driving cells; the hand-off SDC leaves
+# the name out, so that it reads at either corner.
 handoff:
 	@missing=""; \
 	for pair in $(HANDOFF_FILES) x:$(FLOW_DIR)/final.def $(foreach set,$(HANDOFF_SDCS),x:$(FLOW_DIR)/final_$(set).sdc); do \
@@ -39,7 +49,10 @@ handoff:
 	if [ -n "$$missing" ]; then echo "FAIL handoff: missing$$missing (make finish views)"; exit 1; fi
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for pair in $(HANDOFF_FILES); do cp $${pair#*:} $(HANDOFF_DIR)/$${pair%%:*}; done
-	$(SPARE_REPORT) --def $(FLOW_DIR)/final.def --output $(HANDOFF_DIR)/spare_cells.txt
+	$(SPARE_REPORT) --def $(FLOW_DIR)/final.def $(if $(HANDOFF_SPARE_MAP),--map $(HANDOFF_SPARE_MAP)) \
+	  --output $(HANDOFF_DIR)/spare_cells.txt
+	$(if $(MASK_REFERENCE_GDS),$(MASK_CHANGES) $(MASK_REFERENCE_GDS) $(HANDOFF_DIR)/niaouli_dmr.gds \
+	  --output $(HANDOFF_DIR)/mask_changes.txt,@echo "no mask change list: MASK_REFERENCE_GDS names no earlier GDS")
 	@for set in $(HANDOFF_SDCS); do \
 	  sed -e 's/ -library [^ ]*//' -e '/^# libraries:/d' $(FLOW_DIR)/final_$$set.sdc > $(HANDOFF_DIR)/niaouli_dmr_$$set.sdc; \
 	done
@@ -140,3 +153,49 @@ SIGNOFF_REPORT ?= $(BUILD)/signoff/niaouli_dmr/report.json
 handoff-notes: handoff
 	$(PYTHON) flow/handoff_notes.py --lef $(HANDOFF_DIR)/niaouli_dmr.lef --scan $(HANDOFF_DIR)/scan_chains.txt \
 	  --report $(SIGNOFF_REPORT)
+
+# Mask change list of MASK_GDS against MASK_REFERENCE_GDS, beside MASK_GDS. The reference against itself must
+# show no change, and a copy of it with one Activ shape moved by 0.1 um must fail on 1/0 alone.
+MASK_GDS  ?= $(FLOW_DIR)/final.gds
+MASK_WORK ?= $(dir $(MASK_GDS))mask_changes
+
+mask-changes: $(MASK_REFERENCE_GDS) $(MASK_GDS) flow/mask_changes.py
+	@test -n "$(MASK_REFERENCE_GDS)" || { echo "FAIL mask_changes: MASK_REFERENCE_GDS names no GDS"; exit 1; }
+	@rm -rf $(MASK_WORK) && mkdir -p $(MASK_WORK)
+	@$(MASK_CHANGES) $(MASK_REFERENCE_GDS) $(MASK_GDS) --output $(MASK_WORK)/mask_changes.txt
+	@$(MASK_CHANGES) $(MASK_REFERENCE_GDS) $(MASK_REFERENCE_GDS) --output $(MASK_WORK)/same.txt \
+	  --moved $(MASK_WORK)/moved_activ.gds --moved-layer 1/0
+	@grep -q '^PASS mask_changes: 0 of ' $(MASK_WORK)/same.txt \
+	  || { echo "FAIL mask_same: the reference against itself shows changes"; exit 1; }
+	@! $(MASK_CHANGES) $(MASK_REFERENCE_GDS) $(MASK_WORK)/moved_activ.gds --output $(MASK_WORK)/moved_activ.txt \
+	  > $(MASK_WORK)/moved_activ.log 2>&1 \
+	  && test "$$(grep '^FAIL mask_layer:' $(MASK_WORK)/moved_activ.txt | cut -d' ' -f3)" = 1/0 \
+	  || { echo "FAIL mask_moved_activ: the copy with one Activ shape moved was not refused on 1/0 alone"; exit 1; }
+	@grep '^FAIL' $(MASK_WORK)/moved_activ.txt
+	@echo "PASS mask_moved_activ: the copy with one Activ shape moved fails on 1/0 alone"
+
+# The spare report of the finished layout, and two broken inputs that must fail: the spare map with a row for
+# an unused spare still on its ties, and the DEF with one input of an unused spare off its tie net
+SPARE_CHECK_DIR ?= $(FLOW_DIR)/spare_report_check
+
+spare-report-check: $(FLOW_DIR)/final.odb $(HANDOFF_SPARE_MAP) flow/spare_report.py
+	@rm -rf $(SPARE_CHECK_DIR) && mkdir -p $(SPARE_CHECK_DIR)
+	@$(SPARE_REPORT) --def $(FLOW_DIR)/final.def $(if $(HANDOFF_SPARE_MAP),--map $(HANDOFF_SPARE_MAP)) \
+	  --output $(SPARE_CHECK_DIR)/final.txt
+	@spare=$(call UNUSED_SPARE,$(HANDOFF_SPARE_MAP)); \
+	$(call TIED_SPARE_MAP,$(HANDOFF_SPARE_MAP),spare) > $(SPARE_CHECK_DIR)/tied_spare_map.tsv; \
+	! $(SPARE_REPORT) --def $(FLOW_DIR)/final.def --map $(SPARE_CHECK_DIR)/tied_spare_map.tsv \
+	  --output $(SPARE_CHECK_DIR)/tied_spare_map.txt > $(SPARE_CHECK_DIR)/tied_spare_map.log 2>&1 \
+	  && test "$$(cat $(SPARE_CHECK_DIR)/tied_spare_map.log)" = \
+	    "FAIL spare_report: $$spare is in the spare map, but no input left its tie net" \
+	  || { echo "FAIL spare_tied_map: the map that names $$spare on its ties was not refused"; exit 1; }; \
+	cat $(SPARE_CHECK_DIR)/tied_spare_map.log; \
+	echo "PASS spare_tied_map: the map that names $$spare on its ties fails"
+	@spare=$(call UNUSED_SPARE,$(HANDOFF_SPARE_MAP)); \
+	sed '/^NETS/,/^END NETS/ s/ ( '"$$spare"' B )//' $(FLOW_DIR)/final.def > $(SPARE_CHECK_DIR)/open_spare_input.def; \
+	! $(SPARE_REPORT) --def $(SPARE_CHECK_DIR)/open_spare_input.def $(if $(HANDOFF_SPARE_MAP),--map $(HANDOFF_SPARE_MAP)) \
+	  --output $(SPARE_CHECK_DIR)/open_spare_input.txt > $(SPARE_CHECK_DIR)/open_spare_input.log 2>&1 \
+	  && test "$$(cat $(SPARE_CHECK_DIR)/open_spare_input.log)" = "FAIL spare_report: $$spare/B is on no net" \
+	  || { echo "FAIL spare_open_input: the DEF with $$spare/B off its tie net was not refused"; exit 1; }; \
+	cat $(SPARE_CHECK_DIR)/open_spare_input.log; \
+	echo "PASS spare_open_input: the DEF with $$spare/B off its tie net fails"

@@ -28,6 +28,8 @@ CONTAINERS = ("u_rebuild", "u_correction")
 
 SPARE_NAME = re.compile(r"spare_(?P<group>(?P<region>[a-z_]+?)_(?P<index>\d+))_(?P<kind>[a-z]+)_(?P<number>\d+)$")
 
+MAP_HEADER = ["spare", "cell", "role", "pins"]
+
 
 def fail(faults):
     for fault in faults[:20]:
@@ -129,6 +131,40 @@ def read_def(path):
     return design, database_units, components, nets
 
 
+def read_spare_map(path):
+    """Spares that an ECO brought into use: cell, role and the net of each pin, by instance"""
+    used = {}
+    faults = []
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail([f"spare map unreadable: {error}"])
+    if not lines or lines[0].split("\t") != MAP_HEADER:
+        fail([f"{path} does not start with the header {' '.join(MAP_HEADER)}"])
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(MAP_HEADER) or not all(field.strip() for field in fields):
+            faults.append(f"{path} line {number} does not hold four fields")
+            continue
+        spare, cell, role, pin_list = (field.strip() for field in fields)
+        pins = {}
+        for pair in pin_list.split():
+            pin, _, net = pair.partition("=")
+            if not pin or not net or pin in pins:
+                faults.append(f"{path} line {number}: '{pair}' is not one PIN=NET pair")
+                continue
+            pins[pin] = net
+        if spare in used:
+            faults.append(f"{path} line {number}: {spare} is listed twice")
+        used[spare] = {"cell": cell, "role": role, "pins": pins}
+    return used, faults
+
+
+def plain(name):
+    """Net name without the escapes of DEF, as the ECO's map and the DEF may differ in them"""
+    return name.replace("\\", "")
+
+
 def unit_of(instance):
     parts = instance.replace("\\", "").split(".")
     if len(parts) == 1:
@@ -144,6 +180,7 @@ def main():
     parser.add_argument("--lef", required=True, help="standard cell LEF")
     parser.add_argument("--liberty", required=True, help="standard cell Liberty")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--map", help="spare map of an ECO: the spares that it brought into use")
     arguments = parser.parse_args()
 
     # A report left from an earlier run must not stand for this one
@@ -157,7 +194,10 @@ def main():
     design, database_units, components, nets = read_def(arguments.def_file)
     if design is None or database_units is None:
         fail([f"{arguments.def_file} gives no design name or no database units"])
+    used = {}
     faults = []
+    if arguments.map:
+        used, faults = read_spare_map(arguments.map)
 
     def box(name):
         master, place = components[name]
@@ -232,10 +272,13 @@ def main():
         listing = ", ".join(f"{unit} {count}" for unit, count in ranked) or "none"
         group_lines.append(f"{group:<14} {region:<11} {centre_x:11.2f} {centre_y:11.2f}  {listing}")
 
-        # Every input on a net that one tie cell drives alone
+        # Every input of an unused spare on a net that one tie cell drives alone
         for _, _, name, _ in members:
             master = components[name][0]
             pins = macros.get(master, {"pins": {}})["pins"]
+            if name in used:
+                cell_lines.append(f"{name:<30} {master:<15} in use: {used[name]['role']}")
+                continue
             if master in TIE_CELLS:
                 outputs = [pin for pin, value in pins.items() if value["direction"] == "OUTPUT"]
                 net = net_of.get((name, outputs[0])) if len(outputs) == 1 else None
@@ -259,13 +302,66 @@ def main():
                     ties.append(f"{pin} {sources[0][0]}")
             cell_lines.append(f"{name:<30} {master:<15} {', '.join(ties)}")
 
+    # Spares in use: the map's cell and nets, and every input off the tie nets unless the map keeps it there
+    def tie_driven(net):
+        sources = drivers.get(net, [])
+        return len(sources) == 1 and sources[0][0] != "PIN" and components[sources[0][0]][0] in TIE_CELLS
+
+    spare_names = {member[2] for members in groups.values() for member in members}
+    used_rows = []
+    for name, entry in sorted(used.items()):
+        if name not in components:
+            faults.append(f"{name} of the spare map is not in {arguments.def_file}")
+            continue
+        if name not in spare_names:
+            faults.append(f"{name} of the spare map is no spare cell")
+            continue
+        master = components[name][0]
+        if master != entry["cell"]:
+            faults.append(f"{name} is a {master}, the spare map gives {entry['cell']}")
+            continue
+        pins = macros.get(master, {"pins": {}})["pins"]
+        listed = []
+        moved = connected = 0
+        for pin, net in sorted(entry["pins"].items()):
+            if pin not in pins:
+                faults.append(f"{name}/{pin} of the spare map is no pin of {master}")
+                continue
+            actual = net_of.get((name, pin))
+            if actual is None or plain(actual) != plain(net):
+                faults.append(f"{name}/{pin} is on {actual or 'no net'}, the spare map gives {net}")
+                continue
+            kept = pins[pin]["direction"] == "INPUT" and tie_driven(actual)
+            listed.append(f"{pin} {actual}{' (tie kept)' if kept else ''}")
+        for pin, value in sorted(pins.items()):
+            net = net_of.get((name, pin))
+            if value["use"] in ("POWER", "GROUND"):
+                continue
+            if value["direction"] == "INPUT":
+                if net is None:
+                    faults.append(f"{name}/{pin} is in use and on no net")
+                elif not tie_driven(net):
+                    moved += 1
+                elif pin not in entry["pins"]:
+                    faults.append(f"{name}/{pin} is still on its tie net {net}")
+            elif value["direction"] in ("OUTPUT", "INOUT") and net is not None and len(nets[net]) > 1:
+                connected += 1
+        if not moved or not connected:
+            lacking = "no input left its tie net" if not moved else "no output drives a load"
+            faults.append(f"{name} is in the spare map, but {lacking}")
+        used_rows.append((name, master, entry["role"], ", ".join(listed)))
+
     if faults:
         fail(faults)
 
     regions_used = [region for region in REGIONS if any(members[0][3] == region for members in groups.values())]
+    holding = "every input of a spare cell on a tie cell"
+    verdict = "every input on a tie cell"
+    if arguments.map:
+        holding = verdict = f"{len(used)} in use, every input of an unused spare on a tie cell"
     lines = [
         f"Spare cells of {design}, from {Path(arguments.def_file).name}",
-        f"{len(groups)} groups, {cell_count} cells, every input of a spare cell on a tie cell",
+        f"{len(groups)} groups, {cell_count} cells, {holding}",
         "",
         "region      place",
         *(f"{region:<11} {REGIONS[region]}" for region in regions_used),
@@ -276,8 +372,16 @@ def main():
         "instance                       cell            inputs and their tie cells",
         *cell_lines,
     ]
+    if arguments.map:
+        width = max([len("function")] + [len(row[2]) for row in used_rows])
+        lines += [
+            "",
+            f"Spares in use, from {Path(arguments.map).name}",
+            f"{'instance':<30} {'cell':<15} {'function':<{width}} pins and nets",
+            *(f"{name:<30} {master:<15} {role:<{width}} {pins}" for name, master, role, pins in used_rows),
+        ]
     output.write_text("\n".join(lines) + "\n")
-    print(f"PASS spare_report: {len(groups)} groups, {cell_count} cells, every input on a tie cell")
+    print(f"PASS spare_report: {len(groups)} groups, {cell_count} cells, {verdict}")
 
 
 if __name__ == "__main__":
