@@ -476,6 +476,50 @@ set spare_plan {
 }
 set region_groups {channel 7 band 21 north_west 2 north_east 2 west 4 east 4 gap 8}
 
+# Spares that an ECO brought into use, with the cell and the net of each pin from its spare map. The unused
+# spares are held to their ties, and the group mix and regions count every spare.
+set used_spares {}
+set map_faults {}
+set spare_map [expr {[info exists ::env(CHECK_SPARE_MAP)] ? $::env(CHECK_SPARE_MAP) : ""}]
+if {$spare_map ne ""} {
+  if {[catch {open $spare_map} channel]} {
+    lappend map_faults "cannot read $spare_map"
+    set map_lines {}
+  } else {
+    set map_lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    if {[lindex $map_lines 0] ne "spare\tcell\trole\tpins"} {
+      lappend map_faults "[file tail $spare_map] does not start with the header spare, cell, role, pins"
+      set map_lines {}
+    }
+  }
+  set number 1
+  foreach line [lrange $map_lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    lassign $fields spare cell role pin_list
+    if {[llength $fields] != 4 || [string trim $spare] eq "" || [string trim $pin_list] eq ""} {
+      lappend map_faults "line $number does not hold four fields"
+      continue
+    }
+    set pins {}
+    foreach pair [split [string trim $pin_list] " "] {
+      if {$pair eq ""} {
+        continue
+      }
+      if {![regexp {^([^=]+)=(.+)$} $pair -> pin net] || [dict exists $pins $pin]} {
+        lappend map_faults "line $number: '$pair' is not one PIN=NET pair"
+        continue
+      }
+      dict set pins $pin $net
+    }
+    if {[dict exists $used_spares $spare]} {
+      lappend map_faults "line $number: $spare is listed twice"
+    }
+    dict set used_spares $spare [list $cell $pins]
+  }
+}
+
 set spare_cells {}
 set group_cells {}
 set misnamed {}
@@ -493,8 +537,11 @@ foreach inst [$block getInsts] {
   dict lappend group_cells $group $inst
 }
 
-# Every pin of a spare is open or on a tie net of its own group
+# Every pin of an unused spare is open or on a tie net of its own group
 foreach name [dict keys $spare_cells] {
+  if {[dict exists $used_spares $name]} {
+    continue
+  }
   set group [lindex [dict get $spare_cells $name] 0]
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -730,6 +777,9 @@ dict for {name entry} $spare_cells {
     }
     continue
   }
+  if {[dict exists $used_spares $name]} {
+    continue
+  }
   set tie_net "spare_${group}_[lindex [dict get $spare_plan $kind] 2]"
   set tie_cell "spare_${group}_[string map {low_ tielo_ high_ tiehi_} [lindex [dict get $spare_plan $kind] 2]]"
   foreach iterm [$inst getITerms] {
@@ -754,7 +804,7 @@ dict for {name entry} $spare_cells {
   }
 }
 verdict spare_ties [expr {[llength $tie_faults] == 0 && $spare_inputs > 0}] \
-  "[llength $tie_faults] faults among $spare_inputs spare inputs and their tie nets [lrange $tie_faults 0 3]"
+  "[llength $tie_faults] faults among $spare_inputs unused spare inputs and their tie nets [lrange $tie_faults 0 3]"
 verdict spare_outputs [expr {[llength $outputs_connected] == 0 && [dict size $spare_cells] > 0}] \
   "[llength $outputs_connected] spare outputs connected [lrange $outputs_connected 0 3]"
 
@@ -769,6 +819,9 @@ dict for {name entry} $spare_cells {
     if {[[$inst getMaster] findMTerm $pin] ne "NULL"} {
       lappend scan_faults "$name has $pin"
     }
+  }
+  if {[dict exists $used_spares $name]} {
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [dict exists $chain_nets [$iterm getNet]]} {
@@ -814,7 +867,7 @@ set spare_clocks 0
 set clock_faults {}
 dict for {name entry} $spare_cells {
   lassign $entry group kind
-  if {$kind ne "flop"} {
+  if {$kind ne "flop" || [dict exists $used_spares $name]} {
     continue
   }
   incr spare_clocks
@@ -827,6 +880,73 @@ dict for {name entry} $spare_cells {
 verdict spare_clocks [expr {[llength $clock_faults] == 0 && $spare_clocks > 0 && [dict size $clock_ports] > 0}] \
   "[expr {$spare_clocks - [llength $clock_faults]}] of $spare_clocks spare clock pins on their tie net\
    and off the [dict size $clock_nets] nets from [lsort [dict keys $clock_ports]] [lrange $clock_faults 0 3]"
+
+# Spares in use: the map's cell and nets, every input off the tie nets unless the map keeps it on one, an
+# output with a load, and a flip-flop clocked from a clock port
+proc tie_driven {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getMaster]
+    }
+  }
+  return [expr {[llength $drivers] == 1 && [[lindex $drivers 0] getName] in {sg13g2_tielo sg13g2_tiehi}
+      && [llength [$net getBTerms]] == 0}]
+}
+
+if {$spare_map ne ""} {
+  set used_faults $map_faults
+  dict for {name entry} $used_spares {
+    lassign $entry cell pins
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $spare_cells $name]} {
+      lappend used_faults "$name is no spare cell of the layout"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      lappend used_faults "$name is [[$inst getMaster] getName], the map gives $cell"
+      continue
+    }
+    dict for {pin net} $pins {
+      set iterm [$inst findITerm $pin]
+      set actual [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+      if {[string map {\\ {}} $actual] ne [string map {\\ {}} $net]} {
+        lappend used_faults "$name/$pin on $actual, the map gives $net"
+      }
+    }
+    set moved 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend used_faults "$name/$pin on no net"
+        } elseif {![tie_driven $net]} {
+          incr moved
+        } elseif {![dict exists $pins $pin]} {
+          lappend used_faults "$name/$pin still on [$net getName]"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr loaded
+      }
+    }
+    if {$moved == 0 || $loaded == 0} {
+      lappend used_faults "$name has [expr {$moved ? "no output load" : "no input off its tie net"}]"
+    }
+    if {[lindex [dict get $spare_cells $name] 1] eq "flop"
+        && ![dict exists $clock_nets [[$inst findITerm CLK] getNet]]} {
+      lappend used_faults "$name/CLK off the clock nets"
+    }
+  }
+  verdict spare_used [expr {[llength $used_faults] == 0}] \
+    "[dict size $used_spares] spares in use from [file tail $spare_map], [llength $used_faults] faults\
+     [lrange $used_faults 0 3]"
+}
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
