@@ -82,6 +82,22 @@ ECO_RELEASE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) STAMP_DIR=$
 eco-layout: $(ECO_FLOW)/5_route.odb
 	$(ECO_RELEASE_MAKE) finish views gds layout-picture
 
+# Floorplan, scan and spare cell check of the ECO's finished layout, with its spare map
+.PHONY: eco-flow-check eco-mask-changes
+eco-flow-check: eco-layout
+	$(ECO_RELEASE_MAKE) flow-check
+
+# Mask change list of the ECO's GDS against release 2.2's
+eco-mask-changes: eco-layout $(FLOW_DIR)/final.gds
+	$(ECO_RELEASE_MAKE) mask-changes MASK_REFERENCE_GDS=$(FLOW_DIR)/final.gds
+
+# Hand-off of release 2.3: the ECO layout's views with its spare map and mask change list, their reading check
+# and their comparison with the routed block
+eco-handoff: eco-layout $(FLOW_DIR)/final.gds
+	$(ECO_RELEASE_MAKE) HANDOFF_RELEASE=2.3 HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_check \
+	  SIGNOFF_REPORT=$(BUILD)/signoff/niaouli_dmr_eco2/report.json MASK_REFERENCE_GDS=$(FLOW_DIR)/final.gds \
+	  handoff-compare
+
 # The pix_clk leaves that the new flip-flops take, before and after the ECO
 ECO_LEAVES := $(ECO_FLOW)/reports/eco_leaves.txt
 eco-leaves: $(ECO_LEAVES)
