@@ -50,7 +50,7 @@ SIGNOFF_GRADES := niaouli_dmr niaouli_dmr_100mhz
 ECO_GRADES     := niaouli_dmr_eco2 niaouli_dmr_eco2_100mhz
 
 signoff: views gds layout-picture spare-picture flow-check eco-sources $(ECO_SYNTH_DIR)/niaouli_dmr.v eco-layout \
-  eco-picture eco-leaves eco-flow-check eco-mask-changes
+  eco-picture eco-leaves eco-paths eco-flow-check eco-mask-changes
 	for grade in $(SIGNOFF_GRADES) $(ECO_GRADES); do \
 	  signoff run signoff/$$grade.toml | tee $(BUILD)/signoff_$$grade.log; \
 	done

@@ -16,7 +16,7 @@ ECO_RELEASE_SOURCES := $(sort $(wildcard rtl/*.sv tb/* model/*.py model/*.mk tes
 ECO_LIBERTY := $(CELL_LIB) $(SRAM_LIBS)
 ECO_SPARE_MAP := $(ECO_FLOW)/reports/eco_spares.tsv
 
-.PHONY: eco-sources eco-locate eco-connect eco-route eco-layout eco-checks eco-handoff eco-picture eco-leaves
+.PHONY: eco-sources eco-locate eco-connect eco-route eco-layout eco-checks eco-handoff eco-picture eco-leaves eco-paths
 
 # Patched sources, their own cases, and the design descriptions of both grades that name them
 eco-sources: $(ECO_SRC)/applied
@@ -114,6 +114,16 @@ $(ECO_LEAVES): $(ECO_FLOW)/final.odb eco/leaves.tcl $(ROUTE_SETTINGS)
 	done
 	{ echo "before the ECO (release 2.2)"; cat $(ECO_FLOW)/reports/eco_leaves_before.txt; echo; \
 	  echo "after the ECO (release 2.3)"; cat $(ECO_FLOW)/reports/eco_leaves_after.txt; } > $@
+	cat $@
+
+# Slack through each used spare on the finished layout, at each grade's pixel period
+ECO_PATHS := $(foreach period,8.0 10.0,$(ECO_FLOW)/reports/eco_paths_$(period).txt)
+eco-paths: $(ECO_PATHS)
+
+$(ECO_PATHS): $(ECO_FLOW)/reports/eco_paths_%.txt: $(ECO_FLOW)/final.odb eco/paths.tcl $(ROUTE_SETTINGS)
+	FLOW_RESULTS=$(ECO_DIR)/paths_$* FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) PIX_PERIOD=$* \
+	  PATHS_DB=$(ECO_FLOW)/final.odb PATHS_SPEF=$(ECO_FLOW)/final.spef PATHS_SPARE_MAP=$(ECO_SPARE_MAP) \
+	  PATHS_REPORT=$@ $(PNR) eco/paths.tcl > $(ECO_DIR)/paths_$*.log 2>&1 || { rm -f $@; tail -20 $(ECO_DIR)/paths_$*.log; exit 1; }
 	cat $@
 
 # Picture of the ECO's changes
