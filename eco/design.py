@@ -17,6 +17,9 @@ for key in ("files", "inc", "data"):
     design["bench"][key] = [moved(path) for path in design["bench"][key]]
 design["model"] = moved(design["model"])
 
+# The bench runs from the project's root, so each run names the copy's case files
+design["bench"]["plusargs"] = [f"{run} +cases={folder}/tests/cases" for run in design["bench"]["plusargs"]]
+
 with open(output, "w") as channel:
     json.dump(design, channel, indent=2)
     channel.write("\n")
