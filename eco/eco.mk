@@ -134,8 +134,10 @@ $(ECO_FLOW)/eco.png: $(ECO_FLOW)/final.odb flow/eco_picture.tcl
 	  PICTURE_SPARE_MAP=$(ECO_SPARE_MAP) $(OPENROAD) -no_init -gui -exit flow/eco_picture.tcl \
 	  > $(ECO_FLOW)/logs/eco_picture.log 2>&1 || { rm -f $@; tail -20 $(ECO_FLOW)/logs/eco_picture.log; exit 1; }
 
-# The project's checks on the ECO's layout. The reset X check reads the patched RTL. Gate duty stays with
-# release 2.2's RTL in make checks, since the patch adds no clock gate and changes none.
+# The project's checks on the ECO's layout. The reset X check reads the patched copy of each file that the patch
+# changes and the release file of the others, so that its copy of the AHB slave without a reset is made as for
+# release 2.2. Gate duty stays with release 2.2's RTL in make checks, since the patch adds no clock gate and
+# changes none.
 ECO_CHECKS := check-scan check-reset-x check-top-metal2 check-fanout
 
 eco-checks: eco-layout
@@ -145,7 +147,8 @@ eco-checks: eco-layout
 	  if [ $$check = eco-reset ]; then \
 	    $(MAKE) --no-print-directory eco-reset || failed="$$failed $$check"; \
 	  else \
-	    $(ECO_RELEASE_MAKE) CHECKS_DIR=$(ECO_DIR)/checks RESET_X_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
+	    $(ECO_RELEASE_MAKE) CHECKS_DIR=$(ECO_DIR)/checks \
+	      RESET_X_RTL="$$(for file in rtl/*.sv; do cmp -s $$file $(ECO_SRC)/$$file && printf '%s ' $$file || printf '%s ' $(ECO_SRC)/$$file; done)" \
 	      $$check || failed="$$failed $$check"; \
 	  fi; \
 	  echo "$$check: $$(( $$(date +%s) - start )) s"; \
