@@ -17,8 +17,10 @@ for key in ("files", "inc", "data"):
     design["bench"][key] = [moved(path) for path in design["bench"][key]]
 design["model"] = moved(design["model"])
 
-# The bench runs from the project's root, so each run names the copy's case files
-design["bench"]["plusargs"] = [f"{run} +cases={folder}/tests/cases" for run in design["bench"]["plusargs"]]
+# The bench runs from the project's root, so each run names the copy's case files. The runs keep the names of
+# the release's, which the power run and the pending list use.
+design["bench"]["plusargs"] = {",".join(word[1:] for word in run.split()): f"{run} +cases={folder}/tests/cases"
+                               for run in design["bench"]["plusargs"]}
 
 with open(output, "w") as channel:
     json.dump(design, channel, indent=2)
