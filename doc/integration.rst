@@ -46,7 +46,12 @@ file                               contents
                                    clone's slack before and after
 ``scan_chains.txt``                scan chains and their order
 ``spare_cells.txt``                spare cell groups with their places and nearby
-                                   units, and the tie cell of every spare input
+                                   units, the tie cell of every unused spare input,
+                                   and from release 2.3 on the spares in use with
+                                   their function and nets
+``mask_changes.txt``               release 2.3 on: each GDS layer and datatype
+                                   against release 2.2's GDS, with its count of
+                                   changed shapes
 ================================== ================================================
 
 The SDC files need nothing but the netlist, the SPEF and the kit's cell and
@@ -372,7 +377,20 @@ Via1 to Via4      19, 29, 49 and 66
 
 The base layers (active, poly and contacts), Metal1 inside the cells with
 its follow-pin rails, the TopVia1 and TopMetal1 supply grid and the fill
-cells stay as they are.
+cells stay as they are. A Via1 lands on a cell pin with a Metal1 pad, which
+lies inside the pin's Metal1 on every spare type, so the merged Metal1 layer
+does not change. In release 2.2, 442 of 180,424 Via1 pads reach outside the
+cell's Metal1, all on ``sg13g2_nand4_1`` pins, so an ECO that routes a new
+wire to such a pin changes the Metal1 mask as well. ``mask_changes.txt``
+shows it.
+
+Release 2.3 is such an ECO. It uses 28 spares in 9 groups near the register
+file and the east end of the read channel (``runs/eco2.rst``), and its mask
+change list shows changes on Metal2 to Metal5 and Via1 to Via4 alone. The
+hand-off's ``spare_cells.txt`` lists those 28 with their function and nets,
+and still gives the tie cell of every input of the 884 unused ones. A later
+ECO can take the unused spares in the same way, and must start from release
+2.3's database.
 
 Port timing of the views
 ------------------------
