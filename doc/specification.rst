@@ -1314,6 +1314,8 @@ notes change: Metal2 to Metal5 and Via1 to Via4. Release 2.2's RTL, scripts and
 database stay as they are, and its RTL, model and testbench changes are
 patches in ``eco/`` that the build applies to a copy. Everything else above,
 the pixel latency of 8 clocks in every mode included, is that of release 2.2.
+Release 2.3 is commit ``5f925fa``, and ``runs/eco2.rst`` compares what was
+built with the plan below.
 
 ECO plan
 ~~~~~~~~

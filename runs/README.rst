@@ -67,6 +67,14 @@ extra DRC rules, 2.2 layout     DRC          --        --      --      --       
 100 MHz
 release 2.2 run, 125 MHz        sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
 release 2.2 run, 100 MHz        sign-off     +1.794    0       +0.044  0          0     0.900 mm2  ``release-2.2.rst``
+ECO 2.3, first route (work      ECO route    +2.981    0       +0.092  0          0     0.900 mm2  ``eco2.rst``
+build), new paths only
+ECO 2.3, 125 MHz, ten checks    sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``eco2.rst``
+(work build)
+ECO 2.3, bench, first run       bench        --        --      --      --         --    --         ``eco2.rst``
+under sign-off, failed
+ECO 2.3, power run without      power        --        --      --      --         --    --         ``eco2.rst``
+workload, failed
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
@@ -78,5 +86,8 @@ afresh. ``layout.png`` is the routed layout of release 1.0, drawn by
 layout of release 1.2, ``layout-2.0.png`` that of releases 2.0 and 2.1 and
 ``layout-2.2.png`` that of release 2.2, drawn by the same script,
 ``spares-2.2.png`` the layout of release 2.2 with its 48 spare cell groups
-marked, drawn by ``flow/spare_picture.tcl`` at 1,200 pixels, and
+marked, drawn by ``flow/spare_picture.tcl`` at 1,200 pixels,
+``layout-2.3.png`` the ECO layout of release 2.3 and ``eco-2.3.png`` its
+used spares and their nets, drawn by ``flow/eco_picture.tcl`` at 900 pixels,
+and
 ``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.

@@ -108,8 +108,10 @@ their inputs left, the join nets, four leaves and the color bits whose loads
 moved. The route step removed the wires of the 45 that had any, routed them
 again with no overflow, no router violation and no antenna violation, and
 left every other wire as it was (12,679 um of global route). The sign-off
-frozen check counts 72 rerouted nets and finds no change of base layers,
-pins or outline, and none on TopVia1, TopMetal1, TopVia2 or TopMetal2.
+frozen check of the release build counts 76 rerouted nets, the detailed
+router having moved the wires of a few neighbours too, and finds no change of
+base layers, pins or outline, and none on TopVia1, TopMetal1, TopVia2 or
+TopMetal2 (72 nets on the first trial, before the test-mode nor2).
 
 The mask change list (``make eco-mask-changes``, a view of the 2.3 hand-off)
 compares the merged layers of the two GDS files:
