@@ -212,6 +212,8 @@ What failed on the way
 Not done
 --------
 
-The kit's extra DRC rules were not run on the ECO's GDS, as for every
-release since 2.0 in the sign-off configurations. Hold at the new pins was
-not repaired with spare buffers because none was below the release's worst.
+The sign-off configurations leave the kit's extra DRC rules out, as for
+every release since 2.0. They ran on the ECO's GDS apart from the sign-off
+runs and found no marker (``extra-drc.rst``). Hold at the new pins was not
+repaired with spare buffers, since none was below the release's worst. The
+kit's density rules were not run.

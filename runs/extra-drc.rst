@@ -96,3 +96,23 @@ GDS and DEF that it read have the same SHA-256 as those of the clean
 Not run: the kit's density rules. The block carries no metal fill, so the
 density rules belong to the chip, after its own fill, over the block's area
 too.
+
+Release 2.3
+-----------
+
+The ECO of release 2.3 changes the wiring of release 2.2 on Metal2 to Metal5
+and Via1 to Via4, so the rules ran again on its GDS, with a copy of the
+ECO's 125 MHz configuration that differs only in ``extra_rules = true`` and
+in reading copies of the ECO's final GDS and DEF::
+
+  signoff run build/extra_drc23/niaouli_dmr_eco2.toml --only drc --out build/signoff_extra_drc23
+
+  PASS  drc          3 of 3 items passed, 4778 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist,
+          RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+It took 80 minutes beside the clean ``make signoff`` of release 2.3, and the
+nine reports (862 rule categories) hold no marker. The GDS and DEF that it
+read have the same SHA-256 as those of that build (``49a932cf3c8bc98e...``
+and ``320f3067cc500a9b...``). The density rules were not run, as above.
