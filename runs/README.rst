@@ -75,6 +75,17 @@ ECO 2.3, bench, first run       bench        --        --      --      --       
 under sign-off, failed
 ECO 2.3, power run without      power        --        --      --      --         --    --         ``eco2.rst``
 workload, failed
+``make signoff``, clean, 2.3,   sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
+2.2 at 125 MHz
+``make signoff``, clean, 2.3,   sign-off     +1.794    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
+2.2 at 100 MHz
+``make signoff``, clean, 2.3,   sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
+ECO at 125 MHz
+``make signoff``, clean, 2.3,   sign-off     +1.626    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
+ECO at 100 MHz
+extra DRC rules, 2.3 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
+release 2.3 run, 125 MHz        sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
+release 2.3 run, 100 MHz        sign-off     +1.626    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any
