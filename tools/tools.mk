@@ -31,17 +31,6 @@ $(SYNTH_DIR)/niaouli_dmr.v: $(STAMP_DIR)/synth.sha
 	  || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	$(PYTHON) tools/unit_cells.py $@ $(SYNTH_DIR)/units.txt $(CELL_LIB) $(SRAM_LIBS) || { rm -f $@; exit 1; }
 
-# Synthesis of the release 2.3 sources, which eco/eco.mk patches into build/eco2/src. The patched RTL follows from
-# the release's RTL and the patch, so their content decides when it is redone.
-ECO_SYNTH_DIR := $(BUILD)/eco2/synth
-
-eco_synth_STAMPED = tools/synth.tcl tools/unit_cells.py eco/rtl.patch $(SYNTH_SOURCES) $(SYNTH_SDC)
-$(ECO_SYNTH_DIR)/niaouli_dmr.v: $(STAMP_DIR)/eco_synth.sha | $(BUILD)/eco2/src/applied
-	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_THREADS) $$(ls $(BUILD)/eco2/src/rtl/*.sv | sort) \
-	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	$(PYTHON) tools/unit_cells.py $@ $(ECO_SYNTH_DIR)/units.txt $(CELL_LIB) $(SRAM_LIBS) || { rm -f $@; exit 1; }
-
 # Equivalence against the RTL
 # The checker refuses paths through a link and inputs in its working folder, so each job runs in the real
 # folder of build/eqcheck/NAME with its inputs in in/. The scan outputs are compared in neither design, since
