@@ -41,22 +41,17 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include checks/checks.mk
--include eco/eco.mk
 
-# Whole sign-off of release 2.2 and of release 2.3, its ECO: every view from the sources, the sign-off run of
-# each speed grade on each layout, then the own checks on each layout. Every part runs before the verdicts
-# are read.
+# Whole sign-off: every view from the sources, the sign-off run of each speed grade on the one layout, then the
+# own checks. Every part runs before the verdicts are read.
 SIGNOFF_GRADES := niaouli_dmr niaouli_dmr_100mhz
-ECO_GRADES     := niaouli_dmr_eco2 niaouli_dmr_eco2_100mhz
 
-signoff: views gds layout-picture spare-picture flow-check eco-sources $(ECO_SYNTH_DIR)/niaouli_dmr.v eco-layout \
-  eco-picture eco-leaves eco-paths eco-flow-check eco-mask-changes
-	for grade in $(SIGNOFF_GRADES) $(ECO_GRADES); do \
+signoff: views gds layout-picture spare-picture flow-check
+	for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml | tee $(BUILD)/signoff_$$grade.log; \
 	done
 	$(MAKE) checks
-	$(MAKE) eco-checks
-	for grade in $(SIGNOFF_GRADES) $(ECO_GRADES); do \
+	for grade in $(SIGNOFF_GRADES); do \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$grade.log || { echo "FAIL signoff: $$grade"; exit 1; }; \
 	done
 

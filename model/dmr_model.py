@@ -301,8 +301,18 @@ def select_bands(value, levels, reciprocals):
     return 0, 0, 0
 
 
-def correction(value, levels, reciprocals, band_offsets):
-    """Whole-code delta for one subpixel, with band_offsets in quarter codes for bands 0 to 2."""
+def last_row(value, levels):
+    """True where the first match of the band table is its last row, below every level."""
+    return all(value < level for level in levels)
+
+
+def correction(value, levels, reciprocals, band_offsets, low_bypass=False):
+    """Whole-code delta for one subpixel, with band_offsets in quarter codes for bands 0 to 2.
+
+    With low_bypass (CTRL[5]) a subpixel of the last row gets no offset.
+    """
+    if low_bypass and last_row(value, levels):
+        return 0
     low, high, fraction = select_bands(value, levels, reciprocals)
     offset_low = band_offsets[low]
     offset_high = band_offsets[high]
@@ -310,8 +320,8 @@ def correction(value, levels, reciprocals, band_offsets):
     return (product + 512) >> 10
 
 
-def correct_subpixel(value, levels, reciprocals, band_offsets):
-    return min(1023, max(0, value + correction(value, levels, reciprocals, band_offsets)))
+def correct_subpixel(value, levels, reciprocals, band_offsets, low_bypass=False):
+    return min(1023, max(0, value + correction(value, levels, reciprocals, band_offsets, low_bypass)))
 
 
 def buffer_offsets(buffer, color, line, column):
@@ -320,11 +330,11 @@ def buffer_offsets(buffer, color, line, column):
     return [signed(buffer[band][word_address] >> (8 * (column % 8)), 8) for band in range(BANDS)]
 
 
-def correct_pixel(data, line, column, buffer, levels, reciprocals, bypassed=(False, False, False)):
+def correct_pixel(data, line, column, buffer, levels, reciprocals, bypassed=(False, False, False), low_bypass=False):
     """Corrected 30-bit pixel (R in 29:20) at a line of the stripe that the buffer holds.
 
     bypassed holds one flag per color (R, G, B), set where BYPASS or that
-    color's own CTRL bit gives it a zero offset.
+    color's own CTRL bit gives it a zero offset, and low_bypass is CTRL[5].
     """
     result = 0
     for color in range(COLORS):
@@ -332,7 +342,7 @@ def correct_pixel(data, line, column, buffer, levels, reciprocals, bypassed=(Fal
         value = data >> shift & 0x3FF
         if not bypassed[color]:
             offsets = buffer_offsets(buffer, color, line % LINES, column)
-            value = correct_subpixel(value, levels, reciprocals, offsets)
+            value = correct_subpixel(value, levels, reciprocals, offsets, low_bypass)
         result |= value << shift
     return result
 
@@ -340,3 +350,8 @@ def correct_pixel(data, line, column, buffer, levels, reciprocals, bypassed=(Fal
 def bypassed_colors(control):
     """Per-color bypass flags (R, G, B) of a CTRL value: BYPASS [1], BYPASS_R [2], BYPASS_G [3], BYPASS_B [4]."""
     return tuple(bool(control >> 1 & 1 or control >> (2 + color) & 1) for color in range(COLORS))
+
+
+def low_bypassed(control):
+    """LOW_BYPASS (CTRL[5], release 2.3) of a CTRL value."""
+    return bool(control >> 5 & 1)

@@ -138,8 +138,44 @@ def pixel_cases():
     return cases
 
 
-def pixel_line(levels, reciprocals, offsets, value):
-    expected = model.correct_subpixel(value, levels, reciprocals, offsets)
+# Pixel cases with LOW_BYPASS set: every level set above and those with a
+# level below L0, where a subpixel under L0 can still take another row
+LOW_LEVEL_SETS = [
+    (600, 300, 900),
+    (500, 800, 200),
+    (64, 0, 700),
+]
+
+LOW_OFFSETS = [
+    (10, -10, 20),
+    (127, 127, 127),
+    (-128, -128, -128),
+    (2, 2, 2),
+    (-2, -2, -2),
+    (-40, 33, 77),
+]
+
+
+def pixel_low_cases():
+    sets = [levels for levels, _ in pixel_level_sets()] + LOW_LEVEL_SETS
+    cases = []
+    for levels in sets:
+        reciprocals = (model.reciprocal(levels[0], levels[1]), model.reciprocal(levels[1], levels[2]))
+        for offsets in LOW_OFFSETS:
+            for value in pixel_values(levels):
+                cases.append((levels, reciprocals, offsets, value))
+
+    rng = random.Random(22)
+    for _ in range(200):
+        levels = tuple(encoder.integer(rng, 0, 1023) for _ in range(3))
+        reciprocals = (encoder.integer(rng, 0, 65535), encoder.integer(rng, 0, 65535))
+        offsets = tuple(encoder.integer(rng, -128, 127) for _ in range(3))
+        cases.append((levels, reciprocals, offsets, encoder.integer(rng, 0, min(levels))))
+    return cases
+
+
+def pixel_line(levels, reciprocals, offsets, value, low_bypass=False):
+    expected = model.correct_subpixel(value, levels, reciprocals, offsets, low_bypass)
     fields = list(levels) + list(reciprocals) + [offset & 0xFF for offset in offsets] + [value, expected]
     return "".join("%04x" % field for field in fields)
 
@@ -185,6 +221,8 @@ def generate(folder):
 
     write_lines(os.path.join(folder, "records.svh"), record_parameters(summary))
     write_lines(os.path.join(folder, "pixel_cases.hex"), [pixel_line(*case) for case in pixel_cases()])
+    write_lines(os.path.join(folder, "pixel_low_cases.hex"),
+                [pixel_line(*case, low_bypass=True) for case in pixel_low_cases()])
     return summary
 
 

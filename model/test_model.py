@@ -446,6 +446,83 @@ class PixelPath(unittest.TestCase):
         self.assertEqual(all_bypassed, data)
 
 
+class LowBypass(unittest.TestCase):
+    def test_example_of_the_specification(self):
+        levels = (64, 256, 768)
+        reciprocals = (model.reciprocal(64, 256), model.reciprocal(256, 768))
+        offsets = (127, 0, 0)
+        self.assertEqual(model.correct_subpixel(0, levels, reciprocals, offsets), 32)
+        self.assertEqual(model.correct_subpixel(0, levels, reciprocals, offsets, True), 0)
+        self.assertEqual(model.correct_subpixel(63, levels, reciprocals, offsets, True), 63)
+        for value in (64, 65, 255, 767, 1023):
+            self.assertEqual(model.correct_subpixel(value, levels, reciprocals, offsets, True),
+                             model.correct_subpixel(value, levels, reciprocals, offsets), value)
+        self.assertNotEqual(model.correct_subpixel(64, levels, reciprocals, offsets, True), 64)
+
+    def test_levels_out_of_order(self):
+        # below L0 but at or above L1 takes the second row and stays corrected
+        levels = (600, 300, 900)
+        reciprocals = (model.reciprocal(600, 300), model.reciprocal(300, 900))
+        offsets = (-80, 60, 100)
+        self.assertEqual(model.select_bands(599, levels, reciprocals)[:2], (1, 2))
+        self.assertFalse(model.last_row(599, levels))
+        self.assertFalse(model.last_row(300, levels))
+        self.assertTrue(model.last_row(299, levels))
+        self.assertEqual(model.correct_subpixel(599, levels, reciprocals, offsets, True),
+                         model.correct_subpixel(599, levels, reciprocals, offsets))
+        self.assertNotEqual(model.correct_subpixel(599, levels, reciprocals, offsets), 599)
+        self.assertEqual(model.correct_subpixel(299, levels, reciprocals, offsets), 279)
+        self.assertEqual(model.correct_subpixel(299, levels, reciprocals, offsets, True), 299)
+        # L2 below L0: a subpixel between them takes the first row
+        self.assertFalse(model.last_row(250, (500, 800, 200)))
+        self.assertTrue(model.last_row(199, (500, 800, 200)))
+
+    def test_first_level_zero_changes_nothing(self):
+        rng = random.Random(31)
+        for _ in range(300):
+            levels = (0, rng.randint(0, 1023), rng.randint(0, 1023))
+            reciprocals = (rng.randint(0, 65535), rng.randint(0, 65535))
+            offsets = tuple(rng.randint(-128, 127) for _ in range(3))
+            value = rng.randint(0, 1023)
+            self.assertEqual(model.correct_subpixel(value, levels, reciprocals, offsets, True),
+                             model.correct_subpixel(value, levels, reciprocals, offsets))
+
+    def test_each_subpixel_alone_and_under_the_bypass_bits(self):
+        buffer = [[0] * model.BAND_WORDS for _ in range(model.BANDS)]
+        for color, offset in enumerate((40, -36, 24)):
+            for band in range(model.BANDS):
+                buffer[band][model.buffer_address(color, 1, 5)] = model.pack_offsets([offset] * 8)
+        levels = (64, 400, 900)
+        reciprocals = (model.reciprocal(64, 400), model.reciprocal(400, 900))
+        for low_color in range(model.COLORS):
+            fields = [500, 300, 700]
+            fields[low_color] = 63
+            data = fields[0] << 20 | fields[1] << 10 | fields[2]
+            corrected = model.correct_pixel(data, 1, 42, buffer, levels, reciprocals)
+            for control in range(64):
+                bypassed = model.bypassed_colors(control)
+                result = model.correct_pixel(data, 1, 42, buffer, levels, reciprocals, bypassed,
+                                             model.low_bypassed(control))
+                for color in range(model.COLORS):
+                    shift = 20 - 10 * color
+                    kept = bypassed[color] or (color == low_color and control & 0x20)
+                    expected = fields[color] if kept else corrected >> shift & 0x3FF
+                    self.assertEqual(result >> shift & 0x3FF, expected, (low_color, control, color))
+                    self.assertNotEqual(corrected >> shift & 0x3FF, fields[color])
+
+    def test_control_bit(self):
+        self.assertFalse(model.low_bypassed(0x1F))
+        self.assertTrue(model.low_bypassed(0x20))
+        self.assertTrue(model.low_bypassed(0xFFFFFFE1))
+
+    def test_low_cases_take_the_last_row_often(self):
+        cases = gen_cases.pixel_low_cases()
+        changed = sum(1 for levels, reciprocals, offsets, value in cases
+                      if model.correct_subpixel(value, levels, reciprocals, offsets, True)
+                      != model.correct_subpixel(value, levels, reciprocals, offsets))
+        self.assertGreater(changed, 200)
+
+
 class CommittedCases(unittest.TestCase):
     def test_cases_are_current(self):
         self.assertTrue(os.path.isdir(CASES), "tests/cases is missing")

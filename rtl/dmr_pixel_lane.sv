@@ -23,6 +23,7 @@ module dmr_pixel_lane (
   input  logic [2:0]  pixel_index,
   input  logic        apply,
   input  logic        clear_delta,
+  input  logic        low_bypass,
   input  logic [63:0] band_word0,
   input  logic [63:0] band_word1,
   input  logic [63:0] band_word2,
@@ -182,6 +183,21 @@ module dmr_pixel_lane (
     s4_value <= s3_value;
   end
 
+  // LOW_BYPASS on a subpixel below the first level, stages 4 and 5. These two
+  // flip-flops run on the ungated clock and carry the flag beside the pixel.
+  logic s4_low_clear;
+  logic s5_low_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_low_clear <= 1'b0;
+      s5_low_clear <= 1'b0;
+    end else begin
+      s4_low_clear <= low_bypass && s3_code == BELOW_FIRST;
+      s5_low_clear <= s4_low_clear;
+    end
+  end
+
   // Stage 5: interpolation product, 256 Olo + f (Ohi - Olo)
   logic signed [17:0] fraction_signed;
   logic signed [17:0] s5_product;
@@ -202,7 +218,7 @@ module dmr_pixel_lane (
   assign rounded = s5_product + 18'sd512;
 
   always_ff @(posedge stage_clock[6]) begin
-    s6_delta <= clear_delta ? 7'sd0 : rounded[16:10];
+    s6_delta <= (clear_delta || s5_low_clear) ? 7'sd0 : rounded[16:10];
     s6_value <= s5_value;
   end
 

@@ -20,6 +20,7 @@ module dmr_pixel_path (
   input  logic                  enable,
   input  logic                  bypass,
   input  logic [2:0]            bypass_color,
+  input  logic                  low_bypass,
   input  logic [9:0]            staged_level0,
   input  logic [9:0]            staged_level1,
   input  logic [9:0]            staged_level2,
@@ -185,6 +186,19 @@ module dmr_pixel_path (
     end
   end
 
+  // LOW_BYPASS beside the pixel, stages 1 to 3. Each lane combines it with its
+  // band code on the way to stage 4 and clears its rounded offset at stage 6,
+  // so it takes effect from the same pixel as BYPASS.
+  logic [3:1] low_bypass_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_bypass_stage <= '0;
+    end else begin
+      low_bypass_stage <= {low_bypass_stage[2:1], low_bypass};
+    end
+  end
+
   // Lanes: R in bits 29:20, G in 19:10, B in 9:0
   logic [2:0][9:0] lane_result;
 
@@ -204,6 +218,7 @@ module dmr_pixel_path (
       .pixel_index   (s2_column[2:0]),
       .apply         (apply),
       .clear_delta   (color_bypass[5][color]),
+      .low_bypass    (low_bypass_stage[3]),
       .band_word0    (current_word[0][color]),
       .band_word1    (current_word[1][color]),
       .band_word2    (current_word[2][color]),

@@ -20,6 +20,7 @@ module dmr_register_file (
   output logic         enable,
   output logic         bypass,
   output logic [2:0]   bypass_color,
+  output logic         low_bypass,
   output logic [9:0]   staged_level0,
   output logic [9:0]   staged_level1,
   output logic [9:0]   staged_level2,
@@ -127,10 +128,12 @@ module dmr_register_file (
       enable <= 1'b0;
       bypass <= 1'b0;
       bypass_color <= '0;
+      low_bypass <= 1'b0;
     end else if (write_strobe & select_ctrl) begin
       enable <= access_write_data[0];
       bypass <= access_write_data[1];
       bypass_color <= access_write_data[4:2];
+      low_bypass <= access_write_data[5];
     end
   end
 
@@ -239,7 +242,7 @@ module dmr_register_file (
   always_comb begin
     read_word = '0;
     if (select_ctrl) begin
-      read_word |= {27'b0, bypass_color, bypass, enable};
+      read_word |= {26'b0, low_bypass, bypass_color, bypass, enable};
     end
     if (select_update) begin
       read_word |= {31'b0, update_pending};

@@ -54,6 +54,7 @@ module niaouli_dmr #(
   logic         enable;
   logic         bypass;
   logic [2:0]   bypass_color;
+  logic         low_bypass;
   logic [9:0]   staged_level0;
   logic [9:0]   staged_level1;
   logic [9:0]   staged_level2;
@@ -142,6 +143,7 @@ module niaouli_dmr #(
     .enable             (enable),
     .bypass             (bypass),
     .bypass_color       (bypass_color),
+    .low_bypass         (low_bypass),
     .staged_level0      (staged_level0),
     .staged_level1      (staged_level1),
     .staged_level2      (staged_level2),
@@ -203,6 +205,7 @@ module niaouli_dmr #(
     .enable            (enable),
     .bypass            (bypass),
     .bypass_color      (bypass_color),
+    .low_bypass        (low_bypass),
     .staged_level0     (staged_level0),
     .staged_level1     (staged_level1),
     .staged_level2     (staged_level2),

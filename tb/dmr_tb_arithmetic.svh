@@ -30,8 +30,9 @@
     return $sformatf("L %0d %0d %0d R %0d %0d", set.l0, set.l1, set.l2, set.r0, set.r1);
   endfunction
 
-  // One subpixel
-  function automatic int correct_subpixel(int value, band_set_t set, int offset0, int offset1, int offset2);
+  // One subpixel. With low_bypass (LOW_BYPASS) a subpixel of the table's last row keeps its value.
+  function automatic int correct_subpixel(int value, band_set_t set, int offset0, int offset1, int offset2,
+                                          bit low_bypass = 1'b0);
     int l0;
     int l1;
     int l2;
@@ -57,6 +58,8 @@
       high = offset1;
       fraction = ((value - l0) * int'(set.r0) + 128) >>> 8;
     end else begin
+      if (low_bypass)
+        return value;
       low = offset0;
       high = offset0;
       fraction = 0;
@@ -98,7 +101,7 @@
     for (int i = 0; i < records; i++)
       if (record_name[i] == name)
         return i;
-    fail($sformatf("record %s is not in tests/cases/records.txt", name));
+    fail($sformatf("record %s is not in %s/records.txt", name, cases_folder));
     return 0;
   endfunction
 
@@ -115,9 +118,9 @@
     int    rebuild;
     int    count;
 
-    file = $fopen("tests/cases/records.txt", "r");
+    file = $fopen({cases_folder, "/records.txt"}, "r");
     if (file == 0) begin
-      fail("cannot open tests/cases/records.txt");
+      fail($sformatf("cannot open %s/records.txt", cases_folder));
       return;
     end
     while (!$feof(file)) begin
@@ -137,7 +140,7 @@
       // record words; bit 32 marks the unused tail
       for (int i = 0; i < WORDS_MAX; i++)
         word_buffer[i] = {1'b1, 32'h0};
-      $readmemh({"tests/cases/record_", name, ".hex"}, word_buffer);
+      $readmemh({cases_folder, "/record_", name, ".hex"}, word_buffer);
       count = 0;
       while (count < WORDS_MAX && word_buffer[count][32] == 1'b0)
         count++;
@@ -161,7 +164,7 @@
       if (header == "good") begin
         for (int i = 0; i < ROWS; i++)
           tile_buffer[i] = {1'b1, 64'h0};
-        $readmemh({"tests/cases/tiles_", name, ".hex"}, tile_buffer);
+        $readmemh({cases_folder, "/tiles_", name, ".hex"}, tile_buffer);
         for (int i = 0; i < ROWS; i++) begin
           if (tile_buffer[i][64] != 1'b0) begin
             fail($sformatf("tiles_%s.hex ends at word %0d", name, i));
@@ -177,7 +180,7 @@
     // quantization table
     for (int i = 0; i < 25; i++)
       qtable_buffer[i] = {1'b1, 32'h0};
-    $readmemh("tests/cases/qtable.hex", qtable_buffer);
+    $readmemh({cases_folder, "/qtable.hex"}, qtable_buffer);
     for (int i = 0; i < 24; i++) begin
       if (qtable_buffer[i][32] != 1'b0)
         fail($sformatf("qtable.hex ends at word %0d", i));
@@ -197,16 +200,17 @@
     return int'($signed(offset));
   endfunction
 
-  // A color whose bit is set in bypassed (R in bit 0) keeps its input value
+  // A color whose bit is set in bypassed (R in bit 0) keeps its input value,
+  // and with low_bypass (LOW_BYPASS) so does every subpixel of the table's last row
   function automatic logic [29:0] correct_pixel(logic [29:0] value, int body, band_set_t set, int line, int column,
-                                                logic [2:0] bypassed = 3'b000);
+                                                logic [2:0] bypassed = 3'b000, bit low_bypass = 1'b0);
     logic [29:0] result;
     int          subpixel;
     for (int color = 0; color < 3; color++) begin
       subpixel = correct_subpixel(int'(value[29 - 10 * color -: 10]), set,
                                   tile_offset(body, 0, color, line, column),
                                   tile_offset(body, 1, color, line, column),
-                                  tile_offset(body, 2, color, line, column));
+                                  tile_offset(body, 2, color, line, column), low_bypass);
       if (bypassed[color])
         subpixel = int'(value[29 - 10 * color -: 10]);
       result[29 - 10 * color -: 10] = subpixel[9:0];
@@ -214,15 +218,20 @@
     return result;
   endfunction
 
-  // Cross-check against the directed and random cases of the model
-  task automatic check_pixel_cases();
+  // Cross-check against the directed and random cases of the model, those
+  // of pixel_low_cases.hex with LOW_BYPASS set
+  task automatic check_pixel_cases(string file = "pixel_cases.hex", bit low = 1'b0);
     int        count;
     int        wrong;
     band_set_t set;
     int        result;
+    string     what;
+    what = "pixel";
+    if (low)
+      what = "LOW_BYPASS";
     for (int i = 0; i < CASES_MAX; i++)
       case_buffer[i] = '1;
-    $readmemh("tests/cases/pixel_cases.hex", case_buffer);
+    $readmemh({cases_folder, "/", file}, case_buffer);
     count = 0;
     wrong = 0;
     while (count < CASES_MAX && case_buffer[count] != '1) begin
@@ -234,16 +243,16 @@
       result = correct_subpixel(int'(case_buffer[count][25:16]), set,
                                 int'($signed(case_buffer[count][71:64])),
                                 int'($signed(case_buffer[count][55:48])),
-                                int'($signed(case_buffer[count][39:32])));
+                                int'($signed(case_buffer[count][39:32])), low);
       if (result != int'(case_buffer[count][9:0])) begin
         wrong++;
-        fail($sformatf("pixel case %0d: %s v %0d offsets %0d %0d %0d gives %0d, model %0d", count, band_set_text(set),
+        fail($sformatf("%s case %0d: %s v %0d offsets %0d %0d %0d gives %0d, model %0d", what, count, band_set_text(set),
                        case_buffer[count][25:16], $signed(case_buffer[count][71:64]), $signed(case_buffer[count][55:48]),
                        $signed(case_buffer[count][39:32]), result, case_buffer[count][9:0]));
       end
       count++;
     end
     if (count < 100)
-      fail($sformatf("pixel_cases.hex holds only %0d cases", count));
-    $display("pixel cases: %0d checked, %0d differ", count, wrong);
+      fail($sformatf("%s holds only %0d cases", file, count));
+    $display("%s cases: %0d checked, %0d differ", what, count, wrong);
   endtask

@@ -209,6 +209,7 @@
   bit          reg_enable = 1'b0;
   bit          reg_bypass = 1'b0;
   logic [2:0]  reg_color_bypass = '0;
+  bit          reg_low_bypass = 1'b0;
   band_set_t   staged_set = '0;
   band_set_t   active_set = '0;
   band_set_t   previous_set = '0;
@@ -256,6 +257,7 @@
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
     reg_color_bypass = '0;
+    reg_low_bypass = 1'b0;
     staged_set = '0;
     active_set = '0;
     previous_set = '0;
@@ -606,7 +608,7 @@
     return bypass ? 3'b111 : color_bypass;
   endfunction
 
-  // A CTRL write that changes the bypass bits or ENABLE while pixels flow. A
+  // A CTRL write that changes the bypass bits, LOW_BYPASS or ENABLE while pixels flow. A
   // pixel accepted after the write's address phase and up to its completion
   // may take the old or the new bits, so each such pixel gets an undecided
   // outcome of its own, which its output settles; the run then checks where
@@ -617,15 +619,17 @@
   longint      switch_first = 0;
   longint      switch_last = NEVER;
   longint      switch_seen = NEVER;
-  logic [4:0]  switch_control = '0;
+  logic [5:0]  switch_control = '0;
   logic [2:0]  switch_old = '0;
   logic [2:0]  switch_new = '0;
+  bit          switch_old_low = 1'b0;
+  bit          switch_new_low = 1'b0;
   bit          switch_disable = 1'b0;
   bit          switch_enable = 1'b0;
   longint      switch_accept [$];
   int          switch_choice [$];
 
-  function automatic void switch_begin(logic [4:0] control, longint first, longint seen);
+  function automatic void switch_begin(logic [5:0] control, longint first, longint seen);
     switch_active = 1'b1;
     switch_first = first;
     switch_last = NEVER;
@@ -633,6 +637,8 @@
     switch_control = control;
     switch_old = bypassed_colors(reg_bypass, reg_color_bypass);
     switch_new = bypassed_colors(control[1], control[4:2]);
+    switch_old_low = reg_low_bypass;
+    switch_new_low = control[5];
     switch_disable = reg_enable && !control[0];
     switch_enable = !reg_enable && control[0];
     switch_accept.delete();
@@ -644,6 +650,9 @@
   bit          bits_watch = 1'b0;
   logic [2:0]  bits_watch_old = '0;
   int          bits_watch_shown = 0;
+
+  // Corrected pixels that LOW_BYPASS changes, counted in every run
+  int          low_shown = 0;
 
   function automatic void switch_end();
     if (switch_active && switch_last == NEVER)
@@ -662,6 +671,7 @@
     int              key;
     int              choice;
     logic [2:0]      bypassed;
+    bit              low;
     logic [29:0]     alternative;
     band_set_t       set_used;
     marker_error = 1'b0;
@@ -719,9 +729,12 @@
     entry.stripe = position_line / 4;
     entry.frame = frame_count;
     bypassed = bypassed_colors(reg_bypass, reg_color_bypass);
+    low = reg_low_bypass;
     in_switch = switch_active && accept > switch_first && accept <= switch_last;
-    if (in_switch)
+    if (in_switch) begin
       bypassed = switch_old;
+      low = switch_old_low;
+    end
     issue = 0;
     if (in_panel && reg_enable && group_ok) begin
       issue = group_issue;
@@ -733,16 +746,22 @@
       set_used = previous_set;
     if (issue == 1 && bypassed != 3'b111) begin
       entry.corrected = 1'b1;
-      entry.expect_a = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, bypassed);
+      entry.expect_a = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, bypassed,
+                                     low);
       entry.expect_b = entry.expect_a;
       if (set_ambiguity != 0 && settled[set_ambiguity] == 0) begin
-        entry.expect_b = correct_pixel(data, jobs[group_job].body, previous_set, position_line, position_column, bypassed);
+        entry.expect_b = correct_pixel(data, jobs[group_job].body, previous_set, position_line, position_column, bypassed,
+                                       low);
         entry.ambiguity = set_ambiguity;
       end
+      if (low && entry.ambiguity == 0 &&
+          entry.expect_a != correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, bypassed))
+        low_shown++;
     end else if (issue == 2 && bypassed != 3'b111) begin
       if (set_ambiguity != 0)
         fail("bench: an undecided take meets an undecided band set");
-      entry.expect_a = correct_pixel(data, jobs[group_job].body, active_set, position_line, position_column, bypassed);
+      entry.expect_a = correct_pixel(data, jobs[group_job].body, active_set, position_line, position_column, bypassed,
+                                     low);
       entry.expect_b = data;
       entry.ambiguity = group_ambiguity;
     end
@@ -752,7 +771,8 @@
       choice = -1;
       alternative = data;
       if (issue == 1 && !switch_disable && switch_new != 3'b111)
-        alternative = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, switch_new);
+        alternative = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, switch_new,
+                                    switch_new_low);
       if ((issue == 2 && (bypassed != 3'b111 || switch_new != 3'b111)) || entry.ambiguity != 0) begin
         fail("bench: a pixel accepted while a CTRL write lands meets another undecided outcome");
       end else if (alternative != entry.expect_a) begin
@@ -766,7 +786,8 @@
     if (bits_watch && issue == 1 && !in_switch) begin
       alternative = data;
       if (bits_watch_old != 3'b111)
-        alternative = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, bits_watch_old);
+        alternative = correct_pixel(data, jobs[group_job].body, set_used, position_line, position_column, bits_watch_old,
+                                    low);
       if (alternative != entry.expect_a)
         bits_watch_shown++;
     end
@@ -932,7 +953,7 @@
     int          outcome;
     expected = 'x;
     if (address == A_CTRL) begin
-      expected = {27'd0, reg_color_bypass, reg_bypass, reg_enable};
+      expected = {26'd0, reg_low_bypass, reg_color_bypass, reg_bypass, reg_enable};
     end else if (address == A_UPDATE) begin
       outcome = update_expect(first, last);
       if (value[31:1] != 0 || (outcome != 2 && int'(value[0]) != outcome))
@@ -999,9 +1020,9 @@
   function automatic void apply_write(logic [11:0] address, logic [31:0] data, longint first, longint last);
     if (address == A_CTRL) begin
       // Only the planned write in flight may change the bits among accepted pixels
-      if (switch_active && switch_last == NEVER && first == switch_first && data[4:0] == switch_control)
+      if (switch_active && switch_last == NEVER && first == switch_first && data[5:0] == switch_control)
         switch_last = last;
-      else if (last_pixel_accept >= first - 1 && data[4:0] != {reg_color_bypass, reg_bypass, reg_enable})
+      else if (last_pixel_accept >= first - 1 && data[5:0] != {reg_low_bypass, reg_color_bypass, reg_bypass, reg_enable})
         fail("bench: a CTRL write overlapped accepted pixels");
       if (reg_enable && !data[0])
         engine_disabled(first, last);
@@ -1010,6 +1031,7 @@
       reg_enable = data[0];
       reg_bypass = data[1];
       reg_color_bypass = data[4:2];
+      reg_low_bypass = data[5];
     end else if (address == A_UPDATE) begin
       if (data[0] && update_state == 0) begin
         armed_set = staged_set;

@@ -27,6 +27,8 @@
   localparam int PATTERN_DIRECTED = 1;
   localparam int PATTERN_RANDOM = 2;
   localparam int PATTERN_SWITCH = 3;
+  localparam int PATTERN_LOW = 4;
+  localparam int PATTERN_LOW_SWITCH = 5;
 
   line_t  line_q[$];
   line_t  line_now;
@@ -79,6 +81,85 @@
     return candidates[0];
   endfunction
 
+  // LOW_BYPASS values. A PATTERN_LOW line of frame f takes its values from the
+  // band set low_sets[f]: in three columns of four one color lies below every
+  // level and the other two at or above the lowest, and in the fourth all three
+  // lie below. The last eight pixels of line 1 lie between the lowest levels of
+  // this frame's set and the next frame's, so that the band code of each
+  // differs from the one that the other frame's levels would give.
+  band_set_t low_sets [int];
+
+  function automatic int lowest_level(band_set_t set);
+    int lowest;
+    lowest = int'(set.l0);
+    if (int'(set.l1) < lowest)
+      lowest = int'(set.l1);
+    if (int'(set.l2) < lowest)
+      lowest = int'(set.l2);
+    return lowest;
+  endfunction
+
+  function automatic int low_pick(band_set_t set, bit below, int index);
+    int lowest;
+    int first;
+    int last;
+    int wanted[$];
+    int candidates[$];
+    lowest = lowest_level(set);
+    if (below && lowest > 0) begin
+      wanted = '{0, 1, lowest / 2, lowest - 2, lowest - 1};
+      first = 0;
+      last = lowest - 1;
+    end else begin
+      wanted = '{lowest, lowest + 1, int'(set.l0) - 1, int'(set.l0), int'(set.l0) + 1, int'(set.l1) - 1, int'(set.l1),
+                 int'(set.l2) - 1, int'(set.l2), (int'(set.l0) + int'(set.l1)) / 2, (int'(set.l1) + int'(set.l2)) / 2,
+                 1023};
+      first = lowest;
+      last = 1023;
+    end
+    foreach (wanted[i])
+      if (wanted[i] >= first && wanted[i] <= last)
+        candidates.push_back(wanted[i]);
+    return candidates[index % candidates.size()];
+  endfunction
+
+  function automatic int low_value(int color, line_t line, int column);
+    band_set_t set;
+    int        here;
+    int        next;
+    int        kind;
+    set = low_sets.exists(line.frame) ? low_sets[line.frame] : switch_set;
+    if (line.line == 1 && column >= COLUMNS - 8 && low_sets.exists(line.frame + 1)) begin
+      here = lowest_level(set);
+      next = lowest_level(low_sets[line.frame + 1]);
+      if (here != next)
+        return ((here < next) ? here : next) + (13 * column + 29 * color) % ((here < next) ? next - here : here - next);
+    end
+    kind = (column + line.line) % 4;
+    return low_pick(set, kind == 3 || kind == color, column / 4 + 5 * color + line.line);
+  endfunction
+
+  // A replay value that LOW_BYPASS changes in one color of every pixel, taken
+  // in turn from R, G and B, with the values of PATTERN_SWITCH in the others
+  function automatic int low_switch_value(int color, int line, int column);
+    int lowest;
+    int candidates[4];
+    int body;
+    int low_color;
+    body = switch_bodies.exists(line / 4) ? switch_bodies[line / 4] : switch_body;
+    lowest = lowest_level(switch_set);
+    candidates = '{lowest - 1, lowest / 2, lowest / 4, 1};
+    for (int turn = 0; turn < 3 && lowest > 1; turn++) begin
+      low_color = (column + turn) % 3;
+      foreach (candidates[i])
+        if (correct_subpixel(candidates[i], switch_set, tile_offset(body, 0, low_color, line, column),
+                             tile_offset(body, 1, low_color, line, column),
+                             tile_offset(body, 2, low_color, line, column)) != candidates[i])
+          return (color == low_color) ? candidates[i] : switch_value(color, line, column);
+    end
+    return switch_value(color, line, column);
+  endfunction
+
   // A smooth picture with some texture, directed or random values, or values
   // that show every bypass bit
   function automatic logic [29:0] pixel_value(line_t line, int column);
@@ -95,6 +176,14 @@
       red = switch_value(0, line.line, column);
       green = switch_value(1, line.line, column);
       blue = switch_value(2, line.line, column);
+    end else if (line.pattern == PATTERN_LOW) begin
+      red = low_value(0, line, column);
+      green = low_value(1, line, column);
+      blue = low_value(2, line, column);
+    end else if (line.pattern == PATTERN_LOW_SWITCH) begin
+      red = low_switch_value(0, line.line, column);
+      green = low_switch_value(1, line.line, column);
+      blue = low_switch_value(2, line.line, column);
     end else if (line.pattern == PATTERN_RANDOM) begin
       red = random_range(0, 1023);
       green = random_range(0, 1023);

@@ -321,7 +321,7 @@
     cut_seen = edge_cycle - 1;
     cut_watch = 1'b1;
     ctrl_busy = 1'b1;
-    id = ahb_post(1'b1, A_CTRL, {27'(random32()), 5'b00000});
+    id = ahb_post(1'b1, A_CTRL, {ctrl_reserved(), 6'b000000});
     ahb_wait(id, result);
     if (result.aborted || result.error)
       fail("the write that clears ENABLE did not get OKAY");
@@ -332,6 +332,7 @@
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
     reg_color_bypass = 3'b000;
+    reg_low_bypass = 1'b0;
     ctrl_busy = 1'b0;
     ctrl_done = cycle;
     wait_cycles(4);
@@ -400,7 +401,7 @@
     cut_seen = edge_cycle - 1;
     cut_watch = 1'b1;
     ctrl_busy = 1'b1;
-    id = ahb_post(1'b1, A_CTRL, {27'(random32()), 5'b00000});
+    id = ahb_post(1'b1, A_CTRL, {ctrl_reserved(), 6'b000000});
     ahb_wait(id, result);
     if (result.aborted || result.error)
       fail("the write that clears ENABLE did not get OKAY");
@@ -409,6 +410,7 @@
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
     reg_color_bypass = 3'b000;
+    reg_low_bypass = 1'b0;
     ctrl_busy = 1'b0;
     ctrl_done = cycle;
     wait_cycles(4);
@@ -715,6 +717,128 @@
       reg_check(A_UPDATE);
       frame++;
     end
+    levels_low_bypass(frame);
+  endtask
+
+  // LOW_BYPASS (release 2.3) on stripe 0 of typical_4, which the sets above
+  // leave shown
+
+  // Pixels among the last eight of a frame whose output with LOW_BYPASS
+  // differs between that frame's band set and the next frame's
+  function automatic int low_boundary_shown(int frame, int body);
+    line_t       line;
+    logic [29:0] data;
+    int          count;
+    line = make_line(COLUMNS, COLUMNS, 1'b1, 1'b0, frame, 1, PATTERN_LOW);
+    count = 0;
+    for (int column = COLUMNS - 8; column < COLUMNS; column++) begin
+      data = pixel_value(line, column);
+      if (correct_pixel(data, body, low_sets[frame], 1, column, 3'b000, 1'b1) !=
+          correct_pixel(data, body, low_sets[frame + 1], 1, column, 3'b000, 1'b1))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Errors of the run up to the last LOW_BYPASS case, so that each case
+  // prints its own
+  int low_errors = 0;
+
+  function automatic void low_shown_check(string what, int count, bit expected);
+    $display("levels: LOW_BYPASS, %s: %0d pixels differ from the correction without the bit, %0d errors", what, count,
+             errors - low_errors);
+    low_errors = errors;
+    if (expected && count == 0)
+      fail($sformatf("bench: levels: no pixel of %s tells LOW_BYPASS", what));
+  endfunction
+
+  task automatic levels_low_bypass(int frame);
+    band_set_t  sets[$];
+    logic [5:0] line_bits[6];
+    int         body;
+    int         shown;
+    int         boundary;
+    string      what;
+    $display("levels: LOW_BYPASS cases from cycle %0d, %0d errors before them", cycle, errors - earlier_errors);
+    check_pixel_cases("pixel_low_cases.hex", 1'b1);
+    low_errors = errors;
+    body = record_index("typical_4");
+    sets.push_back(make_band_set(64, 256, 768));
+    sets.push_back(make_band_set(600, 300, 900));
+    sets.push_back(make_band_set(500, 800, 200));
+    sets.push_back(make_band_set(0, 512, 1023));
+    sets.push_back(make_band_set(64, 256, 768));
+    sets.push_back(make_band_set(600, 300, 900));
+    foreach (sets[i])
+      low_sets[frame + i] = sets[i];
+
+    // Three frames on lines without blanking, with the bit set, each taking
+    // the next set at its frame start while the last pixels of the frame
+    // before are still in the pipeline
+    for (int i = 0; i < 2; i++) begin
+      boundary = low_boundary_shown(frame + i, body);
+      $display("levels: LOW_BYPASS, %0d of the last 8 pixels of the frame of %s differ under the next frame's %s",
+               boundary, band_set_text(sets[i]), band_set_text(sets[i + 1]));
+      if (boundary == 0)
+        fail("bench: levels: the pixels at a frame start do not tell the band sets of the two frames apart");
+    end
+    write_ctrl(CTRL_ENABLE | CTRL_LOW);
+    write_band_set(sets[0]);
+    reg_write(A_UPDATE, 32'h1);
+
+    // a few idle clocks, so that the reference knows that the first frame
+    // start takes the set
+    void'(push_idle(8));
+    fixed_period = COLUMNS;
+    for (int i = 0; i < 3; i++)
+      void'(push_short_frame(frame + i, PATTERN_LOW));
+    fixed_period = 0;
+    for (int i = 0; i < 3; i++) begin
+      shown = low_shown;
+      if (i < 2) begin
+        wait_cycle(start_of(frame + i, 0) + 16);
+        write_band_set(sets[i + 1]);
+        reg_write(A_UPDATE, 32'h1);
+        wait_cycle(start_of(frame + i + 1, 0));
+      end else begin
+        wait_lines_done();
+      end
+      low_shown_check(band_set_text(sets[i]), low_shown - shown, 1'b1);
+    end
+    reg_check(A_UPDATE);
+
+    // L0 = 0, then the bit with each color bit and with BYPASS, written in
+    // the blanking between the two lines of a frame. These lines have gaps,
+    // so that pixels sit in the pipeline beside empty stages.
+    line_bits = '{CTRL_ENABLE | CTRL_LOW, CTRL_ENABLE | CTRL_LOW | CTRL_RED,
+                  CTRL_ENABLE | CTRL_LOW | CTRL_GREEN, CTRL_ENABLE | CTRL_LOW | CTRL_BLUE,
+                  CTRL_ENABLE | CTRL_LOW | CTRL_RED, CTRL_ENABLE | CTRL_LOW | CTRL_BYPASS};
+    for (int i = 3; i < 6; i++) begin
+      write_band_set(sets[i]);
+      reg_write(A_UPDATE, 32'h1);
+      write_ctrl(line_bits[2 * (i - 3)]);
+      fixed_period = 1000;
+      void'(push_frame_line(frame + i, 0, 1'b1, PATTERN_LOW, 10));
+      void'(push_frame_line(frame + i, 1, 1'b0, PATTERN_LOW, 10));
+      fixed_period = 0;
+      for (int line = 0; line < 2; line++) begin
+        shown = low_shown;
+        if (line == 0)
+          at_blanking(frame + i, 0);
+        else
+          wait_lines_done();
+        what = $sformatf("%s, %s", band_set_text(sets[i]), ctrl_text(line_bits[2 * (i - 3) + line]));
+        low_shown_check(what, low_shown - shown, sets[i].l0 != 0 && !line_bits[2 * (i - 3) + line][1]);
+        if (line == 0)
+          write_ctrl(line_bits[2 * (i - 3) + 1]);
+      end
+      reg_check(A_UPDATE);
+    end
+
+    // the bit cleared, then set alone with ENABLE at 0
+    write_ctrl(CTRL_ENABLE);
+    write_ctrl(CTRL_LOW);
+    $display("levels: LOW_BYPASS cleared, then written with ENABLE at 0: %0d errors", errors - low_errors);
   endtask
 
   // Records: malformed, dense, saturating and bad
@@ -1674,8 +1798,9 @@
   localparam logic [4:0] CTRL_GREEN = 5'b01000;
   localparam logic [4:0] CTRL_BLUE = 5'b10000;
   localparam logic [4:0] CTRL_COLORS = 5'b11100;
+  localparam logic [5:0] CTRL_LOW = 6'b100000;
 
-  function automatic string ctrl_text(logic [4:0] bits);
+  function automatic string ctrl_text(logic [5:0] bits);
     string text;
     text = bits[0] ? "ENABLE" : "disabled";
     if (bits[1])
@@ -1686,21 +1811,23 @@
       text = {text, " G"};
     if (bits[4])
       text = {text, " B"};
+    if (bits[5])
+      text = {text, " LOW_BYPASS"};
     return text;
   endfunction
 
-  task automatic write_ctrl(logic [4:0] bits);
-    reg_write(A_CTRL, {27'(random32()), bits});
+  task automatic write_ctrl(logic [5:0] bits);
+    reg_write(A_CTRL, {ctrl_reserved(), bits});
     reg_check(A_CTRL);
   endtask
 
   // The reserved CTRL bits of the timed writes keep one value for the whole
   // run, so that two replays differ only in the bits under test
-  logic [26:0] ctrl_upper = '0;
+  logic [25:0] ctrl_upper = '0;
 
   // A CTRL write with its address phase at the AHB edge edge_time, among
   // accepted pixels; seen is the first pixel that the access timing lets see it
-  task automatic ctrl_write_at(real edge_time, logic [4:0] bits, output longint seen);
+  task automatic ctrl_write_at(real edge_time, logic [5:0] bits, output longint seen);
     int          id;
     ahb_result_t result;
     wait_to_post(edge_time);
@@ -1836,22 +1963,24 @@
   // cycle
   typedef struct {
     string      name;
-    logic [4:0] from;
-    logic [4:0] to;
+    logic [5:0] from;
+    logic [5:0] to;
     int         column;
     int         reference;
+    int         pattern;
   } switch_trial_t;
 
   switch_trial_t switch_trials[$];
 
-  function automatic void add_switch_trial(string name, logic [4:0] from, logic [4:0] to, int column,
-                                           int reference = -1);
+  function automatic void add_switch_trial(string name, logic [5:0] from, logic [5:0] to, int column,
+                                           int reference = -1, int pattern = PATTERN_SWITCH);
     switch_trial_t trial;
     trial.name = name;
     trial.from = from;
     trial.to = to;
     trial.column = column;
     trial.reference = reference;
+    trial.pattern = pattern;
     if (reference >= 0 && switch_trials[reference].column != column)
       fail($sformatf("bench: %s is compared with a trial at another column", name));
     switch_trials.push_back(trial);
@@ -1883,8 +2012,8 @@
     seen = seen_after(edge_time);
     start = seen - trial.column;
     void'(push_idle(int'(start - period_of(0) - later(line_tail, drive_next_accept))));
-    void'(push_frame_line(frame, 0, 1'b1, PATTERN_SWITCH));
-    if (push_frame_line(frame, 1, 1'b0, PATTERN_SWITCH) != start)
+    void'(push_frame_line(frame, 0, 1'b1, trial.pattern));
+    if (push_frame_line(frame, 1, 1'b0, trial.pattern) != start)
       fail("bench: line 1 of a replay does not start at its planned cycle");
     ctrl_write_at(edge_time, trial.to, written);
     wait_lines_done();
@@ -2030,10 +2159,11 @@
     int     differing;
     bit     visible;
     string  reference_text;
+    int     first_low;
     watchdog_ns = 5.0e5 * pix_period;
     switch_set = make_band_set(64, 400, 900);
     switch_body = record_index("saturate");
-    ctrl_upper = 27'(random32());
+    ctrl_upper = ctrl_reserved();
 
     color_bypass_lines();
 
@@ -2124,4 +2254,33 @@
     $display("FIGURE color_bypass_differing %0d", differing);
 
     color_bypass_frame();
+
+    // LOW_BYPASS (release 2.3) set and cleared in mid-line, replayed against
+    // the BYPASS writes at the same column
+    switch_bodies.delete();
+    first_low = switch_trials.size();
+    add_switch_trial("LOW_BYPASS set", CTRL_ENABLE, CTRL_ENABLE | CTRL_LOW, 333, 0, PATTERN_LOW_SWITCH);
+    add_switch_trial("LOW_BYPASS cleared", CTRL_ENABLE | CTRL_LOW, CTRL_ENABLE, 333, 1, PATTERN_LOW_SWITCH);
+    for (int i = first_low; i < switch_trials.size(); i++) begin
+      low_errors = errors;
+      switch_trial(i, first_new, seen, edge_cycle, start, reset_cycle, distinct);
+      column.push_back((first_new == NEVER) ? -1 : int'(first_new - start));
+      edge_offset.push_back(edge_cycle - reset_cycle);
+      start_offset.push_back(start - reset_cycle);
+      reference = switch_trials[i].reference;
+      if (distinct == 0)
+        fail($sformatf("bench: %s: no pixel in flight tells the old bits from the new", switch_trials[i].name));
+      if (edge_offset[i] != edge_offset[reference] || start_offset[i] != start_offset[reference])
+        fail($sformatf("bench: %s does not replay the cycles of %s", switch_trials[i].name,
+                       switch_trials[reference].name));
+      if (first_new != seen)
+        fail($sformatf("%s: the first changed pixel is at column %0d, the access timing gives column %0d",
+                       switch_trials[i].name, column[i], seen - start));
+      if (column[i] != column[reference])
+        fail($sformatf("%s: the first changed pixel is at column %0d, with BYPASS (%s) at column %0d",
+                       switch_trials[i].name, column[i], switch_trials[reference].name, column[reference]));
+      $display("color_bypass: %s (%s to %s): %0d pixels in flight differ between the two, first changed pixel at column %0d, %s at column %0d, %0d errors",
+               switch_trials[i].name, ctrl_text(switch_trials[i].from), ctrl_text(switch_trials[i].to), distinct,
+               column[i], switch_trials[reference].name, column[reference], errors - low_errors);
+    end
   endtask

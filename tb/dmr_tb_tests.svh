@@ -228,6 +228,15 @@
     return value;
   endfunction
 
+  // Random data for CTRL bits 31 to 6, with LOW_BYPASS (bit 5) left to the
+  // caller. The random word is drawn as for the 27 bits above bit 4 before
+  // release 2.3, so the runs keep their random sequence.
+  function automatic logic [25:0] ctrl_reserved();
+    logic [26:0] random;
+    random = 27'(random32());
+    return random[26:1];
+  endfunction
+
   // Back-to-back sequences on an idle pixel path with the band settings
   // unarmed. The tables are rewritten while ENABLE is 0.
   task automatic back_to_back_accesses(int rounds);
@@ -247,7 +256,7 @@
       chain_run();
 
       // CTRL rewritten with its value, then STRIPE and STATUS at once
-      control = {27'(random32()), reg_color_bypass, reg_bypass, reg_enable};
+      control = {ctrl_reserved(), reg_low_bypass, reg_color_bypass, reg_bypass, reg_enable};
       chain_write(A_STATUS, 32'h7);
       chain_write(A_CTRL, control);
       chain_read(A_STRIPE);
@@ -260,12 +269,12 @@
 
     // ENABLE cleared and set again, a table word written while it is 0 and refused while it is 1
     address = A_QTABLE + 12'(4 * random_range(0, 23));
-    chain_write(A_CTRL, {27'(random32()), 5'b00000});
+    chain_write(A_CTRL, {ctrl_reserved(), 6'b000000});
     chain_read(A_STRIPE);
     chain_read(A_STATUS);
     chain_write(address, fresh_value(address));
     chain_read(address);
-    chain_write(A_CTRL, {27'(random32()), 5'b00001});
+    chain_write(A_CTRL, {ctrl_reserved(), 6'b000001});
     chain_read(A_STRIPE);
     chain_write(address, ~reg_qtable[(address - A_QTABLE) / 4]);
     chain_read(address);
@@ -336,7 +345,7 @@
   endtask
 
   task automatic set_ctrl(bit enable, bit bypass = 1'b0);
-    reg_write(A_CTRL, {27'(random32()), 3'b000, bypass, enable});
+    reg_write(A_CTRL, {ctrl_reserved(), 4'b0000, bypass, enable});
   endtask
 
   // Planned writes. The master drives an address phase at the AHB falling
@@ -686,6 +695,7 @@
     reg_enable = 1'b0;
     reg_bypass = 1'b0;
     reg_color_bypass = '0;
+    reg_low_bypass = 1'b0;
     staged_set = '0;
     active_set = '0;
     previous_set = '0;
@@ -709,6 +719,8 @@
     switch_control = '0;
     switch_old = '0;
     switch_new = '0;
+    switch_old_low = 1'b0;
+    switch_new_low = 1'b0;
     switch_disable = 1'b0;
     switch_enable = 1'b0;
     switch_accept.delete();
@@ -716,6 +728,7 @@
     bits_watch = 1'b0;
     bits_watch_old = '0;
     bits_watch_shown = 0;
+    low_shown = 0;
 
     // ports
     pix_reset_fall = -1.0e9;
@@ -736,6 +749,7 @@
     switch_set = '0;
     switch_body = 0;
     switch_bodies.delete();
+    low_sets.delete();
     coef_q.delete();
     coef_active = 1'b0;
     coef_index = 0;
@@ -786,6 +800,7 @@
     feeder_done = 1'b0;
     ctrl_upper = '0;
     switch_trials.delete();
+    low_errors = 0;
   endfunction
 
   // The records whose words the SRAMs may still hold for the next test: the

@@ -105,8 +105,10 @@ module niaouli_dmr_tb;
     .scan_out      (scan_out)
   );
 
-  // Run options (+test takes one name or a list separated by commas)
+  // Run options (+test takes one name or a list separated by commas, +cases
+  // the folder of the case files when the run starts elsewhere)
   string  test_list = "workload";
+  string  cases_folder = "tests/cases";
   string  test_name = "workload";
   int     seed = 1;
   real    pix_period = 10.0;
@@ -277,6 +279,8 @@ module niaouli_dmr_tb;
       seed = 1;
     if (!$value$plusargs("errors_max=%d", errors_max))
       errors_max = 200;
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
     tests = split_tests(test_list);
     tests_in_run = tests.size();
     start_test(tests[0]);
