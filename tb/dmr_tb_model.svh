@@ -219,6 +219,24 @@
   longint      update_low = 0;
   longint      update_high = 0;
   bit          update_early = 1'b0;
+  longint      update_last_start = -1;
+
+  // UPDATE by pixel edge, for accesses whose edge p3 the access timing gives.
+  // A change holds after an edge from low to high, and a load at a frame
+  // start that was left undecided counts once its pixels settle it.
+  typedef struct {
+    longint low;
+    longint high;
+    bit     value;
+    int     ambiguity;
+  } update_change_t;
+
+  update_change_t update_changes [$];
+
+  // Edges p3 of timed writes of 1 to UPDATE that have not completed, and
+  // those among them that a frame start has already taken
+  longint      update_posted [$];
+  longint      update_taken [$];
   logic [31:0] reg_qtable [24];
   int          enable_epoch = 0;
   int          epoch_first_job = 0;
@@ -263,6 +281,9 @@
     previous_set = '0;
     set_ambiguity = 0;
     update_state = 0;
+    update_changes.delete();
+    update_posted.delete();
+    update_taken.delete();
     for (int i = 0; i < 24; i++)
       reg_qtable[i] = '0;
     rebuild_clear_low = cycle;
@@ -582,25 +603,108 @@
       release_current(accept);
   endfunction
 
+  // UPDATE changes in the order of their edges. At one edge the load comes
+  // first, because a write of 1 performed there arms the next frame start.
+  function automatic void update_change(longint low, longint high, bit value, int ambiguity);
+    update_change_t entry;
+    int             place;
+    entry.low = low;
+    entry.high = high;
+    entry.value = value;
+    entry.ambiguity = ambiguity;
+    place = update_changes.size();
+    while (place > 0 && (update_changes[place - 1].low > low ||
+                         (update_changes[place - 1].low == low && update_changes[place - 1].value > value)))
+      place--;
+    update_changes.insert(place, entry);
+  endfunction
+
+  // UPDATE as an access performed at pixel edge p3 sees it: 0, 1, or 2 while
+  // undecided
+  function automatic int update_seen(longint performed);
+    update_change_t entry;
+    int             value;
+    int             took;
+    value = 0;
+    foreach (update_changes[i]) begin
+      entry = update_changes[i];
+      if (entry.low >= performed)
+        break;
+      took = (entry.ambiguity == 0) ? 1 : settled[entry.ambiguity];
+      if (took == 2)
+        continue;
+      if (took == 1 && entry.high < performed)
+        value = entry.value;
+      else if (value != int'(entry.value))
+        value = 2;
+    end
+    return value;
+  endfunction
+
+  // A write of 1 to UPDATE, performed from edge low to high
+  function automatic void update_arm(longint low, longint high);
+    if (update_state == 2 && settled[set_ambiguity] == 0) begin
+      fail("bench: UPDATE written while a load is undecided");
+      return;
+    end
+    if (update_state == 2 && settled[set_ambiguity] == 1) begin
+      set_ambiguity = 0;
+      update_state = 0;
+    end
+    if (update_state == 0) begin
+      armed_set = staged_set;
+      update_state = 1;
+      update_low = low;
+      update_high = high;
+    end
+  endfunction
+
+  // Called at the address phase of a timed write of 1 to UPDATE, so that a
+  // frame start before its completion follows it
+  function automatic void update_write_posted(longint performed);
+    if (!update_early)
+      update_posted.push_back(performed);
+  endfunction
+
+  // Timed writes of 1 that are performed before the frame start's edge, or
+  // at it (at_edge)
+  function automatic void update_take_posted(longint accept, bit at_edge);
+    longint kept[$];
+    foreach (update_posted[i])
+      if (at_edge ? update_posted[i] == accept : update_posted[i] < accept) begin
+        update_arm(update_posted[i], update_posted[i]);
+        update_taken.push_back(update_posted[i]);
+      end else begin
+        kept.push_back(update_posted[i]);
+      end
+    update_posted = kept;
+  endfunction
+
   function automatic void frame_start(longint accept);
     frame_count++;
+    update_last_start = accept;
+    update_take_posted(accept, 1'b0);
     if (update_state == 2) begin
       set_ambiguity = 0;
       update_state = 0;
-      return;
-    end
-    set_ambiguity = 0;
-    if (update_state == 1) begin
-      if (accept > update_high) begin
-        active_set = armed_set;
-        update_state = 0;
-      end else if (accept > update_low) begin
-        previous_set = active_set;
-        active_set = armed_set;
-        set_ambiguity = new_ambiguity("band set at a frame start");
-        update_state = 2;
+      update_change(accept, accept, 1'b0, 0);
+    end else begin
+      set_ambiguity = 0;
+      if (update_state == 1) begin
+        if (accept > update_high) begin
+          active_set = armed_set;
+          update_state = 0;
+          update_change(accept, accept, 1'b0, 0);
+        end else if (accept > update_low) begin
+          previous_set = active_set;
+          active_set = armed_set;
+          set_ambiguity = new_ambiguity("band set at a frame start");
+          update_state = 2;
+          update_change(accept, accept, 1'b0, set_ambiguity);
+        end
       end
     end
+    update_take_posted(accept, 1'b1);
   endfunction
 
   // Colors whose offset is zero (R in bit 0)
@@ -934,7 +1038,9 @@
       fail($sformatf("REBUILD_MAX reads %0d, expected %0d", value, least));
   endfunction
 
-  function automatic int update_expect(longint first, longint last);
+  function automatic int update_expect(longint first, longint last, longint performed);
+    if (performed >= 0)
+      return update_seen(performed);
     if (update_state == 1)
       return (first > update_high) ? 1 : 2;
     if (update_state == 2) begin
@@ -947,7 +1053,8 @@
     return (first > update_high + 2) ? 0 : 2;
   endfunction
 
-  function automatic void check_read(logic [11:0] address, logic [31:0] value, longint first, longint last);
+  function automatic void check_read(logic [11:0] address, logic [31:0] value, longint first, longint last,
+                                    longint performed = -1);
     logic [31:0] expected;
     int          flag;
     int          outcome;
@@ -955,7 +1062,7 @@
     if (address == A_CTRL) begin
       expected = {26'd0, reg_low_bypass, reg_color_bypass, reg_bypass, reg_enable};
     end else if (address == A_UPDATE) begin
-      outcome = update_expect(first, last);
+      outcome = update_expect(first, last, performed);
       if (value[31:1] != 0 || (outcome != 2 && int'(value[0]) != outcome))
         fail($sformatf("UPDATE reads %h, expected %s", value, (outcome == 2) ? "0 or 1" : $sformatf("%0d", outcome)));
       return;
@@ -1000,12 +1107,14 @@
   endfunction
 
   // Register writes: the expected response (0 OKAY, 1 ERROR, 2 either)
-  function automatic int write_expect(logic [11:0] address, logic [2:0] size);
+  function automatic int write_expect(logic [11:0] address, logic [2:0] size, longint performed = -1);
     if (size != 3'd2 || address[1:0] != 2'd0)
       return 1;
     if (address == A_CTRL || address == A_UPDATE || address == A_STATUS || address == A_REBUILD_MAX)
       return 0;
     if (address >= A_LEVEL0 && address <= A_RECIP1) begin
+      if (performed >= 0)
+        return update_seen(performed);
       if (update_state == 1)
         return 1;
       if (update_state == 2)
@@ -1017,7 +1126,10 @@
     return 1;
   endfunction
 
-  function automatic void apply_write(logic [11:0] address, logic [31:0] data, longint first, longint last);
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, longint first, longint last,
+                                     longint performed = -1);
+    int taken;
+    int posted;
     if (address == A_CTRL) begin
       // Only the planned write in flight may change the bits among accepted pixels
       if (switch_active && switch_last == NEVER && first == switch_first && data[5:0] == switch_control)
@@ -1033,22 +1145,30 @@
       reg_color_bypass = data[4:2];
       reg_low_bypass = data[5];
     end else if (address == A_UPDATE) begin
-      if (data[0] && update_state == 0) begin
-        armed_set = staged_set;
-        update_state = 1;
-        update_low = first;
-        update_high = last;
-      end else if (data[0] && update_early) begin
-        if (update_state == 1)
+      if (data[0] && performed >= 0) begin
+        update_change(performed, performed, 1'b1, 0);
+        taken = -1;
+        posted = -1;
+        foreach (update_taken[i])
+          if (update_taken[i] == performed)
+            taken = i;
+        foreach (update_posted[i])
+          if (update_posted[i] == performed)
+            posted = i;
+        if (posted >= 0)
+          update_posted.delete(posted);
+        if (taken >= 0)
+          update_taken.delete(taken);
+        else if (update_early && update_state == 1)
           update_high = last;
-      end else if (data[0] && update_state == 2 && settled[set_ambiguity] == 1) begin
-        set_ambiguity = 0;
-        armed_set = staged_set;
-        update_state = 1;
-        update_low = first;
-        update_high = last;
-      end else if (data[0] && update_state == 2 && settled[set_ambiguity] == 0) begin
-        fail("bench: UPDATE written while a load is undecided");
+        else if (!update_early)
+          update_arm(performed, performed);
+      end else if (data[0]) begin
+        update_change(first, last, 1'b1, 0);
+        if (update_early && update_state == 1)
+          update_high = last;
+        else if (!update_early)
+          update_arm(first, last);
       end
       update_early = 1'b0;
     end else if (address == A_STATUS) begin

@@ -797,6 +797,9 @@
           result.seen_cycle = first_seeing(result.request_time);
           result.length = access_length(next_rise, result.request_time);
           ahb_results[address_phase.id] = result;
+          if (result.timing_known && address_phase.write && address_phase.address == A_UPDATE &&
+              address_phase.size == 3'd2 && address_phase.data[0])
+            update_write_posted(result.seen_cycle - 1);
         end else begin
           ahb_finish(address_phase, 1'b0, 1'b0, '0, next_rise);
           ->ahb_event;

@@ -572,7 +572,7 @@
     int          pending;
     bit          took;
     ahb_result_t written;
-    watchdog_ns = 1.2e5 * pix_period;
+    watchdog_ns = 1.6e5 * pix_period;
     sets[0] = make_band_set(64, 256, 768);
     sets[1] = make_band_set(100, 400, 900);
     reset_all(100.0);
@@ -642,6 +642,165 @@
 
     // each address phase in the last data-phase cycle of the access before
     back_to_back_accesses(3);
+
+    update_load_edge(sets, frame);
+  endtask
+
+  // Accesses performed around the edge E that accepts the frame-start pixel
+  // of an armed load. At E and before they see UPDATE at 1, after E at 0, and
+  // a write of 1 performed at E arms the next frame start.
+
+  function automatic logic [31:0] staged_value(logic [11:0] address);
+    case (address)
+      A_LEVEL0: return {22'd0, staged_set.l0};
+      A_LEVEL1: return {22'd0, staged_set.l1};
+      A_LEVEL2: return {22'd0, staged_set.l2};
+      A_RECIP0: return {16'd0, staged_set.r0};
+      default:  return {16'd0, staged_set.r1};
+    endcase
+  endfunction
+
+  function automatic string response_text(bit error);
+    string text;
+    text = error ? "ERROR" : "OKAY";
+    return text;
+  endfunction
+
+  function automatic string edge_text(int offset);
+    return (offset == 0) ? "E" : $sformatf("E %s %0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // Arms a set other than the active one and plans a short frame whose start
+  // E falls offset edges before the edge p3 of an access at edge_time
+  task automatic load_edge_plan(band_set_t sets[2], inout int frame, input int offset, output real edge_time,
+                                output longint load_edge);
+    band_set_t set;
+    set = (active_set == sets[0]) ? sets[1] : sets[0];
+    write_band_set(set);
+    reg_write(A_UPDATE, 32'h1);
+    directed_for(set);
+    frame++;
+    edge_time = ahb_rise_after(pix_rise_time(later(line_tail, cycle) + 60));
+    load_edge = seen_after(edge_time) - 1 - offset;
+    void'(push_idle(int'(load_edge - later(line_tail, drive_next_accept))));
+    if (push_short_frame(frame, PATTERN_DIRECTED) != load_edge)
+      fail("bench: frame start not at its planned cycle");
+    wait_to_post(edge_time);
+  endtask
+
+  // The access must be performed offset edges after the frame start that the
+  // reference saw at E
+  function automatic void load_edge_planned(string what, ahb_result_t result, real edge_time, longint load_edge,
+                                            int offset);
+    check_planned(what, result, edge_time, load_edge + offset + 1);
+    if (update_last_start != load_edge)
+      fail($sformatf("bench: %s: the last frame start was in cycle %0d, planned %0d", what, update_last_start,
+                     load_edge));
+  endfunction
+
+  task automatic update_load_edge(band_set_t sets[2], inout int frame);
+    logic [11:0] targets[3] = '{A_LEVEL1, A_RECIP0, A_LEVEL2};
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    real         edge_time;
+    longint      load_edge;
+    longint      performed;
+    bit          armed;
+    string       what;
+    ahb_result_t result;
+    longint      corrected_before;
+
+    // ENABLE was cleared above, so stripe 0 is rebuilt again
+    send_record(0, record_index("typical_3"));
+    wait_rebuilt(0);
+    corrected_before = corrected_pixels;
+
+    // a read of UPDATE
+    for (int offset = -1; offset <= 1; offset++) begin
+      what = $sformatf("update: UPDATE read at %s", edge_text(offset));
+      load_edge_plan(sets, frame, offset, edge_time, load_edge);
+      reg_read(A_UPDATE, value);
+      result = reg_last_result;
+      load_edge_planned(what, result, edge_time, load_edge, offset);
+      performed = load_edge + offset;
+      armed = offset <= 0;
+      if (update_seen(performed) != int'(armed))
+        fail($sformatf("bench: %s: the reference expects %0d", what, update_seen(performed)));
+      $display("%s (frame start in cycle %0d): %0d", what, load_edge, value[0]);
+      if (value != {31'd0, armed})
+        fail($sformatf("%s reads %h, expected %0d", what, value, armed));
+      wait_lines_done();
+    end
+
+    // a write to a band setting
+    for (int offset = -1; offset <= 1; offset++) begin
+      address = targets[offset + 1];
+      what = $sformatf("update: write to %h at %s", address, edge_text(offset));
+      load_edge_plan(sets, frame, offset, edge_time, load_edge);
+      old_value = staged_value(address);
+      data = fresh_value(address);
+      reg_write(address, data);
+      result = reg_last_result;
+      load_edge_planned(what, result, edge_time, load_edge, offset);
+      performed = load_edge + offset;
+      armed = offset <= 0;
+      if (write_expect(address, 3'd2, performed) != int'(armed))
+        fail($sformatf("bench: %s: the reference expects response %0d", what, write_expect(address, 3'd2, performed)));
+      reg_read(address, value);
+      $display("%s (frame start in cycle %0d): %s, reads back %h", what, load_edge, response_text(result.error),
+               value);
+      if (result.error != armed)
+        fail($sformatf("%s got %s, expected %s", what, response_text(result.error), response_text(armed)));
+      if (value != (armed ? old_value : data & register_mask(address)))
+        fail($sformatf("%s: the register reads %h, expected %h", what, value,
+                       armed ? old_value : data & register_mask(address)));
+      wait_lines_done();
+    end
+
+    // a second write of 1 to UPDATE, then a read, a refused write and the
+    // next frame start, which loads the same set once more
+    for (int offset = -1; offset <= 1; offset++) begin
+      what = $sformatf("update: UPDATE written again at %s", edge_text(offset));
+      load_edge_plan(sets, frame, offset, edge_time, load_edge);
+      reg_write(A_UPDATE, 32'h1);
+      result = reg_last_result;
+      load_edge_planned(what, result, edge_time, load_edge, offset);
+      armed = offset >= 0;
+      if ((update_state == 1) != armed)
+        fail($sformatf("bench: %s: the reference has UPDATE at %0d after the write", what, update_state == 1));
+      reg_read(A_UPDATE, value);
+      address = targets[offset + 1];
+      old_value = staged_value(address);
+      data = fresh_value(address);
+      reg_write(address, data);
+      result = reg_last_result;
+      $display("%s (frame start in cycle %0d): UPDATE reads %0d, write to %h %s", what, load_edge, value[0], address,
+               response_text(result.error));
+      if (value != {31'd0, armed})
+        fail($sformatf("%s: UPDATE reads %h after the frame start, expected %0d", what, value, armed));
+      if (result.error != armed)
+        fail($sformatf("%s: write to %h got %s, expected %s", what, address, response_text(result.error),
+                       response_text(armed)));
+      reg_read(address, value);
+      if (armed && value != old_value)
+        fail($sformatf("%s: register %h reads %h after a refused write, expected %h", what, address, value, old_value));
+      wait_lines_done();
+
+      frame++;
+      load_edge = push_short_frame(frame, PATTERN_DIRECTED);
+      wait_cycle(start_of(frame, 1) + COLUMNS + 12);
+      if (update_last_start != load_edge || update_state != 0)
+        fail($sformatf("bench: %s: the reference did not load at the next frame start", what));
+      reg_read(A_UPDATE, value);
+      if (value != 32'd0)
+        fail($sformatf("%s: UPDATE reads %h after the next frame start, expected 0", what, value));
+      wait_lines_done();
+    end
+    $display("update: %0d pixels corrected in the frames around the load edge", corrected_pixels - corrected_before);
+    if (corrected_pixels == corrected_before)
+      fail("bench: update: no pixel around the load edge was corrected, so the frames tell no band set");
   endtask
 
   // Band levels at their extremes

@@ -99,6 +99,12 @@
   endfunction
 
   task automatic reg_finish(reg_request_t request, ahb_result_t result, int expected);
+    longint performed;
+    performed = result.timing_known ? result.seen_cycle - 1 : -1;
+
+    // a band-setting write is judged by UPDATE at the edge that performs it
+    if (request.operation == REG_WRITE && performed >= 0 && request.address >= A_LEVEL0 && request.address <= A_RECIP1)
+      expected = write_expect(request.address, request.size, performed);
     if (request.operation == REG_WRITE) begin
       if (result.aborted)
         fail($sformatf("write of %h to %h was aborted", request.data, request.address));
@@ -106,7 +112,7 @@
         fail($sformatf("write of %h to %h (size %0d): response %s, expected %s", request.data, request.address,
                        request.size, result.error ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY"));
       if (!result.aborted && !result.error && request.size == 3'd2 && request.address[1:0] == 2'd0)
-        apply_write(request.address, request.data, result.address_cycle, result.done_cycle);
+        apply_write(request.address, request.data, result.address_cycle, result.done_cycle, performed);
       if (request.address == A_CTRL) begin
         ctrl_writes--;
         ctrl_busy = ctrl_writes > 0;
@@ -116,7 +122,7 @@
       if (result.aborted || result.error)
         fail($sformatf("read of %h: %s", request.address, result.aborted ? "aborted" : "ERROR response"));
       else
-        check_read(request.address, result.data, result.address_cycle, result.done_cycle);
+        check_read(request.address, result.data, result.address_cycle, result.done_cycle, performed);
       if (stripe_sampling && request.address == A_STRIPE && !result.aborted && !result.error)
         stripe_sample(result);
     end
@@ -705,6 +711,10 @@
     update_low = 0;
     update_high = 0;
     update_early = 1'b0;
+    update_last_start = -1;
+    update_changes.delete();
+    update_posted.delete();
+    update_taken.delete();
     for (int i = 0; i < 24; i++)
       reg_qtable[i] = 'x;
     enable_epoch = 0;
