@@ -107,9 +107,9 @@ frame-start load of the band settings           UPDATE reads 1, so the load
                                                 takes the whole staged set. A
                                                 write while UPDATE is 0 cannot
                                                 meet a load.
-AHB write of 1 to UPDATE in the cycle of a      UPDATE is armed again, and the
-frame-start load                                next frame start loads the same
-                                                staged set once more.
+AHB write of 1 to UPDATE performed at the       UPDATE is armed again, and the
+``pix_clk`` edge that accepts the frame-start   next frame start loads the same
+pixel of a load                                 staged set once more.
 AHB write to CTRL's bypass bits, and accepted   Pixels accepted up to the
 pixels                                          ``ahb_clk`` edge that ends the
                                                 write's first data-phase cycle

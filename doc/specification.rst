@@ -626,9 +626,9 @@ size or alignment, an unmapped address, or a forbidden write (below) gets an
 ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait
 OKAY. ``HBURST`` and ``HPROT`` are ignored, and NONSEQ and SEQ are served
 alike. ``HRDATA`` is 0 after ``ahb_rst_n`` and then holds the data of the last
-read that went through the handshake. A write to a read-only register gets
-OKAY and changes nothing. Writing 1 to UPDATE in the cycle in which a frame
-start loads the settings arms it again.
+read that went through the handshake. A read that the register file refuses
+leaves HRDATA unchanged. A write to a read-only register gets
+OKAY and changes nothing.
 
 Band settings and UPDATE
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,9 +637,12 @@ The band levels and reciprocals are written into staging registers. Writing 1
 to UPDATE arms a load of the whole set into the active registers at the next
 frame start, that is, for the first pixel accepted with ``pix_in_sof`` after the
 write has been performed in the pixel domain (at p3 + ``Tp`` or later, Access
-timing). UPDATE reads 1 until that load
-has happened. While UPDATE is 1, a write to a level or reciprocal gets an
-ERROR response and changes nothing, so a frame never mixes two settings.
+timing). The load happens at the ``pix_clk`` edge that accepts that pixel, and
+an access performed after that edge reads UPDATE as 0. A write of 1 to UPDATE
+performed at that edge arms it again, for the next frame start. While UPDATE
+is 1, a write to a level or reciprocal gets an ERROR response and changes
+nothing, so a frame never mixes two settings. The active set is 0 from reset
+until the first load.
 
 Quantization tables can be written only while ENABLE is 0. A write to them
 while ENABLE is 1 gets an ERROR response and changes nothing.
@@ -793,8 +796,9 @@ leaves from a register and gate beside its pin, and ``coef_valid`` and
 exception is older than the clock gates and is kept: ``pix_in_valid`` and
 ``pix_in_sof`` also reach the lanes' settings through the UPDATE condition in
 the same cycle, because the frame-start pixel's stage 2 compares with the new
-settings. That path ends at the enable of the three lane settings gates, and
-it has the same 4.0 ns input budget. Its slack is part of the sign-off slack
+settings. That path ends at the enable of the three lane settings gates and at
+UPDATE's flip-flop, which clears at the same edge, and it has the same 4.0 ns
+input budget. Its slack is part of the sign-off slack
 check, since the gates' enables are timed as clock gating checks. Each
 crossing between the clocks is bounded to one functional pixel period, 8 ns,
 in both modes and has no hold check. ``pix_rst_n`` is bounded to 8 ns into
@@ -1305,119 +1309,21 @@ layout.
 Release 2.3
 -----------
 
-Release 2.3 adds LOW_BYPASS (CTRL[5], Arithmetic) as a metal-only ECO on the
-routed database of release 2.2. The base layers of release 2.2 are taken as
-built, so the ECO brings spare cells of release 2.2 into use and rewires
-existing nets, and adds, removes, moves or resizes no cell (fill, taps and
-tree buffers included). Only the layers of Spare cells in the integration
-notes change: Metal2 to Metal5 and Via1 to Via4. Release 2.2's RTL, scripts and
-database stay as they are, and its RTL, model and testbench changes are
-patches in ``eco/`` that the build applies to a copy. Everything else above,
-the pixel latency of 8 clocks in every mode included, is that of release 2.2.
-Release 2.3 is commit ``5f925fa``, and ``runs/eco2.rst`` compares what was
-built with the plan below.
+Release 2.3 (commit ``5f925fa``) added LOW_BYPASS (CTRL[5], Arithmetic) as a
+metal-only ECO on the routed database of release 2.2. It brought 28 spare
+cells into use and changed only Metal2 to Metal5 and Via1 to Via4. Its RTL,
+model and testbench changes are the patches in ``eco/``, which apply to that
+commit's sources, beside the ECO's steps. The specification at that commit
+gives the ECO's plan, and ``runs/eco2.rst`` compares what was built with it.
 
-ECO plan
-~~~~~~~~
+Release 2.4
+-----------
 
-The patch adds ten flip-flops. Each maps to one spare ``sg13g2_dfrbp_1``,
-clocked by ``pix_clk`` and reset by the pixel domain's synchronized reset:
-
-======================================== ====================================== ==============
-register of the patched RTL              next state                             count
-======================================== ====================================== ==============
-``u_registers.low_bypass``               ``access_write_data[5]`` on a CTRL     1
-                                         write, else held
-``u_pixel_path.low_bypass_stage[1]``     ``low_bypass``                         1
-``u_pixel_path.low_bypass_stage[2:3]``   the stage before                       2
-``g_lane[k].u_lane.s4_low_clear``        ``low_bypass_stage[3]`` and the lane's 3
-                                         ``s3_code`` of 0
-``g_lane[k].u_lane.s5_low_clear``        ``s4_low_clear``                       3
-======================================== ====================================== ==============
-
-The lane's ``s6_delta`` is cleared by ``clear_delta`` or ``s5_low_clear``, and
-CTRL reads ``low_bypass`` in bit 5. The gates map onto the spare kinds as
-follows, where a name ending in ``_n`` is the complement:
-
-============================== ============================================================ ==============
-function                       spare cells                                                  cells
-============================== ============================================================ ==============
-CTRL[5] load                   mux2 (A0 = ``low_bypass``, A1 = write data bit 5, S = CTRL   1 mux2
-                               write enable)
-CTRL[5] read                   nand2 (CTRL select, ``low_bypass``), nor2 (that, strobe_n),  1 nand2, 2
-                               nor2 (that, old next state of read data bit 5), inverter     nor2, 1 inv
-                               into the read data register's D
-band code 0 and LOW_BYPASS,    nor2 (``s3_code[1]``, ``s3_code[0]``), mux2 (A0 tied low, A1 3 nor2, 3 mux2
-each lane                      = that, S = ``low_bypass_stage[3]``) into ``s4_low_clear``
-delta clear, each lane         inverter (the color bit of stage 5), nand2 (that,            3 inv, 3 nand2
-                               ``s5_low_clear``'s Q_N), in place of the color bit at every
-                               load but the scan input
-============================== ============================================================ ==============
-
-The new flip-flops are not scanned, so after a scan load their values follow
-from logic that the test pattern does not set. A nor2 (``low_bypass``'s Q_N,
-``test_mode``) therefore feeds ``low_bypass_stage[1]``, which holds the flags
-of every lane at 0 five clocks into test mode, and the lanes' ``s6_delta``
-logic stays as observable in test as in release 2.2. In all, 10 flip-flops, 4
-mux2, 4 nand2, 6 nor2 and 4 inverters. The ECO finds
-its join points in release 2.2's netlist by query:
-
-* by register name, the Q nets of ``color_bypass`` at stage 5 (bits 12 to 14,
-  one per color), of each lane's ``s3_code``, of ``u_ahb.access_write_data[5]``
-  and its clones, and the D net of ``u_registers.access_read_data[5]``
-* by function, the CTRL write enable (request seen, not yet acknowledged,
-  a write, word address 0), the CTRL select (word address 0) and the
-  complement of the strobe (request seen, not yet acknowledged). A random
-  simulation of the routed netlist gives the nets that carry each, with
-  address bits drawn mostly 0, and the equivalence check of the ECO's netlist
-  is the proof
-* a reset net of the pixel domain, driven from the reset synchronizer through
-  buffers, with a free load near each new flip-flop
-* a clock leaf of ``pix_clk`` near each new flip-flop, driven from the root
-  through buffers only, whose loads are all flip-flop clock pins, with the
-  fewest sinks among the near ones
-* ``test_mode`` and its buffered copies.
-
-IHP's Liberty limits every net to 8 loads, clock nets included, and a metal-only
-ECO cannot add a buffer later, so every join net and leaf must have room for
-its new loads before it is taken. Of several copies of a signal the ECO takes
-the nearest with room, and a leaf takes both flip-flops of a pair, so it needs
-two free loads. The ECO's report gives each joined net's loads after the
-change.
-
-A leaf behind a clock gate never loads a flip-flop when its gate is closed,
-and a leaf that also drives clock gates arrives early and leaves little hold
-margin, so neither is taken. Each new gate takes the nearest free spare of its
-kind to the pins that it joins, and the flip-flops of one pipeline take spares
-of one group where they can, so that they share a leaf. The spare groups near
-the logic are channel_5 and channel_6 and east_2 and east_3 for the lanes,
-whose ``s3_code`` and ``s6_delta`` flip-flops lie east of x = 2,300 um on both
-sides of the read channel, and band_12, band_19 and north_east_0 for the
-register file.
-
-At 8 ns with 300 ps of uncertainty, every new path has up to four spare gates
-and, between the register file and the lanes, up to about 1 mm of wire from a
-``dfrbp_1``, against about 7.2 ns:
-
-================================================ ========================= =========
-path                                             logic                     estimate
-================================================ ========================= =========
-CTRL write enable to ``low_bypass``              mux2                      2.0 ns
-``low_bypass`` to read data bit 5                nand2, nor2, nor2, inv    1.8 ns
-``low_bypass`` to ``low_bypass_stage[1]``        nor2                      1.0 ns
-``low_bypass_stage[1]`` to ``[2]`` and ``[2]``   wire, up to 1 mm          1.5 ns
-to ``[3]``
-``low_bypass_stage[3]`` to each lane's mux2 S    mux2, up to 600 um        1.5 ns
-``s3_code`` to ``s4_low_clear``                  nor2, mux2                1.2 ns
-``s5_low_clear`` to ``s6_delta``                 nand2 and the lane's      1.5 ns
-                                                 clear logic
-================================================ ========================= =========
-
-The estimates are arrival times at the slow corner with the clock's mean
-arrival taken out, to be compared with the routed figures. Hold is tightest on
-the flip-flop to flip-flop paths of the two pipelines, which have no logic, so
-their flip-flops share a leaf or a spare ``buf_2`` goes into the path. The
-spares cannot give a delay cell, a scan flip-flop or a clock gate: the new
-flip-flops are not scanned (the ECO's report lists them and the logic that
-only they feed), their clock runs in every cycle, and hold can be mended only
-with spare buffers and inverter pairs.
+Release 2.4 folds the patches of release 2.3 into ``rtl/``, ``model/`` and
+``tb/`` and lays the block out again in the same outline, pins, macro places,
+power grid and spare cell groups. Its one change of function is the edge at
+which UPDATE clears (Band settings and UPDATE). Releases 2.2 and 2.3 cleared
+it one ``pix_clk`` edge after the load, so an access performed at that later
+edge still read 1, and a write of 1 performed at the load edge was lost.
+Everything else above, the pixel latency of 8 clocks included, is that of
+release 2.3.

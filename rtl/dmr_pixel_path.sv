@@ -75,18 +75,12 @@ module dmr_pixel_path (
   end
 
   // Band settings load as the frame-start pixel enters stage 1, since stage 2
-  // is the first to use them.
+  // is the first to use them. The same edge clears UPDATE, so an access one
+  // edge later already sees the load.
   logic settings_load;
 
   assign settings_load = pix_in_valid && pix_in_sof && update_pending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_load <= 1'b0;
-    end else begin
-      update_load <= settings_load;
-    end
-  end
+  assign update_load = settings_load;
 
   // Stage 2: position
   logic [9:0]  s2_column;

@@ -137,7 +137,7 @@ module dmr_register_file (
     end
   end
 
-  // A write of 1 in the cycle of a load re-arms it, so UPDATE reads 1 until a load after that write.
+  // A write of 1 performed at the load edge wins, so the next frame start loads the same set again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_pending <= 1'b0;
