@@ -346,12 +346,12 @@ script that covers it. No requirement was eased.
      - sign-off slack (``runs/speed-2.0.rst``)
    * - Y4
      - After an underrun the next record starts four clocks after the take
-       event, so at 114.6 MHz it has 2,891 clocks for a 2,895-clock rebuild
-       and underruns too. Passed stripes still gave the 90 Hz spare of over
-       450 clocks.
+       event, so at 114.89 MHz, with a stripe window of 2,901 clocks, it has
+       2,897 clocks for a 2,900-clock rebuild and underruns too. Passed
+       stripes still gave the 90 Hz spare of 463 clocks.
      - minor
-     - Speed grade gives 114.8 MHz for a late record to cost only its own
-       stripe, and Passed stripes gives 258 clocks of spare at 120 Hz. The
+     - Speed grade gives 115.0 MHz for a late record to cost only its own
+       stripe, and Passed stripes gives 253 clocks of spare at 120 Hz. The
        120 Hz lines of release 2.1 showed one more case: a record that comes
        after its stripe was passed keeps a coefficient SRAM until the decoder
        drops it, and with the records behind it sent ahead the next stripe

@@ -446,7 +446,7 @@ The block assumes that the chip's record source streams the records in ring
 order, stripe after stripe, each complete before its stripe's rebuild
 window closes (four line periods before the stripe is shown, 3,367 clocks at
 90 Hz and 100 MHz, 3,157 at 120 Hz and 125 MHz, of which the rebuild takes
-2,895). A record that is late costs its
+2,900). A record that is late costs its
 own stripe, which passes uncorrected with UNDERRUN set, and nothing more if
 the records behind it are in time. A record for a stripe that the panel has
 already passed is dropped as fast as the loader takes its words, one a

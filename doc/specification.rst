@@ -126,7 +126,7 @@ the first pixel of group 79 of line ``4s+3``, and the release of stripe ``s``
 came eight pixels earlier. The rebuild window of a stripe thus runs from the
 release of the stripe two places earlier to its own take event: four line
 periods, 3,367 clocks at 90 Hz and 3,157 at 120 Hz with 125 MHz, against
-2,880 clocks of writes plus the transform's fill (2,895 clocks in all).
+2,880 clocks of writes plus the transform's fill (2,900 clocks in all).
 
 A group is corrected only if its nine words were staged for that exact group
 (line and group) and its stripe is SHOWN. Otherwise it passes uncorrected at
@@ -159,7 +159,9 @@ are exact to the cycle, because STRIPE, REBUILD_MAX and MALFORMED show them:
   the half in its first FREE cycle and none later. In that cycle the decoder
   leaves the record and releases its coefficient SRAM if it is still reading
   it, rows already released are flushed from the transform, the writer ends
-  the rebuild, and the rebuild-time measurement is dropped. A stopped rebuild
+  the rebuild, and the rebuild-time measurement is dropped. A record word that
+  waits for that SRAM is accepted from the third edge after the half becomes
+  FREE. A stopped rebuild
   changes neither STRIPE nor REBUILD_MAX. MALFORMED is set for a malformed
   row only if the decoder reached that row before the stop. The loader and
   the other coefficient SRAM are not touched.
@@ -176,8 +178,8 @@ behind it arrive in time. The take event of an underrun stripe ``t`` sets
 FREE, four clock edges after the pixel of that take event is accepted. The
 writer then starts the next record, whose own take event is four line periods
 after the take event of ``t`` (3,367 clocks at 90 Hz and 3,157 at 120 Hz with
-125 MHz), so a next record that is complete in time still has over 450 clocks
-to spare at 90 Hz and 258 at 120 Hz. A record that arrives
+125 MHz), so a next record that is complete in time still has 463 clocks to
+spare at 90 Hz and 253 at 120 Hz. A record that arrives
 after its stripe was passed is dropped when it reaches the decoder, and the
 records behind it go on as soon as they are complete. The half of an
 underrun stripe is FREE from that same take event whatever the lines after it
@@ -187,7 +189,7 @@ A record that arrives after its stripe was passed keeps its coefficient SRAM
 until the decoder reaches it and drops it. A record that the stream sends
 behind it can only load once that SRAM is free, so when the decoder is still
 rebuilding the stripe before, the stripe of that next record underruns if its
-load and its rebuild of 2,895 clocks no longer fit before its take event. The
+load and its rebuild of 2,900 clocks no longer fit before its take event. The
 bench's ``late_record`` run sends the records of stripes 11 and 12 ahead of a
 record of stripe 10 that comes after its release event. At 90 Hz only stripe
 10 passes uncorrected, while at 120 Hz stripe 13 underruns as well, because
@@ -232,8 +234,10 @@ Start, disable and irregular timing
   rule below, and passes the rest uncorrected. A write that sets ENABLE
   applies the new bypass bits to the stripes that are corrected after it.
 * Frame start in mid-frame, or a short line. The group that starts at the
-  unexpected marker was not staged and passes uncorrected, SYNC_ERROR is set,
-  and the prefetch order continues from the new position. After a frame start
+  unexpected marker passes uncorrected, unless its words were staged for it,
+  which happens only after a line of 633 to 639 pixels whose next line starts
+  8 or more cycles after its pixel at column 632. SYNC_ERROR is set either
+  way, and the prefetch order continues from the new position. After a frame start
   in mid-frame, ``c`` becomes 0 at the next take event, which takes stripe 0
   if it is READY and frees every other WRITING or READY half whose stripe is 0
   or 161 to 319, unread. A half that
@@ -255,18 +259,21 @@ Details of the sequencing
 
 * The writer starts the next record only after the last tile-buffer write of
   the stripe before it, or after that rebuild was stopped, so two stripes
-  never share the transform pipeline. This costs about 15 clocks of fill per
+  never share the transform pipeline. This costs about 20 clocks of fill per
   stripe.
 * No prefetch is made from a pixel at column 640 or beyond or on line 1,280
   or beyond. The group after such a pixel therefore keeps the words staged
   before it and is corrected if they are its own.
 * When two group starts come less than three cycles apart (lines of a few
-  pixels), the newer prefetch replaces the older one.
+  pixels), the newer prefetch replaces the older one. A take event that the
+  older one made still counts.
 * A pixel accepted in the cycle in which ENABLE is seen low, or later, passes
   uncorrected. So does every pixel of a group whose first pixel is accepted
   in the cycle just before, because that group's words are dropped with
   ENABLE before its first pixel reaches the staging. The band settings load
-  at a frame start whatever ENABLE is.
+  at a frame start whatever ENABLE is. A take event whose ``c`` would be set
+  at or after the edge at which ENABLE is first seen low (p3 + ``Tp`` of the
+  clearing write) is dropped and sets no UNDERRUN.
 
 Position tracking
 ~~~~~~~~~~~~~~~~~
@@ -317,8 +324,9 @@ token bits    field
 7:0           level, signed; a level of 0 is the end-of-tile token
 ============= =================================================================
 
-A stripe record holds 720 tiles in this order: band 0 to 2, then color R, G,
-B, then tile 0 to 79. Each tile's 32 coefficients are scanned in row-major
+A stripe record holds 720 tiles, band outermost and tile innermost: tile ``t``
+of color ``c`` in band ``b`` is tile number ``240b + 80c + t`` of the record,
+counting from 0. Each tile's 32 coefficients are scanned in row-major
 order, position ``p = 8v + u`` for coefficient row ``v`` (0 to 3, vertical
 frequency) and column ``u`` (0 to 7, horizontal frequency). A level token's
 position is the previous level's position plus one plus its run, counting from
@@ -374,8 +382,8 @@ agree on every record:
 An end-of-tile token may carry any run and any reserved bits, and a single
 padding token in the last word may hold any value. The length check counts
 every token word up to ``coef_last``, the dropped ones included. Tokens read
-past the record's end count as examined tokens but never add a bubble,
-because each one closes its row.
+past the record's end count as examined tokens, so the first one can cost its
+row a bubble, and each later one closes a row of its own.
 
 Each of these sets MALFORMED once the decoder reaches it. A stripe decoded from
 a malformed record is written normally and may underrun if its bubbles make it
@@ -530,8 +538,8 @@ A pixel sampled at rising edge ``n`` is sampled by the receiver at edge
 ``L`` is the same for every pixel, in every mode of the engine (corrected,
 bypassed, disabled, underrun). ``pix_out_valid``, ``pix_out_sol`` and
 ``pix_out_sof`` are the input markers ``L`` cycles late, with ``sol`` and
-``sof`` forced low where ``valid`` was low. ``pix_out_data`` is 0 in a cycle
-with ``pix_out_valid`` low.
+``sof`` forced low where ``valid`` was low. ``pix_out_data`` is 0 whenever
+``pix_out_valid`` is low, from the assertion of ``pix_rst_n`` on.
 
 At 125 MHz the latency is 64 ns, and 80 ns at 100 MHz. SRAM read data goes
 straight into a register beside the macro with no logic between, and each
@@ -660,7 +668,10 @@ Resets
   is asserted, and for two to three ``ahb_clk`` cycles after ``pix_rst_n``
   rises (two synchronizer stages and the phase between the clocks), an access
   gets an ERROR response, and a request in flight is abandoned with an
-  ERROR response.
+  ERROR response. An access sampled in that time gets its ERROR response
+  from a0, and the ERROR response of a request in flight starts at the first
+  or second ``ahb_clk`` edge after ``pix_rst_n`` falls (the second where its
+  OKAY would have started at the first).
 * ``ahb_rst_n`` is asserted asynchronously and released synchronously to
   ``ahb_clk``, as the AHB protocol defines for HRESETn. It resets the AHB front
   end directly, with recovery and removal timed against ``ahb_clk``, so the
@@ -671,7 +682,9 @@ Resets
   directly, so the tester controls them.
 
 While the pixel domain is in reset, ``coef_ready`` and ``pix_out_valid`` are
-low and pixels are not accepted. While the AHB domain is in reset,
+low and pixels are not accepted. The first pixel accepted after ``pix_rst_n``
+rises is the one at the third ``pix_clk`` edge after the rise. While the AHB
+domain is in reset,
 ``HREADYOUT`` is high and ``HRESP`` is OKAY, and no transfer is accepted.
 
 Minimum reset lengths
@@ -694,12 +707,12 @@ Speed grade
 -----------
 
 Release 2.0 signs off with ``pix_clk`` at 125 MHz (8 ns), for 640 x 1,280
-panels at 120 Hz. A stripe's rebuild of 2,895 clocks then fits in its window
+panels at 120 Hz. A stripe's rebuild of 2,900 clocks then fits in its window
 of 3,157 clocks, and the panel rate that a clock serves is
-``f / (2,895 x 330)``, so 120 Hz needs at least 114.6 MHz in steady state.
+``f / (2,900 x 330)``, so 120 Hz needs at least 114.9 MHz in steady state.
 After an underrun the next record starts four clocks after the take event
 (Passed stripes), so that a late record costs only its own stripe at 120 Hz
-the clock must be at least ``(2,895 + 4) x 330 x 120 Hz``, 114.8 MHz. The block runs
+the clock must be at least ``(2,900 + 4) x 330 x 120 Hz``, 115.0 MHz. The block runs
 unchanged at any ``pix_clk`` from 100 to 125 MHz, and a 100 MHz product keeps
 the 90 Hz of release 1.2. Function, ports, registers, pins, outline and the
 pixel latency of 8 clocks are those of release 1.2. ``ahb_clk`` stays at
@@ -723,8 +736,8 @@ line timing.
 
 The grades' panels run at 120 and 90 Hz, and 60 Hz below them. A clock
 ``f`` serves a rate ``r`` when a late record still costs only its own stripe,
-that is when ``f >= (2,895 + 4) x 330 x r``, so 120 Hz needs 114.8 MHz and
-90 Hz 86.1 MHz. The sustained workload drives the lines of the fastest rate
+that is when ``f >= (2,900 + 4) x 330 x r``, so 120 Hz needs 115.0 MHz and
+90 Hz 86.3 MHz. The sustained workload drives the lines of the fastest rate
 that its pixel clock serves (Panel and stripes), 120 Hz at 8 ns and 90 Hz at
 10 ns, and every run that uses panel lines takes them from the same rule. A
 legal rebuild must finish within the stripe window less 67 clocks (3,090 at
@@ -1227,7 +1240,9 @@ lanes, which the estimate did not count. The row and column passes are staged
 around carry-save trees to meet 10 ns with scan flip-flops in, which costs
 adders and pipeline registers. ``ROW_CLOCKS`` = 2 would halve the transform
 (21,722 cells for the rebuild unit against 30,765) but limits the panel to
-about 52 Hz, so it is not used.
+about 52 Hz, so it is not used. The tile writer then writes every other
+clock, so REBUILD_MAX reads 5,759 for a legal record and each bubble costs two
+clocks.
 
 RTL freeze
 ----------

@@ -1750,7 +1750,7 @@
     // records of 11 and 12 rebuild back to back from the release of stripe 9.
     // The dropped record of 10 keeps its coefficient SRAM until the decoder is
     // done with 12, so the record of 13 loads only then, one word a clock, and
-    // its rebuild of 2,895 clocks must still end before its take event.
+    // its rebuild of 2,900 clocks must still end before its take event.
     at_blanking(0, 47);
     passed_record = record_of(10);
     next_body = record_index($sformatf("typical_%0d", 1 + 13 % 4));

@@ -115,11 +115,11 @@ module niaouli_dmr_tb;
   real    ahb_phase = 1.13;
 
   // Panel line timing, from the pixel clock. A clock f serves a panel rate r
-  // when f >= (2,895 + 4) x 330 x r, so that a late record costs only its own
+  // when f >= (2,900 + 4) x 330 x r, so that a late record costs only its own
   // stripe, and the runs drive the fastest rate that it serves unless
   // +panel_hz=N names another.
   localparam int FRAME_LINES = 1320;
-  localparam int REBUILD_CLOCKS = 2895;
+  localparam int REBUILD_CLOCKS = 2900;
   localparam int RESTART_CLOCKS = 4;
   localparam int PANEL_RATES [3] = '{120, 90, 60};
 
