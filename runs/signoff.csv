@@ -17,20 +17,20 @@ niaouli_dmr,bench_short_line_shown_after,4
 niaouli_dmr,bench_short_line_underruns,1
 niaouli_dmr,bench_stripe_margin_min,219
 niaouli_dmr,bench_stripe_window,3157
-niaouli_dmr,cell_area_um2,899964
+niaouli_dmr,cell_area_um2,897001
 niaouli_dmr,core_area_um2,4.91347e+06
 niaouli_dmr,die_area_um2,5.01697e+06
-niaouli_dmr,excepted_endpoints,6858
+niaouli_dmr,excepted_endpoints,6884
 niaouli_dmr,exceptions,16
-niaouli_dmr,hold_slack_ns,0.044165
+niaouli_dmr,hold_slack_ns,0.029347
 niaouli_dmr,max_delays_ns,12
 niaouli_dmr,period_ns,8
 niaouli_dmr,pixel_latency_spread,0
-niaouli_dmr,power_mw,62.405
-niaouli_dmr,setup_slack_ns,0.353468
-niaouli_dmr,synth_cells,41979
-niaouli_dmr,timed_endpoints,35118
-niaouli_dmr,wire_length_um,3.02891e+06
+niaouli_dmr,power_mw,62.3205
+niaouli_dmr,setup_slack_ns,0.219087
+niaouli_dmr,synth_cells,42040
+niaouli_dmr,timed_endpoints,35172
+niaouli_dmr,wire_length_um,2.99492e+06
 niaouli_dmr_100mhz,bench_color_bypass_compared,21
 niaouli_dmr_100mhz,bench_color_bypass_differing,0
 niaouli_dmr_100mhz,bench_color_bypass_timed,27
@@ -49,20 +49,20 @@ niaouli_dmr_100mhz,bench_short_line_shown_after,4
 niaouli_dmr_100mhz,bench_short_line_underruns,1
 niaouli_dmr_100mhz,bench_stripe_margin_min,441
 niaouli_dmr_100mhz,bench_stripe_window,3367
-niaouli_dmr_100mhz,cell_area_um2,899964
+niaouli_dmr_100mhz,cell_area_um2,897001
 niaouli_dmr_100mhz,core_area_um2,4.91347e+06
 niaouli_dmr_100mhz,die_area_um2,5.01697e+06
-niaouli_dmr_100mhz,excepted_endpoints,6858
+niaouli_dmr_100mhz,excepted_endpoints,6884
 niaouli_dmr_100mhz,exceptions,16
-niaouli_dmr_100mhz,hold_slack_ns,0.044165
+niaouli_dmr_100mhz,hold_slack_ns,0.029347
 niaouli_dmr_100mhz,max_delays_ns,12
 niaouli_dmr_100mhz,period_ns,10
 niaouli_dmr_100mhz,pixel_latency_spread,0
-niaouli_dmr_100mhz,power_mw,47.5902
-niaouli_dmr_100mhz,setup_slack_ns,1.30154
-niaouli_dmr_100mhz,synth_cells,41979
-niaouli_dmr_100mhz,timed_endpoints,35118
-niaouli_dmr_100mhz,wire_length_um,3.02891e+06
+niaouli_dmr_100mhz,power_mw,47.5383
+niaouli_dmr_100mhz,setup_slack_ns,1.52957
+niaouli_dmr_100mhz,synth_cells,42040
+niaouli_dmr_100mhz,timed_endpoints,35172
+niaouli_dmr_100mhz,wire_length_um,2.99492e+06
 niaouli_dmr_eco1,bench_color_bypass_compared,21
 niaouli_dmr_eco1,bench_color_bypass_differing,0
 niaouli_dmr_eco1,bench_color_bypass_landing,5
