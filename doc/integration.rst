@@ -11,8 +11,8 @@ specified in the interface page, the behaviour in the specification.
 
 These notes give what the chip needs to place, supply, clock, time and test
 the block. Unless a row names another source, the figures come from the
-layout of release 2.2, read by the whole sign-off runs of both grades
-(``runs/release-2.2.rst``), either from their reports or from the hand-off
+layout of release 2.4, read by the whole sign-off runs of both grades
+(``runs/release-2.4.rst``), either from their reports or from the hand-off
 views that ``make handoff`` collects from the layout.
 ``make handoff-notes`` prints the pin, supply, antenna and scan tables below
 from the hand-off LEF and the scan report, and the sign-off figures from a
@@ -46,12 +46,14 @@ file                               contents
                                    clone's slack before and after
 ``scan_chains.txt``                scan chains and their order
 ``spare_cells.txt``                spare cell groups with their places and nearby
-                                   units, the tie cell of every unused spare input,
-                                   and from release 2.3 on the spares in use with
-                                   their function and nets
-``mask_changes.txt``               release 2.3 on: each GDS layer and datatype
-                                   against release 2.2's GDS, with its count of
-                                   changed shapes
+                                   units, and the tie cell of every unused spare
+                                   input. After an ECO it also lists the spares in
+                                   use with their function and nets.
+``mask_changes.txt``               written by an ECO's hand-off: each GDS layer and
+                                   datatype against the GDS of the release that the
+                                   ECO starts from, with its count of changed
+                                   shapes (none in release 2.4, whose 912 spares
+                                   are all unused)
 ================================== ================================================
 
 The SDC files need nothing but the netlist, the SPEF and the kit's cell and
@@ -142,21 +144,22 @@ where one is wider than 5 um and they run side by side for over 50 um. The
 block's own straps give no relief from it.
 
 The block's static IR drop at 125 MHz on the workload's 120 Hz lines, with
-ideal supplies at every TopMetal1 pin shape, is 0.056% on VDD (0.666 mV)
-and 0.052% on VSS (0.620 mV). The VDD drop is worst at a buffer of a gated
-clock tree of the pixel path, in the strip east of the tile columns, and the
-VSS drop at a leaf buffer of the ``pix_clk`` tree in the read channel. At
-100 MHz the VDD drop is 0.043%. Of the 3% per rail that the specification
-allows, this leaves 2.94% (35.3 mV) to the chip's grid down to the TopMetal1
-pins, because the two drops add.
+ideal supplies at every TopMetal1 pin shape, is 0.066% on VDD (0.797 mV)
+and 0.059% on VSS (0.713 mV). The VDD drop is worst at the root buffer of a
+pixel lane's gated clock tree, just north of tile SRAM 1.2, and the VSS drop
+at a buffer of the ``pix_clk`` tree in the gap between tile SRAMs 1.1 and
+1.2, about 60 um north of the read channel. At 100 MHz the VDD drop is
+0.050%. Of the 3% per rail that the specification allows, this leaves 2.93%
+(35.2 mV) to the chip's grid down to the TopMetal1 pins, because the two
+drops add.
 
 Power
 -----
 
-The block draws 62.4 mW at the typical corner (1.2 V, 25 C) in the functional
+The block draws 62.3 mW at the typical corner (1.2 V, 25 C) in the functional
 mode at 125 MHz, with the activity of the testbench's sustained workload on
 120 Hz panel lines (789 and 790 pixel clocks) and ``ahb_clk`` at 50 MHz. At
-100 MHz on 90 Hz lines (841 and 842 clocks) it draws 47.6 mW. The activity
+100 MHz on 90 Hz lines (841 and 842 clocks) it draws 47.5 mW. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 The spare cells draw no dynamic power, since none of their inputs moves, and
 leak 0.14 uW in all at the typical corner (0.58 uW at the slow corner).
@@ -165,9 +168,9 @@ leak 0.14 uW in all at the typical corner (0.58 uW at the slow corner).
 part             125 MHz, 120 Hz   100 MHz, 90 Hz
 ================ ================= =================
 internal         49.0 mW           37.4 mW
-switching        13.4 mW           10.2 mW
+switching        13.3 mW           10.1 mW
 leakage          0.017 mW          0.017 mW
-of which clocks  8.7 mW            6.7 mW
+of which clocks  8.6 mW            6.7 mW
 of which SRAMs   21.7 mW           16.3 mW
 ================ ================= =================
 
@@ -185,18 +188,18 @@ clock edge at that time, and any difference comes out of the budget.
 ========= ====================== ============= ================ ============
 clock     mean arrival, slow     typical       fast             period
 ========= ====================== ============= ================ ============
-pix_clk   2.179 ns               1.438 ns      1.015 ns         8 ns (40 ns)
-ahb_clk   0.446 ns               0.286 ns      0.197 ns         20 ns (40 ns)
+pix_clk   1.955 ns               1.273 ns      0.878 ns         8 ns (40 ns)
+ahb_clk   0.464 ns               0.296 ns      0.203 ns         20 ns (40 ns)
 ========= ====================== ============= ================ ============
 
 The arrivals are the mean over the port registers, counted from the clock
-pin driven by ``sg13g2_buf_4``. The largest skew between registers is 223 ps,
-the largest distance of a port register from that mean is 68 ps (the pixel
-input register ``s1_data[22]``, early, at the slow corner), and the clock-pin
-slew is at most 122 ps at the typical corner. The ``pix_clk`` tree holds 96
+pin driven by ``sg13g2_buf_4``. The largest skew between registers is 190 ps,
+the largest distance of a port register from that mean is 73 ps (the pixel
+input register ``s1_data[8]``, early, at the slow corner), and the clock-pin
+slew is at most 113 ps at the typical corner. The ``pix_clk`` tree holds 96
 clock gates, each ahead of its own register group. The port registers and
 the coefficient SRAM clock pins sit on ungated leaves. The six tile SRAMs are
-clocked 0.96 to 1.04 ns ahead of the registers by a branch of their own, on
+clocked 1.10 to 1.17 ns ahead of the registers by a branch of their own, on
 purpose, because their read needs it at 8 ns. That skew is inside the block
 and the ports do not see it. The Liberty views
 give each clock pin its tree's delay as ``min_clock_tree_path`` and
@@ -272,14 +275,14 @@ in scan shift and 0 in the functional mode, and every clock gate opens on
 ===== ======= ========== ============ =============
 chain clock   flip-flops input        output
 ===== ======= ========== ============ =============
-0     pix_clk 1,059      scan_in[0]   scan_out[0]
-1     pix_clk 1,058      scan_in[1]   scan_out[1]
-2     pix_clk 1,058      scan_in[2]   scan_out[2]
-3     pix_clk 1,059      scan_in[3]   scan_out[3]
-4     pix_clk 1,058      scan_in[4]   scan_out[4]
-5     pix_clk 1,058      scan_in[5]   scan_out[5]
+0     pix_clk 1,060      scan_in[0]   scan_out[0]
+1     pix_clk 1,060      scan_in[1]   scan_out[1]
+2     pix_clk 1,059      scan_in[2]   scan_out[2]
+3     pix_clk 1,060      scan_in[3]   scan_out[3]
+4     pix_clk 1,059      scan_in[4]   scan_out[4]
+5     pix_clk 1,060      scan_in[5]   scan_out[5]
 6     ahb_clk 93         scan_in[6]   scan_out[6]
-7     pix_clk 1,058      scan_in[7]   scan_out[7]
+7     pix_clk 1,059      scan_in[7]   scan_out[7]
 ===== ======= ========== ============ =============
 
 ``scan_chains.txt`` gives this table and then each chain's flip-flops, one a
@@ -312,25 +315,25 @@ pins) carry no figure.
 direction pins statements                         gate area um2  diffusion    largest
                                                                  area um2     ratio
 ========= ==== ================================== ============== ============ ==========
-input     129  gate, metal, ratios                0.18 to 0.73                18.3
-input     3    gate, metal, cut, ratios           0.54 to 1.45                62.9
+input     130  gate, metal, ratios                0.18 to 1.45                18.3
+input     2    gate, metal, cut, ratios           0.54 to 1.45                57.8
 input     8    none
-output    73   diffusion, metal                                  0.68 to 0.71
-output    3    diffusion, metal, cut                             0.71
+output    75   diffusion, metal                                  0.63 to 0.71
+output    1    diffusion, metal, cut                             0.71
 ========= ==== ================================== ============== ============ ==========
 
-Every read input except the two clocks and ``ahb_rst_n`` drives one buffer
-within 20 um of its pin, so the block adds little metal to those nets, and
-their largest ratio is 18.3. The wires of ``pix_clk`` and ``ahb_clk`` run
-225 and 82 um to their root buffers, and that of ``ahb_rst_n`` 186 um to
-six buffers. The largest ratio of all is 62.9, on ``pix_clk``, against the
-200 that the technology LEF allows on the metal layers. The
-chip's router must meet the kit's antenna rule on every net into the block's
-inputs with these figures counted, which the OpenROAD antenna check does when
-it reads the LEF. No input of the block carries its own diode, so a long chip
-wire into an input needs one at the pin or a jump to a higher layer, as any
-gate input of the chip would. Sign-off found no net of the block that breaks
-the rule.
+Every read input except ``ahb_clk`` and ``ahb_rst_n`` drives one buffer
+over less than 20 um of wire, the root buffer of its tree in the case of
+``pix_clk``, so the block adds little metal to those nets, and their largest
+ratio is 18.3. The wire of ``ahb_clk`` runs 111 um to its root buffer, and
+that of ``ahb_rst_n`` 204 um to five buffers. The largest ratio of all is
+57.8, on ``ahb_rst_n``, against the 200 that the technology LEF allows on the
+metal layers. The chip's router must meet the kit's antenna rule on every net
+into the block's inputs with these figures counted, which the OpenROAD
+antenna check does when it reads the LEF. No input of the block carries its
+own diode, so a long chip wire into an input needs one at the pin or a jump
+to a higher layer, as any gate input of the chip would. Sign-off found no
+net of the block that breaks the rule.
 
 Fill and density
 ----------------
@@ -339,7 +342,8 @@ The rows carry filler cells only (``sg13g2_fill_1`` to ``sg13g2_fill_8``), no
 decap cells and no metal fill. Metal fill and the density rules are the
 chip's, over the block's area too. The kit's density rules were not run on
 the block. Its extra DRC rules found no marker on the layouts of releases
-1.0, 1.2, 2.0 and 2.2 (``runs/extra-drc.rst``).
+1.0, 1.2, 2.0, 2.2 and 2.3 (``runs/extra-drc.rst``), and were not run on the
+layout of release 2.4.
 
 Spare cells
 -----------
@@ -379,18 +383,17 @@ The base layers (active, poly and contacts), Metal1 inside the cells with
 its follow-pin rails, the TopVia1 and TopMetal1 supply grid and the fill
 cells stay as they are. A Via1 lands on a cell pin with a Metal1 pad, which
 lies inside the pin's Metal1 on every spare type, so the merged Metal1 layer
-does not change. In release 2.2, 442 of 180,424 Via1 pads reach outside the
-cell's Metal1, all on ``sg13g2_nand4_1`` pins, so an ECO that routes a new
-wire to such a pin changes the Metal1 mask as well. ``mask_changes.txt``
-shows it.
+does not change. In release 2.4, 242 of the 179,559 Via1 pads of the routed
+wires reach outside the cell's Metal1, all on ``sg13g2_nand4_1`` pins, so an
+ECO that routes a new wire to such a pin changes the Metal1 mask as well.
+``mask_changes.txt`` shows it.
 
-Release 2.3 is such an ECO. It uses 28 spares in 9 groups near the register
-file and the east end of the read channel (``runs/eco2.rst``), and its mask
-change list shows changes on Metal2 to Metal5 and Via1 to Via4 alone. The
-hand-off's ``spare_cells.txt`` lists those 28 with their function and nets,
-and still gives the tie cell of every input of the 884 unused ones. A later
-ECO can take the unused spares in the same way, and must start from release
-2.3's database.
+Release 2.3 was such an ECO on release 2.2 (``runs/eco2.rst``). It used 28
+spares in 9 groups near the register file and the east end of the read
+channel, and its mask change list showed changes on Metal2 to Metal5 and Via1
+to Via4 alone. Release 2.4 carries that function in its sources and is laid
+out again, so every one of its 912 spares is unused. A later ECO starts from
+release 2.4's database.
 
 Port timing of the views
 ------------------------
@@ -404,30 +407,30 @@ early clock-to-output times, all against the clock edge at the block's pin.
 A difference is optimistic where the view promises more margin than the block
 has.
 
-====== ====== =============================== ============================
-mode   corner most optimistic                 most pessimistic
-====== ====== =============================== ============================
-func   slow   3.5 ps (pix_in_data[11] setup)  35.2 ps (coef_valid hold)
-func   fast   2.2 ps (pix_in_data[27] setup)  14.5 ps (coef_valid hold)
-shift  slow   3.5 ps (pix_in_data[11] setup)  35.2 ps (coef_valid hold)
-shift  fast   2.2 ps (pix_in_data[27] setup)  14.5 ps (coef_valid hold)
-====== ====== =============================== ============================
+====== ====== ===================================== ============================
+mode   corner most optimistic                       most pessimistic
+====== ====== ===================================== ============================
+func   slow   2.4 ps (ahb_hwdata[15] setup)         31.2 ps (coef_valid hold)
+func   fast   1.2 ps (ahb_hwdata[2] setup)          14.1 ps (coef_valid hold)
+shift  slow   2.4 ps (ahb_hrdata[13] early output)  31.2 ps (coef_valid hold)
+shift  fast   1.2 ps (ahb_hwdata[2] setup)          14.1 ps (coef_valid hold)
+====== ====== ===================================== ============================
 
 The 100 MHz SDCs give the same differences on every port, since only the
 period differs and every compared figure is taken against the clock edge at
-the block's pin. No view is optimistic by more than 3.5 ps on any port. The
+the block's pin. No view is optimistic by more than 2.4 ps on any port. The
 largest differences are on the hold times: ``coef_valid`` is pessimistic by
-35.2 ps at the slow corner and 14.5 ps at the fast one, and ``ahb_hwdata`` by
-up to 12.3 ps, so the chip loses that much margin and no more. ``pix_rst_n``
+31.2 ps at the slow corner and 14.1 ps at the fast one, and ``ahb_hwdata`` by
+up to 13.2 ps, so the chip loses that much margin and no more. ``pix_rst_n``
 is bounded without clock latency and reaches synchronizers on both clocks, so
 each view keeps an arc for each clock, and the comparison takes the largest
 figure over its endpoints. In the functional mode ``scan_out`` is only bounded
 without clock latency, which a Liberty arc cannot express, so it is compared
 in scan shift alone.
 
-Every input except the two clocks and ``ahb_rst_n`` drives one buffer within
-20 um of its pin, so its net inside the block is short and Liberty's lumped
-pin capacitance describes it well. ``ahb_rst_n`` runs 186 um to six buffers
+Every input except ``ahb_clk`` and ``ahb_rst_n`` drives one buffer over less
+than 20 um of wire, so its net inside the block is short and Liberty's lumped
+pin capacitance describes it well. ``ahb_rst_n`` runs 204 um to five buffers
 and still differs by less than 1 ps. On an earlier layout the pixel data
 inputs ran 1.6 mm to their first cell (up to 0.28 pF), and the views then
 differed by up to 72 ps on them (``runs/signoff-4.rst``).
@@ -437,7 +440,7 @@ capacitance range. Written from the flow platform's older copy, which gives
 one value, they were optimistic by up to 105 ps against the same block. A
 view may be optimistic by 5 ps and pessimistic by 40 ps, and a port net over
 0.1 pF may differ by 70 ps either way, or the target fails. It also fails
-when the fast view is compared with the slow block (365 figures differ).
+when the fast view is compared with the slow block (370 figures differ).
 
 Record source
 -------------
@@ -473,38 +476,51 @@ off at 100 MHz as well, so a 100 MHz chip takes the same views with the
 100 MHz SDC, and measures each grade's power on its own panel lines.
 Release 2.2 lays the sources of release 2.1 out again with 48 groups of
 spare cells (Spare cells, above), in the same outline, pins, SRAM places
-and power grid, and signs the new layout off at both grades. What the chip
+and power grid, and signs the new layout off at both grades.
+
+Release 2.3 adds LOW_BYPASS (CTRL[5]) as a metal-only ECO on 28 spares of
+release 2.2's layout. Software written for release 2.2 or earlier must write
+0 to CTRL[5] on release 2.3 and later. Release 2.4 carries the same function
+in its sources and is laid out again in the outline, pins, SRAM places, power
+grid and spare groups of release 2.2. In release 2.4, UPDATE clears at the
+``pix_clk`` edge that loads the band settings, so a write of 1 performed at
+that edge arms the next frame start. Software that re-arms UPDATE at a frame
+start should note that releases 2.2 and 2.3 lose such a write. What the chip
 sees change:
 
 =============================== ================ ================ ================ ================ ================ ================
-item                            release 1.2      release 2.0      release 2.1,     release 2.1,     release 2.2,     release 2.2,
+item                            release 1.2      release 2.0      release 2.2,     release 2.2,     release 2.4,     release 2.4,
                                                                   125 MHz          100 MHz          125 MHz          100 MHz
 =============================== ================ ================ ================ ================ ================ ================
 ``pix_clk``                     100 MHz          125 MHz          125 MHz          100 MHz          125 MHz          100 MHz
 panel lines of the workload     90 Hz            112.5 Hz         120 Hz           90 Hz            120 Hz           90 Hz
-power (typical, func, workload) 47.32 mW         59.60 mW         62.84 mW         47.93 mW         62.41 mW         47.59 mW
-``pix_clk`` mean arrival        1.960 / 1.254 /  2.212 / 1.474 /  the same as      the same as      2.179 / 1.438 /  the same as at
-(slow / typical / fast)         0.850 ns         1.050 ns         2.0              2.0              1.015 ns         125 MHz
-register skew, port skew        381 ps, 261 ps   232 ps, 77 ps    the same as 2.0  the same as 2.0  223 ps, 68 ps    the same as at
-                                                                                                                     125 MHz
+power (typical, func, workload) 47.32 mW         59.60 mW         62.41 mW         47.59 mW         62.32 mW         47.54 mW
+``pix_clk`` mean arrival        1.960 / 1.254 /  2.212 / 1.474 /  2.179 / 1.438 /  the same as at   1.955 / 1.273 /  the same as at
+(slow / typical / fast)         0.850 ns         1.050 ns         1.015 ns         125 MHz          0.878 ns         125 MHz
+register skew, port skew        381 ps, 261 ps   232 ps, 77 ps    223 ps, 68 ps    the same as at   190 ps, 73 ps    the same as at
+                                                                                   125 MHz                           125 MHz
 crossing bounds inside          10 ns            8 ns, 4 ns on    the same as 2.0  the same as 2.0  the same as 2.0  the same as 2.0
                                                  the request and
                                                  acknowledge
-static IR drop                  0.067% (VSS)     0.072% (VSS)     0.076% (VSS)     0.057%           0.056% (VDD)     0.043% (VDD)
-views against the block,        3.4 / 35.2 ps    3.0 / 18.7 ps    the same as 2.0  the same as 2.0  3.5 / 35.2 ps    the same as at
-optimistic / pessimistic                                                                                             125 MHz
+static IR drop                  0.067% (VSS)     0.072% (VSS)     0.056% (VDD)     0.043% (VDD)     0.066% (VDD)     0.050% (VDD)
+views against the block,        3.4 / 35.2 ps    3.0 / 18.7 ps    3.5 / 35.2 ps    the same as at   2.4 / 31.2 ps    the same as at
+optimistic / pessimistic                                                           125 MHz                           125 MHz
 =============================== ================ ================ ================ ================ ================ ================
 
 The release 1.2 figures come from its release run (``runs/release-1.2.rst``),
-those of release 2.0 from ``runs/release-2.0.rst``, those of release 2.1
-from ``runs/release-2.1.rst`` and those of release 2.2 from the runs named
-at the top of these notes.
+those of release 2.0 from ``runs/release-2.0.rst``, those of release 2.2
+from ``runs/release-2.2.rst`` and those of release 2.4 from the runs named
+at the top of these notes. ``runs/release-2.1.rst`` keeps the figures of
+release 2.1, which signed release 2.0's layout off at both grades, and
+``runs/release-2.3.rst`` those of release 2.3.
 
 Refreshing these notes
 ----------------------
 
-After a new layout, ``make handoff handoff-check handoff-compare`` and
-``make handoff-notes`` with the new sign-off report give every figure above
-again. The pins, straps and outline should not move with the same floorplan
+After a new layout, ``make views`` builds the views that ``make handoff``
+collects, and ``make handoff handoff-check handoff-compare`` and
+``make handoff-notes`` with the new sign-off report give the pin, supply,
+antenna, scan and comparison tables and the sign-off figures above again.
+The pins, straps and outline should not move with the same floorplan
 scripts; the IR drop, power, insertion delays, skews, antenna figures, chain
 lengths and the comparison will.
