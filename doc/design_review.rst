@@ -16,14 +16,16 @@ one more reviewer, which gave X1 to X4 before the RTL changed. The Speed
 grade section of release 2.0 and the sections that it changed (timing
 budgets, SRAM read timing, clock trees, power) went with the requirements to
 another reviewer, which gave Y1 to Y5 before the layout was redone. The plan of
-release 2.3's metal-only ECO (Release 2.3 and ECO plan in the specification)
-went with the specification alone to one more reviewer, which worked cases
+release 2.3's metal-only ECO (Release 2.3 and ECO plan in the specification
+of commit ``5f925fa``) went with the specification alone to one more reviewer, which worked cases
 through it and gave Z6 to Z11. That review ran while a first trial of the ECO
 script was made, and its fixes went into the plan and the script before the
 ECO was signed off. Z1 to Z5 are the faults that a review of the task's text
 had shown before the plan was written, which the plan took in as rules. Each
 row gives the failing case, its severity, the fix, and the testbench run or
-script that covers it. No requirement was eased.
+script that covers it. The ECO checks that the W and Z rows name run at the
+commits of releases 1.1 and 2.3 (``288e0da``, ``5f925fa``). No requirement
+was eased.
 
 .. list-table::
    :header-rows: 1

@@ -86,7 +86,8 @@ active band levels, the last row of the Arithmetic table of the
 specification, and has no effect with ``L0 = 0``. With the levels in order
 that is every subpixel below ``L0``. On
 release 2.2 and earlier CTRL[5] is ignored and reads 0, so software written
-for those releases must write 0 to it on release 2.3. Bits 31 to 6 read 0.
+for those releases must write 0 to it on release 2.3 and later. Bits 31 to 6
+read 0.
 
 STATUS bits are set by events and cleared by writing 1. An event in the cycle
 of the clearing write wins. REBUILD_MAX saturates at 8,191. A rebuild

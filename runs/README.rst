@@ -100,5 +100,6 @@ layout of release 1.2, ``layout-2.0.png`` that of releases 2.0 and 2.1 and
 marked, drawn by ``flow/spare_picture.tcl`` at 1,200 pixels,
 ``layout-2.3.png`` the ECO layout of release 2.3 and ``eco-2.3.png`` its
 used spares and their nets, drawn by ``flow/eco_picture.tcl`` at 900 pixels,
-and
+``layout-2.4.png`` the layout of release 2.4, drawn by
+``flow/layout_picture.tcl`` at 1,200 pixels, and
 ``placed.png`` the placed layout of ``becceda``, drawn by ``flow/picture.tcl``.
