@@ -8,7 +8,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_SDCS    := func shift func_100mhz shift_100mhz
 HANDOFF_CORNERS := slow fast
 HANDOFF_THREADS ?= 4
-HANDOFF_RELEASE ?= 2.2
+HANDOFF_RELEASE ?= 2.4
 STA             ?= sta
 
 # Hand-off file and the build file that it is taken from
