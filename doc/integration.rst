@@ -342,8 +342,7 @@ The rows carry filler cells only (``sg13g2_fill_1`` to ``sg13g2_fill_8``), no
 decap cells and no metal fill. Metal fill and the density rules are the
 chip's, over the block's area too. The kit's density rules were not run on
 the block. Its extra DRC rules found no marker on the layouts of releases
-1.0, 1.2, 2.0, 2.2 and 2.3 (``runs/extra-drc.rst``), and were not run on the
-layout of release 2.4.
+1.0, 1.2, 2.0, 2.2, 2.3 and 2.4 (``runs/extra-drc.rst``).
 
 Spare cells
 -----------

@@ -86,6 +86,18 @@ ECO at 100 MHz
 extra DRC rules, 2.3 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
 release 2.3 run, 125 MHz        sign-off     +0.353    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
 release 2.3 run, 100 MHz        sign-off     +1.626    0       +0.044  0          0     0.900 mm2  ``release-2.3.rst``
+2.4 layout, first route         routing      +0.253    0       +0.069  0          0     --         ``release-2.4.rst``
+2.4 layout, 125 MHz, UPDATE     sign-off     +0.219    0       +0.029  0          0     0.897 mm2  ``release-2.4.rst``
+rows still pending, failed
+2.4 layout, 100 MHz, UPDATE     sign-off     +1.530    0       +0.029  0          0     0.897 mm2  ``release-2.4.rst``
+rows still pending, failed
+``make signoff``, clean, 2.4,   sign-off     +0.219    0       +0.029  0          0     0.897 mm2  ``release-2.4.rst``
+125 MHz
+``make signoff``, clean, 2.4,   sign-off     +1.530    0       +0.029  0          0     0.897 mm2  ``release-2.4.rst``
+100 MHz
+extra DRC rules, 2.4 layout     DRC          --        --      --      --         0     --         ``extra-drc.rst``
+release 2.4 run, 125 MHz        sign-off     +0.219    0       +0.029  0          0     0.897 mm2  ``release-2.4.rst``
+release 2.4 run, 100 MHz        sign-off     +1.530    0       +0.029  0          0     0.897 mm2  ``release-2.4.rst``
 =============================== ============ ========= ======= ======= ========== ===== ========== =====================
 
 Synthesis timing uses ideal clocks and wire loads from fan-out, before any

@@ -116,3 +116,23 @@ It took 80 minutes beside the clean ``make signoff`` of release 2.3, and the
 nine reports (862 rule categories) hold no marker. The GDS and DEF that it
 read have the same SHA-256 as those of that build (``49a932cf3c8bc98e...``
 and ``320f3067cc500a9b...``). The density rules were not run, as above.
+
+Release 2.4
+-----------
+
+Release 2.4 is a new layout, so the rules ran again on its GDS, with a copy
+of the 125 MHz configuration that differs only in ``extra_rules = true`` in
+its copy of ``signoff/niaouli_dmr_block.toml`` and in reading copies of the
+final GDS and DEF of the clean build::
+
+  signoff run build/extra_drc24/niaouli_dmr.toml --only drc --out build/signoff_extra_drc24
+
+  PASS  drc          3 of 3 items passed, 5735 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist,
+          RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+It took 96 minutes beside the second half of the clean ``make signoff`` and
+the first release run, and the nine reports (862 rule categories) hold no
+marker. The GDS that it read has the SHA-256 of the release build's
+(``3cdbf63dfd5ea664...``). The density rules were not run, as above.
