@@ -223,7 +223,9 @@ Landing check
 ``.ci/run`` on a clean clone of ``ec77600``, with ``PATH``, the kit's paths
 and an empty ``HOME``, beside the first 20 minutes of the clean ``make
 signoff``: passed in 19 minutes 59 seconds. Its bench of the 100 MHz grade
-took 49 s (a note).
+took 49 s (a note). Again on ``7232939``, the release with its records, alone
+on the machine with ``PATH`` only and an empty ``HOME``: passed in 20 minutes
+56 seconds.
 
 Not run or not covered
 ----------------------
